@@ -17,11 +17,11 @@ Constants
 name                        value    meaning
 ==========================  =======  ==============================================================
 ``READ_LATENCY``            8        cycles from a line's last DFI read cycle to `line_rd_valid`, uncontended
-``WRITE_LATENCY``           8        cycles from an accepted issue to the first `dfi_wrdata_en` cycle
+``WRITE_LATENCY``           6        cycles from an accepted issue to the first `dfi_wrdata_en` cycle
 ``READ_INFLIGHT_MAX``       16       read requests accepted and not yet returned and decoded
 ``ROUND_TRIP_MAX``          48       cycles the controller may take from a read request to its last DFI cycle
 ``DRAIN_CYCLES``            64       cycles after a partition reset in which DFI read data is dropped
-``WAKE_RESET_CYCLES``       16       cycles that wake runs the partition clocks with reset held
+``WAKE_RESET_CYCLES``       64       cycles that wake runs the partition clocks with reset held
 ``SYNDROME_QUEUE_DEPTH``    16       lines waiting for the iterative engines
 ``READ_BUFFER_SLOTS``       64       read-line buffer slots
 ``WRITE_SLOTS``             64       write buffer slots
@@ -122,7 +122,7 @@ port                     dir    width  description
 `err_codeword`           out    1      codeword 0 or 1 of the line
 `err_symbols`            out    3      symbols corrected, 1 to 4; 0 when poisoned
 `err_position`           out    6      lowest corrected codeword position, 0 to 39; 0 when poisoned
-`idle`                   out    1      no read or write work is held in the partition
+`idle`                   out    1      no read or issued write is in progress (filled slots do not count)
 `ring_in`                in     8      driven with idle bytes by the top while the segment is bypassed
 `ring_out`               out    8
 `scan_in`                in     9
@@ -175,7 +175,7 @@ over GF(2\ :sup:`8`).
 ==========================  ==============================================================
 field polynomial            x\ :sup:`8` + x\ :sup:`4` + x\ :sup:`3` + x\ :sup:`2` + 1 (``0x11D``), primitive element α = ``0x02``
 generator polynomial        g(x) = (x + α\ :sup:`0`)(x + α\ :sup:`1`) ... (x + α\ :sup:`7`)
-encoding                    systematic: check polynomial = d(x) x\ :sup:`8` mod g(x), at positions 0 to 7
+encoding                    systematic: data polynomial d(x) has data pin *p*'s symbol at x\ :sup:`p`, the codeword is d(x) x\ :sup:`8` + (d(x) x\ :sup:`8` mod g(x)), so check symbols sit at positions 0 to 7
 syndromes                   S\ :sub:`i` = r(α\ :sup:`i`), i = 0 to 7, S\ :sub:`i` in bits 8i+7 to 8i of a 64-bit syndrome word
 ==========================  ==============================================================
 
@@ -193,7 +193,8 @@ Requests and data
 The controller gives each read's line address and tag on `line_rd_req_*`, in
 the order in which DFI will return the data. A request must be accepted before
 the first DFI cycle of its line, and its last DFI cycle must come at most
-``ROUND_TRIP_MAX`` cycles after the request was accepted. Lines on DFI may be
+``ROUND_TRIP_MAX`` cycles after the request was accepted. The controller sends
+the DRAM read command only after the request has been accepted. Lines on DFI may be
 back to back. `dfi_rddata_valid` is high for exactly two consecutive cycles per
 line; the partition pairs each line with the oldest request not yet paired.
 
@@ -239,6 +240,11 @@ cycles, so `line_rd_valid` is never high in the cycle after a line was accepted.
 When the line side is stalled the read-line buffer fills; the partition then
 holds `line_rd_req_ready` low so that every read in flight still has a slot.
 
+A read counts as outstanding from its request until its codeword 1 is decoded,
+five cycles after its last DFI cycle. With ``READ_INFLIGHT_MAX`` outstanding, the
+full rate of one line every two cycles therefore holds for round trips of up to
+27 cycles. Longer round trips, up to ``ROUND_TRIP_MAX``, are correct but slower.
+
 Uncontended, `line_rd_valid` rises ``READ_LATENCY`` (8) cycles after the line's
 last DFI cycle: a line whose second `dfi_rddata_valid` cycle is cycle *n* is
 valid from cycle *n* + 8. Uncontended means that the buffer is empty, the line
@@ -278,7 +284,7 @@ Issue
 An accepted issue on `line_wr_issue_*` reads the slot, encodes both codewords,
 applies the swizzle and drives them on `dfi_wrdata` with `dfi_wrdata_en` high.
 For an issue accepted in cycle *n*, codeword 0 is on DFI in cycle
-*n* + ``WRITE_LATENCY`` (*n* + 8) and codeword 1 in cycle *n* + 9. The latency is
+*n* + ``WRITE_LATENCY`` (*n* + 6) and codeword 1 in cycle *n* + 7. The latency is
 fixed, so the controller can schedule the DRAM write command from the issue.
 `line_wr_issue_ready` is low in the cycle after an accepted issue, so issues are
 at least two cycles apart and DFI write lines can be back to back. A slot may be
@@ -380,23 +386,23 @@ NACK and has no effect, so the copied values are stable. A handshake takes at
 most 8 `ring_clk` cycles. ``STATUS`` and ``BIST`` show the `clk` domain's state at
 most 8 `ring_clk` cycles old.
 
-==================  ======  =======  ===================================================================
-address             access  reset    content
-==================  ======  =======  ===================================================================
+==================  ======  ========  ===================================================================
+address             access  reset     content
+==================  ======  ========  ===================================================================
 ``0x00`` ID         R       ``0xC0``  partition identifier
-``0x01`` CTRL       W       -        a command, exactly one bit set (else NACK): bit 0 CONFIGURE,
-                                     bit 1 COMMIT, bit 2 BIST_START; reads ``0x00``
+``0x01`` CTRL       W       -         a command, exactly one bit set (else NACK): bit 0 CONFIGURE,
+                                      bit 1 COMMIT, bit 2 BIST_START; reads ``0x00``
 ``0x02`` STATUS     R       ``0x00``  bit 0 CONFIGURED, bit 1 IDLE, bit 2 DRAINING, bit 3 BUSY,
-                                     bit 4 UNPAIRED (sticky until core reset)
+                                      bit 4 UNPAIRED (sticky until core reset)
 ``0x03`` BIST       R       ``0x00``  bit 0 RUNNING, bit 1 DONE, bit 2 PASS, bit 3 REFUSED,
-                                     bits 7 to 4 failing macros (write 0, write 1, read 0, read 1)
+                                      bits 7 to 4 failing macros (write 0, write 1, read 0, read 1)
 ``0x10`` + n        R/W     ``0xE4``  SWAP<n>, n = 0 to 9, staged
 ``0x20`` + 8r + 0   R/W     ``0x00``  REGION<r> BASE bits 7 to 0, staged, r = 0 to 7
 ``0x20`` + 8r + 1   R/W     ``0x00``  REGION<r> BASE bits 15 to 8
 ``0x20`` + 8r + 2   R/W     ``0x00``  REGION<r> LIMIT bits 7 to 0
 ``0x20`` + 8r + 3   R/W     ``0x00``  REGION<r> LIMIT bits 15 to 8
 ``0x20`` + 8r + 4   R/W     ``0x00``  REGION<r> MODE: bit 0 ENABLE, bit 1 DEVICE
-==================  ======  =======  ===================================================================
+==================  ======  ========  ===================================================================
 
 Staged registers read back what the ring wrote, not what is in force.
 
@@ -413,7 +419,9 @@ BIST_START        If the partition is unconfigured and idle: runs the march test
 ================  ==========================================================================
 
 CONFIGURED is cleared by a core reset. The readies rise only when CONFIGURED is
-set, no BIST runs and the drain time has ended.
+set, no BIST runs and the drain time has ended. A ring reset during a CONFIGURE or
+COMMIT handshake may leave the command applied or not, so the host reads
+``STATUS`` and repeats the command where needed.
 
 Top node registers
 ~~~~~~~~~~~~~~~~~~
@@ -430,8 +438,8 @@ address             access  reset     content
 ``0x05`` LOG_COUNT  R       ``0x00``  snapshot: valid entries, 0 to 16
 ``0x06``, ``0x07``  R       ``0x00``  snapshot: LOG_DROPPED, low byte first
 ``0x08``, ``0x09``  R       ``0x00``  snapshot: LOG_OVERWRITTEN, low byte first
-``0x10`` + 4k       R       ``0x00``  snapshot: partition k CORRECTED, low byte then high byte at + 1
-``0x12`` + 4k       R       ``0x00``  snapshot: partition k POISONED, low byte then high byte at + 3
+``0x10`` + 4k       R       ``0x00``  snapshot: partition k CORRECTED low byte; high byte at ``0x11`` + 4k
+``0x12`` + 4k       R       ``0x00``  snapshot: partition k POISONED low byte; high byte at ``0x13`` + 4k
 ``0x40`` + 2e       R       ``0x00``  snapshot: log entry e, byte 0: bits 5 to 0 position, bit 6
                                       codeword, bit 7 poisoned
 ``0x41`` + 2e       R       ``0x00``  log entry e, byte 1: bits 2 to 0 symbols, bits 6 to 4 partition,

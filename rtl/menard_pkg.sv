@@ -19,7 +19,7 @@ package menard_pkg;
 
   // read and write timing
   localparam int READ_LATENCY = 8;
-  localparam int WRITE_LATENCY = 8;
+  localparam int WRITE_LATENCY = 6;
   localparam int READ_INFLIGHT_MAX = 16;
   localparam int ROUND_TRIP_MAX = 48;
   localparam int DRAIN_CYCLES = 64;
@@ -32,7 +32,7 @@ package menard_pkg;
 
   // top level
   localparam int PARTITIONS = 8;
-  localparam int WAKE_RESET_CYCLES = 16;
+  localparam int WAKE_RESET_CYCLES = 64;
   localparam int LOG_ENTRIES = 16;
   localparam int REGIONS = 8;
   localparam int SWAP_NIBBLES = 10;

@@ -1,0 +1,90 @@
+# make synth-codec      synthesize menard_codec (build/menard_codec/1_synth.v)
+# make floorplan-codec  floorplan, power grid and scan flops (2_floorplan.odb)
+# make place-codec      placement, scan chains and timing repair at SS (3_place.odb)
+# make check-codec      hold the placed partition to its floorplan and scan targets
+# make                  everything above
+# A stage runs again only when the content of its inputs changes.
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+export FLOW_HOME
+
+BUILD := build
+KIT_LIB_DIR := $(BUILD)/kit
+export KIT_LIB_DIR
+
+# Liberty: the platform ships most of it compressed
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT, \
+  $(foreach group,AO_$(vt)_$(corner)_nldm_211120 OA_$(vt)_$(corner)_nldm_211120 \
+    SIMPLE_$(vt)_$(corner)_nldm_211120 INVBUF_$(vt)_$(corner)_nldm_220122, \
+    $(KIT_LIB_DIR)/asap7sc7p5t_$(group).lib)))
+
+$(KIT_LIB_DIR)/%.lib: $(KIT_NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.partial && mv $@.partial $@
+
+kit: $(KIT_LIBS)
+
+# Run a stage unless its stamp holds the hash of its inputs and its output
+# exists: $(call stage,NAME,OUTPUT,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(CODEC_DIR)/logs
+	@hash=$$(scripts/hash_inputs.sh $(3)) || exit 1; \
+	stamp=$(CODEC_DIR)/$(1).hash; \
+	if [ -f $(2) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running, log in $(CODEC_DIR)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  $(4) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  echo "$$hash" > $$stamp; \
+	fi
+endef
+
+# menard_codec
+CODEC := menard_codec
+CODEC_DIR := $(BUILD)/$(CODEC)
+CODEC_SDC ?= constraints/$(CODEC).func.sdc
+CODEC_JSON := designs/$(CODEC).json
+CODEC_RTL := $(shell $(PYTHON) -c "import glob, json; \
+  print(' '.join(path for entry in json.load(open('$(CODEC_JSON)'))['files'] \
+  for path in sorted(glob.glob(entry)) or [entry]))")
+ifeq ($(strip $(CODEC_RTL)),)
+$(error no RTL files from $(CODEC_JSON))
+endif
+
+CODEC_ENV := DESIGN=$(CODEC) BUILD_DIR=$(CODEC_DIR) SDC_FILE=$(CODEC_SDC)
+CODEC_SYNTH_INPUTS := flow/synth.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl $(CODEC_RTL)
+CODEC_FLOORPLAN_INPUTS := flow/common/floorplan.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
+  flow/$(CODEC)/floorplan.tcl scripts/insert_scan.tcl $(CODEC_SDC) $(CODEC_DIR)/1_synth.v
+CODEC_PLACE_INPUTS := flow/common/place.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
+  scripts/insert_scan.tcl $(CODEC_SDC) $(CODEC_DIR)/2_floorplan.odb
+
+all: place-codec
+
+synth-codec: kit
+	$(call stage,1_synth,$(CODEC_DIR)/1_synth.v,$(CODEC_SYNTH_INPUTS), \
+	  $(CODEC_ENV) RTL_FILES="$(CODEC_RTL)" $(YOSYS) -q -l $(CODEC_DIR)/logs/1_synth.log \
+	  -c flow/synth.tcl > /dev/null)
+
+floorplan-codec: synth-codec
+	$(call stage,2_floorplan,$(CODEC_DIR)/2_floorplan.odb,$(CODEC_FLOORPLAN_INPUTS), \
+	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(CODEC_DIR)/logs/2_floorplan.log flow/common/floorplan.tcl > /dev/null)
+
+place-codec: floorplan-codec
+	$(call stage,3_place,$(CODEC_DIR)/3_place.odb,$(CODEC_PLACE_INPUTS), \
+	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(CODEC_DIR)/logs/3_place.log flow/common/place.tcl > /dev/null)
+
+check-codec: place-codec
+	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \
+	  --odb $(CODEC_DIR)/3_place.odb --setup flow/$(CODEC)/setup.tcl
+
+.PHONY: all kit synth-codec floorplan-codec place-codec check-codec

@@ -1,0 +1,33 @@
+# ASAP7 views, read where the platform keeps them
+
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_lib_dir $::env(KIT_LIB_DIR)
+
+# Liberty by corner (SS, TT, FF) and threshold flavour (L, R, SL)
+proc kit_liberty {corner flavours} {
+  global kit_dir kit_lib_dir
+  set files {}
+  foreach flavour $flavours {
+    set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+    foreach group {AO OA SIMPLE} {
+      lappend files $kit_lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib
+    }
+    lappend files $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib
+    lappend files $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# the SRAM has a typical view only
+set kit_sram_lib $kit_dir/lib/NLDM/fakeram7_64x256.lib
+set kit_sram_lef $kit_dir/lef/fakeram7_64x256.lef
+
+set kit_tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set kit_cell_lefs [list \
+  $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# Cells the tools must not pick. DFFHQx4 has no scan twin, and the x1p and xp
+# sizes are barred as the platform bars them, to ease congestion.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*}

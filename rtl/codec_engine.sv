@@ -1,0 +1,367 @@
+// Iterative decoder for one codeword: inversionless Berlekamp-Massey, Chien search and Forney.
+// The first BM step is folded into the load, so steps 1 to 7 take one cycle each. The error
+// evaluator is then formed in two cycles while the search runs SEARCH_WIDTH positions a cycle and
+// marks roots in a bitmap. Forney takes the lowest marked root each cycle through three stages
+// (pick, evaluate, divide) and reuses the BM multipliers, so results come out in ascending order.
+module codec_engine #(
+  parameter int SEARCH_WIDTH = menard_pkg::SEARCH_WIDTH
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [63:0] syndrome,
+  output logic        ready,
+  output logic        done,
+  output logic        fail,
+  output logic [2:0]  count,
+  output logic [23:0] position,
+  output logic [31:0] value
+);
+
+  import menard_pkg::*;
+
+  localparam int CHUNKS = (SYMBOLS + SEARCH_WIDTH - 1) / SEARCH_WIDTH;
+  localparam int OMEGA_STEP = 8;
+  localparam int SEARCH_END = OMEGA_STEP + CHUNKS;
+
+  function automatic logic [2047:0] inverse_table();
+    logic [2047:0] table_bits;
+    logic [7:0] element;
+    logic [7:0] inverse;
+    logic [7:0] alpha_inverse;
+    table_bits = '0;
+    element = 8'h01;
+    inverse = 8'h01;
+    alpha_inverse = gf_alpha_pow(254);
+    for (int exponent = 0; exponent < 255; exponent++) begin
+      table_bits[8 * element +: 8] = inverse;
+      element = gf_mul(element, 8'h02);
+      inverse = gf_mul(inverse, alpha_inverse);
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [2039:0] negative_power_table();
+    logic [2039:0] table_bits;
+    logic [7:0] element;
+    logic [7:0] alpha_inverse;
+    element = 8'h01;
+    alpha_inverse = gf_alpha_pow(254);
+    for (int exponent = 0; exponent < 255; exponent++) begin
+      table_bits[8 * exponent +: 8] = element;
+      element = gf_mul(element, alpha_inverse);
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [2047:0] INVERSE = inverse_table();
+  localparam logic [2039:0] NEGATIVE_POWER = negative_power_table();
+
+  // control
+  logic        busy;
+  logic [4:0]  step;
+  logic [3:0]  degree;
+  logic [2:0]  roots;
+  logic [2:0]  written;
+  logic        pick_valid;
+  logic        divide_valid;
+
+  // datapath registers
+  logic [7:0]  locator [5];
+  logic [7:0]  auxiliary [5];
+  logic [7:0]  gamma;
+  logic [7:0]  window [5];
+  logic [7:0]  pending [6];
+  logic [7:0]  chien [1:4];
+  logic [SYMBOLS-1:0] root_map;
+  logic [5:0]  pick_position;
+  logic [5:0]  divide_position;
+  logic [7:0]  divide_numerator;
+  logic [7:0]  divide_denominator;
+
+  // phases
+  logic        bm_phase;
+  logic        forney_phase;
+  logic        searching;
+  logic [4:0]  chunk;
+
+  assign bm_phase = busy && step < 5'(OMEGA_STEP);
+  assign forney_phase = step > 5'(OMEGA_STEP + 1);
+  assign searching = busy && step >= 5'(OMEGA_STEP) && step < 5'(SEARCH_END);
+  assign chunk = step - 5'(OMEGA_STEP);
+
+  // shared multipliers
+  // In BM, discrepancy_term(i) = Lambda(i) S(r-i) and scaled_term(i) = gamma Lambda(i). While the
+  // evaluator is formed, and in Forney, the window and the upper auxiliary registers feed them instead.
+  logic [7:0] discrepancy_term [5];
+  logic [7:0] scaled_term [5];
+  logic [7:0] shifted_term [1:4];
+  logic [7:0] discrepancy;
+
+  always_comb begin
+    discrepancy = 8'h00;
+    for (int index = 0; index < 5; index++) begin
+      logic [7:0] operand;
+      logic [7:0] scalar;
+      operand = locator[index];
+      if (forney_phase && index >= 2) begin
+        operand = auxiliary[index - 1];
+      end
+      scalar = gamma;
+      if (!bm_phase) begin
+        scalar = (index < 4) ? window[index + 1] : 8'h00;
+      end
+      discrepancy_term[index] = gf_mul(operand, window[index]);
+      scaled_term[index] = gf_mul(scalar, locator[index]);
+      discrepancy = discrepancy ^ discrepancy_term[index];
+    end
+    for (int index = 1; index < 5; index++) begin
+      shifted_term[index] = gf_mul(discrepancy, auxiliary[index - 1]);
+    end
+  end
+
+  // BM update
+  logic [7:0] locator_next [5];
+  logic       lengthen;
+
+  always_comb begin
+    locator_next[0] = scaled_term[0];
+    for (int index = 1; index < 5; index++) begin
+      locator_next[index] = scaled_term[index] ^ shifted_term[index];
+    end
+    lengthen = (discrepancy != 8'h00) && ({degree, 1'b0} <= step);
+  end
+
+  // Chien search over one chunk
+  logic [SEARCH_WIDTH-1:0] lane_root;
+  logic [2:0]              lane_count;
+
+  always_comb begin
+    lane_count = 3'd0;
+    for (int lane = 0; lane < SEARCH_WIDTH; lane++) begin
+      logic [7:0] sum;
+      sum = locator[0];
+      for (int term = 1; term < 5; term++) begin
+        sum = sum ^ gf_mul(chien[term], NEGATIVE_POWER[8 * ((term * lane) % 255) +: 8]);
+      end
+      lane_root[lane] = searching && sum == 8'h00 && (int'(chunk) * SEARCH_WIDTH + lane < SYMBOLS);
+      lane_count = lane_count + 3'(lane_root[lane]);
+    end
+  end
+
+  // root bitmap
+  logic [SYMBOLS-1:0] found_map;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < SYMBOLS; bit_index++) begin
+      found_map[bit_index] = (int'(chunk) == bit_index / SEARCH_WIDTH) && lane_root[bit_index % SEARCH_WIDTH];
+    end
+  end
+
+  // Forney pick: lowest marked root and its powers alpha^-kj
+  logic [SYMBOLS-1:0] pick_select;
+  logic               pick;
+  logic [5:0]         pick_index;
+  logic [7:0]         pick_power [1:3];
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    pick_index = 6'd0;
+    for (int power = 1; power < 4; power++) begin
+      pick_power[power] = 8'h00;
+    end
+    for (int bit_index = 0; bit_index < SYMBOLS; bit_index++) begin
+      pick_select[bit_index] = root_map[bit_index] && !seen;
+      seen = seen || root_map[bit_index];
+      if (pick_select[bit_index]) begin
+        pick_index = pick_index | 6'(bit_index);
+        for (int power = 1; power < 4; power++) begin
+          pick_power[power] = pick_power[power] | NEGATIVE_POWER[8 * ((power * bit_index) % 255) +: 8];
+        end
+      end
+    end
+    pick = busy && step > 5'(OMEGA_STEP) && seen;
+  end
+
+  // Forney divide
+  logic [7:0] error_value;
+
+  assign error_value = gf_mul(divide_numerator, INVERSE[8 * divide_denominator +: 8]);
+
+  // completion
+  logic       finish;
+  logic       finish_fail;
+  logic [2:0] written_next;
+
+  assign written_next = written + 3'(divide_valid);
+
+  always_comb begin
+    finish = 1'b0;
+    finish_fail = 1'b0;
+    if (busy && step == 5'(OMEGA_STEP) && degree > 4'd4) begin
+      finish = 1'b1;
+      finish_fail = 1'b1;
+    end else if (busy && step == 5'(SEARCH_END) && 4'(roots) != degree) begin
+      finish = 1'b1;
+      finish_fail = 1'b1;
+    end else if (busy && step == 5'(SEARCH_END) && 4'(written_next) == degree) begin
+      finish = 1'b1;
+    end
+  end
+
+  // control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      fail <= 1'b0;
+      count <= 3'd0;
+      step <= 5'd0;
+      pick_valid <= 1'b0;
+      divide_valid <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start && !busy) begin
+        if (syndrome == 64'd0) begin
+          done <= 1'b1;
+          fail <= 1'b0;
+          count <= 3'd0;
+        end else begin
+          busy <= 1'b1;
+        end
+        step <= 5'd1;
+        pick_valid <= 1'b0;
+        divide_valid <= 1'b0;
+      end else if (finish) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+        fail <= finish_fail;
+        count <= finish_fail ? 3'd0 : degree[2:0];
+        pick_valid <= 1'b0;
+        divide_valid <= 1'b0;
+      end else if (busy) begin
+        if (step != 5'(SEARCH_END)) begin
+          step <= step + 5'd1;
+        end
+        pick_valid <= pick;
+        divide_valid <= pick_valid;
+      end
+    end
+  end
+
+  assign ready = !busy;
+
+  // load, BM steps and evaluator
+  always_ff @(posedge clk) begin
+    if (start && !busy) begin
+      // step 0 folded in: Lambda = 1 + S0 x when S0 is nonzero
+      locator[0] <= 8'h01;
+      locator[1] <= syndrome[7:0];
+      for (int index = 2; index < 5; index++) begin
+        locator[index] <= 8'h00;
+      end
+      auxiliary[0] <= (syndrome[7:0] != 8'h00) ? 8'h01 : 8'h00;
+      auxiliary[1] <= (syndrome[7:0] != 8'h00) ? 8'h00 : 8'h01;
+      for (int index = 2; index < 5; index++) begin
+        auxiliary[index] <= 8'h00;
+      end
+      gamma <= (syndrome[7:0] != 8'h00) ? syndrome[7:0] : 8'h01;
+      degree <= (syndrome[7:0] != 8'h00) ? 4'd1 : 4'd0;
+      window[0] <= syndrome[15:8];
+      window[1] <= syndrome[7:0];
+      for (int index = 2; index < 5; index++) begin
+        window[index] <= 8'h00;
+      end
+      for (int index = 0; index < 6; index++) begin
+        pending[index] <= syndrome[8 * index + 16 +: 8];
+      end
+    end else if (bm_phase) begin
+      locator <= locator_next;
+      if (lengthen) begin
+        auxiliary <= locator;
+        degree <= 4'(step) + 4'd1 - degree;
+        gamma <= discrepancy;
+      end else begin
+        auxiliary[0] <= 8'h00;
+        for (int index = 1; index < 5; index++) begin
+          auxiliary[index] <= auxiliary[index - 1];
+        end
+      end
+
+      // syndrome window S(r) .. S(r-4), refilled with S3 .. S0 for the evaluator
+      if (step == 5'(OMEGA_STEP - 1)) begin
+        window[0] <= window[4];
+        window[1] <= pending[5];
+        window[2] <= pending[4];
+        window[3] <= pending[3];
+        window[4] <= pending[2];
+      end else begin
+        window[0] <= pending[0];
+        for (int index = 1; index < 5; index++) begin
+          window[index] <= window[index - 1];
+        end
+        for (int index = 0; index < 5; index++) begin
+          pending[index] <= pending[index + 1];
+        end
+        pending[5] <= window[4];
+      end
+    end else if (busy && step == 5'(OMEGA_STEP)) begin
+      // Omega3 and Omega2 go into the auxiliary registers
+      auxiliary[3] <= discrepancy;
+      auxiliary[2] <= scaled_term[0] ^ scaled_term[1] ^ scaled_term[2];
+      window[0] <= window[2];
+      window[1] <= window[3];
+      for (int index = 2; index < 5; index++) begin
+        window[index] <= 8'h00;
+      end
+    end else if (busy && step == 5'(OMEGA_STEP + 1)) begin
+      auxiliary[1] <= discrepancy;
+      auxiliary[0] <= scaled_term[0];
+    end
+
+    // Forney pick loads alpha^-j, alpha^-2j, alpha^-3j into the window
+    if (pick) begin
+      window[0] <= 8'h00;
+      window[1] <= 8'h00;
+      window[2] <= pick_power[1];
+      window[3] <= pick_power[2];
+      window[4] <= pick_power[3];
+      pick_position <= pick_index;
+    end
+  end
+
+  // search and Forney registers
+  always_ff @(posedge clk) begin
+    if (bm_phase) begin
+      for (int term = 1; term < 5; term++) begin
+        chien[term] <= locator_next[term];
+      end
+    end else begin
+      for (int term = 1; term < 5; term++) begin
+        chien[term] <= gf_mul(chien[term], NEGATIVE_POWER[8 * ((term * SEARCH_WIDTH) % 255) +: 8]);
+      end
+    end
+
+    if (start && !busy) begin
+      root_map <= '0;
+      roots <= 3'd0;
+      written <= 3'd0;
+    end else begin
+      root_map <= (root_map & ~(pick ? pick_select : '0)) | found_map;
+      roots <= roots + lane_count;
+      written <= written_next;
+    end
+
+    // evaluate: Omega(X^-1) and the odd part of Lambda(X^-1)
+    divide_position <= pick_position;
+    divide_numerator <= discrepancy ^ auxiliary[0];
+    divide_denominator <= scaled_term[1] ^ scaled_term[3];
+
+    if (divide_valid) begin
+      position[6 * written[1:0] +: 6] <= divide_position;
+      value[8 * written[1:0] +: 8] <= error_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,45 @@
+include = "signoff/menard_codec.limits.toml"
+design = "designs/menard_codec.json"
+
+[files]
+synth = "build/menard_codec/1_synth.v"
+odb = "build/menard_codec/6_final.odb"
+gds = "build/menard_codec/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/menard_codec.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/menard_codec.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+# partition budgets: the top's plus 120 ps of port buffer, clamp and wire
+[[timing.port]]
+name = ["dfi*"]
+modes = ["func"]
+input_ns = [0.02, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["line*", "err_*", "idle", "rst_n"]
+modes = ["func"]
+input_ns = [0.02, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ring: 2 ns inside each side leaves the top 4 ns between neighbouring partitions
+[[timing.port]]
+name = ["ring_in*", "ring_out*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.02, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
