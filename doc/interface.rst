@@ -381,8 +381,9 @@ Partition registers
 
 The staged registers live in `ring_clk`. A write of ``CTRL`` starts a handshake
 into `clk`, which copies what the command needs. While it is in progress
-(``STATUS.BUSY``), a write to ``CTRL`` or to any staged register is refused with
-NACK and has no effect, so the copied values are stable. A handshake takes at
+(``STATUS.BUSY``), every write to the partition is refused with NACK and has no
+effect, so the copied values are stable. The decision is taken on the header
+byte, before the address is known. Reads are never refused. A handshake takes at
 most 8 `ring_clk` cycles. ``STATUS`` and ``BIST`` show the `clk` domain's state at
 most 8 `ring_clk` cycles old.
 
@@ -390,7 +391,7 @@ most 8 `ring_clk` cycles old.
 address             access  reset     content
 ==================  ======  ========  ===================================================================
 ``0x00`` ID         R       ``0xC0``  partition identifier
-``0x01`` CTRL       W       -         a command, exactly one bit set (else NACK): bit 0 CONFIGURE,
+``0x01`` CTRL       W       -         a command, exactly one bit set (else ignored): bit 0 CONFIGURE,
                                       bit 1 COMMIT, bit 2 BIST_START; reads ``0x00``
 ``0x02`` STATUS     R       ``0x00``  bit 0 CONFIGURED, bit 1 IDLE, bit 2 DRAINING, bit 3 BUSY,
                                       bit 4 UNPAIRED (sticky until core reset)
@@ -446,7 +447,12 @@ address             access  reset     content
                                       bit 7 valid
 ==================  ======  ========  ===================================================================
 
-Snapshot registers read ``0x00`` until the first freeze after a core reset.
+Snapshot registers read ``0x00`` until the first freeze after a core reset, and
+while a freeze is in progress (``LOG_CTRL.READY`` low). A snapshot read during a
+core reset may return zero or the new, empty snapshot. ``LOG_DROPPED`` and
+``LOG_OVERWRITTEN`` saturate at ``0xFFFF`` like the counters. ``POWER`` takes a new
+value once it has been stable for two `ring_clk` samples, so a state that lasts
+only a few `clk` cycles may never be seen there.
 
 Power
 -----
@@ -458,7 +464,7 @@ Sequencer states
 code   state           outputs and exit
 =====  ==============  ===============================================================================
 0      RUN             clamps open, clocks on. Exit when `ctl_park_req` is high
-1      WAIT_IDLE       exit when every partition's `idle` is high
+1      WAIT_IDLE       exit when every partition's `idle` is high and all segments are switched in
 2      BYPASS          asks the ring node to bypass all segments; exit on its acknowledge
 3      CLAMP           clamps close, then partition resets assert, then clocks stop (4 cycles)
 4      POWER_OFF       `vreg_mc_en` low; exit when synchronized `vreg_mc_good` is low

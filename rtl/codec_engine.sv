@@ -23,6 +23,7 @@ module codec_engine #(
   localparam int CHUNKS = (SYMBOLS + SEARCH_WIDTH - 1) / SEARCH_WIDTH;
   localparam int OMEGA_STEP = 8;
   localparam int SEARCH_END = OMEGA_STEP + CHUNKS;
+  localparam int LAST_STEP = (SEARCH_END > OMEGA_STEP + 2) ? SEARCH_END : OMEGA_STEP + 2;
 
   function automatic logic [2047:0] inverse_table();
     logic [2047:0] table_bits;
@@ -57,11 +58,26 @@ module codec_engine #(
   localparam logic [2047:0] INVERSE = inverse_table();
   localparam logic [2039:0] NEGATIVE_POWER = negative_power_table();
 
+  function automatic logic [SYMBOLS-1:0] index_mask(input int bit_index);
+    logic [SYMBOLS-1:0] mask;
+    for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+      mask[symbol] = ((symbol >> bit_index) & 1) == 1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [SYMBOLS-1:0] power_mask(input int power, input int bit_index);
+    logic [SYMBOLS-1:0] mask;
+    for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+      mask[symbol] = NEGATIVE_POWER[8 * ((power * symbol) % 255) + bit_index];
+    end
+    return mask;
+  endfunction
+
   // control
   logic        busy;
   logic [4:0]  step;
   logic [3:0]  degree;
-  logic [2:0]  roots;
   logic [2:0]  written;
   logic        pick_valid;
   logic        divide_valid;
@@ -134,10 +150,8 @@ module codec_engine #(
 
   // Chien search over one chunk
   logic [SEARCH_WIDTH-1:0] lane_root;
-  logic [2:0]              lane_count;
 
   always_comb begin
-    lane_count = 3'd0;
     for (int lane = 0; lane < SEARCH_WIDTH; lane++) begin
       logic [7:0] sum;
       sum = locator[0];
@@ -145,7 +159,6 @@ module codec_engine #(
         sum = sum ^ gf_mul(chien[term], NEGATIVE_POWER[8 * ((term * lane) % 255) +: 8]);
       end
       lane_root[lane] = searching && sum == 8'h00 && (int'(chunk) * SEARCH_WIDTH + lane < SYMBOLS);
-      lane_count = lane_count + 3'(lane_root[lane]);
     end
   end
 
@@ -159,29 +172,31 @@ module codec_engine #(
   end
 
   // Forney pick: lowest marked root and its powers alpha^-kj
+  logic [SYMBOLS-1:0] lower_marked;
   logic [SYMBOLS-1:0] pick_select;
   logic               pick;
   logic [5:0]         pick_index;
   logic [7:0]         pick_power [1:3];
 
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    pick_index = 6'd0;
-    for (int power = 1; power < 4; power++) begin
-      pick_power[power] = 8'h00;
+    lower_marked = root_map << 1;
+    for (int shift = 1; shift < SYMBOLS; shift = 2 * shift) begin
+      lower_marked = lower_marked | (lower_marked << shift);
     end
-    for (int bit_index = 0; bit_index < SYMBOLS; bit_index++) begin
-      pick_select[bit_index] = root_map[bit_index] && !seen;
-      seen = seen || root_map[bit_index];
-      if (pick_select[bit_index]) begin
-        pick_index = pick_index | 6'(bit_index);
-        for (int power = 1; power < 4; power++) begin
-          pick_power[power] = pick_power[power] | NEGATIVE_POWER[8 * ((power * bit_index) % 255) +: 8];
-        end
-      end
+    pick_select = root_map & ~lower_marked;
+    pick = busy && step > 5'(OMEGA_STEP) && root_map != '0;
+  end
+
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : gen_pick_index
+    localparam logic [SYMBOLS-1:0] MASK = index_mask(bit_index);
+    assign pick_index[bit_index] = |(pick_select & MASK);
+  end
+
+  for (genvar power = 1; power < 4; power++) begin : gen_pick_power
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_bit
+      localparam logic [SYMBOLS-1:0] MASK = power_mask(power, bit_index);
+      assign pick_power[power][bit_index] = |(pick_select & MASK);
     end
-    pick = busy && step > 5'(OMEGA_STEP) && seen;
   end
 
   // Forney divide
@@ -190,6 +205,8 @@ module codec_engine #(
   assign error_value = gf_mul(divide_numerator, INVERSE[8 * divide_denominator +: 8]);
 
   // completion
+  // Lambda has degree at most L, so it never has more than L roots. The decode therefore fails when
+  // the search is over and every marked root has been divided before L results were written.
   logic       finish;
   logic       finish_fail;
   logic [2:0] written_next;
@@ -202,11 +219,11 @@ module codec_engine #(
     if (busy && step == 5'(OMEGA_STEP) && degree > 4'd4) begin
       finish = 1'b1;
       finish_fail = 1'b1;
-    end else if (busy && step == 5'(SEARCH_END) && 4'(roots) != degree) begin
+    end else if (busy && step >= 5'(SEARCH_END) && 4'(written_next) == degree) begin
+      finish = 1'b1;
+    end else if (busy && step >= 5'(SEARCH_END) && root_map == '0 && !pick_valid && !divide_valid) begin
       finish = 1'b1;
       finish_fail = 1'b1;
-    end else if (busy && step == 5'(SEARCH_END) && 4'(written_next) == degree) begin
-      finish = 1'b1;
     end
   end
 
@@ -241,7 +258,7 @@ module codec_engine #(
         pick_valid <= 1'b0;
         divide_valid <= 1'b0;
       end else if (busy) begin
-        if (step != 5'(SEARCH_END)) begin
+        if (step != 5'(LAST_STEP)) begin
           step <= step + 5'd1;
         end
         pick_valid <= pick;
@@ -345,11 +362,9 @@ module codec_engine #(
 
     if (start && !busy) begin
       root_map <= '0;
-      roots <= 3'd0;
       written <= 3'd0;
     end else begin
       root_map <= (root_map & ~(pick ? pick_select : '0)) | found_map;
-      roots <= roots + lane_count;
       written <= written_next;
     end
 

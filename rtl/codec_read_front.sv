@@ -49,6 +49,14 @@ module codec_read_front
     return mask;
   endfunction
 
+  function automatic logic [SYMBOLS-1:0] index_mask(input int bit_index);
+    logic [SYMBOLS-1:0] mask;
+    for (int position = 0; position < SYMBOLS; position++) begin
+      mask[position] = ((position >> bit_index) & 1) == 1;
+    end
+    return mask;
+  endfunction
+
   // stage 1: capture at the pins
   logic [319:0] st1_data;
   logic         st1_valid;
@@ -179,13 +187,14 @@ module codec_read_front
     for (int index = 0; index < CHECK_SYMBOLS; index++) begin
       syndrome[index] = st3_syndrome[8 * index +: 8];
     end
-    match_position = 6'd0;
     for (int position = 0; position < SYMBOLS; position++) begin
       position_match[position] = scaled_first[position % 4] == scaled_second[position / 4];
-      if (position_match[position]) begin
-        match_position = match_position | 6'(position);
-      end
     end
+  end
+
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : gen_match_position
+    localparam logic [SYMBOLS-1:0] MASK = index_mask(bit_index);
+    assign match_position[bit_index] = |(position_match & MASK);
   end
 
   // rank-one check

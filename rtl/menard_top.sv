@@ -262,6 +262,7 @@ module menard_top (
   logic [PARTITIONS-1:0][SCAN_CHAINS-1:0]  chain_out;
 
   // clamp controls
+  logic                                    partition_open;
   logic                                    core_clamp_open;
   logic [PARTITIONS-1:0]                   ring_clamp_open;
   logic [PARTITIONS-1:0]                   segment_clamp_open;
@@ -304,6 +305,10 @@ module menard_top (
   );
 
   assign part_rst_n = {PARTITIONS{core_rst_n & ~part_reset}};
+
+  // The synchronized reset closes the clamps and request gates in its own first cycle,
+  // because the partitions' registered readies stay high until their first reset edge.
+  assign partition_open = clamp_open & core_rst_n;
 
   // subchannel 0 ports
   assign port_in[0].dfi_rddata = dfi0_rddata;
@@ -482,14 +487,18 @@ module menard_top (
   assign port_in[7].line_wr_issue_slot = line7_wr_issue_slot;
 
   // request gates
-  always_comb begin
-    for (int k = 0; k < PARTITIONS; k++) begin
-      part_in[k] = port_in[k];
-      part_in[k].line_rd_req_valid = port_in[k].line_rd_req_valid & clamp_open;
-      part_in[k].line_rd_ready = port_in[k].line_rd_ready & clamp_open;
-      part_in[k].line_wr_valid = port_in[k].line_wr_valid & clamp_open;
-      part_in[k].line_wr_issue_valid = port_in[k].line_wr_issue_valid & clamp_open;
-    end
+  for (genvar k = 0; k < PARTITIONS; k++) begin : g_request
+    assign part_in[k].dfi_rddata = port_in[k].dfi_rddata;
+    assign part_in[k].dfi_rddata_valid = port_in[k].dfi_rddata_valid;
+    assign part_in[k].line_rd_req_valid = port_in[k].line_rd_req_valid & partition_open;
+    assign part_in[k].line_rd_req_addr = port_in[k].line_rd_req_addr;
+    assign part_in[k].line_rd_req_tag = port_in[k].line_rd_req_tag;
+    assign part_in[k].line_rd_ready = port_in[k].line_rd_ready & partition_open;
+    assign part_in[k].line_wr_valid = port_in[k].line_wr_valid & partition_open;
+    assign part_in[k].line_wr_slot = port_in[k].line_wr_slot;
+    assign part_in[k].line_wr_data = port_in[k].line_wr_data;
+    assign part_in[k].line_wr_issue_valid = port_in[k].line_wr_issue_valid & partition_open;
+    assign part_in[k].line_wr_issue_slot = port_in[k].line_wr_issue_slot;
   end
 
   // partition clock gates
@@ -822,7 +831,7 @@ module menard_top (
     .scan_out            (chain_out_raw[7])
   );
   // clamps
-  assign core_clamp_open = clamp_open | test_mode;
+  assign core_clamp_open = partition_open | test_mode;
   assign segment_clamp_open = ring_clamp_open | {PARTITIONS{test_mode}};
 
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_clamp

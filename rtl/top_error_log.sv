@@ -96,6 +96,8 @@ module top_error_log (
   logic [13:0]                  read_entry_data;
   logic                         read_entry_valid;
   logic [2:0]                   read_partition;
+  logic [15:0]                  read_corrected;
+  logic [15:0]                  read_poisoned;
 
   // capture reports
   always_ff @(posedge clk) begin
@@ -334,6 +336,8 @@ module top_error_log (
   assign read_entry_data = snapshot_entry[read_entry];
   assign read_entry_valid = ({1'b0, read_entry} < snapshot_count);
   assign read_partition = 3'(read_addr[5:2] - 4'd4);
+  assign read_corrected = snapshot_corrected[read_partition];
+  assign read_poisoned = snapshot_poisoned[read_partition];
 
   always_comb begin
     read_data = 8'h00;
@@ -346,10 +350,10 @@ module top_error_log (
         end
       end else if (read_addr >= 8'h10 && read_addr <= 8'h2F) begin
         case (read_addr[1:0])
-          2'd0: read_data = snapshot_corrected[read_partition][7:0];
-          2'd1: read_data = snapshot_corrected[read_partition][15:8];
-          2'd2: read_data = snapshot_poisoned[read_partition][7:0];
-          default: read_data = snapshot_poisoned[read_partition][15:8];
+          2'd0: read_data = read_corrected[7:0];
+          2'd1: read_data = read_corrected[15:8];
+          2'd2: read_data = read_poisoned[7:0];
+          default: read_data = read_poisoned[15:8];
         endcase
       end else begin
         case (read_addr)

@@ -38,18 +38,19 @@ module top_sequencer (
   } sequencer_state_t;
 
   localparam int CLAMP_STEPS = 4;
+  localparam int STEP_WIDTH = $clog2(WAKE_RESET_CYCLES);
 
-  sequencer_state_t current_state;
-  sequencer_state_t next_state;
-  logic [3:0]       step;
-  logic             step_last;
-  logic             power_good;
-  logic             segments_in;
-  logic             next_clamp_open;
-  logic             next_part_reset;
-  logic             next_clocks_on;
-  logic             next_vreg_mc_en;
-  logic             next_segments_in_req;
+  sequencer_state_t      current_state;
+  sequencer_state_t      next_state;
+  logic [STEP_WIDTH-1:0] step;
+  logic                  step_last;
+  logic                  power_good;
+  logic                  segments_in;
+  logic                  next_clamp_open;
+  logic                  next_part_reset;
+  logic                  next_clocks_on;
+  logic                  next_vreg_mc_en;
+  logic                  next_segments_in_req;
 
   // asynchronous inputs
   lib_sync2 u_power_good_sync (
@@ -67,8 +68,8 @@ module top_sequencer (
   // step limits
   always_comb begin
     case (current_state)
-      CLAMP:   step_last = (step == 4'(CLAMP_STEPS - 1));
-      RESET:   step_last = (step == 4'(WAKE_RESET_CYCLES - 1));
+      CLAMP:   step_last = (step == STEP_WIDTH'(CLAMP_STEPS - 1));
+      RESET:   step_last = (step == STEP_WIDTH'(WAKE_RESET_CYCLES - 1));
       default: step_last = 1'b0;
     endcase
   end
@@ -138,13 +139,13 @@ module top_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_state <= POWER_ON;
-      step <= 4'd0;
+      step <= '0;
     end else begin
       current_state <= next_state;
       if (next_state != current_state) begin
-        step <= 4'd0;
+        step <= '0;
       end else begin
-        step <= step + 4'd1;
+        step <= step + 1'b1;
       end
     end
   end
@@ -176,7 +177,7 @@ module top_sequencer (
           next_part_reset = 1'b0;
           next_clocks_on = 1'b1;
         end else begin
-          next_clocks_on = (step < 4'd2);
+          next_clocks_on = (step < STEP_WIDTH'(2));
         end
       end
       POWER_OFF, PARKED: begin
