@@ -151,7 +151,8 @@ run is recorded in ``runs/``.
      - With lines held in stages 7 and 8 by a stall and the buffer empty, a
        bypassing line overwrote stage 7.
      - minor
-     - Bypass only when the buffer and stage 7 are both empty.
+     - No bypass at all: every line is written to the buffer and read back,
+       which already gives the latency of 8.
      - ``+test=slots`` (line-side stall patterns)
    * - F16
      - `vreg_mc_en` was a scan flop's output, so scan shift toggled the

@@ -262,7 +262,7 @@ Request ready
 - the partition's core reset is asserted, or it is in the ``DRAIN_CYCLES`` after reset;
 - the partition is not configured, or a BIST run is active;
 - ``READ_INFLIGHT_MAX`` requests are outstanding (accepted and not yet decoded);
-- the syndrome queue holds a line, or an engine is busy;
+- the syndrome queue holds a line, an engine is busy, or both result queue entries are full;
 - the read-line buffer has no more free slots than requests are outstanding.
 
 At the top the clamps hold it low while the partition is clamped.

@@ -78,7 +78,7 @@ stage  cycle   work
 3      n + 3   syndromes S\ :sub:`0` to S\ :sub:`7` complete
 4      n + 4   single-symbol locate over the 40 positions, error class
 5      n + 5   fast correction, line assembly, request pairing, region lookup, poison decision
-6      n + 6   read-line buffer write, or bypass when the buffer and stage 7 are empty
+6      n + 6   read-line buffer write of every line
 7      n + 7   buffer read, with any multi-symbol correction XORed in
 8      n + 8   line-side output register, `line_rd_valid`
 =====  ======  ===========================================================================
@@ -92,10 +92,15 @@ pins. Stage 2 therefore forms partial sums near the pins of each device group
 If the bundle cannot be closed in two stages, a third is added, and the latency
 becomes 9.
 
-The fast path in stage 4 takes the ratio S\ :sub:`1`/S\ :sub:`0` as a log-table
-lookup, checks that every later syndrome follows the same ratio and that the
-position is below 40, and gives the class (clean, single or multiple) with the
-position and value. Stage 5 XORs the value into the one data byte, or into no
+The fast path in stage 4 finds the position without a division. Writing
+j = 4k + r, it compares α\ :sup:`r` S\ :sub:`0` with α\ :sup:`-4k` S\ :sub:`1`,
+which takes 14 constant multipliers and 40 byte compares rather than 40
+multipliers. The later syndromes are checked with
+S\ :sub:`i` S\ :sub:`i+2` = S\ :sub:`i+1`\ :sup:`2`, six general multipliers and
+cheap squarings, which with S\ :sub:`0` and S\ :sub:`1` nonzero is exactly the
+interface's single-error condition. A log-table route would cost about as many
+cells and over 30 gate levels in series. Stage 4 gives the class (clean, single
+or multiple) with the position and value. Stage 5 XORs the value into the one data byte, or into no
 byte for a check position, but the event is still reported.
 
 The request FIFO holds the addresses and tags of accepted read requests, and
@@ -139,8 +144,11 @@ Results wait in a small result queue (two entries) in line order, and
 stage 7 XORs them into the slot's data as it is read. An engine starts only when the result queue has room, so a stalled line side
 only slows the engines. A codeword that the engine cannot correct is
 delivered as received, and the line is poisoned. While the syndrome queue holds
-a line or an engine is busy, `line_rd_req_ready` is low, and the reads still in
-flight go on arriving into their slots.
+a line, an engine is busy or the result queue is full, `line_rd_req_ready` is
+low, and the reads still in flight go on arriving into their slots. The last
+condition keeps a pending line from waiting in the syndrome queue behind a full
+result queue while 16 more reads arrive, which would need a seventeenth
+entry.
 
 Read-line buffer
 ~~~~~~~~~~~~~~~~
@@ -149,11 +157,14 @@ The buffer is two ``fakeram7_64x256`` macros side by side, 64 slots of 512
 bits, one macro for each codeword. Slots are taken in arrival order and
 released in order, so lines leave on the line side in DFI order. The macros are
 single-ported, and a line takes two DFI cycles, so a stage 6 write and a stage
-7 read share every pair of cycles. When the buffer and stage 7 are both empty, a
-line that is not pending also passes straight from stage 6 to stage 7, and its
-slot is released at once. This bypass is what makes the uncontended latency 8.
-A line in stage 7 or 8 that the line side does not take stays there, and a new
-line then goes through the buffer.
+7 read share every pair of cycles. Every line goes through the buffer, even
+when it is empty: the write in stage 6 and the read in stage 7 already give the
+latency of 8, so a bypass would save no cycle. This also removes the hazard of
+review finding F15, where a bypassing line overwrote one held in stage 7. As
+soon as the output register holds a line, the next slot is read, so a line can
+follow in the cycle after the line side takes one. The macro's clock is gated
+while idle, so its output holds that line until it is needed. A write in
+between cancels the early read, and the slot is read again.
 
 `line_rd_req_ready` is low while the buffer has no more free slots than reads
 are outstanding, so every read in flight always has a slot however long the

@@ -441,23 +441,33 @@ module codec_read_back
   // Request ready from next-cycle counts. The engines also hold reads off while
   // the result queue is full, because a pending line that cannot start would
   // leave room for one line fewer than the outstanding reads in the queue.
-  logic [4:0] request_count_next;
+  // The ready is worked out for both values of this cycle's push and selected
+  // by it last, because line_rd_req_valid arrives late from the controller.
+  logic [4:0] request_count_kept;
   logic [4:0] syndrome_count_next;
   logic [1:0] result_count_next;
   logic [6:0] used_count_next;
   logic       engines_busy_next;
+  logic       queues_allow;
+  logic       ready_if_kept;
+  logic       ready_if_pushed;
   logic       request_ready_next;
 
-  assign request_count_next = request_count + 5'(request_push) - 5'(request_pop);
+  assign request_count_kept = request_count - 5'(request_pop);
   assign syndrome_count_next = syndrome_count + 5'(syndrome_push) - 5'(engine_start);
   assign result_count_next = result_count + 2'(result_push) - 2'(result_pop);
   assign used_count_next = used_count + 7'(line_decode) - 7'(output_load);
   assign engines_busy_next = engine_start | (engines_busy & ~result_push);
-  assign request_ready_next = run & drain_ending
-                              & (request_count_next != 5'(READ_INFLIGHT_MAX))
-                              & (syndrome_count_next == '0) & ~engines_busy_next
-                              & (result_count_next != 2'(RESULT_DEPTH))
-                              & ((8'(used_count_next) + 8'(request_count_next)) < 8'(READ_BUFFER_SLOTS));
+  assign queues_allow = run & drain_ending
+                        & (syndrome_count_next == '0) & ~engines_busy_next
+                        & (result_count_next != 2'(RESULT_DEPTH));
+  assign ready_if_kept = queues_allow
+                         & (request_count_kept != 5'(READ_INFLIGHT_MAX))
+                         & ((8'(used_count_next) + 8'(request_count_kept)) < 8'(READ_BUFFER_SLOTS));
+  assign ready_if_pushed = queues_allow
+                           & ((request_count_kept + 5'd1) != 5'(READ_INFLIGHT_MAX))
+                           & ((8'(used_count_next) + 8'(request_count_kept) + 8'd1) < 8'(READ_BUFFER_SLOTS));
+  assign request_ready_next = request_push ? ready_if_pushed : ready_if_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
