@@ -10,7 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
 export FLOW_HOME
+
+all: place-codec
 
 BUILD := build
 KIT_LIB_DIR := $(BUILD)/kit
@@ -41,7 +44,7 @@ define stage
 	  rm -f $$stamp; \
 	  echo "$(1): running, log in $(CODEC_DIR)/logs/$(1).log"; \
 	  start=$$(date +%s); \
-	  $(4) || exit 1; \
+	  $(4) || { echo "$(1): failed"; tail -n 5 $(CODEC_DIR)/logs/$(1).log; exit 1; }; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
 	  echo "$$hash" > $$stamp; \
 	fi
@@ -62,11 +65,10 @@ endif
 CODEC_ENV := DESIGN=$(CODEC) BUILD_DIR=$(CODEC_DIR) SDC_FILE=$(CODEC_SDC)
 CODEC_SYNTH_INPUTS := flow/synth.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl $(CODEC_RTL)
 CODEC_FLOORPLAN_INPUTS := flow/common/floorplan.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
-  flow/$(CODEC)/floorplan.tcl scripts/insert_scan.tcl $(CODEC_SDC) $(CODEC_DIR)/1_synth.v
-CODEC_PLACE_INPUTS := flow/common/place.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
-  scripts/insert_scan.tcl $(CODEC_SDC) $(CODEC_DIR)/2_floorplan.odb
-
-all: place-codec
+  flow/$(CODEC)/floorplan.tcl scripts/insert_scan.tcl $(CODEC_DIR)/1_synth.v
+CODEC_PLACE_INPUTS := flow/common/place.tcl flow/common/report.tcl flow/common/picture.py \
+  flow/common/kit.tcl flow/$(CODEC)/setup.tcl scripts/insert_scan.tcl $(CODEC_SDC) \
+  $(CODEC_DIR)/2_floorplan.odb
 
 synth-codec: kit
 	$(call stage,1_synth,$(CODEC_DIR)/1_synth.v,$(CODEC_SYNTH_INPUTS), \
@@ -76,12 +78,17 @@ synth-codec: kit
 floorplan-codec: synth-codec
 	$(call stage,2_floorplan,$(CODEC_DIR)/2_floorplan.odb,$(CODEC_FLOORPLAN_INPUTS), \
 	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(CODEC_DIR)/logs/2_floorplan.log flow/common/floorplan.tcl > /dev/null)
+	  flow/common/floorplan.tcl > $(CODEC_DIR)/logs/2_floorplan.log 2>&1)
+
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_64x256.lef)
 
 place-codec: floorplan-codec
 	$(call stage,3_place,$(CODEC_DIR)/3_place.odb,$(CODEC_PLACE_INPUTS), \
 	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(CODEC_DIR)/logs/3_place.log flow/common/place.tcl > /dev/null)
+	  flow/common/place.tcl > $(CODEC_DIR)/logs/3_place.log 2>&1 && \
+	  $(LAYOUT_PYTHON) flow/common/picture.py $(CODEC_DIR)/3_place.def $(CODEC_DIR)/3_place.png $(KIT_LEFS))
 
 check-codec: place-codec
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \

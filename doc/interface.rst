@@ -335,8 +335,11 @@ A write of ``LOG_CTRL.FREEZE`` over the ring takes a snapshot of the counters,
 the log and its pointers. The ring reads the snapshot, never the live log, so a
 read is consistent however busy the partitions are. ``LOG_CTRL.READY`` is set
 once the snapshot is taken. Counting and logging go on during a snapshot. A
-core reset clears the counters, the log and the snapshot. A ring reset alone
-clears ``LOG_CTRL.READY`` and nothing else.
+core reset clears the counters, the log, the snapshot and `ctl_err_irq`. A
+ring reset alone clears ``LOG_CTRL.READY`` and nothing else: the counters and
+the log keep counting, and the snapshot reads ``0x00`` until the host writes
+FREEZE again. A second FREEZE clears ``LOG_CTRL.READY`` until its new snapshot
+is taken.
 
 When two partitions report distinct events in the same cycle, both are counted
 and both are stored, one cycle apart, in round-robin order.
@@ -362,7 +365,9 @@ bit 4    NACK: the target refused the packet or is bypassed
 3 to 0   HOP: node number, 0 for the top's node and 1 to 8 for partitions 0 to 7
 =======  =================================================================
 
-The host sends DONE and NACK low. A node that sees a header with DONE low and
+The host sends DONE and NACK low. Bytes that enter during a ring reset, or in
+the first `ring_clk` cycle after it, may be lost, but a packet is never split:
+it arrives whole or not at all. A node that sees a header with DONE low and
 HOP zero is the target: it sets DONE, performs the write or puts the register's
 value into the data byte of a read, and sets NACK if it refused. A node that sees
 DONE low and HOP nonzero decrements HOP. Packets with DONE set pass unchanged. A
@@ -372,8 +377,8 @@ it or to a read-only register is ignored without NACK.
 Each node, the top's and each partition's, delays the ring by exactly two
 `ring_clk` cycles. While a partition is bypassed, a node of the same delay in the
 top stands in for it: it decrements HOP as the partition would, and answers a
-packet addressed to the partition with DONE and NACK set. Node numbers therefore
-never change. With no segment bypassed or all segments bypassed, a byte takes 18
+packet addressed to the partition with DONE and NACK set and the data byte
+unchanged. Node numbers therefore never change. With no segment bypassed or all segments bypassed, a byte takes 18
 `ring_clk` cycles from `ring_in` to `ring_out`.
 
 Partition registers
@@ -405,7 +410,11 @@ address             access  reset     content
 ``0x20`` + 8r + 4   R/W     ``0x00``  REGION<r> MODE: bit 0 ENABLE, bit 1 DEVICE
 ==================  ======  ========  ===================================================================
 
-Staged registers read back what the ring wrote, not what is in force.
+Staged registers read back what the ring wrote, not what is in force. Bits that
+a register does not use (MODE bits 7 to 2) read zero. A CTRL write whose single
+set bit is not a command is ignored. CONFIGURE is accepted during the drain
+after a core reset and takes effect at once, but the readies still wait for the
+drain to end. The drain counts as not idle for BIST_START.
 
 ================  ==========================================================================
 command           effect in `clk`

@@ -1,5 +1,6 @@
 """Floorplan and scan targets of a placed partition (openroad -python)."""
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -41,8 +42,9 @@ with open(args.setup) as setup:
         expression = re.fullmatch(r"\[expr \{([0-9.+\-*/ ()]+)\}\]", value)
         settings[match.group(1)] = str(eval(expression.group(1))) if expression else value
 
-needed = ["core_utilization", "macro_halo", "max_routing_layer", "reserved_m6_fraction",
-          "reserved_m6_bands", "scan_core_clock", "scan_core_chains", "scan_ring_clock"]
+needed = ["core_utilization", "macro_halo", "read_sram_pattern", "write_sram_pattern",
+          "max_routing_layer", "reserved_m6_fraction", "reserved_m6_bands",
+          "scan_core_clock", "scan_core_chains", "scan_ring_clock"]
 missing = [name for name in needed if name not in settings]
 if missing:
     stop(f"{args.setup} lacks {', '.join(missing)}")
@@ -63,8 +65,8 @@ def um(value):
 
 # Utilization: standard cells, taps and SRAMs over the core area, fill and
 # decap left out. The core is sized for the target with allowances for scan,
-# taps and hold buffers; repair at placement moves it by a few points, so
-# 3 points either way are accepted.
+# taps and hold buffers. Repair at placement moves the figure by a few
+# points, so 3 points either way pass.
 target = float(settings["core_utilization"])
 used = 0
 for inst in block.getInsts():
@@ -80,10 +82,15 @@ check(abs(utilization - target) <= 0.03,
 # in the south-east corner facing west (R0), each pair stacked from the core's
 # bottom edge
 srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-read_srams = sorted((inst for inst in srams if "read_back" in inst.getName()),
-                    key=lambda inst: inst.getBBox().yMin())
-write_srams = sorted((inst for inst in srams if "write_path" in inst.getName()),
-                     key=lambda inst: inst.getBBox().yMin())
+
+
+def srams_under(pattern):
+    found = [inst for inst in srams if fnmatch.fnmatchcase(inst.getName(), pattern)]
+    return sorted(found, key=lambda inst: inst.getBBox().yMin())
+
+
+read_srams = srams_under(settings["read_sram_pattern"])
+write_srams = srams_under(settings["write_sram_pattern"])
 check(len(srams) == 4 and len(read_srams) == 2 and len(write_srams) == 2,
       f"{len(srams)} SRAMs, {len(read_srams)} read buffer, {len(write_srams)} write slots")
 halo = round(float(settings["macro_halo"]) * dbu)
@@ -100,6 +107,24 @@ for group, orient, corner in ((read_srams, "MY", "west"), (write_srams, "R0", "e
               and inst.getPlacementStatus() in ("FIRM", "LOCKED"),
               f"{inst.getName()} {inst.getOrient()} {inst.getPlacementStatus()} at "
               f"({um(box.xMin()):.2f}, {um(box.yMin()):.2f}), south-{corner} corner {orient}")
+
+# SRAM supplies: pins on VDD and VSS, and M4 to M5 vias of the grid on them
+for inst in srams:
+    box = inst.getBBox()
+    for supply in ("VDD", "VSS"):
+        iterm = inst.findITerm(supply)
+        net = iterm.getNet() if iterm else None
+        vias = 0
+        if net is not None:
+            for swire in net.getSWires():
+                for shape in swire.getWires():
+                    via = (shape.getTechVia() or shape.getBlockVia()) if shape.isVia() else None
+                    if (via is not None and via.getBottomLayer().getName() == "M4"
+                            and box.xMin() <= shape.xMin() and shape.xMax() <= box.xMax()
+                            and box.yMin() <= shape.yMin() and shape.yMax() <= box.yMax()):
+                        vias += 1
+        check(net is not None and net.getName() == supply and vias > 0,
+              f"{inst.getName()} {supply} on net {net.getName() if net else 'none'} with {vias} grid vias")
 
 # Keep-outs: no row and no cell within the halo of an SRAM
 def overlaps(box, x_low, y_low, x_high, y_high):
@@ -163,12 +188,19 @@ for names, side in ((dfi_read + dfi_write, "south"), (line_read + line_write + m
 if dfi_read and dfi_write and read_srams and write_srams:
     check(max(read.getBBox().xMax() for read in read_srams) < min(positions[name] for name in dfi_read)
           and max(positions[name] for name in dfi_read) < min(positions[name] for name in dfi_write)
-          and max(positions[name] for name in dfi_write) < min(write.getBBox().xMin() for write in write_srams),
+          and max(positions[name] for name in dfi_write)
+          < min(write.getBBox().xMin() for write in write_srams),
           "DFI read pins west of DFI write pins, both between the SRAMs")
 if line_read and line_write and middle:
     check(max(positions[name] for name in line_read) < min(positions[name] for name in middle)
           and max(positions[name] for name in middle) < min(positions[name] for name in line_write),
           "line read pins west, line write pins east, the rest between")
+places = {}
+for name in sides:
+    if name not in supplies:
+        places.setdefault((sides[name], positions[name], tuple(sorted(layers[name]))), []).append(name)
+shared = [names for names in places.values() if len(names) > 1]
+check(not shared, "every signal pin has a place of its own" + (f", not: {shared[:3]}" if shared else ""))
 wrong = [name for name in sides if name not in supplies and not layers[name] <= {"M4", "M5"}]
 check(not wrong, "signal pins on M4 or M5" + (f", not: {wrong[:5]}" if wrong else ""))
 wrong = [name for name in supplies if layers[name] != {"M6"}]
@@ -372,7 +404,8 @@ plain_flops = [inst.getName() for inst in block.getInsts()
 check(scan_flops and not plain_flops,
       f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan" +
       (f": {plain_flops[:5]}" if plain_flops else ""))
-unenabled = [inst.getName() for inst in scan_flops if not driven_from(inst.findITerm("SE").getNet(), "scan_en")]
+unenabled = [inst.getName() for inst in scan_flops
+             if not driven_from(inst.findITerm("SE").getNet(), "scan_en")]
 check(not unenabled, "scan_en drives every SE" + (f", not: {unenabled[:5]}" if unenabled else ""))
 
 core_chains = int(settings["scan_core_chains"])
@@ -389,7 +422,10 @@ for index in range(core_chains + 1):
     problem = None
     while True:
         found = reach(net, inverted)
-        if len(found) != 1:
+        if not found:
+            problem = f"stops after {len(chain)} flops, short of scan_out[{index}]"
+            break
+        if len(found) > 1:
             problem = f"branches to {len(found)} scan inputs after {len(chain)} flops"
             break
         kind, item, inverted = found[0]
@@ -407,7 +443,7 @@ for index in range(core_chains + 1):
     clock = settings["scan_ring_clock"] if index == core_chains else settings["scan_core_clock"]
     clocks = {clock_port(inst) for inst in chain}
     names = [inst.getName() for inst in chain]
-    unpaired = [names[position] for position in range(len(chain)) if "stage1" in names[position]
+    unpaired = [names[position] for position in range(len(chain)) if names[position].endswith(".stage1_reg")
                 and (position + 1 >= len(chain) or fed_flops(chain[position].findITerm("QN").getNet())
                      != [names[position + 1]])]
     if problem is None and clocks != {clock}:
@@ -416,12 +452,14 @@ for index in range(core_chains + 1):
         problem = "inverts the shifted data"
     if problem is None and unpaired:
         problem = f"first stages not followed by their second stage: {unpaired[:3]}"
-    check(problem is None, f"chain {index} on {clock}: {len(chain)} flops" + (f", {problem}" if problem else ""))
+    check(problem is None,
+          f"chain {index} on {clock}: {len(chain)} flops" + (f", {problem}" if problem else ""))
     if index < core_chains:
         lengths.append(len(chain))
 check(len(on_chain) == len(scan_flops), f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain")
 if lengths:
-    check(min(lengths) > 0 and max(lengths) - min(lengths) <= 2, f"core chains of {min(lengths)} to {max(lengths)} flops")
+    check(min(lengths) > 0 and max(lengths) - min(lengths) <= 2,
+          f"core chains of {min(lengths)} to {max(lengths)} flops")
 
 print("check_floorplan: " + ("FAIL" if failures else "PASS"))
 sys.exit(1 if failures else 0)

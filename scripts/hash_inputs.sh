@@ -1,6 +1,5 @@
 #!/bin/sh
-# Content hash of a stage's inputs: every named file, its path and its bytes.
-# Usage: hash_inputs.sh FILE... ; prints one sha256, fails on a missing file.
+# Content hash of the named files, for the stage stamps in the Makefile
 set -eu
 
 if [ "$#" -eq 0 ]; then

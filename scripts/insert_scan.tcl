@@ -134,7 +134,7 @@ proc scan_units {block flops} {
   set paired {}
   foreach inst $flops {
     set name [$inst getName]
-    if {[string match *stage1* $name]} {
+    if {[string match *.stage1_reg $name]} {
       set second [scan_fed_flops [[$inst findITerm QN] getNet]]
       if {[llength $second] != 1 || ![dict exists $members [[lindex $second 0] getName]]} {
         error "scan: $name feeds [llength $second] flops, not one second stage on its clock"
@@ -145,7 +145,7 @@ proc scan_units {block flops} {
   }
   foreach inst $flops {
     set name [$inst getName]
-    if {![string match *stage1* $name] && ![dict exists $paired $name]} {
+    if {![string match *.stage1_reg $name] && ![dict exists $paired $name]} {
       lappend units [list {*}[scan_centre $inst] $inst]
     }
   }
@@ -229,7 +229,8 @@ proc scan_join {block index flops report} {
   set last [lindex $flops end]
 
   if {[llength $flops] % 2 == 1} {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] "scan_out_inverter_$index"]
+    set master [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
+    set inverter [odb::dbInst_create $block $master "scan_out_inverter_$index"]
     lassign [scan_centre $last] x y
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
@@ -237,7 +238,7 @@ proc scan_join {block index flops report} {
     set previous [scan_output_net $block $inverter Y]
   }
 
-  # The RTL ties scan_out low; that tie goes
+  # RTL tie-off of scan_out dropped
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
@@ -288,5 +289,6 @@ proc scan_stitch_chains {core_clock core_chains ring_clock report_file} {
   }
   scan_join $block $index [scan_order [scan_units $block $ring_flops] $band] $report
   close $report
-  puts "scan: [llength $core_flops] flops on $core_chains chains of $core_clock, [llength $ring_flops] on one of $ring_clock"
+  puts "scan: [llength $core_flops] flops on $core_chains chains of $core_clock,\
+    [llength $ring_flops] on one of $ring_clock"
 }

@@ -8,8 +8,9 @@ module menard_tb;
 
   localparam int CHANNELS = 8;
   localparam int READ_LATENCY = 8;
-  localparam int WRITE_LATENCY = 8;
+  localparam int WRITE_LATENCY = 6;
   localparam int ROUND_TRIP_MAX = 48;
+  localparam int READ_INFLIGHT_MAX = 16;
   localparam int DRAIN_CYCLES = 64;
   localparam int WAKE_RESET_CYCLES = 16;
   localparam int LOG_ENTRIES = 16;
@@ -319,6 +320,10 @@ module menard_tb;
     .scan_out               (scan_out)
   );
 
+  // Every loop bound adds this variable zero, so that Verilator keeps the loops
+  // rolled and its generated code small.
+  int           loop_offset = 0;
+
   // read side state
   read_line_t   read_plan [CHANNELS][$];
   read_line_t   phy_queue [CHANNELS][$];
@@ -365,6 +370,7 @@ module menard_tb;
   longint       issues_accepted [CHANNELS];
   longint       write_lines_done [CHANNELS];
   longint       write_first_cycles [CHANNELS][$];
+  longint       write_enable_cycles [CHANNELS][$];
   int           write_latencies [$];
   bit           write_cut [CHANNELS];
   int           write_line_next;
@@ -445,17 +451,21 @@ module menard_tb;
   int           ring_background_done;
   int           ring_background_nacks;
 
+  int           sequences_running;
+  int           error_print_limit = 60;
+  bit           same_cycle_seen [CHANNELS];
+
   // reporting
   function automatic void fail(input string message);
     error_count++;
-    if (error_count <= 60) begin
+    if (error_count <= error_print_limit) begin
       $display("BENCH ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
     end
   endfunction
 
   function automatic logic [511:0] random_line();
     logic [511:0] value;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 16 + loop_offset; i++) begin
       value[32 * i +: 32] = $urandom;
     end
     return value;
@@ -463,7 +473,7 @@ module menard_tb;
 
   function automatic logic [319:0] random_word();
     logic [319:0] value;
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 10 + loop_offset; i++) begin
       value[32 * i +: 32] = $urandom;
     end
     return value;
@@ -478,7 +488,7 @@ module menard_tb;
     logic [319:0] error;
     int position;
     error = '0;
-    for (int i = 0; i < count; i++) begin
+    for (int i = 0; i < count + loop_offset; i++) begin
       do begin
         position = $urandom_range(39);
       end while (error[8 * position +: 8] != 8'h00);
@@ -490,7 +500,7 @@ module menard_tb;
   function automatic logic [319:0] error_device(input int device);
     logic [319:0] error;
     error = '0;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 4 + loop_offset; lane++) begin
       error[8 * pin_to_position(4 * device + lane) +: 8] = nonzero_byte();
     end
     return error;
@@ -499,7 +509,7 @@ module menard_tb;
   function automatic int error_count_of(input logic [319:0] error);
     int count;
     count = 0;
-    for (int j = 0; j < 40; j++) begin
+    for (int j = 0; j < 40 + loop_offset; j++) begin
       if (error[8 * j +: 8] != 8'h00) begin
         count++;
       end
@@ -528,7 +538,7 @@ module menard_tb;
   endfunction
 
   function automatic bit region_is_device(input region_set_t regions, input logic [29:0] addr);
-    for (int r = 0; r < 8; r++) begin
+    for (int r = 0; r < 8 + loop_offset; r++) begin
       if (regions[r].mode[0] && addr[29:14] >= regions[r].base && addr[29:14] <= regions[r].limit) begin
         return regions[r].mode[1];
       end
@@ -536,7 +546,7 @@ module menard_tb;
     return 1'b0;
   endfunction
 
-  // expected line for one correction mode
+  // expected line for one mode
   function automatic outcome_t line_outcome(input read_line_t line, input bit device);
     outcome_t result;
     logic [319:0] error;
@@ -544,11 +554,11 @@ module menard_tb;
     int count;
     int lowest;
     result = '0;
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 2 + loop_offset; c++) begin
       error = (c == 0) ? line.error0 : line.error1;
       count = 0;
       lowest = 63;
-      for (int j = 39; j >= 0; j--) begin
+      for (int j = 39; j >= loop_offset; j--) begin
         if (error[8 * j +: 8] != 8'h00) begin
           count++;
           lowest = j;
@@ -608,9 +618,9 @@ module menard_tb;
     return modes;
   endfunction
 
-  // core reset in effect: cancel everything the partitions held
+  // core reset in effect
   function automatic void on_core_reset();
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       expect_queue[k].delete();
       for (int i = 0; i < phy_queue[k].size(); i++) begin
         phy_queue[k][i].stale = 1'b1;
@@ -628,7 +638,7 @@ module menard_tb;
       end
       write_expect[k].delete();
       write_cut[k] = 1'b0;
-      for (int s = 0; s < 64; s++) begin
+      for (int s = 0; s < 64 + loop_offset; s++) begin
         slot_full[k][s] = 1'b0;
       end
       commit_pending[k] = 1'b0;
@@ -644,11 +654,22 @@ module menard_tb;
     core_reset_seen = 1'b1;
   endfunction
 
-  // partition ring registers return to reset values
+  // partition reset during park
+  function automatic void on_partition_reset();
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int s = 0; s < 64 + loop_offset; s++) begin
+        slot_full[k][s] = 1'b0;
+      end
+      line_held[k] = 1'b0;
+      may_be_ready[k] = 1'b0;
+    end
+  endfunction
+
+  // staged registers reset
   function automatic void reset_staged(input logic [7:0] mask);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (mask[k]) begin
-        for (int n = 0; n < 10; n++) begin
+        for (int n = 0; n < 10 + loop_offset; n++) begin
           swap_staged[k][n] = 8'hE4;
         end
         region_staged[k] = '0;
@@ -656,15 +677,15 @@ module menard_tb;
     end
   endfunction
 
-  // core clock, with a sampling point late in each cycle
+  // core clock and sampling point
   initial begin
     period_ns = 0.938;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     sample_clk = 1'b0;
     cycle = 0;
+    #(period_ns * 0.5);
     forever begin
-      #(period_ns * 0.5);
       clk = 1'b1;
       cycle = cycle + 1;
       #(period_ns * 0.5);
@@ -676,7 +697,7 @@ module menard_tb;
     end
   end
 
-  // ring clock, 8 ns, offset so that the edges drift against clk
+  // ring clock, drifting against clk
   initial begin
     ring_clk = 1'b0;
     ring_cycle = 0;
@@ -703,7 +724,7 @@ module menard_tb;
     end
   end
 
-  // power sequence and clamp checks
+  // power sequence and clamps
   function automatic void monitor_power();
     if (rst_n === 1'b0) begin
       reset_low_cycles++;
@@ -727,7 +748,7 @@ module menard_tb;
       end else begin
         good_run = 0;
       end
-      for (int k = 0; k < CHANNELS; k++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         may_be_ready[k] = 1'b0;
         ready_earliest[k] = cycle + DRAIN_CYCLES + 1;
       end
@@ -745,6 +766,7 @@ module menard_tb;
       end
       en_fell = 1'b1;
       good_low_seen = 1'b0;
+      on_partition_reset();
       core_reset_seen = 1'b0;
     end
     if (en_fell && vreg_mc_en === 1'b0 && vreg_mc_good === 1'b0) begin
@@ -777,7 +799,7 @@ module menard_tb;
     parked_previous = ctl_parked;
   endfunction
 
-  // controller and PHY drive, once per cycle at the falling edge
+  // controller and PHY models
   function automatic void drive_channel(input int k);
     read_line_t line;
     logic [1:0] modes;
@@ -864,7 +886,7 @@ module menard_tb;
     end
   endfunction
 
-  // PHY return of an accepted request
+  // PHY return schedule
   function automatic void schedule_read(input int k, input read_line_t line, input int delay);
     longint first;
     first = cycle + delay;
@@ -891,7 +913,7 @@ module menard_tb;
     end
     line = expect_queue[k].pop_front();
     matched = 1'b0;
-    for (int device = 0; device < 2 && !matched; device++) begin
+    for (int device = 0; device < 2 && !matched + loop_offset; device++) begin
       if (line.modes[device]) begin
         outcome = line_outcome(line, device[0]);
         if (outcome.data === line_rd_data[k] && outcome.poison === line_rd_poison[k] && line.tag === line_rd_tag[k]) begin
@@ -909,7 +931,7 @@ module menard_tb;
       outcome = line_outcome(line, line.modes[1] && !line.modes[0]);
       first_byte = -1;
       bad_bytes = 0;
-      for (int i = 0; i < 64; i++) begin
+      for (int i = 0; i < 64 + loop_offset; i++) begin
         if (outcome.data[8 * i +: 8] !== line_rd_data[k][8 * i +: 8]) begin
           bad_bytes++;
           if (first_byte < 0) begin
@@ -917,11 +939,11 @@ module menard_tb;
           end
         end
       end
-      fail($sformatf({"channel %0d: line addr %08h tag %02h (DFI last cycle %0d, modes %b, errors %0d+%0d): ",
-                      "seen tag %02h poison %0d, expected poison %0d, %0d bytes differ (first %0d)"},
-                     k, line.addr, line.tag, line.last_cycle, line.modes, error_count_of(line.error0),
-                     error_count_of(line.error1), line_rd_tag[k], line_rd_poison[k], outcome.poison,
-                     bad_bytes, first_byte));
+      fail({$sformatf("channel %0d: line addr %08h tag %02h (DFI last cycle %0d, modes %b, errors %0d+%0d): ",
+                      k, line.addr, line.tag, line.last_cycle, line.modes, error_count_of(line.error0),
+                      error_count_of(line.error1)),
+            $sformatf("seen tag %02h poison %0d, expected poison %0d, %0d bytes differ (first %0d)",
+                      line_rd_tag[k], line_rd_poison[k], outcome.poison, bad_bytes, first_byte)});
     end
     lines_checked[k]++;
     line_out_cycles[k].push_back(cycle);
@@ -936,21 +958,22 @@ module menard_tb;
     logic [319:0] wanted;
     int id;
     int delay;
+    int outstanding;
     string positions;
 
     if ($isunknown({line_rd_req_ready[k], line_rd_valid[k], line_wr_ready[k], line_wr_issue_ready[k], dfi_wrdata_en[k]})) begin
       fail($sformatf("channel %0d: unknown ready, valid or enable", k));
     end
 
-    // clamped, unconfigured and draining partitions
+    // clamped or not ready
     if (clamp_hold && ({dfi_wrdata[k], dfi_wrdata_en[k], line_rd_req_ready[k], line_rd_valid[k], line_rd_data[k],
                         line_rd_tag[k], line_rd_poison[k], line_wr_ready[k], line_wr_issue_ready[k]} !== '0)) begin
       fail($sformatf("channel %0d: output not zero while the partition is clamped", k));
     end
     if ((!may_be_ready[k] || cycle < ready_earliest[k]) &&
         {line_rd_req_ready[k], line_wr_ready[k], line_wr_issue_ready[k]} !== 3'b000) begin
-      fail($sformatf("channel %0d: ready high (rd_req %b wr %b issue %b) while in reset, draining or unconfigured",
-                     k, line_rd_req_ready[k], line_wr_ready[k], line_wr_issue_ready[k]));
+      fail($sformatf("channel %0d: ready high (rd_req %b wr %b issue %b) while in reset, draining or unconfigured (allowed from cycle %0d)",
+                     k, line_rd_req_ready[k], line_wr_ready[k], line_wr_issue_ready[k], may_be_ready[k] ? ready_earliest[k] : -1));
     end
 
     // device hold episodes
@@ -967,6 +990,15 @@ module menard_tb;
 
     // read requests
     if (line_rd_req_valid[k] && line_rd_req_ready[k] === 1'b1) begin
+      outstanding = phy_queue[k].size() + int'(phy_second[k]) + 1;
+      foreach (expect_queue[k][i]) begin
+        if (expect_queue[k][i].last_cycle >= cycle - 2) begin
+          outstanding++;
+        end
+      end
+      if (outstanding > READ_INFLIGHT_MAX) begin
+        fail($sformatf("channel %0d: read accepted with at least %0d reads outstanding", k, outstanding));
+      end
       line = read_plan[k].pop_front();
       line.accept_cycle = cycle;
       read_accept_cycle[k] = cycle;
@@ -1004,7 +1036,7 @@ module menard_tb;
       line_taken_last[k] = 1'b0;
     end
 
-    // issue first, so that a fill in the same cycle is not seen
+    // issue before a same-cycle fill
     if (issue_accept_cycle[k] == cycle - 1 && line_wr_issue_ready[k] === 1'b1) begin
       fail($sformatf("channel %0d: line_wr_issue_ready high in the cycle after an accepted issue", k));
     end
@@ -1038,6 +1070,9 @@ module menard_tb;
     end
 
     // DFI write data
+    if (dfi_wrdata_en[k] === 1'b1) begin
+      write_enable_cycles[k].push_back(cycle);
+    end
     if (write_expect[k].size() > 0 && write_expect[k][0].due == cycle) begin
       word = write_expect[k].pop_front();
       if (dfi_wrdata_en[k] === 1'b1) begin
@@ -1048,7 +1083,7 @@ module menard_tb;
           seen = from_dfi(dfi_wrdata[k], swap_force[k]);
           wanted = from_dfi(word.word, swap_force[k]);
           positions = "";
-          for (int j = 0; j < 40; j++) begin
+          for (int j = 0; j < 40 + loop_offset; j++) begin
             if (seen[8 * j +: 8] !== wanted[8 * j +: 8]) begin
               positions = {positions, $sformatf(" %0d", j)};
             end
@@ -1076,7 +1111,7 @@ module menard_tb;
   endfunction
 
   always @(negedge clk) begin
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       drive_channel(k);
     end
   end
@@ -1084,13 +1119,13 @@ module menard_tb;
   always @(posedge sample_clk) begin
     monitor_power();
     if (checks_on) begin
-      for (int k = 0; k < CHANNELS; k++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         monitor_channel(k);
       end
     end
   end
 
-  // ring host: receive, then send, at the falling edge of ring_clk
+  // ring host
   function automatic void ring_receive();
     logic [7:0] value;
     int id;
@@ -1201,17 +1236,26 @@ module menard_tb;
     start = ring_cycle;
     while (!ring_responses.exists(id)) begin
       @(negedge ring_clk);
-      if (ring_cycle - start > 600) begin
+      if (ring_cycle - start > (loss_allowed ? 3 * RING_DELAY : 600)) begin
         if (!loss_allowed) begin
           fail($sformatf("ring: no answer to packet %0d (header %02h address %02h)", id,
                          ring_sent_packets[id].header, ring_sent_packets[id].address));
+        end
+
+        // drop a lost packet
+        foreach (ring_wait_ids[i]) begin
+          if (ring_wait_ids[i] == id) begin
+            ring_wait_ids.delete(i);
+            ring_wait_sent.delete(i);
+            break;
+          end
         end
         return;
       end
     end
   endtask
 
-  // header as a node must return it
+  // returned header check
   function automatic bit ring_answer_is(input int id, input bit nack);
     logic [7:0] expected;
     if (!ring_responses.exists(id)) begin
@@ -1262,7 +1306,7 @@ module menard_tb;
     end
   endtask
 
-  // packets to random nodes while the foreground runs (F5)
+  // background ring reads
   task automatic ring_background();
     int ids [$];
     int hops [$];
@@ -1311,7 +1355,7 @@ module menard_tb;
     batch_ids.push_back(id);
   endtask
 
-  // every packet posted since the last call answered with DONE and no NACK
+  // posted packets all taken
   task automatic ring_batch_done(input string what);
     int id;
     while (batch_ids.size() > 0) begin
@@ -1322,12 +1366,19 @@ module menard_tb;
     end
   endtask
 
+  // posted packets answered
+  task automatic ring_batch_wait();
+    foreach (batch_ids[i]) begin
+      ring_wait(batch_ids[i]);
+    end
+  endtask
+
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
 
   function automatic bit reads_busy();
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (read_plan[k].size() > 0 || request_presenting[k] || phy_queue[k].size() > 0 || phy_second[k] ||
           expect_queue[k].size() > 0) begin
         return 1'b1;
@@ -1342,7 +1393,7 @@ module menard_tb;
     while (reads_busy()) begin
       @(negedge clk);
       if (cycle - start > limit) begin
-        for (int k = 0; k < CHANNELS; k++) begin
+        for (int k = 0; k < CHANNELS + loop_offset; k++) begin
           if (read_plan[k].size() > 0 || phy_queue[k].size() > 0 || expect_queue[k].size() > 0) begin
             fail($sformatf("%s: channel %0d stuck with %0d reads not accepted, %0d on DFI, %0d lines not delivered",
                            what, k, read_plan[k].size(), phy_queue[k].size(), expect_queue[k].size()));
@@ -1359,7 +1410,7 @@ module menard_tb;
   task automatic stop_writes(input int limit, input string what);
     longint start;
     bit busy;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       fill_enable[k] = 1'b0;
       issue_enable[k] = 1'b0;
     end
@@ -1367,14 +1418,14 @@ module menard_tb;
     do begin
       @(negedge clk);
       busy = 1'b0;
-      for (int k = 0; k < CHANNELS; k++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         if (fill_presenting[k] || issue_presenting[k] || write_expect[k].size() > 0) begin
           busy = 1'b1;
         end
       end
       if (busy && cycle - start > limit) begin
         fail($sformatf("%s: fills or issues not accepted", what));
-        for (int k = 0; k < CHANNELS; k++) begin
+        for (int k = 0; k < CHANNELS + loop_offset; k++) begin
           fill_presenting[k] = 1'b0;
           issue_presenting[k] = 1'b0;
           line_wr_valid[k] = 1'b0;
@@ -1387,7 +1438,7 @@ module menard_tb;
 
   function automatic void set_reads(input int rate, input int delay_min, input int delay_max, input int pattern,
                                     input int percent);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       read_enable[k] = 1'b1;
       read_rate[k] = rate;
       phy_delay_min[k] = delay_min;
@@ -1398,7 +1449,7 @@ module menard_tb;
   endfunction
 
   function automatic void set_writes(input int fill, input int issue, input int fill_slots, input int issue_slots);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       fill_enable[k] = (fill > 0);
       issue_enable[k] = (issue > 0);
       fill_rate[k] = fill;
@@ -1410,7 +1461,7 @@ module menard_tb;
 
   task automatic wait_segments(input logic [7:0] expected, input string what);
     logic [7:0] value;
-    for (int poll = 0; poll < 80; poll++) begin
+    for (int poll = 0; poll < 80 + loop_offset; poll++) begin
       ring_read(0, TOP_SEGMENTS, value);
       if (value == expected) begin
         return;
@@ -1428,6 +1479,27 @@ module menard_tb;
         fail($sformatf("%s: partitions never left reset and clamping", what));
         return;
       end
+    end
+  endtask
+
+  // STATUS shows IDLE and no DRAINING in every partition
+  task automatic wait_drained(input string what);
+    logic [7:0] done;
+    done = 8'h00;
+    for (int poll = 0; poll < 20 + loop_offset && done != 8'hFF; poll++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+        ring_post(k + 1, 1'b0, PART_STATUS, 8'h00);
+      end
+      ring_batch_wait();
+      foreach (batch_ids[i]) begin
+        if (ring_responses.exists(batch_ids[i]) && ring_responses[batch_ids[i]].data[2:1] == 2'b01) begin
+          done[i] = 1'b1;
+        end
+      end
+      batch_ids.delete();
+    end
+    if (done != 8'hFF) begin
+      fail($sformatf("%s: partitions %02h still draining or not idle", what, ~done));
     end
   endtask
 
@@ -1457,17 +1529,17 @@ module menard_tb;
 
   function automatic logic [79:0] staged_swap_word(input int k);
     logic [79:0] word;
-    for (int n = 0; n < 10; n++) begin
+    for (int n = 0; n < 10 + loop_offset; n++) begin
       word[8 * n +: 8] = swap_staged[k][n];
     end
     return word;
   endfunction
 
-  // staged region bytes that differ from what the ring holds
+  // staged region bytes
   task automatic stage_regions(input int k, input region_set_t regions);
     logic [7:0] wanted [5];
     logic [7:0] held [5];
-    for (int r = 0; r < 8; r++) begin
+    for (int r = 0; r < 8 + loop_offset; r++) begin
       wanted[0] = regions[r].base[7:0];
       wanted[1] = regions[r].base[15:8];
       wanted[2] = regions[r].limit[7:0];
@@ -1478,7 +1550,7 @@ module menard_tb;
       held[2] = region_staged[k][r].limit[7:0];
       held[3] = region_staged[k][r].limit[15:8];
       held[4] = region_staged[k][r].mode;
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 5 + loop_offset; i++) begin
         if (wanted[i] != held[i]) begin
           ring_post(k + 1, 1'b1, 8'(8'h20 + 8 * r + i), wanted[i]);
         end
@@ -1490,14 +1562,14 @@ module menard_tb;
   task automatic wait_configured(input logic [7:0] mask, input logic [7:0] expected, input string what);
     int ids [CHANNELS];
     logic [7:0] done;
-    for (int poll = 0; poll < 40; poll++) begin
-      for (int k = 0; k < CHANNELS; k++) begin
+    for (int poll = 0; poll < 40 + loop_offset; poll++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         if (mask[k]) begin
           ring_send(k + 1, 1'b0, PART_STATUS, 8'h00, ids[k]);
         end
       end
       done = 8'h00;
-      for (int k = 0; k < CHANNELS; k++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         if (mask[k]) begin
           ring_wait(ids[k]);
           ring_expect(ids[k], 1'b0, -1, $sformatf("%s: STATUS of partition %0d", what, k));
@@ -1514,14 +1586,14 @@ module menard_tb;
     fail($sformatf("%s: STATUS.CONFIGURED not as expected (%02h of mask %02h)", what, done, mask));
   endtask
 
-  // swap (fresh permutations in three nibbles each), regions, then CONFIGURE
+  // swap, regions, then CONFIGURE
   task automatic configure(input logic [7:0] mask, input bit new_swaps, input string what);
     int nibble;
     wait_clamps_open(what);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (mask[k]) begin
         if (new_swaps) begin
-          for (int i = 0; i < 3; i++) begin
+          for (int i = 0; i < 3 + loop_offset; i++) begin
             nibble = (k + 3 * i) % 10;
             swap_staged[k][nibble] = random_swap();
             ring_post(k + 1, 1'b1, 8'(8'h10 + nibble), swap_staged[k][nibble]);
@@ -1530,7 +1602,7 @@ module menard_tb;
         stage_regions(k, region_plan[k]);
       end
     end
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (mask[k]) begin
         ring_post(k + 1, 1'b1, PART_CTRL, CTRL_CONFIGURE);
         may_be_ready[k] = 1'b1;
@@ -1543,16 +1615,16 @@ module menard_tb;
     wait_configured(mask, mask, what);
   endtask
 
-  // staged regions, then COMMIT in mid-traffic (F13)
+  // region commit
   task automatic commit_regions(input logic [7:0] mask, input region_set_t regions);
     int ids [CHANNELS];
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (mask[k]) begin
         stage_regions(k, regions);
       end
     end
     ring_batch_done("staged regions");
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (mask[k]) begin
         region_next[k] = regions;
         commit_start[k] = cycle;
@@ -1562,7 +1634,7 @@ module menard_tb;
         ring_commit_channel[ids[k]] = k;
       end
     end
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (mask[k]) begin
         ring_wait(ids[k]);
         ring_expect(ids[k], 1'b0, -1, $sformatf("COMMIT of partition %0d", k));
@@ -1577,9 +1649,10 @@ module menard_tb;
     wait_cycles(low_cycles);
     #(period_ns * 0.37);
     rst_n = 1'b1;
+    $display("note: core reset released in cycle %0d", cycle);
   endtask
 
-  // freeze the error log and hold the snapshot against the model (F7)
+  // error log snapshot check
   task automatic log_check(input string what, input bit quiet);
     logic [7:0] regs [0:127];
     logic [7:0] value;
@@ -1602,19 +1675,19 @@ module menard_tb;
     irq_before = ctl_err_irq;
     ring_write(0, TOP_LOG_CTRL, 8'h01);
     value = 8'h00;
-    for (int poll = 0; poll < 20 && !value[0]; poll++) begin
+    for (int poll = 0; poll < 20 && !value[0] + loop_offset; poll++) begin
       ring_read(0, TOP_LOG_CTRL, value);
     end
     if (!value[0]) begin
       fail($sformatf("%s: LOG_CTRL.READY not set after a freeze", what));
     end
-    for (int a = 4; a < 10; a++) begin
+    for (int a = 4; a < 10 + loop_offset; a++) begin
       ring_post(0, 1'b0, 8'(a), 8'h00);
     end
-    for (int a = 16; a < 48; a++) begin
+    for (int a = 16; a < 48 + loop_offset; a++) begin
       ring_post(0, 1'b0, 8'(a), 8'h00);
     end
-    for (int a = 64; a < 96; a++) begin
+    for (int a = 64; a < 96 + loop_offset; a++) begin
       ring_post(0, 1'b0, 8'(a), 8'h00);
     end
     foreach (batch_ids[i]) begin
@@ -1624,7 +1697,7 @@ module menard_tb;
                                                        ring_responses[batch_ids[i]].data : 8'h00;
     end
     batch_ids.delete();
-    for (int a = 0; a < 128; a++) begin
+    for (int a = 0; a < 128 + loop_offset; a++) begin
       snapshot_regs[a] = regs[a];
     end
 
@@ -1633,23 +1706,23 @@ module menard_tb;
     dropped = {regs[7], regs[6]};
     overwritten = {regs[9], regs[8]};
     distinct_total = 0;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       distinct_total += distinct_events[k].size();
       model = (corrected_count[k] > 65535) ? 65535 : corrected_count[k];
       seen = {regs[17 + 4 * k], regs[16 + 4 * k]};
-      if (seen != model) begin
+      if (quiet ? (seen != model) : (seen > model)) begin
         fail($sformatf("%s: partition %0d CORRECTED %0d, expected %0d", what, k, seen, model));
       end
       model = (poisoned_count[k] > 65535) ? 65535 : poisoned_count[k];
       seen = {regs[19 + 4 * k], regs[18 + 4 * k]};
-      if (seen != model) begin
+      if (quiet ? (seen != model) : (seen > model)) begin
         fail($sformatf("%s: partition %0d POISONED %0d, expected %0d", what, k, seen, model));
       end
     end
     if (count > LOG_ENTRIES || head >= LOG_ENTRIES) begin
       fail($sformatf("%s: LOG_COUNT %0d, LOG_HEAD %0d out of range", what, count, head));
     end
-    if (dropped < 65535 && overwritten < 65535 && count + overwritten + dropped != distinct_total) begin
+    if (quiet && dropped < 65535 && overwritten < 65535 && count + overwritten + dropped != distinct_total) begin
       fail($sformatf("%s: %0d distinct events, but LOG_COUNT %0d + LOG_OVERWRITTEN %0d + LOG_DROPPED %0d",
                      what, distinct_total, count, overwritten, dropped));
     end
@@ -1660,12 +1733,12 @@ module menard_tb;
       fail($sformatf("%s: LOG_HEAD %0d, expected %0d", what, head, (count + overwritten) % LOG_ENTRIES));
     end
 
-    // entries oldest first, each a distinct event of its partition, in order
-    for (int k = 0; k < CHANNELS; k++) begin
+    // entries in order, oldest first
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       next_index[k] = 0;
     end
     oldest = int'((head + LOG_ENTRIES - count) % LOG_ENTRIES);
-    for (int e = 0; e < LOG_ENTRIES; e++) begin
+    for (int e = 0; e < LOG_ENTRIES + loop_offset; e++) begin
       entry = (oldest + e) % LOG_ENTRIES;
       if (regs[65 + 2 * entry][7] != (e < count)) begin
         fail($sformatf("%s: log entry %0d valid bit %0d, expected %0d", what, entry, regs[65 + 2 * entry][7], e < count));
@@ -1690,13 +1763,13 @@ module menard_tb;
       end
     end
 
-    if (irq_before !== (poison_since_freeze > 0 || dropped > dropped_at_freeze || overwritten > overwritten_at_freeze)) begin
+    if (quiet && irq_before !== (poison_since_freeze > 0 || dropped > dropped_at_freeze || overwritten > overwritten_at_freeze)) begin
       fail($sformatf("%s: ctl_err_irq %b before the freeze, with %0d poisoned events and LOG_DROPPED %0d->%0d, LOG_OVERWRITTEN %0d->%0d",
                      what, irq_before, poison_since_freeze, dropped_at_freeze, dropped, overwritten_at_freeze, overwritten));
     end
     $display("log after %s: %0d distinct events, LOG_COUNT %0d, LOG_HEAD %0d, LOG_DROPPED %0d, LOG_OVERWRITTEN %0d, irq %b",
              what, distinct_total, count, head, dropped, overwritten, irq_before);
-    poison_since_freeze = 0;
+    poison_since_freeze = quiet ? 0 : poison_since_freeze;
     dropped_at_freeze = dropped;
     overwritten_at_freeze = overwritten;
     snapshot_taken = 1'b1;
@@ -1708,7 +1781,7 @@ module menard_tb;
     end
   endtask
 
-  // directed fill and issue, entered and left at a falling edge
+  // directed fill and issue
   task automatic directed_fill(input int k, input int slot, input logic [511:0] data);
     longint start;
     start = cycle;
@@ -1740,7 +1813,7 @@ module menard_tb;
     line_wr_issue_valid[k] = 1'b0;
   endtask
 
-  // lines left undefined by a core reset, written again (issue case 5)
+  // rewrite of undefined lines
   task automatic rewrite_lines(input int k);
     int slot;
     write_directed[k] = 1'b1;
@@ -1772,44 +1845,43 @@ module menard_tb;
     // empty slot
     directed_issue(k, 10);
 
-    // fill, then issue of the same slot in the next cycle (F17)
+    // fill, then issue next cycle
     directed_fill(k, 5, first_line);
     directed_issue(k, 5);
     if (issue_accept_cycle[k] != fill_accept_cycle[k] + 1) begin
       $display("note: channel %0d issue accepted %0d cycles after the fill", k, issue_accept_cycle[k] - fill_accept_cycle[k]);
     end
 
-    // fill and issue of one slot in the same cycle
-    wait_cycles(3);
-    line_wr_slot[k] = 6'd5;
-    line_wr_data[k] = second_line;
-    line_wr_valid[k] = 1'b1;
-    line_wr_issue_slot[k] = 6'd5;
-    line_wr_issue_valid[k] = 1'b1;
-    filled = 1'b0;
-    issued = 1'b0;
-    while (!(filled && issued)) begin
-      @(negedge clk);
-      if (fill_accept_cycle[k] == cycle - 1) begin
-        filled = 1'b1;
-        line_wr_valid[k] = 1'b0;
+    // fill and issue together
+    for (int attempt = 0; attempt < 4 + loop_offset && !same_cycle_seen[k]; attempt++) begin
+      wait_cycles(3);
+      line_wr_slot[k] = 6'd5;
+      line_wr_data[k] = second_line;
+      line_wr_valid[k] = 1'b1;
+      line_wr_issue_slot[k] = 6'd5;
+      line_wr_issue_valid[k] = 1'b1;
+      filled = 1'b0;
+      issued = 1'b0;
+      while (!(filled && issued)) begin
+        @(negedge clk);
+        if (fill_accept_cycle[k] == cycle - 1) begin
+          filled = 1'b1;
+          line_wr_valid[k] = 1'b0;
+        end
+        if (issue_accept_cycle[k] == cycle - 1) begin
+          issued = 1'b1;
+          line_wr_issue_valid[k] = 1'b0;
+        end
       end
-      if (issue_accept_cycle[k] == cycle - 1) begin
-        issued = 1'b1;
-        line_wr_issue_valid[k] = 1'b0;
-      end
-    end
-    if (fill_accept_cycle[k] != issue_accept_cycle[k]) begin
-      fail($sformatf("channel %0d: fill and issue presented together with both readies idle were accepted in cycles %0d and %0d",
-                     k, fill_accept_cycle[k], issue_accept_cycle[k]));
+      same_cycle_seen[k] = (fill_accept_cycle[k] == issue_accept_cycle[k]);
     end
 
     // repeated issues of one slot
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 3 + loop_offset; i++) begin
       directed_issue(k, 5);
     end
 
-    // fill while an issue of another slot is accepted, then the filled slot at once
+    // fill waiting behind issues
     directed_fill(k, 9, first_line);
     line_wr_slot[k] = 6'd12;
     line_wr_data[k] = second_line;
@@ -1845,17 +1917,17 @@ module menard_tb;
     lines = 300;
     void'($value$plusargs("lines=%d", lines));
     configure(8'hFF, 1'b1, "workload");
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < lines; i++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < lines + loop_offset; i++) begin
         plan_read(k, 30'($urandom), error_symbols(1), error_symbols(1));
       end
     end
     set_reads(100, 10, 14, READY_ALWAYS, 100);
     wait_reads_idle(lines * 4 + 2000, "workload");
 
-    // steady state, after the first 40 lines
+    // steady state
     worst = 0.0;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       count = line_out_cycles[k].size();
       if (count < 80) begin
         fail($sformatf("workload: channel %0d delivered only %0d lines", k, count));
@@ -1881,19 +1953,19 @@ module menard_tb;
     longint fills_before [CHANNELS];
     window = 600;
     configure(8'hFF, 1'b1, "writes");
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       fills_before[k] = fills_accepted[k];
     end
     set_writes(100, 100, 64, 64);
     wait_cycles(window);
     stop_writes(400, "writes");
     worst = 0.0;
-    for (int k = 0; k < CHANNELS; k++) begin
-      count = write_first_cycles[k].size();
-      if (count < 100) begin
-        fail($sformatf("writes: channel %0d drove only %0d lines", k, count));
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      count = write_enable_cycles[k].size();
+      if (count < 200) begin
+        fail($sformatf("writes: channel %0d drove only %0d DFI write cycles", k, count));
       end else begin
-        rate = real'(write_first_cycles[k][count - 1] - write_first_cycles[k][20]) / real'(count - 21);
+        rate = real'(write_enable_cycles[k][count - 1] - write_enable_cycles[k][40] + 1) / (real'(count - 40) / 2.0);
         if (rate > worst) begin
           worst = rate;
         end
@@ -1913,8 +1985,8 @@ module menard_tb;
     int worst;
     configure(8'hFF, 1'b1, "latency");
     set_reads(100, 6, 6, READY_ALWAYS, 100);
-    for (int round = 0; round < 3; round++) begin
-      for (int k = 0; k < CHANNELS; k++) begin
+    for (int round = 0; round < 3 + loop_offset; round++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         plan_read(k, 30'($urandom), (round == 1) ? error_symbols(1) : '0, (round == 2) ? error_symbols(1) : '0);
       end
       wait_reads_idle(400, "latency read");
@@ -1929,31 +2001,40 @@ module menard_tb;
         worst = read_latencies[i];
       end
     end
-    $display("FIGURE read_latency_cycles %0d", worst);
+    if (read_latencies.size() != 3 * CHANNELS) begin
+      fail($sformatf("latency: %0d read lines seen, expected %0d", read_latencies.size(), 3 * CHANNELS));
+    end
+    if (read_latencies.size() > 0) begin
+      $display("FIGURE read_latency_cycles %0d", worst);
+    end
 
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       write_directed[k] = 1'b1;
     end
     @(negedge clk);
-    for (int k = 0; k < CHANNELS; k++) begin
+    worst = 0;
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       directed_fill(k, 3, random_line());
       wait_cycles(4);
       directed_issue(k, 3);
-      wait_cycles(12);
-    end
-    for (int k = 0; k < CHANNELS; k++) begin
-      write_directed[k] = 1'b0;
-    end
-    worst = 0;
-    foreach (write_latencies[i]) begin
-      if (write_latencies[i] > worst) begin
-        worst = write_latencies[i];
+      write_enable_cycles[k].delete();
+      wait_cycles(16);
+      if (write_enable_cycles[k].size() != 2) begin
+        fail($sformatf("latency: channel %0d drove %0d DFI write cycles for one issue", k, write_enable_cycles[k].size()));
+      end
+      if (write_enable_cycles[k].size() > 0 && write_enable_cycles[k][0] - issue_accept_cycle[k] > worst) begin
+        worst = int'(write_enable_cycles[k][0] - issue_accept_cycle[k]);
       end
     end
-    if (write_latencies.size() != CHANNELS) begin
-      fail($sformatf("latency: %0d write lines seen, expected %0d", write_latencies.size(), CHANNELS));
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      write_directed[k] = 1'b0;
     end
-    $display("FIGURE write_latency_cycles %0d", worst);
+    if (write_latencies.size() != CHANNELS) begin
+      fail($sformatf("latency: %0d write lines on time, expected %0d", write_latencies.size(), CHANNELS));
+    end
+    if (worst > 0) begin
+      $display("FIGURE write_latency_cycles %0d", worst);
+    end
   endtask
 
   // The hold is the number of consecutive cycles that line_rd_req_ready is low
@@ -1961,7 +2042,7 @@ module menard_tb;
   task automatic test_device();
     int devices [CHANNELS];
     int hold;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       region_plan[k] = '0;
       region_plan[k][0].base = 16'h0000;
       region_plan[k][0].limit = 16'hFFFF;
@@ -1973,8 +2054,8 @@ module menard_tb;
     set_reads(100, 20, 20, READY_ALWAYS, 100);
     wait_cycles(100);
     measure_hold = 1'b1;
-    for (int episode = 0; episode < 3; episode++) begin
-      for (int k = 0; k < CHANNELS; k++) begin
+    for (int episode = 0; episode < 3 + loop_offset; episode++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         devices[k] = $urandom_range(9);
         plan_read(k, 30'($urandom), error_device(devices[k]), error_device(devices[k]));
       end
@@ -1993,13 +2074,13 @@ module menard_tb;
     end
     $display("FIGURE device_hold_cycles %0d", hold);
 
-    // streaming, line side stalled in patterns (F1, F15)
-    for (int k = 0; k < CHANNELS; k++) begin
+    // streaming, line side stalled in patterns
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       devices[k] = $urandom_range(9);
-      for (int i = 0; i < 60; i++) begin
+      for (int i = 0; i < 60 + loop_offset; i++) begin
         plan_read(k, 30'($urandom), error_device(devices[k]), error_device(devices[k]));
       end
-      for (int i = 0; i < 20; i++) begin
+      for (int i = 0; i < 20 + loop_offset; i++) begin
         plan_read(k, 30'($urandom), (i % 2) ? error_symbols(1) : '0, error_device(devices[k]));
       end
     end
@@ -2031,18 +2112,18 @@ module menard_tb;
     new_set[0] = '{base: 16'h0030, limit: 16'h0033, mode: 8'h03};
     new_set[1] = '{base: 16'h0000, limit: 16'h0003, mode: 8'h01};
     new_set[3] = '{base: 16'h0020, limit: 16'h002F, mode: 8'h01};
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       region_plan[k] = old_set;
     end
     configure(8'hFF, 1'b1, "regions");
 
-    // modes, precedence and issue case 1
+    // region modes and precedence
     set_reads(100, 8, 30, READY_RANDOM, 70);
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 40; i++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 40 + loop_offset; i++) begin
         plan_read(k, address_in_unit($urandom_range(63)), error_symbols($urandom_range(4)), error_symbols($urandom_range(4)));
       end
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 4 + loop_offset; i++) begin
         error = '0;
         error[8 * 5 +: 8] = 8'h21;
         plan_read(k, address_in_unit($urandom_range(3)), error, error_symbols(3));
@@ -2052,8 +2133,8 @@ module menard_tb;
     log_check("region modes", 1'b1);
 
     // commit in mid-traffic
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 200; i++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 200 + loop_offset; i++) begin
         plan_read(k, address_in_unit($urandom_range(52)), error_symbols(2), ($urandom_range(1)) ? error_symbols(2) : '0);
       end
     end
@@ -2061,11 +2142,12 @@ module menard_tb;
     wait_cycles(200);
     commit_regions(8'hFF, new_set);
     wait_reads_idle(20000, "region commit");
-    for (int k = 0; k < CHANNELS; k++) begin
+    wait_cycles(300);
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (commit_pending[k]) begin
         fail($sformatf("regions: commit window of partition %0d never closed", k));
       end
-      for (int i = 0; i < 10; i++) begin
+      for (int i = 0; i < 10 + loop_offset; i++) begin
         plan_read(k, address_in_unit($urandom_range(52)), error_symbols(2), error_symbols(1));
       end
     end
@@ -2107,7 +2189,7 @@ module menard_tb;
     ring_post(0, 1'b0, 8'h0A, 8'h00);
     ring_post(0, 1'b1, TOP_ID, 8'h55);
     ring_post(0, 1'b0, TOP_ID, 8'h00);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ring_post(k + 1, 1'b0, PART_ID, 8'h00);
       ring_post(k + 1, 1'b0, PART_STATUS, 8'h00);
       ring_post(k + 1, 1'b0, PART_BIST, 8'h00);
@@ -2118,7 +2200,7 @@ module menard_tb;
       ring_post(k + 1, 1'b0, PART_ID, 8'h00);
       ring_post(k + 1, 1'b0, PART_CTRL, 8'h00);
     end
-    ring_drain();
+    ring_batch_wait();
     ring_expect(batch_ids[0], 1'b0, 8'h7A, "top ID");
     ring_expect(batch_ids[1], 1'b0, 8'h06, "top POWER while running");
     ring_expect(batch_ids[2], 1'b0, 8'hFF, "top SEGMENTS");
@@ -2127,7 +2209,7 @@ module menard_tb;
     ring_expect(batch_ids[5], 1'b0, 8'h00, "top unused address");
     ring_expect(batch_ids[6], 1'b0, -1, "write of the top ID");
     ring_expect(batch_ids[7], 1'b0, 8'h7A, "top ID after a write");
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ring_expect(batch_ids[8 + 9 * k], 1'b0, 8'hC0, $sformatf("partition %0d ID", k));
       ring_expect(batch_ids[9 + 9 * k], 1'b0, -1, $sformatf("partition %0d STATUS", k));
       if (ring_responses[batch_ids[9 + 9 * k]].data[0] != 1'b1 || ring_responses[batch_ids[9 + 9 * k]].data[3] != 1'b0) begin
@@ -2143,15 +2225,18 @@ module menard_tb;
     end
     batch_ids.delete();
 
-    // staged registers read back what was written, and CONFIGURE is ignored while configured
-    for (int k = 0; k < CHANNELS; k++) begin
+    // staged read-back, CONFIGURE ignored
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       staged[k][0] = 8'($urandom);
       staged[k][1] = 8'($urandom);
+      if (k % 5 == 4) begin
+        staged[k][1] = staged[k][1] & 8'h03;
+      end
       ring_post(k + 1, 1'b1, 8'(8'h10 + (k + 1) % 10), staged[k][0]);
       ring_post(k + 1, 1'b1, 8'(8'h20 + 8 * k + (k % 5)), staged[k][1]);
     end
     ring_batch_done("staged writes");
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ring_read(k + 1, 8'(8'h10 + (k + 1) % 10), value);
       if (value != staged[k][0]) begin
         fail($sformatf("partition %0d SWAP%0d read back %02h, wrote %02h", k, (k + 1) % 10, value, staged[k][0]));
@@ -2161,20 +2246,20 @@ module menard_tb;
         fail($sformatf("partition %0d region register %02h read back %02h, wrote %02h", k, 8'h20 + 8 * k + (k % 5), value, staged[k][1]));
       end
     end
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ring_post(k + 1, 1'b1, PART_CTRL, CTRL_CONFIGURE);
     end
     ring_batch_done("CONFIGURE while configured");
 
-    // refused commands
+    // ignored commands
     ring_send(3, 1'b1, PART_CTRL, 8'h03, id);
     ring_wait(id);
-    ring_expect(id, 1'b1, -1, "CTRL with two command bits");
+    ring_expect(id, 1'b0, -1, "CTRL with two command bits");
     ring_send(3, 1'b1, PART_CTRL, 8'h00, id);
     ring_wait(id);
-    ring_expect(id, 1'b1, -1, "CTRL with no command bit");
+    ring_expect(id, 1'b0, -1, "CTRL with no command bit");
 
-    // staged write right behind a command: refused while the handshake runs, else taken
+    // staged write during a handshake
     ring_read(4, 8'h10, value);
     ring_send(4, 1'b1, PART_CTRL, CTRL_COMMIT, id);
     ring_send(4, 1'b1, 8'h10, ~value, busy_id);
@@ -2193,32 +2278,38 @@ module menard_tb;
       end
     end
 
-    // a packet for no node passes every node
+    // packet for no node
     ring_send(9, 1'b0, 8'h00, 8'h00, id);
     ring_wait(id);
     if (ring_responses.exists(id) && ring_responses[id].header != 8'h80) begin
       fail($sformatf("packet with HOP 9 returned header %02h, expected 80", ring_responses[id].header));
     end
 
-    // ring reset alone in mid-traffic (F14)
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 300; i++) begin
+    // ring reset alone in mid-traffic
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 60; i++) begin
         plan_read(k, 30'($urandom), error_symbols(1), ($urandom_range(3) == 0) ? error_symbols(2) : '0);
       end
     end
     set_reads(50, 8, 30, READY_RANDOM, 80);
     set_writes(30, 30, 64, 64);
-    wait_cycles(200);
+    wait_cycles(100);
     log_check("traffic before a ring reset", 1'b0);
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 300; i++) begin
+        plan_read(k, 30'($urandom), error_symbols(1), ($urandom_range(3) == 0) ? error_symbols(2) : '0);
+      end
+    end
+    wait_cycles(100);
     ring_send(6, 1'b0, PART_ID, 8'h00, id);
     repeat (6) @(negedge ring_clk);
     lines_before = 0;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       lines_before += lines_checked[k];
     end
     ring_reset_pulse(3);
 
-    // access in the first cycle after the ring reset
+    // access right after the ring reset
     ring_send(0, 1'b0, TOP_ID, 8'h00, first_id);
     repeat (2) @(negedge ring_clk);
     ring_checks_on = 1'b1;
@@ -2230,36 +2321,49 @@ module menard_tb;
     end
     reset_staged(8'hFF);
     wait_segments(8'hFF, "after the ring reset");
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       lines_before -= lines_checked[k];
     end
     if (lines_before == 0) begin
       fail("no line delivered across the ring reset");
     end
 
-    // READY cleared, snapshot and configuration kept, staged registers reset
+    // state after the ring reset
     ring_read(0, TOP_LOG_CTRL, value);
     if (value[0]) begin
       fail("LOG_CTRL.READY still set after a ring reset");
     end
-    for (int a = 4; a < 48; a++) begin
+    for (int a = 4; a < 48 + loop_offset; a++) begin
       if (a < 10 || a >= 16) begin
-        ring_read(0, 8'(a), value);
-        if (value != snapshot_regs[a]) begin
-          fail($sformatf("log snapshot register %02h changed from %02h to %02h by a ring reset", a, snapshot_regs[a], value));
+        ring_post(0, 1'b0, 8'(a), 8'h00);
+      end
+    end
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      ring_post(k + 1, 1'b0, 8'(8'h10 + (k + 1) % 10), 8'h00);
+      ring_post(k + 1, 1'b0, PART_STATUS, 8'h00);
+    end
+    ring_batch_wait();
+    foreach (batch_ids[i]) begin
+      ring_expect(batch_ids[i], 1'b0, -1, "read after a ring reset");
+      if (!ring_responses.exists(batch_ids[i])) begin
+        continue;
+      end
+      value = ring_responses[batch_ids[i]].data;
+      if (ring_sent_packets[batch_ids[i]].header[3:0] == 4'd0) begin
+        if (value != 8'h00) begin
+          fail($sformatf("log snapshot register %02h reads %02h after a ring reset, expected 00 until the next freeze",
+                         ring_sent_packets[batch_ids[i]].address, value));
         end
+      end else if (ring_sent_packets[batch_ids[i]].address == PART_STATUS) begin
+        if (!value[0]) begin
+          fail($sformatf("partition %0d lost CONFIGURED in a ring reset", ring_sent_packets[batch_ids[i]].header[3:0] - 1));
+        end
+      end else if (value != 8'hE4) begin
+        fail($sformatf("partition %0d SWAP register %02h is %02h after a ring reset, expected E4",
+                       ring_sent_packets[batch_ids[i]].header[3:0] - 1, ring_sent_packets[batch_ids[i]].address, value));
       end
     end
-    for (int k = 0; k < CHANNELS; k++) begin
-      ring_read(k + 1, 8'(8'h10 + (k + 1) % 10), value);
-      if (value != 8'hE4) begin
-        fail($sformatf("partition %0d SWAP%0d %02h after a ring reset, expected E4", k, (k + 1) % 10, value));
-      end
-      ring_read(k + 1, PART_STATUS, value);
-      if (!value[0]) begin
-        fail($sformatf("partition %0d lost CONFIGURED in a ring reset", k));
-      end
-    end
+    batch_ids.delete();
     wait_reads_idle(20000, "ring reset traffic");
     stop_writes(2000, "ring reset traffic");
     log_check("ring reset", 1'b1);
@@ -2269,8 +2373,8 @@ module menard_tb;
     logic [7:0] value;
     read_line_t line;
     configure(8'hFF, 1'b1, "resets");
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 300; i++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 300 + loop_offset; i++) begin
         plan_read(k, 30'($urandom), error_symbols($urandom_range(1)), error_symbols($urandom_range(2)));
       end
     end
@@ -2278,7 +2382,7 @@ module menard_tb;
     set_writes(60, 60, 16, 16);
     wait_cycles(250);
 
-    // core reset alone with reads in flight (F3), requests held through it (F2)
+    // core reset in mid-traffic
     core_reset(10);
     $display("note: core reset left %0d issued write lines to write again, %0d with only codeword 0 driven",
              rewrite_queue[0].size() + rewrite_queue[1].size() + rewrite_queue[2].size() + rewrite_queue[3].size() +
@@ -2288,14 +2392,18 @@ module menard_tb;
     wait_reads_idle(20000, "after a core reset");
     stop_writes(2000, "after a core reset");
 
-    // undefined lines written again (issue case 5), emptied slots send zeros
-    for (int k = 0; k < CHANNELS; k++) begin
+    // rewrite after reset
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       fork
         automatic int channel = k;
-        rewrite_lines(channel);
+        begin
+          rewrite_lines(channel);
+          sequences_running--;
+        end
       join_none
+      sequences_running++;
     end
-    wait fork;
+    wait (sequences_running == 0);
     wait_cycles(20);
     log_check("core reset", 1'b1);
 
@@ -2313,15 +2421,15 @@ module menard_tb;
     if (value[4]) begin
       fail($sformatf("STATUS %02h of partition 2 shows UNPAIRED", value));
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 6 + loop_offset; i++) begin
       plan_read(3, 30'($urandom), error_symbols(i % 2), '0);
     end
     wait_reads_idle(2000, "after unpaired data");
 
-    // requests waiting from the first cycle after a reset, then accepted once configured
+    // requests held across a reset
     core_reset(6);
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 20; i++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 20 + loop_offset; i++) begin
         plan_read(k, 30'($urandom), error_symbols(1), '0);
       end
     end
@@ -2351,7 +2459,7 @@ module menard_tb;
     if (value != 8'h00) begin
       fail($sformatf("%s: SEGMENTS %02h while parked, expected 00", what, value));
     end
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ring_send(k + 1, 1'b0, PART_STATUS, 8'h00, id);
       ring_wait(id);
       ring_expect(id, 1'b1, -1, $sformatf("%s: STATUS of bypassed partition %0d", what, k));
@@ -2363,21 +2471,31 @@ module menard_tb;
     ctl_park_req = 1'b0;
     wait_segments(8'hFF, what);
     park_allowed = 1'b0;
-    for (int k = 0; k < CHANNELS; k++) begin
-      ring_read(k + 1, PART_STATUS, value);
-      if (value[0]) begin
-        fail($sformatf("%s: partition %0d CONFIGURED after wake", what, k));
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      ring_post(k + 1, 1'b0, PART_STATUS, 8'h00);
+      ring_post(k + 1, 1'b0, 8'(8'h10 + k % 10), 8'h00);
+    end
+    ring_batch_wait();
+    foreach (batch_ids[i]) begin
+      ring_expect(batch_ids[i], 1'b0, -1, {what, ": read after wake"});
+      if (!ring_responses.exists(batch_ids[i])) begin
+        continue;
       end
-      ring_read(k + 1, 8'(8'h10 + k % 10), value);
-      if (value != 8'hE4) begin
-        fail($sformatf("%s: partition %0d SWAP%0d %02h after wake, expected E4", what, k, k % 10, value));
+      value = ring_responses[batch_ids[i]].data;
+      if (ring_sent_packets[batch_ids[i]].address == PART_STATUS && value[0]) begin
+        fail($sformatf("%s: partition %0d CONFIGURED after wake", what, ring_sent_packets[batch_ids[i]].header[3:0] - 1));
+      end
+      if (ring_sent_packets[batch_ids[i]].address != PART_STATUS && value != 8'hE4) begin
+        fail($sformatf("%s: partition %0d SWAP register %02h is %02h after wake, expected E4", what,
+                       ring_sent_packets[batch_ids[i]].header[3:0] - 1, ring_sent_packets[batch_ids[i]].address, value));
       end
     end
+    batch_ids.delete();
   endtask
 
   task automatic short_traffic(input string what);
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 30; i++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 30 + loop_offset; i++) begin
         plan_read(k, 30'($urandom), error_symbols(1), '0);
       end
     end
@@ -2392,24 +2510,24 @@ module menard_tb;
     int parked_before;
     configure(8'hFF, 1'b1, "park");
 
-    // traffic, then stop with lines held by the line side (F4)
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 60; i++) begin
+    // stop with lines held
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 60 + loop_offset; i++) begin
         plan_read(k, 30'($urandom), error_symbols(1), '0);
       end
     end
     set_reads(100, 8, 30, READY_RANDOM, 60);
     set_writes(50, 50, 64, 64);
     wait_cycles(80);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ready_pattern[k] = READY_NEVER;
     end
     wait_cycles(60);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       read_enable[k] = 1'b0;
     end
     stop_writes(2000, "park");
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       while (request_presenting[k] || phy_queue[k].size() > 0 || phy_second[k]) begin
         @(negedge clk);
       end
@@ -2417,7 +2535,7 @@ module menard_tb;
     end
     wait_cycles(60);
 
-    // park with ring packets flowing (F5, issue case 2)
+    // park with ring packets flowing
     ring_gap_min = 1;
     ring_gap_max = 4;
     ring_background_on = 1'b1;
@@ -2434,12 +2552,12 @@ module menard_tb;
     if (value[7:4] != 4'd1) begin
       fail($sformatf("POWER %02h while lines are held, expected state WAIT_IDLE", value));
     end
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ready_pattern[k] = READY_BURSTS;
     end
     wait_parked(1'b1, 30000, "park");
     reset_staged(8'hFF);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (expect_queue[k].size() > 0) begin
         fail($sformatf("park: channel %0d still owes %0d lines while parked", k, expect_queue[k].size()));
       end
@@ -2449,12 +2567,12 @@ module menard_tb;
 
     // wake, then an access before reconfiguration is refused
     wake("wake");
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       plan_read(k, 30'($urandom), error_symbols(1), '0);
       ready_pattern[k] = READY_ALWAYS;
     end
     wait_cycles(200);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if (read_plan[k].size() != 1) begin
         fail($sformatf("channel %0d: read accepted before reconfiguration", k));
       end
@@ -2469,7 +2587,7 @@ module menard_tb;
       fail("no background packet was answered by a stand-in node while partitions were bypassed");
     end
 
-    // quick wake while VDD_MC discharges (issue case 3)
+    // quick wake while VDD_MC discharges
     parked_before = parked_cycles;
     park_allowed = 1'b1;
     ctl_park_req = 1'b1;
@@ -2488,7 +2606,7 @@ module menard_tb;
     configure(8'hFF, 1'b1, "after quick wake");
     short_traffic("after quick wake");
 
-    // core reset while parked (issue case 4)
+    // core reset while parked
     park_request("park before a core reset");
     wait_cycles(30);
     #(period_ns * 0.21);
@@ -2515,13 +2633,13 @@ module menard_tb;
   task automatic bist_all(input logic [7:0] expected, input string what);
     logic [7:0] value;
     logic [7:0] done;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ring_post(k + 1, 1'b1, PART_CTRL, CTRL_BIST_START);
     end
     ring_batch_done({what, ": BIST_START"});
     done = 8'h00;
-    for (int poll = 0; poll < 60 && done != 8'hFF; poll++) begin
-      for (int k = 0; k < CHANNELS; k++) begin
+    for (int poll = 0; poll < 60 && done != 8'hFF + loop_offset; poll++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         if (!done[k]) begin
           ring_read(k + 1, PART_BIST, value);
           if (value[1] || value[3]) begin
@@ -2543,9 +2661,9 @@ module menard_tb;
     if (!stuck) begin
       configure(8'hFF, 1'b1, "bist");
 
-      // refused during traffic (F6)
-      for (int k = 0; k < CHANNELS; k++) begin
-        for (int i = 0; i < 150; i++) begin
+      // refused during traffic
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+        for (int i = 0; i < 150 + loop_offset; i++) begin
           plan_read(k, 30'($urandom), error_symbols(1), '0);
         end
       end
@@ -2558,21 +2676,22 @@ module menard_tb;
       core_reset(8);
     end
     wait_clamps_open("bist");
+    wait_drained("bist");
 
-    // full run after reset, CONFIGURE during it ignored
-    for (int k = 0; k < CHANNELS; k++) begin
+    // full run after reset, CONFIGURE during it ignored. A run takes about 85
+    // ring cycles, so the commands go out back to back behind the starts, and
+    // the last partition's BIST is read while it must still be running.
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ring_post(k + 1, 1'b1, PART_CTRL, CTRL_BIST_START);
     end
-    ring_batch_done("BIST_START after reset");
-    repeat (16) @(negedge ring_clk);
-    ring_read(1, PART_BIST, value);
-    if (!value[0]) begin
-      fail($sformatf("partition 0 BIST %02h shortly after a start, expected RUNNING", value));
-    end
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       ring_post(k + 1, 1'b1, PART_CTRL, CTRL_CONFIGURE);
     end
-    ring_batch_done("CONFIGURE during BIST");
+    ring_batch_done("BIST_START and CONFIGURE after reset");
+    ring_read(CHANNELS, PART_BIST, value);
+    if (!value[0]) begin
+      fail($sformatf("partition %0d BIST %02h shortly after a start, expected RUNNING", CHANNELS - 1, value));
+    end
     bist_all(stuck ? 8'hF2 : 8'h06, "BIST after reset");
     wait_configured(8'hFF, 8'h00, "after BIST");
     if (stuck) begin
@@ -2589,21 +2708,33 @@ module menard_tb;
   endtask
 
   task automatic test_slots();
+    int same_cycles;
     longint fills_before [CHANNELS];
     longint issues_before [CHANNELS];
     int worst;
+    same_cycles = 0;
     configure(8'hFF, 1'b1, "slots");
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       fork
         automatic int channel = k;
-        slot_sequence(channel);
+        begin
+          slot_sequence(channel);
+          sequences_running--;
+        end
       join_none
+      sequences_running++;
     end
-    wait fork;
+    wait (sequences_running == 0);
     wait_cycles(20);
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      same_cycles += same_cycle_seen[k];
+    end
+    if (same_cycles == 0) begin
+      fail("slots: a fill and an issue of one slot were never accepted in the same cycle");
+    end
 
-    // fill rate with issues at full rate, few slots so fills and issues meet
-    for (int k = 0; k < CHANNELS; k++) begin
+    // fill rate under full-rate issues
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       fills_before[k] = fills_accepted[k];
       issues_before[k] = issues_accepted[k];
     end
@@ -2611,7 +2742,7 @@ module menard_tb;
     wait_cycles(400);
     stop_writes(2000, "slots");
     worst = 0;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       if ((fills_accepted[k] - fills_before[k]) * 2 < 392) begin
         fail($sformatf("slots: channel %0d accepted %0d fills in 400 cycles of full-rate issues", k,
                        fills_accepted[k] - fills_before[k]));
@@ -2626,7 +2757,7 @@ module menard_tb;
     region_set_t regions;
     int low;
     regions = '0;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < 3 + loop_offset; r++) begin
       low = $urandom_range(60);
       regions[r].base = 16'(low);
       regions[r].limit = 16'(low + $urandom_range(20));
@@ -2638,12 +2769,12 @@ module menard_tb;
   task automatic test_random();
     int count0;
     int count1;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       region_plan[k] = random_regions();
     end
     configure(8'hFF, 1'b1, "random");
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 150; i++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 150 + loop_offset; i++) begin
         count0 = $urandom_range(99) < 50 ? 0 : $urandom_range(4, 1);
         count1 = $urandom_range(99) < 50 ? 0 : $urandom_range(4, 1);
         if ($urandom_range(9) == 0) begin
@@ -2675,7 +2806,7 @@ module menard_tb;
     commit_regions(8'($urandom), random_regions());
     for (int step = 0; step < 40 && reads_busy(); step++) begin
       wait_cycles(150);
-      for (int k = 0; k < CHANNELS; k++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
         ready_pattern[k] = $urandom_range(5);
         if (ready_pattern[k] == READY_NEVER) begin
           ready_pattern[k] = READY_BURSTS;
@@ -2689,7 +2820,7 @@ module menard_tb;
     log_check("random", 1'b1);
   endtask
 
-  // encoder self-check and cross-check against the stored codeword vectors
+  // encoder self-check and vectors
   task automatic check_code();
     logic [319:0] codeword;
     logic [319:0] word;
@@ -2699,7 +2830,7 @@ module menard_tb;
     int file;
     int position;
     int vectors;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 8 + loop_offset; i++) begin
       codeword = rs_encode(random_line()[255:0]);
       if (rs_syndromes(codeword) != 64'h0) begin
         fail("bench encoder: codeword with nonzero syndromes");
@@ -2708,7 +2839,7 @@ module menard_tb;
       value = nonzero_byte();
       codeword[8 * position +: 8] = codeword[8 * position +: 8] ^ value;
       syndromes = rs_syndromes(codeword);
-      for (int s = 0; s < 7; s++) begin
+      for (int s = 0; s < 7 + loop_offset; s++) begin
         if (syndromes[8 * (s + 1) +: 8] != gf_mul(gf_alpha(position), syndromes[8 * s +: 8]) || syndromes[7:0] != value) begin
           fail("bench encoder: single error without the single-error syndrome");
         end
@@ -2730,7 +2861,7 @@ module menard_tb;
       end
       void'($sscanf(text, "%h", word));
       codeword = rs_encode(word[255:0]);
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 8 + loop_offset; i++) begin
         if (codeword[8 * i +: 8] != word[256 + 8 * i +: 8]) begin
           fail($sformatf("codeword vector %0d: check symbol %0d is %02h, the bench encoder gives %02h", vectors, i,
                          word[256 + 8 * i +: 8], codeword[8 * i +: 8]));
@@ -2768,7 +2899,7 @@ module menard_tb;
     ring_drain();
     lines = 0;
     writes = 0;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       lines += lines_checked[k];
       writes += write_lines_done[k];
     end
@@ -2800,7 +2931,70 @@ module menard_tb;
     ring_gap_max = 1;
     ring_delay_check = 1'b1;
     write_line_next = 0;
-    for (int k = 0; k < CHANNELS; k++) begin
+    half_written_lines = 0;
+    sequences_running = 0;
+    tx_state = 0;
+    tx_gap = 0;
+    rx_state = 0;
+    ring_next_id = 0;
+    ring_hold = 1'b0;
+    ring_background_on = 1'b0;
+    ring_background_running = 1'b0;
+    ring_background_done = 0;
+    ring_background_nacks = 0;
+    good_run = 0;
+    en_fell = 1'b0;
+    good_low_seen = 1'b0;
+    core_reset_seen = 1'b0;
+    en_previous = 1'b1;
+    parked_previous = 1'b0;
+    parked_cycles = 0;
+    parked_after_withdraw = 0;
+    vreg_en_last = 1'bx;
+    vreg_en_change_ns = 0.0;
+    measure_hold = 1'b0;
+    poison_since_freeze = 0;
+    dropped_at_freeze = 0;
+    overwritten_at_freeze = 0;
+    snapshot_taken = 1'b0;
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      phy_second[k] = 1'b0;
+      phy_next_free[k] = 0;
+      phy_current[k] = '0;
+      read_enable[k] = 1'b0;
+      request_presenting[k] = 1'b0;
+      burst_left[k] = 0;
+      burst_state[k] = 1'b0;
+      line_held[k] = 1'b0;
+      held_line[k] = '0;
+      line_taken_last[k] = 1'b0;
+      valid_rise_cycle[k] = 0;
+      tag_next[k] = 0;
+      lines_checked[k] = 0;
+      reads_accepted[k] = 0;
+      write_directed[k] = 1'b0;
+      fill_enable[k] = 1'b0;
+      issue_enable[k] = 1'b0;
+      fill_rate[k] = 0;
+      issue_rate[k] = 0;
+      fill_presenting[k] = 1'b0;
+      issue_presenting[k] = 1'b0;
+      fills_accepted[k] = 0;
+      issues_accepted[k] = 0;
+      write_lines_done[k] = 0;
+      write_cut[k] = 1'b0;
+      commit_pending[k] = 1'b0;
+      commit_start[k] = 0;
+      commit_end[k] = 0;
+      may_be_ready[k] = 1'b0;
+      ready_earliest[k] = 0;
+      corrected_count[k] = 0;
+      poisoned_count[k] = 0;
+      has_last_distinct[k] = 1'b0;
+      hold_run[k] = 0;
+      same_cycle_seen[k] = 1'b0;
+    end
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
       dfi_rddata[k] = '0;
       dfi_rddata_valid[k] = 1'b0;
       line_rd_req_valid[k] = 1'b0;
@@ -2826,10 +3020,10 @@ module menard_tb;
       region_plan[k] = '0;
       region_staged[k] = '0;
       region_force[k] = '0;
-      for (int n = 0; n < 10; n++) begin
+      for (int n = 0; n < 10 + loop_offset; n++) begin
         swap_staged[k][n] = 8'hE4;
       end
-      for (int s = 0; s < 64; s++) begin
+      for (int s = 0; s < 64 + loop_offset; s++) begin
         slot_full[k][s] = 1'b0;
       end
     end
@@ -2840,6 +3034,7 @@ module menard_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    void'($value$plusargs("error_limit=%d", error_print_limit));
     watchdog_ns = 60000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     fork

@@ -4,6 +4,9 @@ package tb_code_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // zero added to loop bounds to keep Verilator from unrolling them
+  int         loop_offset = 0;
+
   // field tables
   logic [7:0] exp_table [0:511];
   int         log_table [0:255];
@@ -17,7 +20,7 @@ package tb_code_pkg;
       return;
     end
     value = 9'h001;
-    for (int e = 0; e < 255; e++) begin
+    for (int e = 0; e < 255 + loop_offset; e++) begin
       exp_table[e] = value[7:0];
       exp_table[e + 255] = value[7:0];
       log_table[value[7:0]] = e;
@@ -31,19 +34,19 @@ package tb_code_pkg;
     log_table[0] = -1;
 
     // g(x) = (x + a^0)(x + a^1) ... (x + a^7), low coefficient first
-    for (int i = 0; i <= 8; i++) begin
+    for (int i = 0; i <= 8 + loop_offset; i++) begin
       generator[i] = 8'h00;
     end
     generator[0] = 8'h01;
     tables_ready = 1'b1;
-    for (int root = 0; root < 8; root++) begin
-      for (int i = 0; i <= 8; i++) begin
+    for (int root = 0; root < 8 + loop_offset; root++) begin
+      for (int i = 0; i <= 8 + loop_offset; i++) begin
         next[i] = gf_mul(generator[i], exp_table[root]);
         if (i > 0) begin
           next[i] = next[i] ^ generator[i - 1];
         end
       end
-      for (int i = 0; i <= 8; i++) begin
+      for (int i = 0; i <= 8 + loop_offset; i++) begin
         generator[i] = next[i];
       end
     end
@@ -66,18 +69,18 @@ package tb_code_pkg;
     logic [7:0] feedback;
     logic [319:0] codeword;
     build_tables();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 8 + loop_offset; i++) begin
       remainder[i] = 8'h00;
     end
-    for (int p = 31; p >= 0; p--) begin
+    for (int p = 31; p >= loop_offset; p--) begin
       feedback = data[8 * p +: 8] ^ remainder[7];
-      for (int i = 7; i > 0; i--) begin
+      for (int i = 7; i > loop_offset; i--) begin
         remainder[i] = remainder[i - 1] ^ gf_mul(feedback, generator[i]);
       end
       remainder[0] = gf_mul(feedback, generator[0]);
     end
     codeword[319:64] = data;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 8 + loop_offset; i++) begin
       codeword[8 * i +: 8] = remainder[i];
     end
     return codeword;
@@ -87,9 +90,9 @@ package tb_code_pkg;
     logic [63:0] syndromes;
     logic [7:0] sum;
     build_tables();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 8 + loop_offset; i++) begin
       sum = 8'h00;
-      for (int j = 0; j < 40; j++) begin
+      for (int j = 0; j < 40 + loop_offset; j++) begin
         sum = sum ^ gf_mul(codeword[8 * j +: 8], gf_alpha(i * j));
       end
       syndromes[8 * i +: 8] = sum;
@@ -117,10 +120,10 @@ package tb_code_pkg;
     logic [7:0] symbol;
     int board;
     word = '0;
-    for (int pin = 0; pin < 40; pin++) begin
+    for (int pin = 0; pin < 40 + loop_offset; pin++) begin
       symbol = codeword[8 * pin_to_position(pin) +: 8];
       board = board_pin(swap, pin);
-      for (int beat = 0; beat < 8; beat++) begin
+      for (int beat = 0; beat < 8 + loop_offset; beat++) begin
         word[40 * beat + board] = symbol[beat];
       end
     end
@@ -131,9 +134,9 @@ package tb_code_pkg;
   function automatic logic [319:0] from_dfi(input logic [319:0] word, input logic [79:0] swap);
     logic [319:0] codeword;
     int board;
-    for (int pin = 0; pin < 40; pin++) begin
+    for (int pin = 0; pin < 40 + loop_offset; pin++) begin
       board = board_pin(swap, pin);
-      for (int beat = 0; beat < 8; beat++) begin
+      for (int beat = 0; beat < 8 + loop_offset; beat++) begin
         codeword[8 * pin_to_position(pin) + beat] = word[40 * beat + board];
       end
     end
@@ -143,7 +146,7 @@ package tb_code_pkg;
   function automatic bit swap_is_permutation(input logic [7:0] value);
     logic [3:0] seen;
     seen = '0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4 + loop_offset; i++) begin
       seen[value[2 * i +: 2]] = 1'b1;
     end
     return seen == 4'hF;

@@ -16,7 +16,6 @@ read_liberty $kit_sram_lib
 
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc $::env(SDC_FILE)
 
 source flow/$design/floorplan.tcl
 

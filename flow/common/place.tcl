@@ -10,6 +10,10 @@ read_liberty $kit_sram_lib
 read_db $build_dir/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 
+# The SDC holds scan_en and test_mode low, as sign-off's functional mode
+# needs. Freed here, their nets get buffered and the shift paths are seen.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -24,7 +28,10 @@ scan_stitch_chains $scan_core_clock $scan_core_chains $scan_ring_clock $build_di
 # Electrical and setup repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+
+# Without its last-gasp phase, because on this block that phase took the
+# TNS from -108 ps to -732 ps at an unchanged WNS
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 
 # Legal placement

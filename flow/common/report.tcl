@@ -1,13 +1,15 @@
-# Placement report: slack, worst paths, utilization, flavour mix, picture
+# Placement report: slack, worst paths, utilization, flavour mix
 
 set report [open $build_dir/3_place_report.txt w]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Setup at SS
-puts $report [format "worst setup slack (ps)  %.1f" [sta::worst_slack_cmd max]]
-puts $report [format "total negative slack (ps)  %.1f" [sta::total_negative_slack_cmd max]]
+puts $report [format "worst setup slack (ps)  %.1f" [sta::worst_slack -max]]
+puts $report [format "total negative slack (ps)  %.1f" [sta::total_negative_slack -max]]
 puts $report [format "setup violating endpoints  %d" [sta::endpoint_violation_count max]]
+puts $report [format "slew and capacitance violations  %d %d" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
 
 # Worst paths, one per endpoint
 puts $report "\nworst paths: slack (ps), levels, startpoint, endpoint"
@@ -17,17 +19,17 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoin
 }
 foreach item [lrange [lsort -real -index 0 $path_ends] 0 4] {
   set path_end [lindex $item 1]
-  set cells {}
+  set outputs 0
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      incr outputs
     }
-    lappend cells [get_full_name [$pin instance]]
   }
-  set levels [expr {[llength [lsort -unique $cells]] - 1}]
-  puts $report [format "  %8.1f  %3d  %s  %s" [get_property $path_end slack] $levels \
-    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  set start [get_property $path_end startpoint]
+  set levels [expr {[get_property $start is_port] ? $outputs : $outputs - 1}]
+  puts $report [format "  %8.1f  %3d  %s  %s" [lindex $item 0] $levels \
+    [get_full_name $start] [get_full_name [get_property $path_end endpoint]]]
 }
 
 # Area and utilization: cells, taps and SRAMs over the core

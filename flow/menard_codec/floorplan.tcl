@@ -28,13 +28,14 @@ foreach inst [$block getInsts] {
 }
 
 # Core area at the target utilization. Each flop grows by 0.0729 um2 when it
-# becomes its SDFH twin (SDFHx1 0.3645 against DFFHQNx1 0.2916). Every SRAM
-# input is given five BUFx2 (0.0729 um2 each) for hold. Taps every 25 um of a
-# 0.27 um row, plus the end caps, take about 0.55% of the core, so they come
-# off the utilization rather than being added to the cells.
+# becomes its SDFH twin (SDFHx1 0.3645 against DFFHQNx1 0.2916). Hold takes
+# five BUFx2 (0.0729 um2 each) on every SRAM input and one on every fourth
+# flop, whose shift paths are short. Taps 50 um apart in each row (25 um in
+# the checkerboard) and the end caps take about 0.3% of the core, so they
+# come off the utilization rather than being added to the cells.
 set scan_area [expr {$flop_count * 0.0729}]
-set hold_area [expr {$sram_inputs * 5 * 0.0729}]
-set tap_share 0.0055
+set hold_area [expr {($sram_inputs * 5 + $flop_count / 4) * 0.0729}]
+set tap_share 0.003
 set core_area [expr {($cell_area + $scan_area + $hold_area + $sram_area) / ($core_utilization - $tap_share)}]
 puts [format "floorplan: cells %.0f um2, scan %.0f, hold %.0f, SRAM %.0f, core %.0f um2" \
   $cell_area $scan_area $hold_area $sram_area $core_area]
@@ -71,8 +72,8 @@ proc srams_under {block master pattern} {
   }
   return [lsort -dictionary $names]
 }
-set read_srams [srams_under $block $sram_master *read_back*]
-set write_srams [srams_under $block $sram_master *write_path*]
+set read_srams [srams_under $block $sram_master $read_sram_pattern]
+set write_srams [srams_under $block $sram_master $write_sram_pattern]
 
 # Read buffer stacked in the south-west corner, pins east; write slots
 # mirrored in the south-east corner, pins west. Each column is shifted by
@@ -82,8 +83,10 @@ set write_srams [srams_under $block $sram_master *write_path*]
 set sram_width 33.25
 set sram_height 46.8
 set sram_step [expr {$sram_height + $macro_halo}]
-set read_x [expr {0.048 * ceil(($core_left + $sram_width - 0.018 - 0.012) / 0.048) + 0.012 + 0.018 - $sram_width}]
-set write_x [expr {0.048 * floor(($core_right - $sram_width + 0.018 - 0.012) / 0.048) + 0.012 - 0.018}]
+set read_pins [expr {0.048 * ceil(($core_left + $sram_width - 0.018 - 0.012) / 0.048) + 0.012}]
+set read_x [expr {$read_pins + 0.018 - $sram_width}]
+set write_pins [expr {0.048 * floor(($core_right - $sram_width + 0.018 - 0.012) / 0.048) + 0.012}]
+set write_x [expr {$write_pins - 0.018}]
 foreach name $read_srams row {0 1} {
   place_macro -macro_name $name -orientation MY -exact \
     -location [list $read_x [expr {$core_bottom + $row * $sram_step}]]
@@ -115,13 +118,15 @@ proc spread_pins {names edge x_from x_to} {
   }
 }
 
+# Port names by pattern, each once, in the order of the patterns
 proc port_names {block patterns} {
   set names {}
   foreach pattern $patterns {
     set matched {}
     foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend matched [$bterm getName]
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $names} {
+        lappend matched $name
       }
     }
     lappend names {*}[lsort -dictionary $matched]
@@ -163,7 +168,6 @@ set m6_offset 0.016
 set m6_tracks [expr {int(floor(($die_height - $m6_offset) / $m6_pitch)) + 1}]
 set band_tracks [expr {int(ceil($m6_tracks * $reserved_m6_fraction / $reserved_m6_bands))}]
 set m6 [[ord::get_db_tech] findLayer M6]
-set reserved_bands {}
 for {set band 0} {$band < $reserved_m6_bands} {incr band} {
   set centre [expr {($band + 0.5) * $die_height / $reserved_m6_bands}]
   set first [expr {int(round(($centre - $m6_offset) / $m6_pitch)) - $band_tracks / 2}]
@@ -171,7 +175,6 @@ for {set band 0} {$band < $reserved_m6_bands} {incr band} {
   set y_high [expr {$y_low + $band_tracks * $m6_pitch}]
   odb::dbObstruction_create $block $m6 0 [expr {round($y_low * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($y_high * $dbu)}]
-  lappend reserved_bands [list $y_low $y_high]
 }
 puts [format "floorplan: %d of %d M6 tracks reserved in %d bands" \
   [expr {$band_tracks * $reserved_m6_bands}] $m6_tracks $reserved_m6_bands]
@@ -183,8 +186,8 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# Power grid. Inside the partition the rails are VDD and VSS; the top ties
-# this VDD to its VDD_MC straps on M6.
+# Power grid. The partition's rails are VDD and VSS, and the top joins this
+# VDD to its VDD_MC at the M6 pins.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -201,7 +204,8 @@ add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

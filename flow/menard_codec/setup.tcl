@@ -10,6 +10,8 @@ set core_utilization 0.46
 set core_aspect 1.6
 set die_margin 2.16
 set macro_halo 2.16
+set read_sram_pattern *read_back*
+set write_sram_pattern *write_path*
 set tap_distance 25
 
 # routing: M1 to M6, a third of the M6 tracks kept for the top in four bands

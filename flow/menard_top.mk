@@ -1,0 +1,84 @@
+# make views-codec     menard_codec abstract and timing models for the top (build/menard_codec/handoff)
+# make synth-top       synthesize menard_top, partitions as black boxes (build/menard_top/1_synth.v)
+# make floorplan-top   partitions, strips, pins, power grid and bump plan (2_floorplan.odb)
+# make place-top       port buffers, placement and timing at SS (3_place.odb)
+# make check-top       hold the placed top to its floorplan targets
+
+TOP := menard_top
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_SDC ?= constraints/$(TOP).func.sdc
+TOP_JSON := designs/$(TOP).json
+TOP_RTL := $(shell $(PYTHON) -c "import glob, json; \
+  print(' '.join(path for entry in json.load(open('$(TOP_JSON)'))['files'] \
+  for path in sorted(glob.glob(entry)) or [entry]))")
+ifeq ($(strip $(TOP_RTL)),)
+$(error no RTL files from $(TOP_JSON))
+endif
+
+# Partition views, from the placed partition once it exists
+HANDOFF_DIR := $(CODEC_DIR)/handoff
+CODEC_VIEW_DB ?= $(if $(wildcard $(CODEC_DIR)/3_place.odb),$(CODEC_DIR)/3_place.odb,$(CODEC_DIR)/2_floorplan.odb)
+CODEC_VIEWS := $(HANDOFF_DIR)/$(CODEC).lef $(foreach corner,SS TT FF,$(HANDOFF_DIR)/$(CODEC)_$(corner).lib)
+KIT_TT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120 OA_$(vt)_TT_nldm_211120 \
+  SIMPLE_$(vt)_TT_nldm_211120 INVBUF_$(vt)_TT_nldm_220122,$(KIT_LIB_DIR)/asap7sc7p5t_$(group).lib))
+
+# As the Makefile's stage, with stamps and logs in the top's folder:
+# $(call top_stage,DIR,NAME,OUTPUT,INPUTS,COMMAND)
+define top_stage
+	@mkdir -p $(1)/logs
+	@hash=$$(scripts/hash_inputs.sh $(4)) || exit 1; \
+	stamp=$(1)/$(2).hash; \
+	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(2): up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(2): running, log in $(1)/logs/$(2).log"; \
+	  start=$$(date +%s); \
+	  $(5) || exit 1; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s"; \
+	  echo "$$hash" > $$stamp; \
+	fi
+endef
+
+VIEWS_INPUTS := flow/$(TOP)/partition_views.tcl flow/common/kit.tcl constraints/$(CODEC).func.sdc $(CODEC_VIEW_DB)
+VIEWS_DIR := $(TOP_DIR)/views
+VIEWS_ENV := SOURCE_DB=$(CODEC_VIEW_DB) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR)
+
+views-codec: $(foreach corner,SS TT FF,views-codec-$(corner))
+
+views-codec-%: floorplan-codec kit $(KIT_TT_LIBS)
+	$(call top_stage,$(VIEWS_DIR),views_$*,$(HANDOFF_DIR)/$(CODEC)_$*.lib,$(VIEWS_INPUTS), \
+	  $(VIEWS_ENV) CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(VIEWS_DIR)/logs/views_$*.log flow/$(TOP)/partition_views.tcl > /dev/null)
+
+# menard_top
+TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) HANDOFF_DIR=$(HANDOFF_DIR)
+TOP_SYNTH_INPUTS := flow/synth.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl $(TOP_RTL)
+TOP_FLOORPLAN_INPUTS := flow/$(TOP)/floorplan_stage.tcl flow/common/kit.tcl \
+  flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(CODEC_VIEWS) $(TOP_DIR)/1_synth.v
+TOP_PLACE_INPUTS := flow/$(TOP)/place.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl \
+  $(TOP_SDC) $(CODEC_VIEWS) $(TOP_DIR)/2_floorplan.odb
+
+# The partition's own RTL is elaborated for its ports only
+synth-top: kit
+	$(call top_stage,$(TOP_DIR),1_synth,$(TOP_DIR)/1_synth.v,$(TOP_SYNTH_INPUTS), \
+	  $(TOP_ENV) RTL_FILES="--blackboxed-module $(CODEC) $(TOP_RTL)" $(YOSYS) -q \
+	  -l $(TOP_DIR)/logs/1_synth.log -c flow/synth.tcl > /dev/null)
+
+floorplan-top: synth-top views-codec
+	$(call top_stage,$(TOP_DIR),2_floorplan,$(TOP_DIR)/2_floorplan.odb,$(TOP_FLOORPLAN_INPUTS), \
+	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(TOP_DIR)/logs/2_floorplan.log flow/$(TOP)/floorplan_stage.tcl > /dev/null)
+
+place-top: floorplan-top
+	$(call top_stage,$(TOP_DIR),3_place,$(TOP_DIR)/3_place.odb,$(TOP_PLACE_INPUTS), \
+	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(TOP_DIR)/logs/3_place.log flow/$(TOP)/place.tcl > /dev/null && \
+	  $(LAYOUT_PYTHON) flow/common/picture.py $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.png \
+	  $(KIT_LEFS) $(HANDOFF_DIR)/$(CODEC).lef)
+
+check-top: place-top
+	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_top_floorplan.py \
+	  --odb $(TOP_DIR)/3_place.odb --setup flow/$(TOP)/setup.tcl
+
+.PHONY: views-codec synth-top floorplan-top place-top check-top

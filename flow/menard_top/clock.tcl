@@ -1,0 +1,1 @@
+# menard_top clock tree: not built yet, the placed top is timed with ideal clocks

@@ -1,0 +1,1 @@
+# menard_top ECO: none yet

@@ -1,0 +1,126 @@
+# menard_top power grid and bump plan: VDD over the strips, VDD_MC over the
+# partitions, shared VSS, M7 to M9 under the bumps
+
+# Supplies. The partitions' VDD pin is the switched VDD_MC; the first rule
+# that matches a pin wins.
+add_global_connection -net VDD_MC -inst_pattern [string map {* .*} $partition_pattern] -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach name $partitions {
+  set net [[[$block findInst $name] findITerm VDD] getNet]
+  if {$net eq "NULL" || [$net getName] ne "VDD_MC"} {
+    error "pdn: $name VDD is not on VDD_MC"
+  }
+}
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_MC
+
+# Bumps on the 50 um grid: VDD and VSS alternate over the strips, VDD_MC and
+# VSS form a checkerboard over the partitions
+set bumps {}
+for {set row 0} {$row < $bump_rows} {incr row} {
+  for {set column 0} {$column < $bump_columns} {incr column} {
+    if {$row == 0 || $row == $bump_rows - 1} {
+      set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    } else {
+      set net [expr {($row + $column) % 2 ? "VSS" : "VDD_MC"}]
+    }
+    lappend bumps [list $net $column $row [expr {$pitch / 2 + $column * $pitch}] [expr {$pitch / 2 + $row * $pitch}]]
+  }
+}
+
+# M9 under every bump column: one strap of each net, so that every bump
+# lands on its own net whatever its row
+set m9_nets {VDD_MC VSS VDD}
+set m9_width 1.6
+set m9_spacing 2.0
+set m9_span [expr {3 * $m9_width + 2 * $m9_spacing}]
+set core_left [to_dbu $die_margin]
+set core_bottom [to_dbu $die_margin]
+set m9_offset [expr {[to_um [expr {$pitch / 2 - $core_left}]] - $m9_span / 2}]
+
+# M8 straps: VDD_MC and VSS over the partitions, VDD and VSS over each strip
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 10.8
+set partition_low [to_um [expr {$partition_y - $core_bottom}]]
+set partition_straps [expr {int([to_um $partition_height] / $m8_pitch)}]
+set south_straps [expr {int(([to_um $south_strip] - $die_margin) / $m8_pitch)}]
+set north_straps [expr {int(([to_um $north_strip] - $die_margin) / $m8_pitch)}]
+set north_low [to_um [expr {$partition_y + $partition_height - $core_bottom}]]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -nets {VDD_MC VSS VDD}
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$partition_low + 1.0}] -number_of_straps $partition_straps -nets {VDD_MC VSS}
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset 1.0 -number_of_straps $south_straps -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$north_low + 1.0}] -number_of_straps $north_straps -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
+  -offset $m9_offset -nets $m9_nets
+
+# Via rules of the kit's deck: V6 cuts at least 0.078 apart, V8 at 0.114
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 pins meet the top's M7 straps
+define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Bump file and the sign-off sources: one feed point a bump, on its net's
+# M9 strap under the bump
+set sources_path $build_dir/bumps.toml
+set table [open $build_dir/bumps.tsv w]
+puts $table "# net\tcolumn\trow\tx_um\ty_um\tstrap_x_um"
+set points {VDD {} VDD_MC {} VSS {}}
+foreach entry $bumps {
+  lassign $entry net column row x y
+  set slot [lsearch $m9_nets $net]
+  set strap_x [expr {[to_um $x] - $m9_span / 2 + $slot * ($m9_width + $m9_spacing) + $m9_width / 2}]
+  puts $table [format "%s\t%d\t%d\t%.3f\t%.3f\t%.3f" $net $column $row [to_um $x] [to_um $y] $strap_x]
+  dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [to_um $y]]
+}
+close $table
+
+# Each feed point must lie on an M9 wire of its net
+set m9 [$tech findLayer M9]
+foreach net_name [dict keys $points] {
+  set boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach point [dict get $points $net_name] {
+    regexp {, ([0-9.]+), ([0-9.]+)\]} $point -> x y
+    set on_strap 0
+    foreach box $boxes {
+      lassign $box x_low y_low x_high y_high
+      if {$x_low <= [to_dbu $x] && [to_dbu $x] <= $x_high && $y_low <= [to_dbu $y] && [to_dbu $y] <= $y_high} {
+        set on_strap 1
+        break
+      }
+    }
+    if {!$on_strap} {
+      error "pdn: bump feed $point is on no M9 wire of $net_name"
+    }
+  }
+}
+
+set file [open $sources_path w]
+puts $file "# Bump feed points of menard_top, written by flow/menard_top/pdn.tcl"
+puts $file "\[power\]"
+foreach net_name {VDD VDD_MC VSS} {
+  puts $file "sources.$net_name = \[[join [dict get $points $net_name] {, }]\]"
+}
+close $file
+puts "pdn: [llength $bumps] bumps in $build_dir/bumps.tsv and $sources_path"

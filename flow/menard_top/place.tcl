@@ -1,0 +1,113 @@
+# Placement stage of the top: 2_floorplan.odb to 3_place.odb, timed at SS
+# with the partitions' views
+source flow/common/kit.tcl
+source flow/$::env(DESIGN)/setup.tcl
+set build_dir $::env(BUILD_DIR)
+set handoff_dir $::env(HANDOFF_DIR)
+
+foreach lib [kit_liberty SS {L R SL}] {
+  read_liberty $lib
+}
+read_liberty $handoff_dir/${partition_master}_SS.lib
+read_db $build_dir/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+
+# The SDC holds scan_en and test_mode low for the functional mode. Freed
+# here, they get their port buffers like every other input.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# M8 and M9 carry only power, but the drop analysis needs their resistance
+source $kit_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Port buffers in place of synthesis' output buffers
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+remove_buffers
+buffer_ports
+puts "place: [expr {[llength [$block getInsts]] - $before}] instances added by port buffering"
+
+# Global placement, pins and partitions fixed
+global_placement -density $place_density
+
+# The partition output that drives an input pin, through repair buffers
+proc partition_pin_behind {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} [$master getName]]} {
+      return NULL
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return NULL
+}
+
+# Clamps that global placement left far from the partition pin they serve
+# are moved next to it, just outside the partition's edge
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set limit [expr {round($clamp_distance * $dbu)}]
+set clamps 0
+set moved 0
+set worst 0
+foreach inst [$block getInsts] {
+  if {![string match {g_clamp*.u_clamp.u_clamp} [$inst getName]]} {
+    continue
+  }
+  set pin [partition_pin_behind [$inst findITerm A]]
+  if {$pin eq "NULL"} {
+    error "place: [$inst getName] is fed by no partition pin"
+  }
+  incr clamps
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > $limit} {
+    set partition [[$pin getInst] getBBox]
+    set y [expr {$pin_y > ([$partition yMin] + [$partition yMax]) / 2 ?
+      [$partition yMax] + 2 * $dbu : [$partition yMin] - 2 * $dbu - [$box getDY]}]
+    $inst setLocation [expr {$pin_x - [$box getDX] / 2}] $y
+    incr moved
+  }
+}
+puts [format "place: %d clamps, %d moved to their partition pin, farthest %.1f um before" \
+  $clamps $moved [expr {double($worst) / $dbu}]]
+
+# Electrical and setup repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Supplies of the port and repair buffers
+global_connect
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+source flow/common/report.tcl

@@ -1,0 +1,29 @@
+# menard_top settings
+
+set design menard_top
+
+# synthesis
+set clock_period_ps 938
+
+# partitions
+set partition_master menard_codec
+set partition_pattern u_codec*
+set partition_count 8
+set channel_limit 10.0
+set partition_halo 1.08
+
+# strips and bumps
+set bump_pitch 50.0
+set bump_size 25.0
+set strip_min_height 50.0
+set die_margin 2.16
+set tap_distance 25
+
+# routing: M1 to M7, power on M7 to M9
+set min_routing_layer M2
+set max_routing_layer M7
+set top_supply_layer M9
+
+# placement
+set place_density 0.55
+set clamp_distance 20.0
