@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/menard_codec/setup.tcl",
     "sdc": [
-      "constraints/menard_codec.func.sdc",
-      "constraints/menard_codec.scan_shift.sdc"
+      "constraints/menard_codec.func.sdc"
     ]
   },
   "goal": {

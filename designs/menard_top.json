@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/menard_top/setup.tcl",
     "sdc": [
-      "constraints/menard_top.func.sdc",
-      "constraints/menard_top.scan_shift.sdc"
+      "constraints/menard_top.func.sdc"
     ]
   },
   "goal": {

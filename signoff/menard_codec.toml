@@ -43,3 +43,34 @@ input_ns = [0.02, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# scan ports in functional mode, timed like the signals beside them
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.02, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.02, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan shift at 200 MHz: a partition delivers within 2 ns and takes inputs up to 2 ns late
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.02, 2.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# clocks, driven from the top's clock gates
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx4_ASAP7_75t_R"

@@ -23,3 +23,41 @@ name = "menard_codec"
 lef = "build/menard_codec/handoff/menard_codec.lef"
 gds = "build/menard_codec/6_final.gds"
 lib = { slow = "build/menard_codec/handoff/menard_codec_SS.lib", typical = "build/menard_codec/handoff/menard_codec_TT.lib", fast = "build/menard_codec/handoff/menard_codec_FF.lib" }
+
+# ports that the specification gives no budget
+[[timing.port]]
+name = ["vreg_mc_en"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan shift at 200 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# clocks, resets and power-good from the board
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "vreg_mc_good"]
+driver = "BUFx4_ASAP7_75t_R"
