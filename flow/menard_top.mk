@@ -75,7 +75,7 @@ place-top: floorplan-top
 	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(TOP_DIR)/logs/3_place.log flow/$(TOP)/place.tcl > /dev/null && \
 	  $(LAYOUT_PYTHON) flow/common/picture.py $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.png \
-	  $(KIT_LEFS) $(HANDOFF_DIR)/$(CODEC).lef)
+	  $(KIT_LEFS) $(abspath $(HANDOFF_DIR)/$(CODEC).lef))
 
 check-top: place-top
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_top_floorplan.py \

@@ -373,9 +373,11 @@ module codec_engine #(
     divide_numerator <= discrepancy ^ auxiliary[0];
     divide_denominator <= scaled_term[1] ^ scaled_term[3];
 
-    if (divide_valid) begin
-      position[6 * written[1:0] +: 6] <= divide_position;
-      value[8 * written[1:0] +: 8] <= error_value;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (divide_valid && (written[1:0] == 2'(entry))) begin
+        position[6 * entry +: 6] <= divide_position;
+        value[8 * entry +: 8] <= error_value;
+      end
     end
   end
 

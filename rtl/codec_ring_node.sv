@@ -96,21 +96,26 @@ module codec_ring_node (
       enable_staged <= '0;
       device_staged <= '0;
     end else if (write_allowed) begin
-      if (swap_hit) begin
-        swap_staged[8 * swap_index +: 8] <= access_data;
+      // each register by a constant index, which every tool reads alike
+      for (int nibble = 0; nibble < SWAP_NIBBLES; nibble++) begin
+        if (swap_hit && (int'(swap_index) == nibble)) begin
+          swap_staged[8 * nibble +: 8] <= access_data;
+        end
       end
-      if (region_hit) begin
-        case (region_field)
-          3'd0: base_staged[16 * region_index +: 8] <= access_data;
-          3'd1: base_staged[16 * region_index + 8 +: 8] <= access_data;
-          3'd2: limit_staged[16 * region_index +: 8] <= access_data;
-          3'd3: limit_staged[16 * region_index + 8 +: 8] <= access_data;
-          3'd4: begin
-            enable_staged[region_index] <= access_data[0];
-            device_staged[region_index] <= access_data[1];
-          end
-          default: ;
-        endcase
+      for (int region = 0; region < REGIONS; region++) begin
+        if (region_hit && (int'(region_index) == region)) begin
+          case (region_field)
+            3'd0: base_staged[16 * region +: 8] <= access_data;
+            3'd1: base_staged[16 * region + 8 +: 8] <= access_data;
+            3'd2: limit_staged[16 * region +: 8] <= access_data;
+            3'd3: limit_staged[16 * region + 8 +: 8] <= access_data;
+            3'd4: begin
+              enable_staged[region] <= access_data[0];
+              device_staged[region] <= access_data[1];
+            end
+            default: ;
+          endcase
+        end
       end
     end
   end

@@ -134,7 +134,21 @@ foreach name $partitions {
   incr index
 }
 
-# Shared ports at the middle of the north edge, over the central channel
+# Scan chains run through the partitions from west to east, so scan_in
+# stands over the first partition's scan_in pins and scan_out over the
+# last one's scan_out pins
+foreach {port_pattern partition pin_pattern} [list scan_in* [lindex $partitions 0] scan_in* \
+    scan_out* [lindex $partitions end] scan_out*] {
+  foreach iterm [[$block findInst $partition] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match $pin_pattern $pin]} {
+      set box [$iterm getBBox]
+      place_port $pin [expr {([$box xMin] + [$box xMax]) / 2}] north
+    }
+  }
+}
+
+# Other shared ports at the middle of the north edge, over the central channel
 set shared {}
 foreach bterm [$block getBTerms] {
   set bpins [$bterm getBPins]

@@ -15,7 +15,6 @@ set partition_halo 1.08
 # strips and bumps
 set bump_pitch 50.0
 set bump_size 25.0
-set strip_min_height 50.0
 set die_margin 2.16
 set tap_distance 25
 
