@@ -1,8 +1,10 @@
 # make synth-codec      synthesize menard_codec (build/menard_codec/1_synth.v)
 # make floorplan-codec  floorplan, power grid and scan flops (2_floorplan.odb)
+# make global-codec     global placement and scan chains, with the CI checks (3_global.odb)
 # make place-codec      placement, scan chains and timing repair at SS (3_place.odb)
 # make check-codec      hold the placed partition to its floorplan and scan targets
-# make                  everything above
+# make ci               what CI runs: model tests, sign-off function and early checks, flow to global placement
+# make                  everything above, and the top's stages in flow/menard_top.mk
 # A stage runs again only when the content of its inputs changes.
 
 THREADS ?= 4
@@ -94,4 +96,33 @@ check-codec: place-codec
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \
 	  --odb $(CODEC_DIR)/3_place.odb --setup flow/$(CODEC)/setup.tcl
 
-.PHONY: all kit synth-codec floorplan-codec place-codec check-codec
+# Global placement alone; a constraint that matches nothing fails it too
+CODEC_GLOBAL_INPUTS := flow/common/global_place.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
+  scripts/insert_scan.tcl $(CODEC_SDC) $(CODEC_DIR)/2_floorplan.odb
+
+global-codec: floorplan-codec
+	$(call stage,3_global,$(CODEC_DIR)/3_global.odb,$(CODEC_GLOBAL_INPUTS), \
+	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/common/global_place.tcl > $(CODEC_DIR)/logs/3_global.log 2>&1 && \
+	  ! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(CODEC_DIR)/logs/3_global.log)
+
+check-global-codec: global-codec
+	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \
+	  --odb $(CODEC_DIR)/3_global.odb --setup flow/$(CODEC)/setup.tcl
+
+# CI
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD)/ci
+
+ci:
+	@mkdir -p $(CI_DIR)
+	$(PYTHON) -m pytest -q model
+	$(SIGNOFF) run signoff/$(CODEC).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/$(CODEC)_function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/$(TOP)_function
+	$(MAKE) check-global-codec synth-top
+	$(SIGNOFF) run signoff/$(CODEC).toml --early $(CODEC_DIR)/3_global.odb -j $(THREADS) --out $(CI_DIR)/$(CODEC)_early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v -j $(THREADS) --out $(CI_DIR)/$(TOP)_early
+
+.PHONY: all kit synth-codec floorplan-codec global-codec check-global-codec place-codec check-codec ci
+
+include flow/menard_top.mk

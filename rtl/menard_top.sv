@@ -262,8 +262,9 @@ module menard_top (
   logic [PARTITIONS-1:0][SCAN_CHAINS-1:0]  chain_out;
 
   // clamp controls
-  logic                                    partition_open;
-  logic                                    core_clamp_open;
+  logic [PARTITIONS-1:0]                   partition_open;
+  logic [PARTITIONS-1:0]                   part_clocks_on;
+  logic [PARTITIONS-1:0]                   core_clamp_open;
   logic [PARTITIONS-1:0]                   ring_clamp_open;
   logic [PARTITIONS-1:0]                   segment_clamp_open;
 
@@ -304,11 +305,6 @@ module menard_top (
     .data_out (ring_sync_rst_n)
   );
 
-  assign part_rst_n = {PARTITIONS{core_rst_n & ~part_reset}};
-
-  // The synchronized reset closes the clamps and request gates in its own first cycle,
-  // because the partitions' registered readies stay high until their first reset edge.
-  assign partition_open = clamp_open & core_rst_n;
 
   // subchannel 0 ports
   assign port_in[0].dfi_rddata = dfi0_rddata;
@@ -490,14 +486,14 @@ module menard_top (
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_request
     assign part_in[k].dfi_rddata = port_in[k].dfi_rddata;
     assign part_in[k].dfi_rddata_valid = port_in[k].dfi_rddata_valid;
-    assign part_in[k].line_rd_req_valid = port_in[k].line_rd_req_valid & partition_open;
+    assign part_in[k].line_rd_req_valid = port_in[k].line_rd_req_valid & partition_open[k];
     assign part_in[k].line_rd_req_addr = port_in[k].line_rd_req_addr;
     assign part_in[k].line_rd_req_tag = port_in[k].line_rd_req_tag;
-    assign part_in[k].line_rd_ready = port_in[k].line_rd_ready & partition_open;
-    assign part_in[k].line_wr_valid = port_in[k].line_wr_valid & partition_open;
+    assign part_in[k].line_rd_ready = port_in[k].line_rd_ready & partition_open[k];
+    assign part_in[k].line_wr_valid = port_in[k].line_wr_valid & partition_open[k];
     assign part_in[k].line_wr_slot = port_in[k].line_wr_slot;
     assign part_in[k].line_wr_data = port_in[k].line_wr_data;
-    assign part_in[k].line_wr_issue_valid = port_in[k].line_wr_issue_valid & partition_open;
+    assign part_in[k].line_wr_issue_valid = port_in[k].line_wr_issue_valid & partition_open[k];
     assign part_in[k].line_wr_issue_slot = port_in[k].line_wr_issue_slot;
   end
 
@@ -505,7 +501,7 @@ module menard_top (
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_clock
     lib_clock_gate u_core_gate (
       .clk       (clk),
-      .enable    (clocks_on),
+      .enable    (part_clocks_on[k]),
       .test_mode (test_mode),
       .gated_clk (part_clk[k])
     );
@@ -831,14 +827,14 @@ module menard_top (
     .scan_out            (chain_out_raw[7])
   );
   // clamps
-  assign core_clamp_open = partition_open | test_mode;
+  assign core_clamp_open = partition_open | {PARTITIONS{test_mode}};
   assign segment_clamp_open = ring_clamp_open | {PARTITIONS{test_mode}};
 
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_clamp
     for (genvar b = 0; b < PARTITION_OUT_WIDTH; b++) begin : g_core
       lib_clamp u_clamp (
         .data_in  (part_out_raw[k][b]),
-        .open     (core_clamp_open),
+        .open     (core_clamp_open[k]),
         .data_out (part_out[k][b])
       );
     end
@@ -851,10 +847,11 @@ module menard_top (
       );
     end
 
+    // the ring_clk chain takes the ring side's clamp control
     for (genvar b = 0; b < SCAN_CHAINS; b++) begin : g_scan
       lib_clamp u_clamp (
         .data_in  (chain_out_raw[k][b]),
-        .open     (core_clamp_open),
+        .open     ((b == SCAN_CHAINS - 1) ? segment_clamp_open[k] : core_clamp_open[k]),
         .data_out (chain_out[k][b])
       );
     end
@@ -869,15 +866,33 @@ module menard_top (
 
   assign scan_out = chain_out[PARTITIONS - 1];
 
-  // power sequencer
-  for (genvar k = 0; k < PARTITIONS; k++) begin : g_report
-    assign part_idle[k] = part_out[k].idle;
-    assign err_valid[k] = part_out[k].err_valid;
-    assign err_poison[k] = part_out[k].err_poison;
-    assign err_codeword[k] = part_out[k].err_codeword;
-    assign err_symbols[k] = part_out[k].err_symbols;
-    assign err_position[k] = part_out[k].err_position;
+  // controls and reports beside each partition
+  for (genvar k = 0; k < PARTITIONS; k++) begin : g_control
+    top_partition_control u_control (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .clamp_open     (clamp_open),
+      .part_reset     (part_reset),
+      .clocks_on      (clocks_on),
+      .open           (partition_open[k]),
+      .part_rst_n     (part_rst_n[k]),
+      .part_clocks_on (part_clocks_on[k]),
+      .idle           (part_out[k].idle),
+      .err_valid      (part_out[k].err_valid),
+      .err_poison     (part_out[k].err_poison),
+      .err_codeword   (part_out[k].err_codeword),
+      .err_symbols    (part_out[k].err_symbols),
+      .err_position   (part_out[k].err_position),
+      .idle_q         (part_idle[k]),
+      .err_valid_q    (err_valid[k]),
+      .err_poison_q   (err_poison[k]),
+      .err_codeword_q (err_codeword[k]),
+      .err_symbols_q  (err_symbols[k]),
+      .err_position_q (err_position[k])
+    );
   end
+
+  // power sequencer
 
   top_sequencer u_sequencer (
     .clk                 (clk),

@@ -44,19 +44,20 @@ add_power_state PD_TOP -domain \
 # isolation
 # The clamps are lib_clamp instances (an AND2 on VDD) written in menard_top, one on every
 # partition output, so these strategies describe cells that already exist. A ring output
-# clamp follows its segment's bypass state, every other output the sequencer's clamp_open.
+# clamp and the ring scan chain's clamp follow the segment's bypass state, every other
+# output the partition's own copy of the sequencer's clamp_open.
 foreach k {0 1 2 3 4 5 6 7} {
   set_isolation iso_codec${k}_core -domain PD_CODEC$k \
     -applies_to outputs \
-    -exclude_elements [list u_codec$k/ring_out] \
+    -exclude_elements [list u_codec$k/ring_out u_codec$k/scan_out[8]] \
     -isolation_supply SS_VDD \
     -clamp_value 0 \
-    -isolation_signal core_clamp_open \
+    -isolation_signal [format {core_clamp_open[%d]} $k] \
     -isolation_sense low \
     -location parent
 
   set_isolation iso_codec${k}_ring -domain PD_CODEC$k \
-    -elements [list u_codec$k/ring_out] \
+    -elements [list u_codec$k/ring_out u_codec$k/scan_out[8]] \
     -isolation_supply SS_VDD \
     -clamp_value 0 \
     -isolation_signal [format {segment_clamp_open[%d]} $k] \
