@@ -90,7 +90,8 @@ place-codec: floorplan-codec
 	$(call stage,3_place,$(CODEC_DIR)/3_place.odb,$(CODEC_PLACE_INPUTS), \
 	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  flow/common/place.tcl > $(CODEC_DIR)/logs/3_place.log 2>&1 && \
-	  $(LAYOUT_PYTHON) flow/common/picture.py $(CODEC_DIR)/3_place.def $(CODEC_DIR)/3_place.png $(KIT_LEFS))
+	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(CODEC_DIR)/3_place.odb $(CODEC_DIR)/3_place.png 1000 \
+	  > $(CODEC_DIR)/logs/3_place_picture.log 2>&1)
 
 check-codec: place-codec
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \

@@ -364,10 +364,10 @@ Partition
 ~~~~~~~~~
 
 =====================  ======================================================================
-item                   plan
+item                   plan, as placed in run P3
 =====================  ======================================================================
-core                   about 192 x 120 µm at 46% utilization (instances and macros over
-                       core area), die about 200 x 125 µm, 1.6:1
+core                   245.8 x 153.4 µm at 46.3% utilization (instances and macros over
+                       core area), die 250.1 x 157.7 µm, 1.6:1
 read-buffer macros     stacked in the south-west corner, mirrored (MY) so that their pins
                        face east
 write-buffer macros    stacked in the south-east corner, unmirrored, pins facing west
@@ -392,8 +392,9 @@ save hold buffers on the macro inputs.
 Top
 ~~~
 
-The top is about 1,670 µm wide: the eight partitions in one row, 200 µm each,
-with channels of 10 µm between them. A south strip holds the DFI clamps and
+The top is 2,100 µm wide: the eight partitions in one row, 250.1 µm each, with
+channels of 9.96 µm between them (the widest under 10 µm that keeps mirrored
+neighbours' M5 pins on the top's tracks). A south strip holds the DFI clamps and
 port buffers, right under each partition's DFI pins. A north strip holds the
 line-side clamps and port buffers above each partition's line pins, and the
 sequencer, error log, ring node and clock gates near the middle. The top's own
@@ -402,8 +403,10 @@ bands. Power uses M7 to M9, with wide M8 and M9 straps.
 
 The bumps lie on a 50 µm grid. Each strip is tall enough for one row of bumps
 (VDD and VSS, alternating), and the rows over the partitions carry VDD_MC and
-VSS in a checkerboard. With strips of about 60 µm in the south and 65 µm in the
-north, the top is about 1,670 x 250 µm with five rows of 33 bumps (plan).
+VSS in a checkerboard. Three bump rows fit over the 157.7 µm partitions, and one
+more over each strip, so the die is 5 x 50 = 250 µm tall, with strips of
+43.2 µm in the south and 49.1 µm in the north. The top is 2,100 x 250 µm with
+five rows of 42 bumps (run T1).
 
 Timing budgets
 --------------
@@ -469,9 +472,9 @@ mean cell area             0.16 µm²  plan: scan flops (SDFHx1, 0.36 µm²) as 
                                      the hold buffers on the macro inputs counted
 partition area             10,544    27,000 cells x 0.16 µm² = 4,320 µm², plus four macros of
                            µm²       33.25 x 46.8 µm = 6,224 µm²
-partition core             192 x     10,544 / 0.46 = 22,900 µm² at 1.6:1. The first synthesis corrects it
-                           120 µm
-top width                  1,670 µm  8 x 200 µm + 7 x 10 µm
+partition core             192 x     10,544 / 0.46 = 22,900 µm² at 1.6:1 (plan). The first synthesis gave
+                           120 µm    245.8 x 153.4 µm, below
+top width                  2,100 µm  8 x 250.1 µm + 7 x 9.96 µm, rounded up to 42 bump columns
 ``READ_LATENCY``           8         read pipeline table, one cycle under the bound of 9
 ``WRITE_LATENCY``          6         write path table, the PHY's write latency, two cycles under the bound
 ``READ_INFLIGHT_MAX``      16        a read is outstanding for R + 5 cycles (R: its round trip), so at one line
@@ -494,11 +497,18 @@ device hold                16        engine time 8 + ⌈40 / 10⌉ plus the Forn
 ``LOG_ENTRIES``            16        a snapshot of 16 entries and the counters fits the top node's 256 addresses
 =========================  ========  ============================================================================
 
-Counting the registers of the plan gives about 11,000 flops per partition
-(estimate), most of them in the syndrome queue (16 x 134 bits) and the read and
-write pipeline registers. That is more than the third of 27,000 cells assumed
-above, so the first synthesis may give a mean nearer 0.2 µm² and a core nearer
-200 x 125 µm, which still fits the row.
+Counting the registers of the plan gives about 11,000 flops per partition,
+most of them in the syndrome queue (16 x 134 bits) and the read and write
+pipeline registers. The first synthesis confirmed 11,081 flops, and gave 71,070
+cells of 9,468 µm² in all (0.133 µm² a cell) with 6,224 µm² of SRAM, so
+15,692 µm² and a core of 245.8 x 153.4 µm at 46%. That is 2.6 times the planned
+count and 1.5 times the planned area: the plan's 27,000 cells held too few
+XOR cells for the syndrome, encoder and locate networks (12,758 XNOR2 alone)
+and too few muxes for the enable registers (10,844 AO21). ``SEARCH_WIDTH`` moves
+the two engines by about 3,900 generic cells between 5 and 40 (600 between 5
+and 10), so no setting brings the count near 27,000. The size check of sign-off
+allows 1.5 times the 54,000 cells of the specification's limit, and the
+partition's 66,600 logic cells fit it.
 
 Verification
 ------------

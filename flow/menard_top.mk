@@ -74,8 +74,8 @@ place-top: floorplan-top
 	$(call top_stage,$(TOP_DIR),3_place,$(TOP_DIR)/3_place.odb,$(TOP_PLACE_INPUTS), \
 	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(TOP_DIR)/logs/3_place.log flow/$(TOP)/place.tcl > /dev/null && \
-	  $(LAYOUT_PYTHON) flow/common/picture.py $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.png \
-	  $(KIT_LEFS) $(abspath $(HANDOFF_DIR)/$(CODEC).lef))
+	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png 2100 \
+	  > $(TOP_DIR)/logs/3_place_picture.log 2>&1)
 
 check-top: place-top
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_top_floorplan.py \

@@ -1,0 +1,27 @@
+Run records
+===========
+
+Every run of the flow or of sign-off that decided something has a row here and
+a short record beside it. Timing is at the SS corner (0.63 V, 100 C) with 5%
+OCV and 28 ps of setup uncertainty. Before the clock tree, clocks are ideal and
+parasitics are the placer's estimates, so placement figures are estimates of
+what routing will give. The fakeram7_64x256 view is typical only, so every
+figure that times an SRAM path rests on it.
+
+=====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
+run    level         commit     stage reached      WNS (ps)  TNS (ps)     hold      overflow    DRC       area (µm²)   record
+=====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
+P1     menard_codec  (tree)     placement          -41.8     -108.1       not run   not routed  not run   11,136       `p1_codec_place.rst`
+P2     menard_codec  f8f3850    placement          -8.0      -11.2        not run   not routed  not run   -            `p2_codec_place.rst`
+M1     menard_codec  f8f3850    mutants, baseline  -         -            -         -           -         -            `m1_mutant_baseline.rst`
+T1     menard_top    f3b00cc    placement          -3,299    -5,251,000   not run   not routed  not run   2,679        `t1_top_place.rst`
+P3     menard_codec  f3b00cc    placement          -14.7     -31.5        not run   not routed  not run   11,130       `p3_codec_place.rst`
+=====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
+
+Area is the standard-cell area without taps; each partition adds 6,224 µm² of
+SRAM, and at the top the partitions are macros. P2's area was not recorded. "(tree)" marks a run on a
+working tree that was never committed as such.
+
+The bench runs under ``signoff run --only lock,design,bench`` are in the
+README's table. ``menard_codec_place.png`` is drawn from P3's database by
+``flow/common/picture.py``.

@@ -1,0 +1,116 @@
+# Menard-ECC
+
+Menard-ECC is the chipkill ECC data path of a four-channel DDR5 CXL memory
+expander, in ASAP7 at 1.066 GHz. Eight identical codec partitions
+(`menard_codec`), one per x4 DDR5-8533 subchannel, sit in one row under an
+always-on top (`menard_top`). Each partition undoes the board's DQ swizzle,
+decodes every half-burst as an RS(40,32) codeword over GF(2^8), corrects one
+symbol per codeword in a fast path and up to a whole x4 device in two iterative
+engines, and encodes writes on the way back. The top holds the clamps that
+isolate the switched VDD_MC rail, the power sequencer, the error log and the
+register ring.
+
+![menard_codec placed, coloured by unit](runs/menard_codec_place.png)
+
+The partition after placement (run P3): read front in orange near the DFI read
+pins, read back end in blue under the line-side read pins, engines in red and
+pink, write path in green, ring node in yellow, SRAMs in dark grey and the
+reserved M6 bands as blue stripes. Cells that synthesis renamed are light grey.
+
+## Targets and results
+
+Figures come from commit 246a544 unless the run names another. The bench
+figures are from `signoff run --only lock,design,bench` on `menard_top`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| read throughput, all eight subchannels | at most 2.0 cycles per line | 2.0 | bench `workload` |
+| write throughput | at most 2.0 cycles per line | 2.0 | bench `writes` |
+| read latency, uncontended | at most 9 cycles | 8 | bench `latency` |
+| write latency, issue to first DFI codeword | at most 8 cycles | 6 | bench `latency` |
+| reads held per device-fault line at `SEARCH_WIDTH` 10 | about 16 cycles (plan) | 19 | bench `device` |
+| partition size | 27,000 cells planned; sign-off allows 81,000 | 71,070 cells synthesized, 66,600 without buffers | P3 (f3b00cc) |
+| top's own size | 14,000 cells planned; sign-off allows 42,000 | 19,115 synthesized; 27,197 placed with 13,907 port buffers | T1 (f3b00cc) |
+| partition setup at SS, 0.938 ns, after placement | 0 ps at sign-off; -47 ps at placement | -14.7 ps, TNS -31.5 ps | P3 (f3b00cc) |
+| top setup at SS after placement | 0 ps at sign-off | -3,299 ps before the per-partition controls | T1 (f3b00cc) |
+| SLVT share | at most 25% of cells per level | 2.0% partition, 1.2% top | P3, T1 |
+| partition utilization | 46% | 46.3% | P3 |
+| channels between partitions | at most 10 µm | 9.96 µm | T1 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow; nothing routed yet | - |
+| hold at FF, routing, DRC, LVS, static IR | sign-off | not run | - |
+
+## Status
+
+Closed:
+
+- RTL of both levels, with the specification (`doc/specification.rst`),
+  interface (`doc/interface.rst`), integration notes and the design review table.
+- Python reference model with 48 unit tests (`model/`).
+- Self-checking top-level bench: all twelve runs pass on the RTL, with each
+  review finding's case in one of them.
+- Constraints for `func` and `scan_shift` at both levels; `signoff run --early`
+  passes on the placed partition and on the top's netlist.
+- Partition flow through scan stitching and placement on a designed floorplan,
+  with the floorplan and scan check (`scripts/check_floorplan.py`).
+- Top flow through floorplan, power grid, bump plan and placement.
+
+Open:
+
+- Not signed off. No clock tree, routing, GDS or full sign-off run exists yet
+  at either level; `signoff/pending` is empty only because no whole run has been
+  made.
+- The partition is 2.6 times the planned cell count and 250 µm wide rather than
+  200 µm, so the top is 2,100 µm wide rather than 1,670 µm. No `SEARCH_WIDTH`
+  brings the count near 27,000: the engines differ by about 600 cells between
+  5 and 10.
+- The top's own flops are not scan flops yet, and the top has not been placed
+  again since the per-partition controls went in.
+- Mutants and coverage: the mutant check is in CI; survivors, if any, are
+  listed in `tb/pending`.
+- Not written yet: scan shift simulation, four-state power-cycle simulation,
+  flat timing, clamp, channel, SLVT, skew and insertion-delay scripts, IR maps,
+  hand-off views beyond the partition's abstract and timing models.
+
+RTL freeze has not been declared.
+
+## Building and testing
+
+The project needs these tools on the PATH: the `signoff` sign-off command,
+OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog and KLayout, the
+ORFS ASAP7 platform at `$FLOW_HOME/platforms/asap7`, and Python 3 with pytest.
+Only SIGNOFF PASS from `signoff` counts as signed off.
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
+on the partition and `--only lock,design,bench` on the top, the partition's
+flow through global placement with its constraint, macro and supply checks and
+the floorplan and scan check, and `signoff run --early` on both levels.
+
+Flow targets (each stage runs again only when the content of its inputs
+changes; `THREADS` defaults to 4 and pins the result):
+
+    make place-codec     partition: synthesis, floorplan, scan, placement
+    make check-codec     partition floorplan and scan check
+    make check-top       top: partition views, synthesis, floorplan, power grid, placement, check
+
+`build/` holds every result; it may be a link to a cache folder.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level bench and the SRAM model |
+| `model/` | Python reference model and its tests |
+| `constraints/` | SDC by level and mode |
+| `designs/` | design descriptions for sign-off |
+| `flow/` | Tcl flow library: `common/` stages, one folder of settings per block |
+| `scripts/` | scan stitching, floorplan checks, generators |
+| `signoff/` | sign-off configurations, the specification's limits, open items |
+| `upf/` | power intent |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records and layout pictures |
+| `tests/cases/` | test inputs written by the project (generated codeword vectors) |
