@@ -97,6 +97,32 @@ check-codec: place-codec
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \
 	  --odb $(CODEC_DIR)/3_place.odb --setup flow/$(CODEC)/setup.tcl
 
+# Clock tree, routing and GDS of the partition
+CODEC_CTS_INPUTS := flow/common/cts.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
+  flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/3_place.odb
+CODEC_ROUTE_INPUTS := flow/common/route.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
+  flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/4_cts.odb
+CODEC_GDS_INPUTS := flow/common/gds.py $(KIT_LEFS) $(CODEC_DIR)/5_route.def
+
+cts-codec: place-codec
+	$(call stage,4_cts,$(CODEC_DIR)/4_cts.odb,$(CODEC_CTS_INPUTS), \
+	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/common/cts.tcl > $(CODEC_DIR)/logs/4_cts.log 2>&1 && \
+	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(CODEC_DIR)/4_cts.odb $(CODEC_DIR)/4_cts.png 1000 \
+	  > $(CODEC_DIR)/logs/4_cts_picture.log 2>&1)
+
+route-codec: cts-codec
+	$(call stage,5_route,$(CODEC_DIR)/5_route.odb,$(CODEC_ROUTE_INPUTS), \
+	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/common/route.tcl > $(CODEC_DIR)/logs/5_route.log 2>&1)
+
+gds-codec: route-codec
+	$(call stage,6_gds,$(CODEC_DIR)/$(CODEC).gds,$(CODEC_GDS_INPUTS), \
+	  $(LAYOUT_PYTHON) flow/common/gds.py $(CODEC_DIR)/5_route.def $(CODEC_DIR)/$(CODEC).gds $(CODEC) \
+	  > $(CODEC_DIR)/logs/6_gds.log 2>&1)
+
+.PHONY: cts-codec route-codec gds-codec
+
 # Global placement alone; a constraint that matches nothing fails it too
 CODEC_GLOBAL_INPUTS := flow/common/global_place.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
   scripts/insert_scan.tcl $(CODEC_SDC) $(CODEC_DIR)/2_floorplan.odb
@@ -111,19 +137,29 @@ check-global-codec: global-codec
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \
 	  --odb $(CODEC_DIR)/3_global.odb --setup flow/$(CODEC)/setup.tcl
 
-# CI
+# CI, in parallel parts: make -j 4 ci
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
+CI_CORES ?= 8
 
-ci:
-	@mkdir -p $(CI_DIR)
+ci: ci-model ci-codec-function ci-top-function ci-codec-early ci-top-early
+
+ci-model:
 	$(PYTHON) -m pytest -q model
-	$(SIGNOFF) run signoff/$(CODEC).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/$(CODEC)_function
+
+ci-codec-function:
+	$(SIGNOFF) run signoff/$(CODEC).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/$(CODEC)_function
+
+ci-top-function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/$(TOP)_function
-	$(MAKE) check-global-codec synth-top
+
+ci-codec-early: check-global-codec
 	$(SIGNOFF) run signoff/$(CODEC).toml --early $(CODEC_DIR)/3_global.odb -j $(THREADS) --out $(CI_DIR)/$(CODEC)_early
+
+ci-top-early: synth-top
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v -j $(THREADS) --out $(CI_DIR)/$(TOP)_early
 
-.PHONY: all kit synth-codec floorplan-codec global-codec check-global-codec place-codec check-codec ci
+.PHONY: all kit synth-codec floorplan-codec global-codec check-global-codec place-codec check-codec \
+  ci ci-model ci-codec-function ci-top-function ci-codec-early ci-top-early
 
 include flow/menard_top.mk

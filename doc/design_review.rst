@@ -6,14 +6,15 @@ and got only the requirements and the plan. They worked concrete cases through
 it (area and pin counts against the floorplan, budgets across the boundaries
 and corners, the clock and power plans, and the design's own hazards) and
 reported only faults that they could show, each with its failing case. The
-first round gave findings F1 to F17. The revised plan was reviewed again in the
-same way, which gave R2-1 to R2-5. The plan and the interface document were
-fixed as the table says.
+first round gave findings F1 to F17. A second reading of the revised plan and
+the requirements, with nothing run, gave five more cases, R2-1 to R2-5. The plan
+and the interface document were fixed as the table says.
 
-The last column names the test or run that covers each case. Only the
-reference model's unit tests have been run so far (``python3 -m pytest model``,
-which passes). Every other entry is planned and counts as covered only once its
-run is recorded in ``runs/``.
+The last column names the test or run that covers each case. The reference
+model's unit tests and all twelve bench runs pass (``signoff run --only
+lock,design,bench`` on `menard_top` at commit 246a544). The flat timing, the
+four-state power-cycle simulation, the scan shift simulation and sign-off's
+``ir`` have not been run yet, so the cases that name only those are still open.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +154,8 @@ run is recorded in ``runs/``.
      - minor
      - No bypass at all: every line is written to the buffer and read back,
        which already gives the latency of 8.
-     - ``+test=slots`` (line-side stall patterns)
+     - ``+test=device`` (eight line-side stall patterns with device faults),
+       ``+test=random``
    * - F16
      - `vreg_mc_en` was a scan flop's output, so scan shift toggled the
        regulator, and chains through an unpowered partition broke.
@@ -166,7 +168,8 @@ run is recorded in ``runs/``.
      - minor
      - The issue takes the waiting fill's data, and the interface document
        states the outcome.
-     - ``+test=writes`` (fill and issue of one slot at the shortest gap)
+     - ``+test=slots`` (fill and issue of one slot at the shortest gap and in
+       the same cycle)
    * - R2-1
      - A device-mode line with a pin fault in codeword 0 and a device fault in
        codeword 1. Codeword 0 is fast-corrected, but its raw syndrome is queued,
@@ -174,7 +177,8 @@ run is recorded in ``runs/``.
      - serious
      - A codeword that is clean or fast-corrected is queued with a zero
        syndrome word, and an engine returns no correction for it.
-     - model test of the fast-corrected codeword; ``+test=device``
+     - model test of the fast-corrected codeword; ``+test=regions`` (one
+       error at position 5, value 0x21, in codeword 0 and three in codeword 1)
    * - R2-2
      - Park clamped and stopped the partitions before switching their ring
        segments out. The stand-in could not see idle bytes in a stopped
@@ -200,8 +204,8 @@ run is recorded in ``runs/``.
      - A core reset puts the sequencer in POWER_ON (`vreg_mc_en` high, clamps
        closed, partition resets held). The ring output clamps follow the ring
        bypass state, which `rst_n` leaves unchanged.
-     - ``+test=resets`` (core reset while parked and in mid-traffic),
-       ``+test=park``
+     - ``+test=park`` (core reset while parked), ``+test=resets`` (core reset
+       in mid-traffic, ring traffic unaffected)
    * - R2-5
      - A core reset falls between an issue and its second DFI codeword. The
        first codeword may be on DFI and the second never is, so DRAM holds a

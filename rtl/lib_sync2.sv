@@ -8,6 +8,8 @@ module lib_sync2 (
   logic stage1;
   logic stage2;
 
+  // kept, so that synthesis never merges two synchronizers of one signal
+  (* keep *)
   always_ff @(posedge clk) begin
     stage1 <= data_in;
     stage2 <= stage1;

@@ -263,6 +263,8 @@ module menard_top (
 
   // clamp controls
   logic [PARTITIONS-1:0]                   partition_open;
+  logic [PARTITIONS-1:0]                   dfi_open;
+  logic [PARTITIONS-1:0]                   dfi_clamp_open;
   logic [PARTITIONS-1:0]                   part_clocks_on;
   logic [PARTITIONS-1:0]                   core_clamp_open;
   logic [PARTITIONS-1:0]                   ring_clamp_open;
@@ -828,13 +830,17 @@ module menard_top (
   );
   // clamps
   assign core_clamp_open = partition_open | {PARTITIONS{test_mode}};
+  assign dfi_clamp_open = dfi_open | {PARTITIONS{test_mode}};
+
+  // dfi_wrdata and dfi_wrdata_en are the top bits of partition_out_t and sit in the south strip
+  localparam int SOUTH_OUT_BITS = 321;
   assign segment_clamp_open = ring_clamp_open | {PARTITIONS{test_mode}};
 
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_clamp
     for (genvar b = 0; b < PARTITION_OUT_WIDTH; b++) begin : g_core
       lib_clamp u_clamp (
         .data_in  (part_out_raw[k][b]),
-        .open     (core_clamp_open[k]),
+        .open     ((b >= PARTITION_OUT_WIDTH - SOUTH_OUT_BITS) ? dfi_clamp_open[k] : core_clamp_open[k]),
         .data_out (part_out[k][b])
       );
     end
@@ -874,7 +880,8 @@ module menard_top (
       .clamp_open     (clamp_open),
       .part_reset     (part_reset),
       .clocks_on      (clocks_on),
-      .open           (partition_open[k]),
+      .open_north     (partition_open[k]),
+      .open_south     (dfi_open[k]),
       .part_rst_n     (part_rst_n[k]),
       .part_clocks_on (part_clocks_on[k]),
       .idle           (part_out[k].idle),

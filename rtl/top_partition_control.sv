@@ -1,14 +1,16 @@
 // Per-partition copies of the sequencer's controls and registers for the partition's reports.
 // Each copy sits beside its partition, so that no control net crosses the whole top in one
 // cycle. The copies lag the sequencer by one cycle, which keeps its order of clamps, resets
-// and clocks. A reset synchronizer of its own closes the clamps in the first cycle of reset.
+// and clocks. The north strip (line side) and the south strip (DFI) each get their own clamp
+// control and reset synchronizer, which closes their clamps in the first cycle of reset.
 module top_partition_control (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       clamp_open,
   input  logic       part_reset,
   input  logic       clocks_on,
-  output logic       open,
+  output logic       open_north,
+  output logic       open_south,
   output logic       part_rst_n,
   output logic       part_clocks_on,
   input  logic       idle,
@@ -25,38 +27,60 @@ module top_partition_control (
   output logic [5:0] err_position_q
 );
 
-  logic local_rst_n;
-  logic open_q;
+  logic north_rst_n;
+  logic south_rst_n;
+  logic open_north_q;
+  logic open_south_q;
   logic reset_q;
 
-  lib_sync2 u_reset_sync (
+  lib_sync2 u_north_reset_sync (
     .clk      (clk),
     .data_in  (rst_n),
-    .data_out (local_rst_n)
+    .data_out (north_rst_n)
   );
 
-  // sequencer copies
+  lib_sync2 u_south_reset_sync (
+    .clk      (clk),
+    .data_in  (rst_n),
+    .data_out (south_rst_n)
+  );
+
+  // Sequencer copies. Synthesis would merge the eight copies of equal registers
+  // into one, so they are kept.
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      open_q <= 1'b0;
+    if (!north_rst_n) begin
+      open_north_q <= 1'b0;
       reset_q <= 1'b1;
       part_clocks_on <= 1'b0;
     end else begin
-      open_q <= clamp_open;
+      open_north_q <= clamp_open;
       reset_q <= part_reset;
       part_clocks_on <= clocks_on;
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!south_rst_n) begin
+      open_south_q <= 1'b0;
+    end else begin
+      open_south_q <= clamp_open;
+    end
+  end
+
   // The synchronized reset closes the clamps and request gates in its own first
   // cycle, because the partition's registered readies stay high until its first
-  // reset edge.
-  assign open = open_q & local_rst_n;
-  assign part_rst_n = local_rst_n & ~reset_q;
+  // reset edge. The readies are on the north side, so the partition's reset comes
+  // from the north synchronizer.
+  assign open_north = open_north_q & north_rst_n;
+  assign open_south = open_south_q & south_rst_n;
+  assign part_rst_n = north_rst_n & ~reset_q;
 
   // partition reports
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!north_rst_n) begin
       idle_q <= 1'b0;
       err_valid_q <= 1'b0;
     end else begin

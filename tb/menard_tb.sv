@@ -2096,6 +2096,16 @@ module menard_tb;
     ready_pattern[7] = READY_RANDOM;
     ready_percent[7] = 80;
     wait_reads_idle(30000, "device streaming");
+
+    // Four, three and two symbols in turn, so that an engine result with fewer
+    // entries follows one with more at other positions.
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 12 + loop_offset; i++) begin
+        plan_read(k, 30'($urandom), error_symbols(4 - (i % 3)), error_symbols(2 + (i % 3)));
+      end
+    end
+    set_reads(100, 20, 20, READY_ALWAYS, 100);
+    wait_reads_idle(30000, "device mixed counts");
     log_check("device", 1'b1);
   endtask
 

@@ -1,0 +1,150 @@
+# Routing stage: 4_cts.odb to 5_route.odb, timed at SS and FF
+source flow/common/kit.tcl
+source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/clock.tcl
+set build_dir $::env(BUILD_DIR)
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [kit_liberty $corner {L R SL}] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $kit_sram_lib
+}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+
+# Global routing capacity by layer
+# M2 carries the cells' pins and rails, so it keeps the most in reserve. M6
+# loses a third of its tracks to the top's bands, which are blockages already.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.15
+
+# Global route; with overflow the stage stops here
+pin_access
+set routed [catch {
+  tee -variable global_log {
+    global_route -congestion_iterations 50 \
+      -congestion_report_file $build_dir/5_congestion.rpt -verbose
+  }
+} message]
+set overflow -1
+foreach line [split $global_log \n] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$routed || $overflow != 0} {
+  write_db $build_dir/5_global.odb
+  error "route: global route ended with overflow $overflow: $message"
+}
+puts "route: global route overflow 0"
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+set global_setup [sta::worst_slack -max]
+set global_setup_total [sta::total_negative_slack -max]
+set global_hold [sta::worst_slack -min]
+write_db $build_dir/5_global.odb
+
+# Detailed route
+detailed_route -output_drc $build_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations 0
+set drc_report [open $build_dir/5_route_drc.rpt]
+foreach line [split [read $drc_report] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $drc_report
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing by
+# construction and no diodes are inserted
+check_antennas -report_file $build_dir/5_antennas.rpt
+set antennas [ant::antenna_violation_count]
+
+# Filler, supply pins connected
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
+
+# Extracted timing, one SPEF read into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+
+# Report
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report [open $build_dir/5_route_report.txt w]
+puts $report [format "global route: overflow %d, worst setup %.1f ps, total %.1f ps, worst hold %.1f ps" \
+  $overflow $global_setup $global_setup_total $global_hold]
+puts $report [format "worst setup slack (ps)  %.1f" [sta::worst_slack -max]]
+puts $report [format "total negative setup slack (ps)  %.1f" [sta::total_negative_slack -max]]
+puts $report [format "setup violating endpoints  %d" [sta::endpoint_violation_count max]]
+puts $report [format "worst hold slack (ps)  %.1f" [sta::worst_slack -min]]
+puts $report [format "total negative hold slack (ps)  %.1f" [sta::total_negative_slack -min]]
+puts $report [format "hold violating endpoints  %d" [sta::endpoint_violation_count min]]
+puts $report [format "slew and capacitance violations  %d %d" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
+puts $report "router violations  $violations"
+puts $report "antenna violations  $antennas"
+
+puts $report "\nworst setup paths: slack (ps), startpoint, endpoint"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1] {
+  puts $report [format "  %8.1f  %s  %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+puts $report "\nworst hold paths: slack (ps), startpoint, endpoint"
+foreach path_end [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1] {
+  puts $report [format "  %8.1f  %s  %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+      || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  incr cells
+}
+puts $report [format "\ncells %d, cell area %.0f um2" $cells $cell_area]
+close $report
+puts [read [open $build_dir/5_route_report.txt]]
+
+report_wire_length -summary -detailed_route
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout}
+report_design_area

@@ -1,0 +1,32 @@
+# menard_codec clock tree settings
+
+# Tree cells, LVT like the flops
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# The platform estimates clock wires at 51 ohm/um, but the tree routes on M4
+# to M6, and M5 (19 ohm/um) is the closer model.
+set clock_wire_layer M5
+set clock_min_layer M4
+
+# SRAM clocks
+# Each macro gets its clock from its own ICG in lib_sram_64x256. The gates are
+# kept off the tree builder, which would otherwise balance them like flops and
+# clock the macros one gate delay late. Each gate is then hung on the tree net
+# that brings the macro clock pin closest to this lead over the mean register
+# arrival, which covers most of the macro's 50 ps hold time.
+set sram_clock_gate_pattern *u_gate.u_icg
+set sram_clock_lead_ps 50
+set sram_clock_reach_um 40
+
+# Synthesis leaves the gates at ICGx1, which drives the macro's 25 fF clock
+# pin with 390 ps of slew at SS. They are upsized before the tree is built.
+set sram_clock_gate_cell ICGx5_ASAP7_75t_L
+
+# Timing repair after the tree
+# Flat timing of the top reads hold inside a block a few ps worse than the
+# block alone, so hold is repaired with margin at FF.
+set setup_margin_ps 0
+set hold_margin_ps 10

@@ -82,7 +82,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 The test command, which CI runs through `.ci/run`:
 
-    make ci
+    make -j 4 --output-sync=target ci
 
 It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
 on the partition and `--only lock,design,bench` on the top, the partition's
