@@ -262,11 +262,13 @@ module menard_top (
   logic [PARTITIONS-1:0][SCAN_CHAINS-1:0]  chain_out;
 
   // clamp controls
-  logic [PARTITIONS-1:0]                   partition_open;
-  logic [PARTITIONS-1:0]                   dfi_open;
-  logic [PARTITIONS-1:0]                   dfi_clamp_open;
+  localparam int NORTH_COPIES = 8;
+  localparam int SOUTH_COPIES = 4;
+  logic [PARTITIONS-1:0][NORTH_COPIES-1:0] partition_open;
+  logic [PARTITIONS-1:0][SOUTH_COPIES-1:0] dfi_open;
+  logic [PARTITIONS-1:0][NORTH_COPIES-1:0] core_clamp_open;
+  logic [PARTITIONS-1:0][SOUTH_COPIES-1:0] dfi_clamp_open;
   logic [PARTITIONS-1:0]                   part_clocks_on;
-  logic [PARTITIONS-1:0]                   core_clamp_open;
   logic [PARTITIONS-1:0]                   ring_clamp_open;
   logic [PARTITIONS-1:0]                   segment_clamp_open;
 
@@ -488,14 +490,14 @@ module menard_top (
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_request
     assign part_in[k].dfi_rddata = port_in[k].dfi_rddata;
     assign part_in[k].dfi_rddata_valid = port_in[k].dfi_rddata_valid;
-    assign part_in[k].line_rd_req_valid = port_in[k].line_rd_req_valid & partition_open[k];
+    assign part_in[k].line_rd_req_valid = port_in[k].line_rd_req_valid & partition_open[k][0];
     assign part_in[k].line_rd_req_addr = port_in[k].line_rd_req_addr;
     assign part_in[k].line_rd_req_tag = port_in[k].line_rd_req_tag;
-    assign part_in[k].line_rd_ready = port_in[k].line_rd_ready & partition_open[k];
-    assign part_in[k].line_wr_valid = port_in[k].line_wr_valid & partition_open[k];
+    assign part_in[k].line_rd_ready = port_in[k].line_rd_ready & partition_open[k][0];
+    assign part_in[k].line_wr_valid = port_in[k].line_wr_valid & partition_open[k][0];
     assign part_in[k].line_wr_slot = port_in[k].line_wr_slot;
     assign part_in[k].line_wr_data = port_in[k].line_wr_data;
-    assign part_in[k].line_wr_issue_valid = port_in[k].line_wr_issue_valid & partition_open[k];
+    assign part_in[k].line_wr_issue_valid = port_in[k].line_wr_issue_valid & partition_open[k][0];
     assign part_in[k].line_wr_issue_slot = port_in[k].line_wr_issue_slot;
   end
 
@@ -829,18 +831,20 @@ module menard_top (
     .scan_out            (chain_out_raw[7])
   );
   // clamps
-  assign core_clamp_open = partition_open | {PARTITIONS{test_mode}};
-  assign dfi_clamp_open = dfi_open | {PARTITIONS{test_mode}};
+  assign core_clamp_open = partition_open | {PARTITIONS * NORTH_COPIES{test_mode}};
+  assign dfi_clamp_open = dfi_open | {PARTITIONS * SOUTH_COPIES{test_mode}};
 
   // dfi_wrdata and dfi_wrdata_en are the top bits of partition_out_t and sit in the south strip
   localparam int SOUTH_OUT_BITS = 321;
+  localparam int NORTH_OUT_BITS = PARTITION_OUT_WIDTH - SOUTH_OUT_BITS;
   assign segment_clamp_open = ring_clamp_open | {PARTITIONS{test_mode}};
 
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_clamp
     for (genvar b = 0; b < PARTITION_OUT_WIDTH; b++) begin : g_core
       lib_clamp u_clamp (
         .data_in  (part_out_raw[k][b]),
-        .open     ((b >= PARTITION_OUT_WIDTH - SOUTH_OUT_BITS) ? dfi_clamp_open[k] : core_clamp_open[k]),
+        .open     ((b >= NORTH_OUT_BITS) ? dfi_clamp_open[k][(b - NORTH_OUT_BITS) * SOUTH_COPIES / SOUTH_OUT_BITS]
+                                         : core_clamp_open[k][b * NORTH_COPIES / NORTH_OUT_BITS]),
         .data_out (part_out[k][b])
       );
     end
@@ -857,7 +861,7 @@ module menard_top (
     for (genvar b = 0; b < SCAN_CHAINS; b++) begin : g_scan
       lib_clamp u_clamp (
         .data_in  (chain_out_raw[k][b]),
-        .open     ((b == SCAN_CHAINS - 1) ? segment_clamp_open[k] : core_clamp_open[k]),
+        .open     ((b == SCAN_CHAINS - 1) ? segment_clamp_open[k] : core_clamp_open[k][0]),
         .data_out (chain_out[k][b])
       );
     end
@@ -874,7 +878,10 @@ module menard_top (
 
   // controls and reports beside each partition
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_control
-    top_partition_control u_control (
+    top_partition_control #(
+      .NORTH_COPIES (NORTH_COPIES),
+      .SOUTH_COPIES (SOUTH_COPIES)
+    ) u_control (
       .clk            (clk),
       .rst_n          (rst_n),
       .clamp_open     (clamp_open),

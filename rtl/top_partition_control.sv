@@ -1,16 +1,20 @@
 // Per-partition copies of the sequencer's controls and registers for the partition's reports.
 // Each copy sits beside its partition, so that no control net crosses the whole top in one
 // cycle. The copies lag the sequencer by one cycle, which keeps its order of clamps, resets
-// and clocks. The north strip (line side) and the south strip (DFI) each get their own clamp
-// control and reset synchronizer, which closes their clamps in the first cycle of reset.
-module top_partition_control (
+// and clocks. The north strip (line side) and the south strip (DFI) each get their own reset
+// synchronizer, which closes their clamps in the first cycle of reset, and several copies of
+// the clamp control, each for one stretch of about 70 clamps along the partition's edge.
+module top_partition_control #(
+  parameter int NORTH_COPIES = 8,
+  parameter int SOUTH_COPIES = 4
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       clamp_open,
   input  logic       part_reset,
   input  logic       clocks_on,
-  output logic       open_north,
-  output logic       open_south,
+  output logic [NORTH_COPIES-1:0] open_north,
+  output logic [SOUTH_COPIES-1:0] open_south,
   output logic       part_rst_n,
   output logic       part_clocks_on,
   input  logic       idle,
@@ -29,8 +33,8 @@ module top_partition_control (
 
   logic north_rst_n;
   logic south_rst_n;
-  logic open_north_q;
-  logic open_south_q;
+  logic [NORTH_COPIES-1:0] open_north_q;
+  logic [SOUTH_COPIES-1:0] open_south_q;
   logic reset_q;
 
   lib_sync2 u_north_reset_sync (
@@ -45,27 +49,38 @@ module top_partition_control (
     .data_out (south_rst_n)
   );
 
-  // Sequencer copies. Synthesis would merge the eight copies of equal registers
-  // into one, so they are kept.
+  // Sequencer copies. Synthesis would merge equal registers into one, so every
+  // copy is a block of its own and kept.
   (* keep *)
   always_ff @(posedge clk) begin
     if (!north_rst_n) begin
-      open_north_q <= 1'b0;
       reset_q <= 1'b1;
       part_clocks_on <= 1'b0;
     end else begin
-      open_north_q <= clamp_open;
       reset_q <= part_reset;
       part_clocks_on <= clocks_on;
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!south_rst_n) begin
-      open_south_q <= 1'b0;
-    end else begin
-      open_south_q <= clamp_open;
+  for (genvar copy = 0; copy < NORTH_COPIES; copy++) begin : g_north
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!north_rst_n) begin
+        open_north_q[copy] <= 1'b0;
+      end else begin
+        open_north_q[copy] <= clamp_open;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < SOUTH_COPIES; copy++) begin : g_south
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!south_rst_n) begin
+        open_south_q[copy] <= 1'b0;
+      end else begin
+        open_south_q[copy] <= clamp_open;
+      end
     end
   end
 
@@ -73,8 +88,8 @@ module top_partition_control (
   // cycle, because the partition's registered readies stay high until its first
   // reset edge. The readies are on the north side, so the partition's reset comes
   // from the north synchronizer.
-  assign open_north = open_north_q & north_rst_n;
-  assign open_south = open_south_q & south_rst_n;
+  assign open_north = open_north_q & {NORTH_COPIES{north_rst_n}};
+  assign open_south = open_south_q & {SOUTH_COPIES{south_rst_n}};
   assign part_rst_n = north_rst_n & ~reset_q;
 
   // partition reports

@@ -16,6 +16,8 @@ P2     menard_codec  f8f3850    placement          -8.0      -11.2        not ru
 M1     menard_codec  f8f3850    mutants, baseline  -         -            -         -           -         -            `m1_mutant_baseline.rst`
 T1     menard_top    f3b00cc    placement          -3,299    -5,251,000   not run   not routed  not run   2,679        `t1_top_place.rst`
 P3     menard_codec  f3b00cc    placement          -14.7     -31.5        not run   not routed  not run   11,130       `p3_codec_place.rst`
+T2     menard_top    246a544    placement          -1,442    -4,917,167   not run   not routed  not run   2,737        `t2_top_controls.rst`
+T3     menard_top    b7f055a    placement          -714.8    -1,193,138   not run   not routed  not run   2,771        `t2_top_controls.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

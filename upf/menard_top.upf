@@ -46,14 +46,16 @@ add_power_state PD_TOP -domain \
 # partition output, so these strategies describe cells that already exist. A ring output
 # clamp and the ring scan chain's clamp follow the segment's bypass state. The DFI
 # outputs in the south strip and the other outputs in the north strip each follow
-# their own copy of the sequencer's clamp_open beside the partition.
+# copies of the sequencer's clamp_open beside the partition: eight in the north and
+# four in the south, each for one stretch of clamps. The copies of one strip load
+# the same value on the same edge, so each strategy names copy 0.
 foreach k {0 1 2 3 4 5 6 7} {
   set_isolation iso_codec${k}_core -domain PD_CODEC$k \
     -applies_to outputs \
     -exclude_elements [list u_codec$k/ring_out u_codec$k/scan_out[8] u_codec$k/dfi_wrdata u_codec$k/dfi_wrdata_en] \
     -isolation_supply SS_VDD \
     -clamp_value 0 \
-    -isolation_signal [format {core_clamp_open[%d]} $k] \
+    -isolation_signal [format {core_clamp_open[%d][0]} $k] \
     -isolation_sense low \
     -location parent
 
@@ -61,7 +63,7 @@ foreach k {0 1 2 3 4 5 6 7} {
     -elements [list u_codec$k/dfi_wrdata u_codec$k/dfi_wrdata_en] \
     -isolation_supply SS_VDD \
     -clamp_value 0 \
-    -isolation_signal [format {dfi_clamp_open[%d]} $k] \
+    -isolation_signal [format {dfi_clamp_open[%d][0]} $k] \
     -isolation_sense low \
     -location parent
 

@@ -157,6 +157,40 @@ report_clock_skew -hold
 
 # Setup, then hold with margin
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+
+# Useful skew where setup still fails: a buffer ahead of the capturing flop's
+# clock pin, when the paths that the flop launches have room for the delay
+proc register_pin {register name} {
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+set skew_buffers 0
+foreach round {1 2} {
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 \
+      -endpoint_path_count 1] {
+    lappend failing [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  foreach item $failing {
+    lassign $item endpoint slack
+    if {[get_property $endpoint is_port]} continue
+    set register [get_cells -of_objects $endpoint]
+    if {![string match $useful_skew_flops [get_property $register ref_name]]} continue
+    set output [register_pin $register QN]
+    set clock_pin [register_pin $register CLK]
+    if {[get_property $output slack_max] < $useful_skew_room_ps - $slack} continue
+    incr skew_buffers
+    insert_buffer -buffer_cell $useful_skew_buffer -load_pins $clock_pin \
+      -buffer_name useful_skew_$skew_buffers -net_name useful_skew_clock
+  }
+}
+puts "cts: $skew_buffers useful-skew buffers"
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin_ps
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
@@ -180,6 +214,7 @@ puts $report [format "hold violating endpoints  %d" [sta::endpoint_violation_cou
 puts $report [format "slew and capacitance violations  %d %d" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count]]
 puts $report "hold buffers  $hold_buffers"
+puts $report "useful-skew buffers  $skew_buffers"
 
 puts $report "\nregister clock arrival (ps): clock, corner, pins, least, mean, largest, spread"
 foreach clock {clk ring_clk} {
@@ -196,15 +231,17 @@ foreach sram_pin $sram_clock_pins {
   puts $report [format "  %-50s %7.1f %6.1f" $sram_pin $arrival [expr {$register_mean - $arrival}]]
 }
 
-puts $report "\nworst setup paths: slack (ps), startpoint, endpoint"
-foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1] {
-  puts $report [format "  %8.1f  %s  %s" [get_property $path_end slack] \
-    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-}
-puts $report "\nworst hold paths: slack (ps), startpoint, endpoint"
-foreach path_end [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1] {
-  puts $report [format "  %8.1f  %s  %s" [get_property $path_end slack] \
-    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+foreach {side title} {max setup min hold} {
+  puts $report "\nworst $title paths: slack (ps), startpoint, endpoint"
+  set path_ends {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
+    lappend path_ends [list [get_property $path_end slack] $path_end]
+  }
+  foreach item [lrange [lsort -real -index 0 $path_ends] 0 4] {
+    set path_end [lindex $item 1]
+    puts $report [format "  %8.1f  %s  %s" [lindex $item 0] [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
 }
 
 set cell_area 0.0

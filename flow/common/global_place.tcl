@@ -13,6 +13,16 @@ source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# Each supply net in one piece, with the taps and macros on it. This runs before
+# global placement, because cells that are placed but not yet legal sit off the
+# rails and read as unconnected.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+    check_power_grid -net [$net getName]
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains by location, as in the placement stage
@@ -58,18 +68,13 @@ if {[llength $macros] == 0} {
   lappend failures "no macro found"
 }
 
-# every supply pin on a supply net, and each supply net in one piece
+# every supply pin on a supply net
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
     if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
       lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
     }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
-    check_power_grid -net [$net getName]
   }
 }
 

@@ -118,15 +118,17 @@ puts $report [format "slew and capacitance violations  %d %d" [sta::max_slew_vio
 puts $report "router violations  $violations"
 puts $report "antenna violations  $antennas"
 
-puts $report "\nworst setup paths: slack (ps), startpoint, endpoint"
-foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1] {
-  puts $report [format "  %8.1f  %s  %s" [get_property $path_end slack] \
-    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-}
-puts $report "\nworst hold paths: slack (ps), startpoint, endpoint"
-foreach path_end [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1] {
-  puts $report [format "  %8.1f  %s  %s" [get_property $path_end slack] \
-    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+foreach {side title} {max setup min hold} {
+  puts $report "\nworst $title paths: slack (ps), startpoint, endpoint"
+  set path_ends {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
+    lappend path_ends [list [get_property $path_end slack] $path_end]
+  }
+  foreach item [lrange [lsort -real -index 0 $path_ends] 0 4] {
+    set path_end [lindex $item 1]
+    puts $report [format "  %8.1f  %s  %s" [lindex $item 0] [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
 }
 
 set cell_area 0.0

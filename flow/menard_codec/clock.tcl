@@ -19,7 +19,7 @@ set clock_min_layer M4
 # arrival, which covers most of the macro's 50 ps hold time.
 set sram_clock_gate_pattern *u_gate.u_icg
 set sram_clock_lead_ps 50
-set sram_clock_reach_um 40
+set sram_clock_reach_um 80
 
 # Synthesis leaves the gates at ICGx1, which drives the macro's 25 fF clock
 # pin with 390 ps of slew at SS. They are upsized before the tree is built.
@@ -29,4 +29,7 @@ set sram_clock_gate_cell ICGx5_ASAP7_75t_L
 # Flat timing of the top reads hold inside a block a few ps worse than the
 # block alone, so hold is repaired with margin at FF.
 set setup_margin_ps 0
+set useful_skew_flops SDFH*
+set useful_skew_buffer BUFx4_ASAP7_75t_L
+set useful_skew_room_ps 30
 set hold_margin_ps 10

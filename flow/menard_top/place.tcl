@@ -94,8 +94,11 @@ foreach inst [$block getInsts] {
 puts [format "place: %d clamps, %d moved to their partition pin, farthest %.1f um before" \
   $clamps $moved [expr {double($worst) / $dbu}]]
 
-# Electrical and setup repair
+# Electrical and setup repair. Each partition's clamp controls reach up to 560
+# clamps, and without a fanout limit repair_design fixed their slew with a chain
+# of 17 buffers in series (run T3); the limit makes it build a tree.
 estimate_parasitics -placement
+set_max_fanout 24 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 
