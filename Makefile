@@ -1,6 +1,6 @@
 # make synth-codec      synthesize menard_codec (build/menard_codec/1_synth.v)
 # make floorplan-codec  floorplan, power grid and scan flops (2_floorplan.odb)
-# make global-codec     global placement and scan chains, with the CI checks (3_global.odb)
+# make global-codec     global placement, scan chains and legalization, with the CI checks (3_global.odb)
 # make place-codec      placement, scan chains and timing repair at SS (3_place.odb)
 # make check-codec      hold the placed partition to its floorplan and scan targets
 # make ci               what CI runs: model tests, sign-off function and early checks, flow to global placement
@@ -137,6 +137,20 @@ check-global-codec: global-codec
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \
 	  --odb $(CODEC_DIR)/3_global.odb --setup flow/$(CODEC)/setup.tcl
 
+# The project's own checks, for what sign-off does not judge. They run on the
+# placed databases until the final ones exist.
+check-slvt: place-codec place-top
+	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_slvt.py
+
+check-clamps: kit place-top views-codec
+	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_clamps.py
+
+sim-scan: place-codec
+	scripts/sim_scan_shift.sh $(CODEC_DIR)/3_place.odb $(CODEC_DIR)/scan_chains.txt
+
+sim-power: place-top place-codec
+	scripts/sim_power_cycle.sh $(TOP_DIR)/3_place.odb $(CODEC_DIR)/3_place.odb
+
 # CI, in parallel parts: make -j 4 ci
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
@@ -160,6 +174,7 @@ ci-top-early: synth-top
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v -j $(THREADS) --out $(CI_DIR)/$(TOP)_early
 
 .PHONY: all kit synth-codec floorplan-codec global-codec check-global-codec place-codec check-codec \
+  check-slvt check-clamps sim-scan sim-power \
   ci ci-model ci-codec-function ci-top-function ci-codec-early ci-top-early
 
 include flow/menard_top.mk

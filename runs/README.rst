@@ -18,12 +18,16 @@ T1     menard_top    f3b00cc    placement          -3,299    -5,251,000   not ru
 P3     menard_codec  f3b00cc    placement          -14.7     -31.5        not run   not routed  not run   11,130       `p3_codec_place.rst`
 T2     menard_top    246a544    placement          -1,442    -4,917,167   not run   not routed  not run   2,737        `t2_top_controls.rst`
 T3     menard_top    b7f055a    placement          -714.8    -1,193,138   not run   not routed  not run   2,771        `t2_top_controls.rst`
+T4     menard_top    (tree)     placement          -279.5    -789,670     not run   not routed  not run   -            `t4_top_copies.rst`
+T5     menard_top    4914873    placement          -259.2    -89,575      not run   not routed  not run   2,825        `t4_top_copies.rst`
+C1     menard_codec  b7f055a    CI, global place   -         -            -         -           -         -            `c1_ci_rehearsal.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
-SRAM, and at the top the partitions are macros. P2's area was not recorded. "(tree)" marks a run on a
+SRAM, and at the top the partitions are macros. The areas of P2 and T4 were not
+recorded. "(tree)" marks a run on a
 working tree that was never committed as such.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_place.png`` is drawn from P3's database by
-``flow/common/picture.py``.
+README's table. ``menard_codec_place.png`` is drawn from P3's database and
+``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

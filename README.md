@@ -19,8 +19,9 @@ reserved M6 bands as blue stripes. Cells that synthesis renamed are light grey.
 
 ## Targets and results
 
-Figures come from commit 246a544 unless the run names another. The bench
-figures are from `signoff run --only lock,design,bench` on `menard_top`.
+Each figure names its run (records in `runs/`) and commit. The bench figures
+are from `signoff run --only lock,design,bench` on `menard_top` at commit
+4914873.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,12 +31,13 @@ figures are from `signoff run --only lock,design,bench` on `menard_top`.
 | write latency, issue to first DFI codeword | at most 8 cycles | 6 | bench `latency` |
 | reads held per device-fault line at `SEARCH_WIDTH` 10 | about 16 cycles (plan) | 19 | bench `device` |
 | partition size | 27,000 cells planned; sign-off allows 81,000 | 71,070 cells synthesized, 66,600 without buffers | P3 (f3b00cc) |
-| top's own size | 14,000 cells planned; sign-off allows 42,000 | 19,115 synthesized; 27,197 placed with 13,907 port buffers | T1 (f3b00cc) |
+| top's own size | 14,000 cells planned; sign-off allows 42,000 | 19,442 synthesized; 28,121 placed with 13,907 port buffers | T5 (4914873) |
 | partition setup at SS, 0.938 ns, after placement | 0 ps at sign-off; -47 ps at placement | -14.7 ps, TNS -31.5 ps | P3 (f3b00cc) |
-| top setup at SS after placement | 0 ps at sign-off | -3,299 ps before the per-partition controls | T1 (f3b00cc) |
-| SLVT share | at most 25% of cells per level | 2.0% partition, 1.2% top | P3, T1 |
+| top setup at SS after placement | 0 ps at sign-off | -259.2 ps, TNS -89.6 ns, worst paths inside the error log | T5 (4914873) |
+| SLVT share | at most 25% of cells per level | 2.0% partition, 1.5% top (`check_slvt.py`) | P3, T5 |
+| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 (`check_clamps.py`) | T5 |
 | partition utilization | 46% | 46.3% | P3 |
-| channels between partitions | at most 10 µm | 9.96 µm | T1 |
+| channels between partitions | at most 10 µm | 9.96 µm | T5 |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow; nothing routed yet | - |
 | hold at FF, routing, DRC, LVS, static IR | sign-off | not run | - |
 
@@ -52,7 +54,14 @@ Closed:
   passes on the placed partition and on the top's netlist.
 - Partition flow through scan stitching and placement on a designed floorplan,
   with the floorplan and scan check (`scripts/check_floorplan.py`).
-- Top flow through floorplan, power grid, bump plan and placement.
+- Top flow through floorplan, power grid, bump plan and placement, with its
+  floorplan check (`scripts/check_top_floorplan.py`).
+- The project's own checks on the placed databases, each seen to fail once on
+  a broken copy: SLVT share (2.0% partition, 1.5% top; `make check-slvt`), one
+  clamp on each of the 876 outputs of every partition (`make check-clamps`),
+  scan shift through all nine chains of the partition (`make sim-scan`), and a
+  four-state park and wake with the partitions' outputs forced unknown
+  (`make sim-power`).
 
 Open:
 
@@ -63,13 +72,16 @@ Open:
   200 µm, so the top is 2,100 µm wide rather than 1,670 µm. No `SEARCH_WIDTH`
   brings the count near 27,000: the engines differ by about 600 cells between
   5 and 10.
-- The top's own flops are not scan flops yet, and the top has not been placed
-  again since the per-partition controls went in.
-- Mutants and coverage: the mutant check is in CI; survivors, if any, are
-  listed in `tb/pending`.
-- Not written yet: scan shift simulation, four-state power-cycle simulation,
-  flat timing, clamp, channel, SLVT, skew and insertion-delay scripts, IR maps,
+- The top misses setup by 259 ps after placement, in the error log's
+  round-robin store (run T5), and its own flops are not scan flops yet.
+- Mutants: the partition's check catches 25 of 30 (the bar is 26) and 16 of 20
+  in control logic. The five survivors and their causes are in `tb/pending`,
+  each waiting for a better test. Coverage is not in CI yet.
+- Not written yet: flat timing, skew and insertion-delay scripts, IR maps,
   hand-off views beyond the partition's abstract and timing models.
+- The four-state power-cycle simulation has run only on the placed netlists,
+  with no traffic while VDD_MC drops; the requirement is the final netlists in
+  mid-traffic.
 
 RTL freeze has not been declared.
 
