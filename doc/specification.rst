@@ -401,6 +401,16 @@ sequencer, error log, ring node and clock gates near the middle. The top's own
 signals route on M1 to M7, and nothing of the top's crosses the reserved M6
 bands. Power uses M7 to M9, with wide M8 and M9 straps.
 
+No control net crosses the top in one cycle. Beside each partition,
+`top_partition_control` holds its own reset synchronizers and registered
+copies of the sequencer's clamp, reset and clock controls, and registers the
+partition's `idle` and `err_*` reports on their way to the sequencer and the
+log. The copies lag the sequencer by one cycle, which keeps its order of
+clamps, resets and clocks. Each copy of the clamp control drives one stretch of
+about 70 clamps along the partition's edge, eight copies in the north strip
+and four in the south (run T5 in ``runs/``). Synthesis would merge such equal
+registers, so each copy is kept.
+
 The bumps lie on a 50 µm grid. Each strip is tall enough for one row of bumps
 (VDD and VSS, alternating), and the rows over the partitions carry VDD_MC and
 VSS in a checkerboard. Three bump rows fit over the 157.7 µm partitions, and one

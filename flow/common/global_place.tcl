@@ -1,4 +1,4 @@
-# Global placement alone, held to the checks that CI needs: 2_floorplan.odb to 3_global.odb
+# Global placement and legalization, held to the checks that CI needs: 2_floorplan.odb to 3_global.odb
 source flow/common/kit.tcl
 source flow/$::env(DESIGN)/setup.tcl
 set build_dir $::env(BUILD_DIR)
@@ -28,6 +28,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 # scan chains by location, as in the placement stage
 source scripts/insert_scan.tcl
 scan_stitch_chains $scan_core_clock $scan_core_chains $scan_ring_clock $build_dir/scan_chains_global.txt
+
+# Legal positions, so that the floorplan check can hold cells out of the SRAM
+# keep-outs, and the supplies of the buffers that timing-driven placement added
+# and of the scan chains' output inverters
+detailed_placement
+global_connect
 
 set block [ord::get_db_block]
 set failures {}
