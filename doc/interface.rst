@@ -26,7 +26,7 @@ name                        value    meaning
 ``READ_BUFFER_SLOTS``       64       read-line buffer slots
 ``WRITE_SLOTS``             64       write buffer slots
 ``LOG_ENTRIES``             16       error log entries at the top
-``SEARCH_WIDTH``            10       Chien positions searched per cycle in each iterative engine
+``SEARCH_WIDTH``            5        Chien positions searched per cycle in each iterative engine
 ==========================  =======  ==============================================================
 
 Clocks and resets
@@ -251,7 +251,7 @@ valid from cycle *n* + 8. Uncontended means that the buffer is empty, the line
 side is ready and no earlier line is waiting for an engine.
 
 A line with a multiple error in device mode waits in the buffer for the
-engines, about 16 cycles at a ``SEARCH_WIDTH`` of 10, and every later line waits
+engines, 17 to 22 cycles at a ``SEARCH_WIDTH`` of 5, and every later line waits
 behind it.
 
 Request ready

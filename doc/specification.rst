@@ -132,12 +132,13 @@ register length L exceeds four or the search finds other than L positions.
 
 An engine therefore takes 8 + ⌈40 / W⌉ cycles for the locator and the search
 (W = ``SEARCH_WIDTH``), and a Forney tail of up to about six cycles that depends
-on where the roots lie. That is about 16 cycles at a width of 10 for a device
-fault (estimate), 20 at a width of 5 and 13 at 40. The search width is the
-parameter that moves the partition's size most. Each position needs a
-constant-multiplier evaluation of Λ, about 100 cells per position and engine
-(estimate), so the two engines' search logic is about 2,000 cells at a width of
-10 and about 8,000 at 40. We plan 10, and the RTL accepts any width from 5 to
+on where the roots lie. The engine's unit bench measured 15 to 18 cycles for a
+device fault at a width of 10, 17 to 22 at 5 and 15 at 40. The search width is
+the parameter that moves the partition's size most: one engine came to 4,961
+generic cells at a width of 5, 5,274 at 10 and 6,905 at 40. The plan was 10.
+The first synthesis gave 2.6 times the planned cell count (see the sizes
+below), so we set the width to 5, the setting nearest the plan, which costs
+the device-fault reads a few cycles each. The RTL accepts any width from 5 to
 40.
 
 Results wait in a small result queue (two entries) in line order, and
@@ -493,9 +494,9 @@ top width                  2,100 µm  8 x 250.1 µm + 7 x 9.96 µm, rounded up t
                                      gives 16 lines per R + 5 cycles
 ``SYNDROME_QUEUE_DEPTH``   16        after the ready falls, at most ``READ_INFLIGHT_MAX`` lines arrive, and the
                                      line that lowered it goes straight into the idle engines
-device hold                16        engine time 8 + ⌈40 / 10⌉ plus the Forney tail at ``SEARCH_WIDTH`` 10
-                                     (estimate); a dead device then limits reads to about one line per 16 to
-                                     20 cycles
+device hold                22        engine time 8 + ⌈40 / 5⌉ plus the Forney tail at ``SEARCH_WIDTH`` 5
+                                     (17 to 22 cycles in the engine's unit bench); a dead device then limits
+                                     reads to about one line per 20 to 25 cycles
 ``DRAIN_CYCLES``           64        a read accepted in the last cycle before the partition sees the reset
                                      returns within 48 cycles; with 3 cycles of reset synchronizer and pin
                                      register this leaves 13 cycles of margin
@@ -516,7 +517,8 @@ count and 1.5 times the planned area: the plan's 27,000 cells held too few
 XOR cells for the syndrome, encoder and locate networks (12,758 XNOR2 alone)
 and too few muxes for the enable registers (10,844 AO21). ``SEARCH_WIDTH`` moves
 the two engines by about 3,900 generic cells between 5 and 40 (600 between 5
-and 10), so no setting brings the count near 27,000. The size check of sign-off
+and 10), so no setting brings the count near 27,000; it is set to 5, the
+nearest. The size check of sign-off
 allows 1.5 times the 54,000 cells of the specification's limit, and the
 partition's 66,600 logic cells fit it.
 

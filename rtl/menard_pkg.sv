@@ -28,7 +28,7 @@ package menard_pkg;
   localparam int WRITE_SLOTS = 64;
 
   // multi-symbol stage
-  localparam int SEARCH_WIDTH = 10;
+  localparam int SEARCH_WIDTH = 5;
 
   // top level
   localparam int PARTITIONS = 8;
