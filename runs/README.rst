@@ -21,6 +21,8 @@ T3     menard_top    b7f055a    placement          -714.8    -1,193,138   not ru
 T4     menard_top    (tree)     placement          -279.5    -789,670     not run   not routed  not run   -            `t4_top_copies.rst`
 T5     menard_top    4914873    placement          -259.2    -89,575      not run   not routed  not run   2,825        `t4_top_copies.rst`
 C1     menard_codec  b7f055a    CI, global place   -         -            -         -           -         -            `c1_ci_rehearsal.rst`
+K1     menard_codec  f3b00cc    clock tree         -19.7     -190.5       +8.5      -           not run   11,353       `k1_codec_cts.rst`
+K1     menard_codec  f3b00cc    global route       -73.9     -            -1.9      0           not run   -            `k1_codec_cts.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

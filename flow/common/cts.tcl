@@ -159,7 +159,8 @@ report_clock_skew -hold
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
 
 # Useful skew where setup still fails: a buffer ahead of the capturing flop's
-# clock pin, when the paths that the flop launches have room for the delay
+# clock pin, when the paths that the flop launches have room for the delay.
+# Registers on port paths keep the mean arrival, which their budgets assume.
 proc register_pin {register name} {
   foreach pin [get_pins -of_objects $register] {
     if {[get_property $pin lib_pin_name] eq $name} {
@@ -173,16 +174,18 @@ foreach round {1 2} {
   set failing {}
   foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 \
       -endpoint_path_count 1] {
-    lappend failing [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    lappend failing [list [get_property $path_end endpoint] [get_property $path_end slack] \
+      [get_property [get_property $path_end startpoint] is_port]]
   }
   foreach item $failing {
-    lassign $item endpoint slack
-    if {[get_property $endpoint is_port]} continue
+    lassign $item endpoint slack from_port
+    if {$from_port || [get_property $endpoint is_port]} continue
     set register [get_cells -of_objects $endpoint]
     if {![string match $useful_skew_flops [get_property $register ref_name]]} continue
     set output [register_pin $register QN]
     set clock_pin [register_pin $register CLK]
     if {[get_property $output slack_max] < $useful_skew_room_ps - $slack} continue
+    if {[llength [find_timing_paths -path_delay max -from $register -to [all_outputs]]] > 0} continue
     incr skew_buffers
     insert_buffer -buffer_cell $useful_skew_buffer -load_pins $clock_pin \
       -buffer_name useful_skew_$skew_buffers -net_name useful_skew_clock

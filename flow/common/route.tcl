@@ -26,22 +26,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set block [ord::get_db_block]
 
 # Global routing capacity by layer
-# M2 carries the cells' pins and rails, so it keeps the most in reserve. M6
-# loses a third of its tracks to the top's bands, which are blockages already.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.15
+# The data runs north and south, so the vertical layers carry most of the
+# demand. With 0.10 on M3 and 0.05 on M5 global routing left 769 overflows,
+# 732 of them on those two layers, while M2, M4 and M6 were under 40% used.
+# The vertical layers therefore keep their full capacity, and the horizontal
+# ones keep room for the router's detours.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.0
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M6 0.10
 
 # Global route; with overflow the stage stops here
-pin_access
-set routed [catch {
-  tee -variable global_log {
-    global_route -congestion_iterations 50 \
-      -congestion_report_file $build_dir/5_congestion.rpt -verbose
-  }
-} message]
+set command [list global_route -congestion_iterations 50 \
+  -congestion_report_file $build_dir/5_congestion.rpt -verbose]
+set routed [catch {tee -variable global_log $command} message]
 set overflow -1
 foreach line [split $global_log \n] {
   if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
@@ -87,7 +86,11 @@ check_antennas -report_file $build_dir/5_antennas.rpt
 set antennas [ant::antenna_violation_count]
 
 # Filler, supply pins connected
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -29,7 +29,7 @@ are from `signoff run --only lock,design,bench` on `menard_top` at commit
 | write throughput | at most 2.0 cycles per line | 2.0 | bench `writes` |
 | read latency, uncontended | at most 9 cycles | 8 | bench `latency` |
 | write latency, issue to first DFI codeword | at most 8 cycles | 6 | bench `latency` |
-| reads held per device-fault line | about 16 cycles at `SEARCH_WIDTH` 10 (plan) | see the bench at `SEARCH_WIDTH` 5 | bench `device` |
+| reads held per device-fault line | about 16 cycles at `SEARCH_WIDTH` 10 (plan) | 23 at `SEARCH_WIDTH` 5 | bench `device` |
 | partition size | 27,000 cells planned; sign-off allows 81,000 | 71,070 cells synthesized, 66,600 without buffers | P3 (f3b00cc) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 | 19,442 synthesized; 28,121 placed with 13,907 port buffers | T5 (4914873) |
 | partition setup at SS, 0.938 ns, after placement | 0 ps at sign-off; -47 ps at placement | -14.7 ps, TNS -31.5 ps | P3 (f3b00cc) |
@@ -65,9 +65,11 @@ Closed:
 
 Open:
 
-- Not signed off. No clock tree, routing, GDS or full sign-off run exists yet
-  at either level; `signoff/pending` is empty only because no whole run has been
-  made.
+- Not signed off. No routed database, GDS or whole sign-off run exists yet at
+  either level, so `signoff/pending` does not exist yet. The partition's clock
+  tree stage reached -19.7 ps of setup at SS and +8.5 ps of hold at FF, and its
+  global route had no overflow, on a copy of P3's database (run K1); detailed
+  routing has not run.
 - The partition is 2.6 times the planned cell count and 250 µm wide rather than
   200 µm, so the top is 2,100 µm wide rather than 1,670 µm. No `SEARCH_WIDTH`
   brings the count near 27,000; it is set to 5, the nearest, about 600 cells
