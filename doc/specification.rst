@@ -538,22 +538,27 @@ partition where it stands. Its runs are selected with ``+test=``:
 ==========  =========================================================================================
 run         what it covers
 ==========  =========================================================================================
-workload    the peak workload on all eight subchannels, printing the read throughput and giving the
-            activity for power
-writes      write throughput, fill and issue of one slot at the shortest gap, issue of an empty slot
+workload    the peak workload on all eight subchannels, a pin fault in every codeword, printing the
+            read throughput and giving the activity for power; counters and log checked at the end
+writes      fills and issues at full rate on every subchannel, printing the write throughput
 latency     both latencies, uncontended
-device      a dead device in a device-mode region with the line side stalled, printing
-            ``device_hold_cycles``
-regions     region modes, priority, and a commit in mid-traffic
+device      a dead device in a device-mode region with the line side stalled in eight patterns,
+            printing ``device_hold_cycles``, then codewords of four, three and two symbols in turn
+regions     region modes, priority, a commit in mid-traffic, one error in codeword 0 with three in
+            codeword 1
 ring        ring access to every node, NACKs, a ring reset alone in mid-traffic
-resets      each reset alone in mid-traffic, with an access in the first cycle after it
-park        park and wake in mid-traffic and during ring traffic, access before reconfiguration
-bist        BIST refused during traffic, and a full run after reset
+resets      each reset alone in mid-traffic, with an access in the first cycle after it, read data
+            with no request, writes cut by a reset
+park        park and wake in mid-traffic and during ring traffic, a quick wake, a core reset while
+            parked, access before reconfiguration
+bist        BIST refused during traffic, and a full run after reset that leaves the slots empty
 bist_fail   a full run with a stuck macro bit
-slots       line-side stall patterns that fill the read-line buffer, with the ready rule and the bypass
+slots       fill and issue of one slot at the shortest gap and in the same cycle, empty slots
+random      seeded random traffic, errors, stalls and a commit
 ==========  =========================================================================================
 
 Beyond the sign-off command, the project's own scripts run a scan shift
-simulation through every chain, a four-state simulation on the final netlists
-in which VDD_MC drops in mid-traffic and returns, flat timing across the
-hierarchy, and a floorplan check in CI.
+simulation through every chain, a four-state simulation in which VDD_MC drops
+and returns (on the final netlists and in mid-traffic once they exist), the
+SLVT share, the clamp check and the floorplan checks; flat timing across the
+hierarchy is still to be written.

@@ -21,6 +21,7 @@ T3     menard_top    b7f055a    placement          -714.8    -1,193,138   not ru
 T4     menard_top    (tree)     placement          -279.5    -789,670     not run   not routed  not run   -            `t4_top_copies.rst`
 T5     menard_top    4914873    placement          -259.2    -89,575      not run   not routed  not run   2,825        `t4_top_copies.rst`
 C1     menard_codec  b7f055a    CI, global place   -         -            -         -           -         -            `c1_ci_rehearsal.rst`
+P4     menard_codec  70551ac    placement          -4.0      -49.6        not run   not routed  not run   11,007       `p4_codec_place.rst`
 K1     menard_codec  f3b00cc    clock tree         -19.7     -190.5       +8.5      -           not run   11,353       `k1_codec_cts.rst`
 K1     menard_codec  f3b00cc    global route       -73.9     -            -1.9      0           not run   -            `k1_codec_cts.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
@@ -31,5 +32,5 @@ recorded. "(tree)" marks a run on a
 working tree that was never committed as such.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_place.png`` is drawn from P3's database and
+README's table. ``menard_codec_place.png`` is drawn from P4's database and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.
