@@ -21,7 +21,7 @@ reserved M6 bands as blue stripes. Cells that synthesis renamed are light grey.
 
 Each figure names its run (records in `runs/`) and commit. The bench figures
 are from `signoff run --only lock,design,bench` on `menard_top` at commit
-4914873.
+70551ac, in a CI rehearsal on a fresh clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ are from `signoff run --only lock,design,bench` on `menard_top` at commit
 | partition setup at SS, 0.938 ns, after placement | 0 ps at sign-off; -47 ps at placement | -4.0 ps, TNS -49.6 ps | P4 (70551ac) |
 | partition after the clock tree (SS setup, FF hold) | 0 ps | -19.7 ps setup, +8.5 ps hold, at `SEARCH_WIDTH` 10 | K1 (f3b00cc) |
 | top setup at SS after placement | 0 ps at sign-off | -259.2 ps, TNS -89.6 ns, worst paths inside the error log | T5 (4914873) |
-| SLVT share | at most 25% of cells per level | 1.5% partition, 1.5% top (`check_slvt.py` on P3 and T5: 2.0%, 1.5%) | P4, T5 |
+| SLVT share | at most 25% of cells per level | 1.5% partition, 1.5% top (`check_slvt.py` on the top, and on P3's partition: 2.0%) | P4, T5 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 (`check_clamps.py`) | T5 |
 | partition utilization | 46% | 46.1% | P4 |
 | channels between partitions | at most 10 µm | 9.96 µm | T5 |
@@ -73,8 +73,8 @@ Open:
   routing has not run.
 - The partition is 2.6 times the planned cell count and 250 µm wide rather than
   200 µm, so the top is 2,100 µm wide rather than 1,670 µm. No `SEARCH_WIDTH`
-  brings the count near 27,000; it is set to 5, the nearest, about 600 cells
-  under the planned 10, for four more cycles per device-fault line.
+  brings the count near 27,000; it is set to 5, the nearest, 485 cells under
+  the planned 10, for four more cycles per device-fault line.
 - The top misses setup by 259 ps after placement, in the error log's
   round-robin store (run T5), and its own flops are not scan flops yet.
 - Mutants: the partition's check catches 25 of 30 (the bar is 26) and 16 of 20
