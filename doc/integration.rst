@@ -201,7 +201,11 @@ retention.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views of both levels into ``build/handoff/``.
+The Makefile is to build the hand-off views of both levels into
+``build/handoff/``. So far it builds the partition's LEF abstract and its
+Liberty views at SS, TT and FF (``make views-codec``, into
+``build/menard_codec/handoff/``), written from the placed partition; the rest
+follows routing.
 
 ===========  =================================================================
 view         content
@@ -220,7 +224,9 @@ IR maps      static drop of VDD and VDD_MC at the peak workload
 Bumps
 -----
 
-The bumps lie on a 50 µm grid over the block (plan: five rows of 33). The row
+The bumps lie on a 50 µm grid over the block: five rows of 42 (run T5), 210
+bumps. ``make floorplan-top`` writes their coordinates to
+``build/menard_top/bumps.tsv``. The row
 over the south strip and the row over the north strip carry VDD and VSS,
 alternating. The three rows over the partitions carry VDD_MC and VSS in a
 checkerboard, so that every partition has its own VDD_MC bumps. The chip's
