@@ -42,10 +42,12 @@ set line_outputs [get_ports {line_rd_req_ready line_rd_valid line_rd_data[*] lin
 set_output_delay {*}$core -max 590 $line_outputs
 set_output_delay {*}$core -min 0 $line_outputs
 
+# clk: the partition's reset comes from a register and a gate of the top's
+# control beside the partition, so it takes 300 ps rather than a port's budget
+set_input_delay {*}$core -max 300 [get_ports rst_n]
+set_input_delay {*}$core -min 20 [get_ports rst_n]
+
 # clk: the top's sequencer and error log, in the north strip like the line side
-set top_inputs [get_ports {rst_n}]
-set_input_delay {*}$core -max 590 $top_inputs
-set_input_delay {*}$core -min 20 $top_inputs
 set top_outputs [get_ports {err_valid err_poison err_codeword err_symbols[*] err_position[*] idle}]
 set_output_delay {*}$core -max 590 $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs

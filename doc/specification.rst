@@ -434,11 +434,17 @@ interface              top port    top share   partition port   left inside the 
 DFI in and out         330 ps      120 ps      450 ps           460 ps
 line side and `ctl_*`  470 ps      120 ps      590 ps           320 ps
 ring in and out        3.2 ns      see below   6.0 ns           2.0 ns
+partition `rst_n`      -           -           300 ps           610 ps
+`idle`, `err_*`        -           -           590 ps           320 ps
 =====================  ==========  ==========  ===============  =========================
 
 The last column is the clock period less the partition budget and the setup
 uncertainty. Every port is registered at the partition's pins, so each of
-these paths is a register and a short wire.
+these paths is a register and a short wire. The partition's `rst_n`, `idle`
+and `err_*` never reach a top port: they run to and from the top's registers
+beside the partition (`top_partition_control`). The reset's budget is 300 ps
+because it fans out unregistered inside the partition, and its top share is a
+register, a gate and a short wire.
 
 The ring goes from one partition's output register through its clamp and the
 top's bypass multiplexer straight into the next partition's input register. The

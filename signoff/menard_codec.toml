@@ -27,8 +27,15 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# the reset comes from the top's control register beside the partition
 [[timing.port]]
-name = ["line*", "err_*", "idle", "rst_n"]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.02, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["line*", "err_*", "idle"]
 modes = ["func"]
 input_ns = [0.02, 0.59]
 output_ns = [0.0, 0.59]
