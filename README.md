@@ -109,7 +109,11 @@ changes; `THREADS` defaults to 4 and pins the result):
 
     make place-codec     partition: synthesis, floorplan, scan, placement
     make check-codec     partition floorplan and scan check
+    make cts-codec       partition clock tree, setup and hold repair
+    make route-codec     partition global and detailed routing, fill, extraction (not yet run to the end)
     make check-top       top: partition views, synthesis, floorplan, power grid, placement, check
+    make check-slvt check-clamps sim-scan sim-power
+                         the project's own checks on the placed databases
 
 `build/` holds every result; it may be a link to a cache folder.
 
@@ -128,4 +132,4 @@ changes; `THREADS` defaults to 4 and pins the result):
 | `upf/` | power intent |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | test inputs written by the project (generated codeword vectors) |
+| `tests/cases/` | test inputs written by the project: generated codeword vectors, flop and clock-gate models for Icarus |
