@@ -8,6 +8,9 @@
 # A stage runs again only when the content of its inputs changes.
 
 THREADS ?= 4
+# Placement runs at a fixed thread count too, since global placement at
+# another count gives a different database
+PLACE_THREADS := 6
 # Clock tree, routing and ECO stages run at a fixed thread count, so that a
 # rerun gives the same database
 LAYOUT_THREADS := 8
@@ -91,7 +94,7 @@ KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 
 place-codec: floorplan-codec
 	$(call stage,3_place,$(CODEC_DIR)/3_place.odb,$(CODEC_PLACE_INPUTS), \
-	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(PLACE_THREADS) \
 	  flow/common/place.tcl > $(CODEC_DIR)/logs/3_place.log 2>&1 && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(CODEC_DIR)/3_place.odb $(CODEC_DIR)/3_place.png 1000 \
 	  > $(CODEC_DIR)/logs/3_place_picture.log 2>&1)

@@ -26,6 +26,14 @@ K1     menard_codec  f3b00cc    clock tree         -19.7     -190.5       +8.5  
 K1     menard_codec  f3b00cc    global route       -73.9     -            -1.9      0           not run   -            `k1_codec_cts.rst`
 M2     menard_codec  ae04c58    mutants, coverage  -         -            -         -           -         -            `m2_mutants_coverage.rst`
 M2     menard_top    (tree)     mutants, coverage  -         -            -         -           -         -            `m2_mutants_coverage.rst`
+R1     menard_codec  (tree)     detailed route     -73       -            -8.2      0           73,673    -            `r1_codec_route.rst`
+P5     menard_codec  a1194db    placement          -5.9      -12.6        not run   not routed  not run   11,055       `r1_codec_route.rst`
+P5a    menard_codec  (tree)     placement          -118.6    -47,316.6    not run   not routed  not run   -            `r1_codec_route.rst`
+K3     menard_codec  a1194db    clock tree         -18.5     -149.0       +8.9      -           not run   11,427       `r1_codec_route.rst`
+R2     menard_codec  a1194db    global route       -         -            -         not solved  not run   -            `r1_codec_route.rst`
+T6     menard_top    8de5f83    placement          -428.3    -9,764.9     not run   not routed  not run   -            `t6_top_place.rst`
+T7     menard_top    77655d1    placement          -151.3    -1,026.7     not run   not routed  not run   -            `t6_top_place.rst`
+P6     menard_codec  (tree)     placement          -21.3     -875.0       not run   not routed  not run   11,094       `p6_codec_padding.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

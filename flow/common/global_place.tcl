@@ -23,7 +23,7 @@ foreach net [$block getNets] {
   }
 }
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}[kit_place_padding]
 
 # scan chains by location, as in the placement stage
 source scripts/insert_scan.tcl

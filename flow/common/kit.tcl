@@ -31,3 +31,13 @@ set kit_cell_lefs [list \
 # Cells the tools must not pick. DFFHQx4 has no scan twin, and the x1p and xp
 # sizes are barred as the platform bars them, to ease congestion.
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*}
+
+# Placement padding in sites on each side of every cell, for global and
+# detailed placement alike (a level sets place_padding_sites in its setup)
+proc kit_place_padding {} {
+  if {[info exists ::place_padding_sites] && $::place_padding_sites > 0} {
+    set_placement_padding -global -left $::place_padding_sites -right $::place_padding_sites
+    return [list -pad_left $::place_padding_sites -pad_right $::place_padding_sites]
+  }
+  return {}
+}

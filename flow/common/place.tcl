@@ -19,7 +19,7 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Global placement, pins and SRAMs fixed
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}[kit_place_padding]
 
 # Scan chains by location
 source scripts/insert_scan.tcl

@@ -22,6 +22,7 @@ set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $kit_dont_use
+kit_place_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_layer-$max_routing_layer
 

@@ -30,6 +30,10 @@ set scan_ring_clock ring_clk
 # target of 0.62 the placer packed them at 55 to 72% in the west and middle
 # and left the east empty, and detailed routing then did not converge
 set place_density 0.50
+# One site of padding each side of every cell in global and detailed
+# placement. Detailed routing of the unpadded placement stopped at 73,673
+# violations, most of them M3 and M2 shorts where cells abut
+set place_padding_sites 1
 
 # macro timing views by corner; the SRAM has one
 proc macro_liberty {corner} {
