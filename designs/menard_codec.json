@@ -33,32 +33,25 @@
     }
   ],
   "bench": {
-    "top": "menard_tb",
+    "top": "menard_codec_tb",
     "files": [
-      "rtl/top_*.sv",
-      "rtl/menard_top.sv",
-      "tb/tb_*.sv",
-      "tb/menard_tb.sv"
+      "tb/tb_code_pkg.sv",
+      "tb/menard_codec_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/codeword_vectors.hex"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_codec0",
     "plusargs": [
       "+test=workload",
-      "+test=writes",
-      "+test=latency",
-      "+test=device",
-      "+test=regions",
-      "+test=ring",
-      "+test=resets",
-      "+test=park",
       "+test=bist",
       "+test=bist_fail +sram_stuck_word=5 +sram_stuck_bit=17",
-      "+test=slots",
-      "+test=random +seed=1"
+      "+test=resets",
+      "+test=buffer",
+      "+test=registers",
+      "+test=regions",
+      "+test=device",
+      "+test=writes",
+      "+test=traffic"
     ]
   },
   "spec": "doc/specification.rst",

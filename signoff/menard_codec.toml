@@ -89,21 +89,14 @@ load_ff = 10
 name = ["clk", "ring_clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
-# Power at full read streaming on every subchannel, one symbol error in each
-# codeword. The workload run streams reads from 2,300 to 2,700 ns, after
-# power-up and configuration over the ring and before the drain. Liberty
-# counts an idle fakeram7_64x256 at 0.129 mW of leakage only, so each SRAM is
-# lifted by the shortfall to the specification's 2 mW.
+# Power at full read streaming on the partition's subchannel, one symbol error
+# in each codeword. The workload run streams reads at full rate from about
+# 1,650 to 2,840 ns, after configuration over the ring, the latency reads and
+# the full-rate writes, and it fails when that stream does not cover this
+# window. Liberty counts an idle fakeram7_64x256 at 0.129 mW of leakage only,
+# so each SRAM is lifted by the shortfall to the specification's 2 mW.
 [power]
 workload = "test=workload"
 from_ns = 2300
 to_ns = 2700
 macro_mw.fakeram7_64x256 = 1.872
-
-# Partition bench at its own pins, for what the top's clamps hide: outputs in
-# the first cycle of a one-cycle reset, the read-line buffer count and the
-# staged registers written in every order.
-[[extra_bench]]
-top = "menard_codec_tb"
-files = ["rtl/menard_pkg.sv", "rtl/lib_*.sv", "rtl/ring_hop.sv", "rtl/codec_*.sv", "rtl/menard_codec.sv", "tb/tb_code_pkg.sv", "tb/menard_codec_tb.sv"]
-plusargs = ["+test=resets", "+test=buffer", "+test=registers", "+test=device", "+test=writes", "+test=traffic"]

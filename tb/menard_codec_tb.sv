@@ -12,13 +12,20 @@ module menard_codec_tb;
   localparam int READ_BUFFER_SLOTS = 64;
   localparam real RING_HALF_NS = 4.0;
 
+  // window of the power analysis in signoff/menard_codec.toml
+  localparam real POWER_FROM_NS = 2300.0;
+  localparam real POWER_TO_NS = 2700.0;
+
   // partition registers
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CTRL = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_BIST = 8'h03;
   localparam logic [7:0] REG_SWAP = 8'h10;
   localparam logic [7:0] REG_REGION = 8'h20;
   localparam logic [7:0] CTRL_CONFIGURE = 8'h01;
+  localparam logic [7:0] CTRL_COMMIT = 8'h02;
+  localparam logic [7:0] CTRL_BIST_START = 8'h04;
   localparam int STATUS_CONFIGURED = 0;
   localparam int STATUS_BUSY = 3;
   localparam int STATUS_UNPAIRED = 4;
@@ -31,6 +38,7 @@ module menard_codec_tb;
     logic [319:0] error1;
     logic         device;
     logic         poison;
+    longint       last_cycle;
   } read_line_t;
 
   typedef struct packed {
@@ -42,8 +50,18 @@ module menard_codec_tb;
 
   typedef struct packed {
     longint       due;
+    longint       accepted;
+    logic         second;
     logic [319:0] word;
   } write_word_t;
+
+  typedef struct packed {
+    logic [15:0] base;
+    logic [15:0] limit;
+    logic [7:0]  mode;
+  } region_t;
+
+  typedef region_t [7:0] region_set_t;
 
   typedef struct packed {
     read_line_t line;
@@ -186,6 +204,29 @@ module menard_codec_tb;
   // swap and regions in force
   logic [79:0] swap_word;
   bit          device_all;
+  bit          regions_model;
+  region_set_t region_force;
+  bit          commit_window;
+
+  // lowest-numbered enabled region that holds the line, else single-symbol
+  function automatic bit region_device(input logic [29:0] addr);
+    for (int r = 0; r < 8 + loop_offset; r++) begin
+      if (region_force[r].mode[0] && region_force[r].base <= addr[29:14] && addr[29:14] <= region_force[r].limit) begin
+        return region_force[r].mode[1];
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // lowest symbol of an error alone
+  function automatic logic [319:0] first_symbol(input logic [319:0] error);
+    for (int j = 0; j < 40 + loop_offset; j++) begin
+      if (error[8 * j +: 8] != 8'h00) begin
+        return {'0, error[8 * j +: 8]} << (8 * j);
+      end
+    end
+    return '0;
+  endfunction
 
   // expected outcome of one codeword
   function automatic void codeword_outcome(input logic [255:0] data, input logic [319:0] error, input bit device,
@@ -236,6 +277,9 @@ module menard_codec_tb;
   logic [7:0]   held_tag;
   logic         held_poison;
   bit           probe_request;
+  int           read_latencies [$];
+  longint       line_out_cycles [$];
+  realtime      line_out_times [$];
 
   // write channel
   logic [511:0] slot_data [64];
@@ -246,6 +290,10 @@ module menard_codec_tb;
   bit           fill_ready_seen;
   bit           issue_ready_seen;
   longint       fill_cycles [$];
+  bit           write_stream;
+  longint       fills_accepted;
+  int           write_latencies [$];
+  longint       write_enable_cycles [$];
 
   // core reset at the last edge
   bit           reset_at_edge;
@@ -263,6 +311,7 @@ module menard_codec_tb;
     line.error1 = error1;
     line.device = device_all;
     line.poison = 1'b0;
+    line.last_cycle = 0;
     read_plan.push_back(line);
   endfunction
 
@@ -288,6 +337,7 @@ module menard_codec_tb;
     codeword_outcome(line.data[511:256], line.error1, line.device, delivered, poison1, valid1, event1);
     outcome.data[511:256] = delivered;
     outcome.poison = poison0 | poison1;
+    outcome.last_cycle = cycle + 1;
     expect_lines.push_back(outcome);
     event1.codeword = 1'b1;
     if (valid0) begin
@@ -343,8 +393,10 @@ module menard_codec_tb;
     if (issue_taken) begin
       logic [511:0] data;
       data = slot_full[line_wr_issue_slot] ? slot_data[line_wr_issue_slot] : '0;
-      write_expect.push_back('{due: cycle - 1 + WRITE_LATENCY, word: to_dfi(rs_encode(data[255:0]), swap_word)});
-      write_expect.push_back('{due: cycle + WRITE_LATENCY, word: to_dfi(rs_encode(data[511:256]), swap_word)});
+      write_expect.push_back('{due: cycle - 1 + WRITE_LATENCY, accepted: cycle - 1, second: 1'b0,
+                               word: to_dfi(rs_encode(data[255:0]), swap_word)});
+      write_expect.push_back('{due: cycle + WRITE_LATENCY, accepted: cycle - 1, second: 1'b1,
+                               word: to_dfi(rs_encode(data[511:256]), swap_word)});
       issue_presenting = 1'b0;
     end
     if (fill_taken) begin
@@ -352,6 +404,7 @@ module menard_codec_tb;
       slot_full[line_wr_slot] = 1'b1;
       fill_presenting = 1'b0;
       fill_cycles.push_back(cycle);
+      fills_accepted++;
     end
 
     if (!reset_acted) begin
@@ -389,6 +442,9 @@ module menard_codec_tb;
         end else if (line_rd_data !== line.data) begin
           fail($sformatf("line %02h data differs", line.tag));
         end
+        read_latencies.push_back(int'(cycle - line.last_cycle));
+        line_out_cycles.push_back(cycle);
+        line_out_times.push_back($realtime);
       end
       held_data = line_rd_data;
       held_tag = line_rd_tag;
@@ -421,6 +477,10 @@ module menard_codec_tb;
         if (dfi_wrdata !== write_expect[0].word) begin
           fail("DFI write codeword differs");
         end
+        if (!write_expect[0].second) begin
+          write_latencies.push_back(int'(cycle - write_expect[0].accepted));
+        end
+        write_enable_cycles.push_back(cycle);
         writes_checked++;
         void'(write_expect.pop_front());
       end
@@ -436,6 +496,15 @@ module menard_codec_tb;
       dfi_second = 0;
     end else if (dfi_queue.size() > 0 && dfi_queue[0].due <= cycle) begin
       dfi_line = dfi_queue.pop_front();
+      // Either region set may apply around a commit, where every codeword
+      // therefore carries one error at most.
+      if (regions_model) begin
+        dfi_line.line.device = region_device(dfi_line.line.addr);
+        if (commit_window) begin
+          dfi_line.line.error0 = first_symbol(dfi_line.line.error0);
+          dfi_line.line.error1 = first_symbol(dfi_line.line.error1);
+        end
+      end
       dfi_rddata = dfi_word(dfi_line.line, 1'b0);
       dfi_rddata_valid = 1'b1;
       dfi_second = 1;
@@ -457,6 +526,19 @@ module menard_codec_tb;
     // line side ready
     line_rd_ready = $urandom_range(99) < ready_percent;
     rd_ready_driven = line_rd_ready;
+
+    // fills and issues at full rate, a new one in the cycle after each transfer
+    if (write_stream) begin
+      if (!fill_presenting) begin
+        line_wr_slot = 6'($urandom_range(63));
+        line_wr_data = random_line();
+        fill_presenting = 1'b1;
+      end
+      if (!issue_presenting) begin
+        line_wr_issue_slot = 6'($urandom_range(63));
+        issue_presenting = 1'b1;
+      end
+    end
 
     line_wr_valid = fill_presenting;
     line_wr_issue_valid = issue_presenting;
@@ -526,33 +608,46 @@ module menard_codec_tb;
     end
   endfunction
 
-  // ring host, one packet at a time
-  task automatic ring_access(input bit write, input logic [7:0] address, input logic [7:0] data,
-                             output logic [7:0] header_back, output logic [7:0] data_back);
-    logic [7:0] packet [3];
-    logic [7:0] back [3];
+  // ring host
+  // Packets go out with one idle byte between them, and each comes back whole
+  // two ring_clk cycles later.
+  task automatic ring_packets(input int count, input logic [7:0] packet [2][3], output logic [7:0] back [2][3]);
+    int sent;
     int received;
-    packet[0] = {1'b1, write, 6'b000000};
-    packet[1] = address;
-    packet[2] = data;
+    sent = 0;
     received = 0;
-    for (int step = 0; step < 12 && received < 3; step++) begin
+    back = '{'{8'h00, 8'h00, 8'h00}, '{8'h00, 8'h00, 8'h00}};
+    for (int step = 0; step < 16 && received < 3 * count; step++) begin
       @(negedge ring_clk);
-      if (received > 0 || ring_out[7] === 1'b1) begin
-        back[received] = ring_out;
+      if (received % 3 != 0 || ring_out[7] === 1'b1) begin
+        back[received / 3][received % 3] = ring_out;
         received++;
       end
-      ring_in = (step < 3) ? packet[step] : 8'h00;
+      ring_in = 8'h00;
+      if (step / 4 < count && step % 4 < 3) begin
+        ring_in = packet[step / 4][step % 4];
+      end
     end
-    if (received < 3) begin
-      fail($sformatf("ring: no answer to the access of register %02h", address));
-      back = '{8'h00, 8'h00, 8'h00};
-    end else if (back[1] !== address) begin
-      fail($sformatf("ring: address %02h came back as %02h", address, back[1]));
+    if (received < 3 * count) begin
+      fail($sformatf("ring: %0d of %0d packets came back (first register %02h)", received / 3, count, packet[0][1]));
     end
-    header_back = back[0];
-    data_back = back[2];
+    for (int p = 0; p < received / 3; p++) begin
+      if (back[p][1] !== packet[p][1]) begin
+        fail($sformatf("ring: address %02h came back as %02h", packet[p][1], back[p][1]));
+      end
+    end
     @(negedge ring_clk);
+  endtask
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [7:0] data,
+                             output logic [7:0] header_back, output logic [7:0] data_back);
+    logic [7:0] packet [2][3];
+    logic [7:0] back [2][3];
+    packet[0] = '{{1'b1, write, 6'b000000}, address, data};
+    packet[1] = '{8'h00, 8'h00, 8'h00};
+    ring_packets(1, packet, back);
+    header_back = back[0][0];
+    data_back = back[0][2];
   endtask
 
   task automatic ring_read(input logic [7:0] address, output logic [7:0] data);
@@ -803,6 +898,26 @@ module menard_codec_tb;
       end
     join
     wait_cycles(WRITE_LATENCY + 4);
+
+    // Random swaps leave some field and board pairs unused, so every nibble
+    // is also rotated through all four pin positions, each after a core reset.
+    for (int rotation = 0; rotation < 4 + loop_offset; rotation++) begin
+      @(negedge clk);
+      core_reset(2);
+      wait_cycles(DRAIN_CYCLES);
+      for (int n = 0; n < 10 + loop_offset; n++) begin
+        for (int i = 0; i < 4 + loop_offset; i++) begin
+          swap_word[8 * n + 2 * i +: 2] = 2'((i + rotation) % 4);
+        end
+        ring_write(REG_SWAP + 8'(n), swap_word[8 * n +: 8]);
+      end
+      configure($sformatf("writes at rotation %0d", rotation));
+      for (int i = 0; i < 8 + loop_offset; i++) begin
+        fill(i, random_line());
+        issue(i);
+      end
+      wait_cycles(WRITE_LATENCY + 4);
+    end
   endtask
 
   // Device mode with errors the engines must give up on: a syndrome word of
@@ -835,11 +950,141 @@ module menard_codec_tb;
     wait_reads_done(6000, "device");
   endtask
 
+  // packets for other nodes, refused and ignored writes
+  task automatic ring_misc();
+    logic [7:0] packet [2][3];
+    logic [7:0] back [2][3];
+    logic [7:0] value;
+
+    ring_write(REG_ID, 8'h55);
+    ring_expect(REG_ID, 8'hC0, "ID after a write");
+    ring_expect(8'h05, 8'h00, "unused address");
+    ring_write(8'h05, 8'hA5);
+    ring_expect(8'h05, 8'h00, "unused address after a write");
+    ring_expect(8'h1A, 8'h00, "address after the swap registers");
+    ring_expect(REG_CTRL, 8'h00, "CTRL");
+
+    // not one command bit, so no handshake and still unconfigured
+    ring_write(REG_CTRL, 8'h03);
+    ring_write(REG_CTRL, 8'h08);
+    ring_write(REG_CTRL, 8'h00);
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_CONFIGURED] || value[STATUS_BUSY]) begin
+      fail($sformatf("STATUS %02h after CTRL writes that are no command", value));
+    end
+
+    // a write right behind a command is refused and has no effect
+    packet[0] = '{8'hC0, REG_CTRL, CTRL_COMMIT};
+    packet[1] = '{8'hC0, REG_SWAP + 8'd3, 8'h1B};
+    ring_packets(2, packet, back);
+    if (back[0][0] !== 8'hE0 || back[1][0] !== 8'hF0) begin
+      fail($sformatf("COMMIT and a write behind it answered %02h and %02h, expected E0 and F0", back[0][0], back[1][0]));
+    end
+    wait_not_busy("COMMIT");
+    ring_expect(REG_SWAP + 8'd3, 8'hE4, "SWAP3 after a refused write");
+
+    // other nodes' packets pass, HOP counted down unless DONE is set
+    packet[0] = '{8'h81, REG_ID, 8'h5A};
+    packet[1] = '{8'hC2, REG_SWAP + 8'd1, 8'h1B};
+    ring_packets(2, packet, back);
+    if (back[0][0] !== 8'h80 || back[0][2] !== 8'h5A || back[1][0] !== 8'hC1 || back[1][2] !== 8'h1B) begin
+      fail($sformatf("packets for nodes 1 and 2 came back as %p", back));
+    end
+    packet[0] = '{8'hA3, REG_ID, 8'h5A};
+    packet[1] = '{8'hF0, REG_SWAP + 8'd1, 8'h1B};
+    ring_packets(2, packet, back);
+    if (back != packet) begin
+      fail($sformatf("packets with DONE set came back as %p", back));
+    end
+    ring_expect(REG_SWAP + 8'd1, 8'hE4, "SWAP1 after packets for other nodes");
+  endtask
+
+  function automatic logic [29:0] address_in_unit(input int unit);
+    logic [29:0] address;
+    address = 30'($urandom);
+    address[29:14] = 16'(unit);
+    return address;
+  endfunction
+
+  task automatic stage_region_set(input region_set_t regions);
+    for (int r = 0; r < 8 + loop_offset; r++) begin
+      ring_write(REG_REGION + 8'(8 * r), regions[r].base[7:0]);
+      ring_write(REG_REGION + 8'(8 * r + 1), regions[r].base[15:8]);
+      ring_write(REG_REGION + 8'(8 * r + 2), regions[r].limit[7:0]);
+      ring_write(REG_REGION + 8'(8 * r + 3), regions[r].limit[15:8]);
+      ring_write(REG_REGION + 8'(8 * r + 4), regions[r].mode);
+    end
+  endtask
+
+  // Overlapping regions of both modes, one with DEVICE but not ENABLE, then a
+  // commit in mid-traffic beside a staged swap that must not take effect
+  task automatic test_regions();
+    region_set_t old_set;
+    region_set_t new_set;
+    logic [319:0] error;
+    old_set = '0;
+    old_set[0] = '{base: 16'h0000, limit: 16'h0003, mode: 8'h03};
+    old_set[1] = '{base: 16'h0010, limit: 16'h001F, mode: 8'h01};
+    old_set[2] = '{base: 16'h0002, limit: 16'h0011, mode: 8'h03};
+    old_set[3] = '{base: 16'h0020, limit: 16'h002F, mode: 8'h02};
+    old_set[7] = '{base: 16'h0030, limit: 16'h0031, mode: 8'h03};
+    new_set = '0;
+    new_set[0] = '{base: 16'h0030, limit: 16'h0033, mode: 8'h03};
+    new_set[1] = '{base: 16'h0000, limit: 16'h0003, mode: 8'h01};
+    new_set[3] = '{base: 16'h0020, limit: 16'h002F, mode: 8'h01};
+    new_set[6] = '{base: 16'h0008, limit: 16'h0017, mode: 8'h03};
+    for (int n = 0; n < 10 + loop_offset; n++) begin
+      swap_word[8 * n +: 8] = random_swap();
+      ring_write(REG_SWAP + 8'(n), swap_word[8 * n +: 8]);
+    end
+    stage_region_set(old_set);
+    configure("regions");
+    region_force = old_set;
+    regions_model = 1'b1;
+
+    // modes and precedence
+    ready_percent = 70;
+    read_delay_min = 8;
+    read_delay_max = 30;
+    for (int i = 0; i < 60 + loop_offset; i++) begin
+      plan_read(address_in_unit($urandom_range(63)), error_symbols($urandom_range(4)), error_symbols($urandom_range(4)));
+    end
+    for (int i = 0; i < 4 + loop_offset; i++) begin
+      error = '0;
+      error[8 * 5 +: 8] = 8'h21;
+      plan_read(address_in_unit($urandom_range(3)), error, error_symbols(3));
+    end
+    wait_reads_done(8000, "region modes");
+
+    // commit in mid-traffic
+    for (int n = 0; n < 10 + loop_offset; n++) begin
+      ring_write(REG_SWAP + 8'(n), random_swap());
+    end
+    stage_region_set(new_set);
+    ready_percent = 100;
+    for (int i = 0; i < 200 + loop_offset; i++) begin
+      plan_read(address_in_unit($urandom_range(55)), error_symbols(2), ($urandom_range(1)) ? error_symbols(2) : '0);
+    end
+    wait_cycles(200);
+    commit_window = 1'b1;
+    ring_write(REG_CTRL, CTRL_COMMIT);
+    wait_not_busy("COMMIT");
+    wait_cycles(24);
+    region_force = new_set;
+    commit_window = 1'b0;
+    wait_reads_done(20000, "region commit");
+    for (int i = 0; i < 20 + loop_offset; i++) begin
+      plan_read(address_in_unit($urandom_range(55)), error_symbols(2), error_symbols(1));
+    end
+    wait_reads_done(4000, "new regions");
+  endtask
+
   // every staged register keeps its own value
   task automatic test_registers();
     logic [7:0] value;
     logic [7:0] expected [256];
     ring_expect(REG_ID, 8'hC0, "ID");
+    ring_misc();
     for (int pass = 0; pass < 2 + loop_offset; pass++) begin
       for (int i = 0; i < 74 + loop_offset; i++) begin
         int index;
@@ -890,6 +1135,213 @@ module menard_codec_tb;
     wait_reads_done(4000, "reads across a ring reset");
   endtask
 
+  // Uncontended latencies, then fills and issues at full rate, then reads with
+  // one symbol error in every codeword streamed at full rate through the
+  // power window
+  task automatic test_workload();
+    int count;
+    int worst;
+    real rate;
+    longint fills_before;
+    for (int n = 0; n < 10 + loop_offset; n++) begin
+      swap_word[8 * n +: 8] = random_swap();
+    end
+    stage_swap_and_regions(1'b0);
+    configure("workload");
+
+    // read latency: a clean line, then one error in either codeword
+    read_delay_min = 6;
+    read_delay_max = 6;
+    read_latencies.delete();
+    for (int round = 0; round < 3 + loop_offset; round++) begin
+      plan_read(30'($urandom), (round == 1) ? error_symbols(1) : '0, (round == 2) ? error_symbols(1) : '0);
+      wait_reads_done(400, "read latency");
+      wait_cycles(10);
+    end
+    worst = 0;
+    foreach (read_latencies[i]) begin
+      if (read_latencies[i] != READ_LATENCY) begin
+        fail($sformatf("line valid %0d cycles after its last DFI cycle, expected %0d", read_latencies[i], READ_LATENCY));
+      end
+      if (read_latencies[i] > worst) begin
+        worst = read_latencies[i];
+      end
+    end
+    if (read_latencies.size() != 3) begin
+      fail($sformatf("%0d lines in the latency rounds, expected 3", read_latencies.size()));
+    end
+    $display("FIGURE read_latency_cycles %0d", worst);
+
+    // fills and issues at full rate
+    write_latencies.delete();
+    write_enable_cycles.delete();
+    fills_before = fills_accepted;
+    write_stream = 1'b1;
+    wait_cycles(600);
+    write_stream = 1'b0;
+    if ((fills_accepted - fills_before) * 2 < 600 - 8) begin
+      fail($sformatf("%0d fills accepted in 600 cycles of full-rate issues", fills_accepted - fills_before));
+    end
+    while (fill_presenting || issue_presenting) begin
+      @(negedge clk);
+    end
+    wait_cycles(WRITE_LATENCY + 4);
+    count = write_enable_cycles.size();
+    if (count < 200) begin
+      fail($sformatf("only %0d DFI write cycles at full rate", count));
+    end else begin
+      rate = real'(write_enable_cycles[count - 1] - write_enable_cycles[40] + 1) / (real'(count - 40) / 2.0);
+      $display("FIGURE write_cycles_per_line %0.4f", rate);
+      if (rate > 2.0) begin
+        fail($sformatf("writes at %0.4f cycles per line, above one line every two cycles", rate));
+      end
+    end
+    worst = 0;
+    foreach (write_latencies[i]) begin
+      if (write_latencies[i] != WRITE_LATENCY) begin
+        fail($sformatf("first DFI write codeword %0d cycles after its issue, expected %0d", write_latencies[i],
+                       WRITE_LATENCY));
+      end
+      if (write_latencies[i] > worst) begin
+        worst = write_latencies[i];
+      end
+    end
+    $display("FIGURE write_latency_cycles %0d", worst);
+
+    // read stream, kept full until the power window has closed
+    read_delay_min = 10;
+    read_delay_max = 14;
+    ready_percent = 100;
+    line_out_cycles.delete();
+    line_out_times.delete();
+    while ($realtime < POWER_TO_NS + 100.0) begin
+      while (read_plan.size() < 8 + loop_offset) begin
+        plan_read(30'($urandom), error_symbols(1), error_symbols(1));
+      end
+      @(negedge clk);
+    end
+    wait_reads_done(400, "read stream");
+    count = line_out_cycles.size();
+    if (count < 100) begin
+      fail($sformatf("only %0d lines in the read stream", count));
+    end else begin
+      rate = real'(line_out_cycles[count - 1] - line_out_cycles[40]) / real'(count - 41);
+      $display("FIGURE read_cycles_per_line %0.4f", rate);
+      if (rate > 2.0) begin
+        fail($sformatf("reads at %0.4f cycles per line, above one line every two cycles", rate));
+      end
+      if (line_out_times[40] > POWER_FROM_NS || line_out_times[count - 1] < POWER_TO_NS) begin
+        fail($sformatf("read stream at full rate from %0.0f to %0.0f ns misses the power window", line_out_times[40],
+                       line_out_times[count - 1]));
+      end
+      $display("workload: %0d lines streamed from %0.0f to %0.0f ns", count, line_out_times[0],
+               line_out_times[count - 1]);
+    end
+  endtask
+
+  // poll BIST until a run has ended or a start was refused
+  task automatic bist_expect(input logic [7:0] expected, input string what);
+    logic [7:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      ring_read(REG_BIST, value);
+      polls++;
+    end while (!value[1] && !value[3] && polls < 40);
+    if (value !== expected) begin
+      fail($sformatf("%s: BIST %02h, expected %02h", what, value, expected));
+    end
+  endtask
+
+  task automatic bist_start(input string what);
+    ring_write(REG_CTRL, CTRL_BIST_START);
+    wait_not_busy(what);
+  endtask
+
+  // A start is refused during traffic, while configured and in the drain after
+  // a core reset. A full run after reset ignores a CONFIGURE and leaves every
+  // write slot empty. With a stuck bit every macro fails.
+  task automatic test_bist(input bit stuck);
+    logic [7:0] value;
+    if (!stuck) begin
+      for (int n = 0; n < 10 + loop_offset; n++) begin
+        swap_word[8 * n +: 8] = random_swap();
+      end
+      stage_swap_and_regions(1'b0);
+      configure("bist");
+      read_delay_min = 8;
+      read_delay_max = 30;
+      ready_percent = 80;
+      for (int i = 0; i < 150 + loop_offset; i++) begin
+        plan_read(30'($urandom), error_symbols(1), '0);
+      end
+      fork
+        begin
+          wait_cycles(100);
+          bist_start("BIST during traffic");
+          bist_expect(8'h08, "BIST during traffic");
+        end
+        for (int i = 0; i < 100 + loop_offset; i++) begin
+          wait_cycles($urandom_range(3));
+          if ($urandom_range(1)) begin
+            fill($urandom_range(63), random_line());
+          end else begin
+            issue($urandom_range(63));
+          end
+        end
+      join
+      wait_reads_done(4000, "BIST during traffic");
+      wait_cycles(WRITE_LATENCY + 4);
+
+      // start sent in reset, taken in the first cycles of the drain
+      @(negedge clk);
+      rst_n = 1'b0;
+      ring_write(REG_CTRL, CTRL_BIST_START);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_not_busy("BIST in the drain");
+      bist_expect(8'h08, "BIST in the drain");
+      wait_cycles(DRAIN_CYCLES);
+    end
+
+    // full run, CONFIGURE ignored while it runs
+    wait_cycles(DRAIN_CYCLES);
+    bist_start("BIST after reset");
+    ring_write(REG_CTRL, CTRL_CONFIGURE);
+    wait_not_busy("CONFIGURE during BIST");
+    ring_read(REG_BIST, value);
+    if (value !== 8'h01) begin
+      fail($sformatf("BIST %02h shortly after a start, expected RUNNING", value));
+    end
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_CONFIGURED] || value[1]) begin
+      fail($sformatf("STATUS %02h during BIST, expected neither CONFIGURED nor IDLE", value));
+    end
+    bist_expect(stuck ? 8'hF2 : 8'h06, "BIST after reset");
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_CONFIGURED] || !value[1]) begin
+      fail($sformatf("STATUS %02h after BIST, expected IDLE and not CONFIGURED", value));
+    end
+    if (stuck) begin
+      return;
+    end
+
+    // every slot empty after the run, a start while configured refused
+    configure("after BIST");
+    for (int slot = 0; slot < 64 + loop_offset; slot++) begin
+      issue(slot);
+    end
+    wait_cycles(WRITE_LATENCY + 4);
+    bist_start("BIST while configured");
+    bist_expect(8'h0E, "BIST while configured");
+    for (int i = 0; i < 20 + loop_offset; i++) begin
+      plan_read(30'($urandom), error_symbols(1), error_symbols(1));
+    end
+    fill(7, random_line());
+    issue(7);
+    wait_reads_done(1000, "traffic after BIST");
+  endtask
+
   task automatic finish_run();
     wait_cycles(20);
     if (expect_lines.size() > 0 || expect_events.size() > 0 || write_expect.size() > 0) begin
@@ -930,6 +1382,28 @@ module menard_codec_tb;
 
     cycle = 0;
     error_count = 0;
+    lines_checked = 0;
+    writes_checked = 0;
+    requests_accepted = 0;
+    fills_accepted = 0;
+    request_presenting = 1'b0;
+    request_ready_seen = 1'b0;
+    rd_valid_seen = 1'b0;
+    rd_ready_driven = 1'b0;
+    probe_request = 1'b0;
+    dfi_second = 0;
+    fill_presenting = 1'b0;
+    issue_presenting = 1'b0;
+    fill_ready_seen = 1'b0;
+    issue_ready_seen = 1'b0;
+    write_stream = 1'b0;
+    reset_acted = 1'b0;
+    regions_model = 1'b0;
+    commit_window = 1'b0;
+    region_force = '0;
+    for (int s = 0; s < 64 + loop_offset; s++) begin
+      slot_full[s] = 1'b0;
+    end
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -954,9 +1428,13 @@ module menard_codec_tb;
 
     power_up();
     case (test_name)
+      "workload": test_workload();
+      "bist": test_bist(1'b0);
+      "bist_fail": test_bist(1'b1);
       "resets": test_resets();
       "buffer": test_buffer();
       "registers": test_registers();
+      "regions": test_regions();
       "device": test_device();
       "writes": test_writes();
       "traffic": test_traffic();
