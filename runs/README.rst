@@ -34,6 +34,7 @@ R2     menard_codec  a1194db    global route       -         -            -     
 T6     menard_top    8de5f83    placement          -428.3    -9,764.9     not run   not routed  not run   -            `t6_top_place.rst`
 T7     menard_top    77655d1    placement          -151.3    -1,026.7     not run   not routed  not run   -            `t6_top_place.rst`
 P6     menard_codec  (tree)     placement          -21.3     -875.0       not run   not routed  not run   11,094       `p6_codec_padding.rst`
+M3     menard_codec  8e68705    mutants, coverage  -         -            -         -           -         -            `m3_partition_bench.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
