@@ -83,7 +83,7 @@ floorplan-top: synth-top views-codec
 
 place-top: floorplan-top
 	$(call top_stage,$(TOP_DIR),3_place,$(TOP_DIR)/3_place.odb,$(TOP_PLACE_INPUTS), \
-	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(PLACE_THREADS) \
 	  -log $(TOP_DIR)/logs/3_place.log flow/$(TOP)/place.tcl > /dev/null && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png 2100 \
 	  > $(TOP_DIR)/logs/3_place_picture.log 2>&1)

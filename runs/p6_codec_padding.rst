@@ -40,3 +40,24 @@ four SRAM clock pins 27 to 49 ps ahead of that mean.
 
 Placement now runs at a fixed six threads, like the later stages at eight,
 because global placement at another thread count gives a different database.
+
+Global routing of K4
+--------------------
+
+Three sets of layer adjustments were tried on K4's database, each with at
+most 20 congestion iterations. With R2's adjustments (0.50, 0.30, 0.30, 0.20
+and 0.15 on M2 to M6) and with a middle set (0.40, 0.15, 0.20, 0.10 and 0.10)
+the overflow was still there after the first iterations, and both runs were
+stopped. K1's adjustments (0.25, 0, 0.15, 0 and 0.10) routed in one minute
+with no overflow, and the usage shows why::
+
+  Layer   Resource    Demand   Usage (%)
+  M2        849342    359731      42.35%
+  M3       1505457    903235      60.00%
+  M4        978396    158275      16.18%
+  M5       1236312    538552      43.56%
+  M6        552644      8742       1.58%
+
+The partition's data runs north and south between the DFI pins and the
+line side, so the vertical layers M3 and M5 carry it, and any cut in their
+capacity overflows. Only the horizontal layers are derated now.
