@@ -28,9 +28,18 @@ whole top::
 
   -151.3  18  g_control[7].u_control.idle_q_reg/QN  g_control[0].u_control.clocks_on_reg/D
 
-T8 registers the AND of the eight idle reports in the sequencer, so that no
-path crosses the top twice in one cycle. Its placement was not run before this
-record was written.
+T8 (commit 7fab8d6, placed on the views of K4) registers the AND of the
+eight idle reports in the sequencer, so that no path crosses the top twice in
+one cycle. The worst path now runs from a ring-to-core synchronizer of the
+power register through the sequencer's next state to the copy for
+partition 0, and the second group is the north clamps of partition 2 against
+the 470 ps output budget::
+
+  -31.4  24  u_ring_node.g_power_sync[5].u_power_sync.data_in_reg/QN  g_control[0].u_control.clocks_on_reg/D
+  -10.3  10  g_control[2].u_control.north_gate_n[0]_reg/QN  line2_rd_data[4]
+
+Placement left 13 slew violations. 72% of the top's cells are LVT and 26%
+RVT, so the clock tree stage's repair still has faster cells to use.
 
 =====  =========  ========  ==========  =========  ========
 run    commit     WNS (ps)  TNS (ps)    failing    cells
@@ -38,6 +47,7 @@ run    commit     WNS (ps)  TNS (ps)    failing    cells
 T5     4914873    -259.2    -89,575     -          28,121
 T6     8de5f83    -428.3    -9,764.9    407        29,039
 T7     77655d1    -151.3    -1,026.7    38         29,240
+T8     7fab8d6    -31.4     -226.5      37         29,252
 =====  =========  ========  ==========  =========  ========
 
 The top bench passes 16 of 16 runs on the RTL of T6, T7 and T8. The top's
