@@ -35,7 +35,7 @@ T6     menard_top    8de5f83    placement          -428.3    -9,764.9     not ru
 T7     menard_top    77655d1    placement          -151.3    -1,026.7     not run   not routed  not run   -            `t6_top_place.rst`
 P6     menard_codec  160e8b6    placement          -21.3     -875.0       not run   not routed  not run   11,094       `p6_codec_padding.rst`
 K4     menard_codec  160e8b6    clock tree         -20.7     -373.0       +9.2      -           not run   11,450       `p6_codec_padding.rst`
-T8     menard_top    7fab8d6      placement          -31.4     -226.5       not run   not routed  not run   3,143        `t6_top_place.rst`
+T8     menard_top    7fab8d6    placement          -31.4     -226.5       not run   not routed  not run   3,143        `t6_top_place.rst`
 M3     menard_codec  8e68705    mutants, coverage  -         -            -         -           -         -            `m3_partition_bench.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
