@@ -200,7 +200,15 @@ ir-maps:
 	$(LAYOUT_PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(CODEC)/ir $(CODEC_DIR)/ir_maps --scale-mv 2.8 VDD=0.7 VSS=0
 	$(LAYOUT_PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(TOP)/ir $(TOP_DIR)/ir_maps --scale-mv 14 VDD=0.7 VDD_MC=0.7 VSS=0
 
-own-checks: check-final-codec check-final-top check-slvt check-clamps sim-scan sim-scan-top sim-power
+# Flat timing of the top with its eight partitions, on sign-off's netlists and
+# parasitics, or as a development run on the placed databases
+flat-timing: signoff-codec signoff-top
+	scripts/flat_timing.sh $(BUILD)/flat_timing
+
+flat-timing-placed: place-codec place-top
+	scripts/flat_timing.sh $(BUILD)/flat_timing_placed --placed
+
+own-checks: check-final-codec check-final-top check-slvt check-clamps sim-scan sim-scan-top sim-power flat-timing
 
 signoff: signoff-codec signoff-top own-checks
 
@@ -228,6 +236,7 @@ ci-top-early: synth-top
 
 .PHONY: all kit synth-codec floorplan-codec global-codec check-global-codec place-codec check-codec \
   handoff check-final-codec check-slvt check-clamps sim-scan sim-power signoff-codec signoff-top ir-maps own-checks signoff \
+  flat-timing flat-timing-placed \
   ci ci-model ci-codec-function ci-top-function ci-codec-early ci-top-early
 
 include flow/menard_top.mk
