@@ -37,6 +37,7 @@ P6     menard_codec  160e8b6    placement          -21.3     -875.0       not ru
 K4     menard_codec  160e8b6    clock tree         -20.7     -373.0       +9.2      -           not run   11,450       `p6_codec_padding.rst`
 T8     menard_top    7fab8d6    placement          -31.4     -226.5       not run   not routed  not run   3,143        `t6_top_place.rst`
 M3     menard_codec  8e68705    mutants, coverage  -         -            -         -           -         -            `m3_partition_bench.rst`
+M4     menard_top    (tree)     mutants, coverage  -         -            -         -           -         -            `m4_top_mutants.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

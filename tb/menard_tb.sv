@@ -1348,6 +1348,7 @@ module menard_tb;
 
   int batch_ids [$];
   logic [7:0] snapshot_regs [0:127];
+  longint snapshot_cycle;
 
   task automatic ring_post(input int hop, input bit write, input logic [7:0] address, input logic [7:0] data);
     int id;
@@ -1681,6 +1682,7 @@ module menard_tb;
     if (!value[0]) begin
       fail($sformatf("%s: LOG_CTRL.READY not set after a freeze", what));
     end
+    snapshot_cycle = cycle;
     for (int a = 4; a < 10 + loop_offset; a++) begin
       ring_post(0, 1'b0, 8'(a), 8'h00);
     end
@@ -1909,6 +1911,99 @@ module menard_tb;
     write_directed[k] = 1'b0;
   endtask
 
+  // reads at full rate with one error at position 9 in codeword 0 and at 10 in
+  // codeword 1, so that every event differs from the one before
+  task automatic stream_distinct(input logic [7:0] mask, input int lines, input string what);
+    logic [319:0] error0;
+    logic [319:0] error1;
+    int planned;
+    int first;
+    first = 0;
+    while (!mask[first]) begin
+      first++;
+    end
+    set_reads(100, 10, 14, READY_ALWAYS, 100);
+    planned = 0;
+    while (planned < lines) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+        if (mask[k] && read_plan[k].size() < 16) begin
+          for (int i = 0; i < 16 + loop_offset; i++) begin
+            error0 = '0;
+            error0[8 * 9 +: 8] = nonzero_byte();
+            error1 = '0;
+            error1[8 * 10 +: 8] = nonzero_byte();
+            plan_read(k, 30'($urandom), error0, error1);
+          end
+          planned += (k == first) ? 16 : 0;
+        end
+      end
+      wait_cycles(8);
+    end
+    wait_reads_idle(2000, what);
+  endtask
+
+  function automatic longint distinct_sum();
+    longint total;
+    total = 0;
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      total += distinct_events[k].size();
+    end
+    return total;
+  endfunction
+
+  // Partition 0 alone reports first, so that no event is dropped and every one is
+  // stored, until LOG_OVERWRITTEN saturates. Then all eight report at once, and at
+  // most one event a cycle is stored, which bounds LOG_DROPPED from below.
+  task automatic log_saturation();
+    longint distinct_before;
+    longint count_before;
+    longint dropped_before;
+    longint overwritten_before;
+    longint dropped;
+    longint overwritten;
+    longint stored;
+    longint expected;
+    longint start;
+    longint least;
+
+    distinct_before = distinct_sum();
+    count_before = snapshot_regs[5];
+    dropped_before = {snapshot_regs[7], snapshot_regs[6]};
+    overwritten_before = {snapshot_regs[9], snapshot_regs[8]};
+    stream_distinct(8'h01, 33000, "log saturation, partition 0");
+    log_check("LOG_OVERWRITTEN saturation", 1'b1);
+    dropped = {snapshot_regs[7], snapshot_regs[6]};
+    overwritten = {snapshot_regs[9], snapshot_regs[8]};
+    stored = distinct_sum() - distinct_before - (dropped - dropped_before);
+    expected = overwritten_before + stored - (LOG_ENTRIES - count_before);
+    if (expected < 65535) begin
+      fail($sformatf("bench: only %0d of 65535 overwrites reached", expected));
+    end else begin
+      expected = 65535;
+    end
+    if (overwritten != expected) begin
+      fail($sformatf("LOG_OVERWRITTEN %0d after %0d stored events, expected %0d", overwritten, stored, expected));
+    end
+
+    distinct_before = distinct_sum();
+    dropped_before = dropped;
+    start = cycle;
+    stream_distinct(8'hFF, 5000, "log saturation, all partitions");
+    log_check("LOG_DROPPED saturation", 1'b1);
+    dropped = {snapshot_regs[7], snapshot_regs[6]};
+    overwritten = {snapshot_regs[9], snapshot_regs[8]};
+    least = dropped_before + distinct_sum() - distinct_before - (snapshot_cycle - start);
+    if (least < 65535) begin
+      fail($sformatf("bench: only %0d of 65535 drops certain", least));
+    end
+    if (dropped != 65535) begin
+      fail($sformatf("LOG_DROPPED %0d after at least %0d drops, expected 65535", dropped, least));
+    end
+    if (overwritten != 65535) begin
+      fail($sformatf("LOG_OVERWRITTEN %0d, expected to stay at 65535", overwritten));
+    end
+  endtask
+
   task automatic test_workload();
     int lines;
     int count;
@@ -1943,6 +2038,7 @@ module menard_tb;
       fail($sformatf("workload: %0.4f cycles per line, above one line every two cycles", worst));
     end
     log_check("workload", 1'b1);
+    log_saturation();
   endtask
 
   task automatic test_writes();
@@ -2037,6 +2133,42 @@ module menard_tb;
     end
   endtask
 
+  // With the line side stalled, two clean lines fill the output register and the
+  // early read, and the engine results of the two device-fault lines behind them
+  // fill both result queue entries. A read sent after that must wait until the
+  // line side takes lines again.
+  task automatic result_queue_full();
+    longint accepted [CHANNELS];
+    int device;
+    set_reads(100, 8, 8, READY_NEVER, 100);
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      plan_read(k, 30'($urandom), '0, '0);
+      plan_read(k, 30'($urandom), '0, '0);
+      for (int i = 0; i < 2 + loop_offset; i++) begin
+        device = $urandom_range(9);
+        plan_read(k, 30'($urandom), error_device(device), error_device(device));
+      end
+    end
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      while (read_plan[k].size() > 0 || request_presenting[k] || phy_queue[k].size() > 0 || phy_second[k]) begin
+        @(negedge clk);
+      end
+    end
+    wait_cycles(10);
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      accepted[k] = reads_accepted[k];
+      plan_read(k, 30'($urandom), error_symbols(1), '0);
+    end
+    wait_cycles(150);
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      if (reads_accepted[k] != accepted[k]) begin
+        fail($sformatf("channel %0d: read accepted with the line side stalled and both result queue entries full", k));
+      end
+      ready_pattern[k] = READY_ALWAYS;
+    end
+    wait_reads_idle(2000, "result queue full");
+  endtask
+
   // The hold is the number of consecutive cycles that line_rd_req_ready is low
   // around one isolated read with a dead device, the longest such episode.
   task automatic test_device();
@@ -2127,6 +2259,7 @@ module menard_tb;
       end
     end
     wait_reads_idle(30000, "device beyond four symbols");
+    result_queue_full();
     log_check("device", 1'b1);
   endtask
 
@@ -2246,6 +2379,9 @@ module menard_tb;
       ring_expect(batch_ids[9 + 9 * k], 1'b0, -1, $sformatf("partition %0d STATUS", k));
       if (ring_responses[batch_ids[9 + 9 * k]].data[0] != 1'b1 || ring_responses[batch_ids[9 + 9 * k]].data[3] != 1'b0) begin
         fail($sformatf("partition %0d STATUS %02h, expected CONFIGURED and not BUSY", k, ring_responses[batch_ids[9 + 9 * k]].data));
+      end
+      if (ring_responses[batch_ids[9 + 9 * k]].data[4] != 1'b0) begin
+        fail($sformatf("partition %0d STATUS %02h shows UNPAIRED before any DFI read data", k, ring_responses[batch_ids[9 + 9 * k]].data));
       end
       ring_expect(batch_ids[10 + 9 * k], 1'b0, 8'h00, $sformatf("partition %0d BIST", k));
       ring_expect(batch_ids[11 + 9 * k], 1'b0, 8'h00, $sformatf("partition %0d unused address", k));
@@ -2494,9 +2630,13 @@ module menard_tb;
     if (!value[4]) begin
       fail($sformatf("STATUS %02h of partition 3 after unpaired read data, expected UNPAIRED", value));
     end
-    ring_read(3, PART_STATUS, value);
-    if (value[4]) begin
-      fail($sformatf("STATUS %02h of partition 2 shows UNPAIRED", value));
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      if (k != 3) begin
+        ring_read(k + 1, PART_STATUS, value);
+        if (value[4]) begin
+          fail($sformatf("STATUS %02h of partition %0d shows UNPAIRED", value, k));
+        end
+      end
     end
     for (int i = 0; i < 6 + loop_offset; i++) begin
       plan_read(3, 30'($urandom), error_symbols(i % 2), '0);
@@ -2516,6 +2656,31 @@ module menard_tb;
     configure(8'hFF, 1'b1, "second core reset");
     wait_reads_idle(8000, "second core reset");
     stop_writes(2000, "second core reset");
+
+    // Resets that cut a line. Read data with no request runs back to back on every
+    // subchannel in step, and the three resets start on cycles of both parities and
+    // last an even and an odd number of cycles, so that every partition sees its
+    // reset fall between the two cycles of a line at least once.
+    for (int cut = 0; cut < 3 + loop_offset; cut++) begin
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+        for (int i = 0; i < 40 + loop_offset; i++) begin
+          line = '0;
+          line.data = random_line();
+          line.spurious = 1'b1;
+          schedule_read(k, line, 6);
+        end
+      end
+      wait_cycles(20 + (cut % 2));
+      core_reset((cut == 2) ? 7 : 6);
+      configure(8'hFF, 1'b0, $sformatf("reset %0d in a line", cut));
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+        for (int i = 0; i < 12 + loop_offset; i++) begin
+          plan_read(k, 30'($urandom), error_symbols(i % 2), error_symbols((i / 2) % 2));
+        end
+      end
+      set_reads(100, 8, 16, READY_ALWAYS, 100);
+      wait_reads_idle(4000, $sformatf("reads after reset %0d in a line", cut));
+    end
   endtask
 
   task automatic park_request(input string what);
@@ -2562,6 +2727,9 @@ module menard_tb;
       if (ring_sent_packets[batch_ids[i]].address == PART_STATUS && value[0]) begin
         fail($sformatf("%s: partition %0d CONFIGURED after wake", what, ring_sent_packets[batch_ids[i]].header[3:0] - 1));
       end
+      if (ring_sent_packets[batch_ids[i]].address == PART_STATUS && value[4]) begin
+        fail($sformatf("%s: partition %0d UNPAIRED after wake", what, ring_sent_packets[batch_ids[i]].header[3:0] - 1));
+      end
       if (ring_sent_packets[batch_ids[i]].address != PART_STATUS && value != 8'hE4) begin
         fail($sformatf("%s: partition %0d SWAP register %02h is %02h after wake, expected E4", what,
                        ring_sent_packets[batch_ids[i]].header[3:0] - 1, ring_sent_packets[batch_ids[i]].address, value));
@@ -2582,10 +2750,54 @@ module menard_tb;
     stop_writes(2000, what);
   endtask
 
+  // One partition at a time holds a line on its line side while the others are
+  // idle. Its STATUS must not show IDLE, and a park request must stay in WAIT_IDLE.
+  task automatic idle_each_partition();
+    logic [7:0] value;
+    longint start;
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      plan_read(k, 30'($urandom), error_symbols(1), '0);
+      read_enable[k] = 1'b1;
+      read_rate[k] = 100;
+      phy_delay_min[k] = 8;
+      phy_delay_max[k] = 12;
+      ready_pattern[k] = READY_NEVER;
+      start = cycle;
+      while (!line_held[k] && cycle - start < 400) begin
+        @(negedge clk);
+      end
+      if (!line_held[k]) begin
+        fail($sformatf("idle: channel %0d never presented its line", k));
+      end
+      wait_cycles(4);
+      ring_read(k + 1, PART_STATUS, value);
+      if (value[1]) begin
+        fail($sformatf("idle: partition %0d STATUS %02h shows IDLE while its line is held", k, value));
+      end
+      ring_read((k + 1) % CHANNELS + 1, PART_STATUS, value);
+      if (!value[1]) begin
+        fail($sformatf("idle: partition %0d STATUS %02h does not show IDLE with no traffic", (k + 1) % CHANNELS, value));
+      end
+      park_allowed = 1'b1;
+      ctl_park_req = 1'b1;
+      wait_cycles(60);
+      ring_read(0, TOP_POWER, value);
+      if (value[7:4] != 4'd1 || vreg_mc_en !== 1'b1 || !line_held[k]) begin
+        fail($sformatf("idle: POWER %02h while partition %0d holds a line, expected state WAIT_IDLE", value, k));
+      end
+      ctl_park_req = 1'b0;
+      wait_cycles(20);
+      park_allowed = 1'b0;
+      ready_pattern[k] = READY_ALWAYS;
+      wait_reads_idle(400, $sformatf("idle: partition %0d", k));
+    end
+  endtask
+
   task automatic test_park();
     logic [7:0] value;
     int parked_before;
     configure(8'hFF, 1'b1, "park");
+    idle_each_partition();
 
     // stop with lines held
     for (int k = 0; k < CHANNELS + loop_offset; k++) begin
@@ -3122,7 +3334,7 @@ module menard_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     void'($value$plusargs("error_limit=%d", error_print_limit));
-    watchdog_ns = 60000.0;
+    watchdog_ns = (test_name == "workload") ? 150000.0 : 60000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     fork
       begin
