@@ -542,34 +542,94 @@ unit tests run with ``python3 -m pytest model``. The codeword vectors in
 ``tests/cases/codeword_vectors.hex`` are generated from it by
 ``scripts/gen_codeword_vectors.py``.
 
-The self-checking top-level testbench is written from the interface document
-and this specification by someone other than the RTL's author, and tests each
-partition where it stands. Its runs are selected with ``+test=``:
+Both levels have their own self-checking testbench, and each run is selected
+with ``+test=``. The two benches share the field arithmetic, the encoder and
+the DFI bit mapping of ``tb/tb_code_pkg.sv``, and check every line, error
+event and write codeword against them.
+
+The partition bench, `menard_codec_tb` (``tb/menard_codec_tb.sv``), drives one
+partition at its own pins as the top does. It stages the swap and regions over
+the ring, returns read data in request order and fills and issues write slots
+on their own channels. Its runs are the ones that sign-off counts for the
+partition:
 
 ==========  =========================================================================================
 run         what it covers
 ==========  =========================================================================================
-workload    the peak workload on all eight subchannels, a pin fault in every codeword, printing the
-            read throughput and giving the activity for power; counters and log checked at the end
+workload    three uncontended reads (clean, one error in codeword 0, one in codeword 1), 600 cycles of
+            fills and issues at full rate, then reads with one symbol error in every codeword at full
+            rate through the power window, printing both latencies and both throughputs
+bist        a start refused during traffic, in the drain after a core reset and while configured, and
+            a full run that ignores a CONFIGURE and leaves every write slot empty
+bist_fail   a full run with bit 17 of word 5 stuck in every macro, which must read ``0xF2``
+resets      a core reset at each of 14 phases of a read and of a write in flight, with the ready
+            checked low through the drain and the partition configured again, then read data with no
+            request
+buffer      the line side stalled until every buffer slot and the output register hold a line, so
+            that exactly 65 reads are accepted, then the buffer drained
+registers   ID, unused addresses, CTRL values that are no command, a write behind a COMMIT, packets
+            for other nodes, every staged register read back, and a ring reset in mid-traffic that
+            keeps the registers in force
+regions     overlapping regions of both modes, one with DEVICE but not ENABLE, then a COMMIT in
+            mid-traffic beside a staged swap that must not take effect
+device      device mode with errors that the engines must give up on (linear complexity eight, or an
+            error beyond position 39), made in the check symbols so that only the poison shows
+writes      fills at full rate beside full-rate issues, fills and issues of four slots in random
+            order, then every nibble rotated through all four pin positions
+traffic     reads and writes with random line-side stalls and errors of up to two symbols in
+            single-symbol mode, then of up to four in device mode after a core reset
+==========  =========================================================================================
+
+The partition bench does not measure the device hold and cannot test park and
+wake, which only the top bench does.
+
+The self-checking top-level testbench, `menard_tb` (``tb/menard_tb.sv``), is
+written from the interface document and this specification by someone other
+than the RTL's author, and tests each partition where it stands. It checks the
+ports of all eight subchannels in every cycle of every run. After a wake or a
+core reset, every partition output must stay at zero until `vreg_mc_good` has
+been high with the core reset released for more than ``WAKE_RESET_CYCLES``
+cycles, and every ready must then stay low for ``DRAIN_CYCLES`` more.
+
+==========  =========================================================================================
+run         what it covers
+==========  =========================================================================================
+workload    reads at full rate on all eight subchannels with one symbol error at a random position in
+            every codeword, printing the read throughput and giving the activity for power. Then
+            33,000 lines with distinct events on partition 0 alone until ``LOG_OVERWRITTEN``
+            saturates, and 5,000 on every partition until ``LOG_DROPPED`` saturates, with the
+            counters and log checked after each phase
 writes      fills and issues at full rate on every subchannel, printing the write throughput
-latency     both latencies, uncontended
-device      a dead device in a device-mode region with the line side stalled in eight patterns,
-            printing ``device_hold_cycles``, then codewords of four, three and two symbols in turn
-regions     region modes, priority, a commit in mid-traffic, one error in codeword 0 with three in
-            codeword 1
-ring        ring access to every node, NACKs, a ring reset alone in mid-traffic
-resets      each reset alone in mid-traffic, with an access in the first cycle after it, read data
-            with no request, writes cut by a reset
-park        park and wake in mid-traffic and during ring traffic, a quick wake, a core reset while
-            parked, access before reconfiguration
-bist        BIST refused during traffic, and a full run after reset that leaves the slots empty
-bist_fail   a full run with a stuck macro bit
-slots       fill and issue of one slot at the shortest gap and in the same cycle, empty slots
-random      seeded random traffic, errors, stalls and a commit
+latency     both latencies, uncontended, on every subchannel
+device      isolated reads with a dead device in a device-mode region, printing
+            ``device_hold_cycles``, then a stream in which seven subchannels stall their line side in
+            six patterns, codewords of four, three and two symbols in turn, errors the engines give up
+            on, and a full result queue that must hold off the next read while the line side stalls
+regions     region modes and priority, one error in codeword 0 with three in codeword 1, a commit in
+            mid-traffic
+ring        ring access to every node and to every staged register of one partition, ignored
+            commands, a write during a handshake, ``STATUS.UNPAIRED`` clear before any read data, and
+            a ring reset alone in mid-traffic with an access in the first ring cycle after it
+resets      a core reset alone in mid-traffic with the cut writes written again, read data with no
+            request (``UNPAIRED`` in that partition only), requests presented from the first cycle
+            after a reset, and three resets that cut a stream of read data on every subchannel, each
+            followed by checked reads
+park        a line held by one partition at a time, which keeps its ``STATUS.IDLE`` low and park in
+            WAIT_IDLE, then park and wake in mid-traffic and during ring traffic, a withdrawn
+            request, an access before reconfiguration, a quick wake and a core reset while parked
+bist        BIST refused during traffic, a full run after reset that ignores a CONFIGURE and leaves
+            the slots empty, and a start refused while configured
+bist_fail   a full run with bit 17 of word 5 stuck in every macro
+slots       fill and issue of one slot at the shortest gap and in the same cycle, an empty slot, and
+            fills at full rate beside full-rate issues over four slots
+random      seeded random traffic, errors, dead devices, stalls and regions, a commit and background
+            ring traffic
 ==========  =========================================================================================
 
 Beyond the sign-off command, the project's own scripts run a scan shift
 simulation through every chain, a four-state simulation in which VDD_MC drops
 and returns (on the final netlists and in mid-traffic once they exist), the
-SLVT share, the clamp check and the floorplan checks; flat timing across the
-hierarchy is still to be written.
+SLVT share, the clamp check and the floorplan checks. Flat timing across the
+hierarchy is ``scripts/flat_timing.sh``, which is still being finished. It
+links the top's and the partition's netlists with their SPEFs into one design
+and times it in both modes (functional and scan shift) at SS and FF.

@@ -12,7 +12,7 @@ module menard_tb;
   localparam int ROUND_TRIP_MAX = 48;
   localparam int READ_INFLIGHT_MAX = 16;
   localparam int DRAIN_CYCLES = 64;
-  localparam int WAKE_RESET_CYCLES = 16;
+  localparam int WAKE_RESET_CYCLES = 64;
   localparam int LOG_ENTRIES = 16;
   localparam int RING_DELAY = 18;
   localparam real RING_HALF_NS = 4.0;
