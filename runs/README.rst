@@ -38,12 +38,14 @@ K4     menard_codec  160e8b6    clock tree         -20.7     -373.0       +9.2  
 T8     menard_top    7fab8d6    placement          -31.4     -226.5       not run   not routed  not run   3,143        `t6_top_place.rst`
 M3     menard_codec  8e68705    mutants, coverage  -         -            -         -           -         -            `m3_partition_bench.rst`
 M4     menard_top    (tree)     mutants, coverage  -         -            -         -           -         -            `m4_top_mutants.rst`
+F1     menard_top    03ce9f9    flat, placement    -31.4     -5,031.1     +1.0      not routed  not run   -            `f1_flat_timing.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
 SRAM, and at the top the partitions are macros. The areas of P2 and T4 were not
 recorded. "(tree)" marks a run on a
-working tree that was never committed as such.
+working tree that was never committed as such. F1 times the top flat with its
+eight partitions, so its TNS counts each partition's failing paths eight times.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
 README's table. ``menard_codec_place.png`` is drawn from P4's database and

@@ -62,7 +62,8 @@ foreach partition $partitions {
 }
 
 # A driver without parasitics counts only where its net has a load, since
-# unused input bits and spare tie outputs have no wire to extract
+# unused input bits and spare tie outputs have no wire to extract. Counting
+# stops at 100, because a stale SPEF leaves every driver of a level unread.
 set unannotated {}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -85,8 +86,8 @@ foreach text $annotation {
     }
   }
   $connected finish
-  if {$loads} {
-    lappend unannotated $name
+  if {$loads && [llength [lappend unannotated $name]] == 100} {
+    break
   }
 }
 if {![regexp {Found (\d+) partially unannotated drivers} [join $annotation \n] -> partial]} {
