@@ -235,7 +235,7 @@ ci-top-early: synth-top
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v -j $(THREADS) --out $(CI_DIR)/$(TOP)_early
 
 .PHONY: all kit synth-codec floorplan-codec global-codec check-global-codec place-codec check-codec \
-  handoff check-final-codec check-slvt check-clamps sim-scan sim-power signoff-codec signoff-top ir-maps own-checks signoff \
+  handoff check-final-codec check-slvt check-clamps sim-scan sim-scan-top sim-power signoff-codec signoff-top ir-maps own-checks signoff \
   flat-timing flat-timing-placed \
   ci ci-model ci-codec-function ci-top-function ci-codec-early ci-top-early
 

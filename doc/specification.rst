@@ -584,8 +584,8 @@ The partition bench does not measure the device hold and cannot test park and
 wake, which only the top bench does.
 
 The self-checking top-level testbench, `menard_tb` (``tb/menard_tb.sv``), is
-written from the interface document and this specification by someone other
-than the RTL's author, and tests each partition where it stands. It checks the
+written from the interface document and this specification, not from the
+RTL, and tests each partition where it stands. It checks the
 ports of all eight subchannels in every cycle of every run. After a wake or a
 core reset, every partition output must stay at zero until `vreg_mc_good` has
 been high with the core reset released for more than ``WAKE_RESET_CYCLES``

@@ -3150,7 +3150,7 @@ module menard_tb;
 
     file = $fopen("tests/cases/codeword_vectors.hex", "r");
     if (file == 0) begin
-      $display("note: tests/cases/codeword_vectors.hex not found, encoder cross-check not run");
+      fail("tests/cases/codeword_vectors.hex not found, encoder cross-check cannot run");
       return;
     end
     vectors = 0;

@@ -81,8 +81,11 @@ detailed_placement
 # The tree builder takes the clock gates for macros and lines them up with
 # the registers by chains of delay buffers, over a microsecond here. The
 # balance against the partitions is made below instead.
+# Without non-default rules on the tree, because repair_timing stopped on
+# them with ODB-0445 (no undo support for dbTechNonDefaultRule)
 clock_tree_synthesis \
   -no_insertion_delay \
+  -apply_ndr none \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \

@@ -12,81 +12,98 @@ register ring.
 
 ![menard_codec placed, coloured by unit](runs/menard_codec_place.png)
 
-The partition after placement (run P4): read front in orange near the DFI read
-pins, read back end in blue under the line-side read pins, engines in red and
-pink, write path in green, ring node in yellow, SRAMs in dark grey and the
-reserved M6 bands as blue stripes. Cells that synthesis renamed are light grey.
+The partition after placement (run P6, commit 160e8b6): read front in orange
+near the DFI read pins, read back end in blue under the line-side read pins,
+engines in red and pink, write path in green, ring node in yellow, SRAMs in
+dark grey and the reserved M6 bands as blue stripes. Cells that synthesis
+renamed are light grey.
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`) and commit. The bench figures
-are from `signoff run --only lock,design,bench` on `menard_top` at commit
-70551ac, in a CI rehearsal on a fresh clone.
+Each figure names its run (records in `runs/`) and commit. Bench figures come
+from `signoff run --only lock,design,bench,coverage,mutants` on each level.
+Layout figures are at SS (setup) and FF (hold) with 5% OCV. Every path through
+an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read throughput, all eight subchannels | at most 2.0 cycles per line | 2.0 | bench `workload` |
-| write throughput | at most 2.0 cycles per line | 2.0 | bench `writes` |
-| read latency, uncontended | at most 9 cycles | 8 | bench `latency` |
-| write latency, issue to first DFI codeword | at most 8 cycles | 6 | bench `latency` |
-| reads held per device-fault line | about 16 cycles at `SEARCH_WIDTH` 10 (plan) | 23 at `SEARCH_WIDTH` 5 | bench `device` |
-| partition size | 27,000 cells planned; sign-off allows 81,000 | 70,585 cells synthesized, 66,190 without buffers | P4 (70551ac) |
-| top's own size | 14,000 cells planned; sign-off allows 42,000 | 19,442 synthesized; 28,121 placed with 13,907 port buffers | T5 (4914873) |
-| partition setup at SS, 0.938 ns, after placement | 0 ps at sign-off; -47 ps at placement | -4.0 ps, TNS -49.6 ps | P4 (70551ac) |
-| partition after the clock tree (SS setup, FF hold) | 0 ps | -19.7 ps setup, +8.5 ps hold, at `SEARCH_WIDTH` 10 | K1 (f3b00cc) |
-| top setup at SS after placement | 0 ps at sign-off | -259.2 ps, TNS -89.6 ns, worst paths inside the error log | T5 (4914873) |
-| SLVT share | at most 25% of cells per level | 1.5% partition, 1.5% top (`check_slvt.py` on the top, and on P3's partition: 2.0%) | P4, T5 |
+| read throughput per partition | at most 2.0 cycles per line | 2.0 | M3 (8e68705), M4 (9700f07) |
+| write throughput per partition | at most 2.0 cycles per line | 2.0 | M3, M4 |
+| read latency, uncontended | at most 9 cycles | 8 | M3, M4 |
+| write latency, issue to first DFI codeword | at most 8 cycles | 6 | M3, M4 |
+| reads held per device-fault line | about 16 cycles at `SEARCH_WIDTH` 10 (plan) | 23 at `SEARCH_WIDTH` 5 | bench `device`, 23afa5f |
+| partition mutants | at least 85% caught | 27 of 30 (90%), control 20 of 20 | M3 (8e68705) |
+| top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M4 (9700f07) |
+| coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
+| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 70,585 synthesized, 78,395 after the clock tree | P6, K4 (160e8b6) |
+| top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,754 synthesized, 29,252 placed | T8 (7fab8d6) |
+| partition setup at SS, 0.938 ns | 0 ps | -20.7 ps after the clock tree, -84.9 ps on global-route parasitics | K4, R3 (7fab8d6) |
+| partition hold at FF | 0 ps | +9.2 ps after the clock tree | K4 |
+| top setup at SS | 0 ps | -31.4 ps after placement | T8 |
+| flat setup and hold, top with partitions | 0 ps | -31.4 ps setup, +1.0 ps hold on placed databases with ideal clocks | F1 (574c5c8) |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; detailed routing not converged | R3 (7fab8d6) |
+| partition utilization | 46% | 46.3% | P6 |
+| channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
+| SLVT share | at most 25% of cells per level | 3.2% partition after placement, 2.0% top | P6, T8 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 (`check_clamps.py`) | T5 |
-| partition utilization | 46% | 46.1% | P4 |
-| channels between partitions | at most 10 µm | 9.96 µm | T5 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow; nothing routed yet | - |
-| hold at FF, routing, DRC, LVS, static IR | sign-off | not run | - |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | not run | - |
 
 ## Status
+
+The design is not signed off. No level has a routed database, a GDS or a
+whole `signoff run` yet, so `signoff/pending` does not exist yet, and RTL
+freeze has not been declared.
 
 Closed:
 
 - RTL of both levels, with the specification (`doc/specification.rst`),
   interface (`doc/interface.rst`), integration notes and the design review table.
-- Python reference model with 48 unit tests (`model/`).
-- Self-checking top-level bench: all twelve runs pass on the RTL, with each
-  review finding's case in one of them.
+- Python reference model with its unit tests (`model/`).
+- Self-checking benches at both levels: the partition bench at its own pins
+  (ten runs) and the top-level bench (twelve runs), all passing, with mutants
+  and coverage above their bars and in CI.
 - Constraints for `func` and `scan_shift` at both levels; `signoff run --early`
   passes on the placed partition and on the top's netlist.
-- Partition flow through scan stitching and placement on a designed floorplan,
+- Partition flow through placement and the clock tree on a designed floorplan,
   with the floorplan and scan check (`scripts/check_floorplan.py`).
 - Top flow through floorplan, power grid, bump plan and placement, with its
   floorplan check (`scripts/check_top_floorplan.py`).
-- The project's own checks on the placed databases, each seen to fail once on
-  a broken copy: SLVT share (2.0% partition, 1.5% top; `make check-slvt`), one
-  clamp on each of the 876 outputs of every partition (`make check-clamps`),
-  scan shift through all nine chains of the partition (`make sim-scan`), and a
-  four-state park and wake with the partitions' outputs forced unknown
-  (`make sim-power`).
+- The project's own checks, each seen to fail once on a broken input: SLVT
+  share (`make check-slvt`), one clamp on each of the 876 outputs of every
+  partition (`make check-clamps`), scan shift through all nine chains of the
+  partition (`make sim-scan`) and through the top's chains and the partitions
+  (`make sim-scan-top`), the four-state park and wake (`make sim-power`), and
+  flat timing across the hierarchy (`make flat-timing`, run so far only on
+  placed databases).
 
 Open:
 
-- Not signed off. No routed database, GDS or whole sign-off run exists yet at
-  either level, so `signoff/pending` does not exist yet. The partition's clock
-  tree stage reached -19.7 ps of setup at SS and +8.5 ps of hold at FF, and its
-  global route had no overflow, on a copy of P3's database (run K1); detailed
-  routing has not run.
-- The partition is 2.6 times the planned cell count and 250 µm wide rather than
-  200 µm, so the top is 2,100 µm wide rather than 1,670 µm. No `SEARCH_WIDTH`
-  brings the count near 27,000; it is set to 5, the nearest, 485 cells under
-  the planned 10, for four more cycles per device-fault line.
-- The top misses setup by 259 ps after placement, in the error log's
-  round-robin store (run T5), and its own flops are not scan flops yet.
-- Mutants: the partition's check catches 25 of 30 (the bar is 26) and 16 of 20
-  in control logic. The five survivors and their causes are in `tb/pending`,
-  each waiting for a better test. Coverage is not in CI yet.
-- Not written yet: flat timing, skew and insertion-delay scripts, IR maps,
-  hand-off views beyond the partition's abstract and timing models.
-- The four-state power-cycle simulation has run only on the placed netlists,
-  with no traffic while VDD_MC drops; the requirement is the final netlists in
-  mid-traffic.
-
-RTL freeze has not been declared.
+- Partition detailed routing. With one site of padding around every cell
+  (P6) and only the horizontal layers derated, global routing has no overflow,
+  but the vertical layers carry the partition's north-south traffic (M3 at 60%,
+  M5 at 44%, M4 at 16%) and detailed routing of R3 was still at 5,268
+  violations, mostly M3 shorts and spacing, after its eighth iteration
+  (`runs/r3_codec_route.rst`).
+- The partition's worst setup path is the `line_rd_req_valid` input into the
+  request ready and the request FIFO (-20.7 ps after the clock tree), inside
+  the 590 ps input budget.
+- The top's clock tree stage stopped in `repair_timing` with ODB-0445 on the
+  tree's non-default rules. The tree is now built without them; that run has
+  not finished. The top's clock tree, routing and GDS have not run.
+- In func mode the top times the partitions' `scan_in` pins against the
+  partition's 590 ps scan port budget, and after the tree these paths miss by
+  up to 336 ps.
+- The partition is 2.6 times the planned cell count and 250 um wide rather than
+  200 um, so the top is 2,100 um wide rather than 1,670 um. `SEARCH_WIDTH` is
+  5, the nearest setting to the planned size, for more cycles per
+  device-fault line.
+- Two top mutants survive that no legal input at the top's ports shows
+  (`runs/m4_top_mutants.rst`): a partition's codeword toggle, which differs
+  only when the drain ends inside a line of unrequested read data, and an
+  issue valid during the one cycle of clamp step 0.
+- Flat timing's final mode needs more than 9.2 GB free with propagated clocks
+  and has not run. The four-state power-cycle simulation has run only on the
+  placed netlists and without traffic while VDD_MC drops.
 
 ## Building and testing
 
@@ -99,21 +116,25 @@ The test command, which CI runs through `.ci/run`:
 
     make -j 4 --output-sync=target ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
-on the partition and `--only lock,design,bench` on the top, the partition's
-flow through global placement with its constraint, macro and supply checks and
-the floorplan and scan check, and `signoff run --early` on both levels.
+It runs the model's unit tests, `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the partition's flow
+through global placement with its constraint, macro and supply checks and the
+floorplan and scan check, and `signoff run --early` on both levels.
 
 Flow targets (each stage runs again only when the content of its inputs
-changes; `THREADS` defaults to 4 and pins the result):
+changes; placement runs at six threads and the later stages at eight, so that
+a rerun gives the same database):
 
     make place-codec     partition: synthesis, floorplan, scan, placement
     make check-codec     partition floorplan and scan check
     make cts-codec       partition clock tree, setup and hold repair
-    make route-codec     partition global and detailed routing, fill, extraction (not yet run to the end)
+    make route-codec     partition global and detailed routing, fill, extraction
+    make final-codec     ECO round of timing repair on the routed partition
+    make gds-codec       partition GDS
     make check-top       top: partition views, synthesis, floorplan, power grid, placement, check
-    make check-slvt check-clamps sim-scan sim-power
-                         the project's own checks on the placed databases
+    make gds-top         top clock tree, routing, ECO round and GDS
+    make signoff         both levels to GDS, the whole sign-off run on each, and the own checks
+    make                 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff
 
 `build/` holds every result; it may be a link to a cache folder.
 
@@ -122,7 +143,7 @@ changes; `THREADS` defaults to 4 and pins the result):
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level bench and the SRAM model |
+| `tb/` | partition and top-level benches, the SRAM model, open bench items |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `designs/` | design descriptions for sign-off |
