@@ -39,9 +39,9 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,754 synthesized, 29,252 placed | T8 (7fab8d6) |
 | partition setup at SS, 0.938 ns | 0 ps | -20.7 ps after the clock tree, -84.9 ps on global-route parasitics | K4, R3 (7fab8d6) |
 | partition hold at FF | 0 ps | +9.2 ps after the clock tree | K4 |
-| top setup at SS | 0 ps | -31.4 ps after placement | T8 |
+| top setup at SS, hold at FF | 0 ps | -31.4 ps setup after placement; -215.7 ps setup and -303.9 ps hold after the clock tree | T8, T9 (6827c54) |
 | flat setup and hold, top with partitions | 0 ps | -31.4 ps setup, +1.0 ps hold on placed databases with ideal clocks | F1 (574c5c8) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; detailed routing not converged | R3 (7fab8d6) |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 3,304 detailed-routing violations after twelve iterations, not converged | R3 (7fab8d6) |
 | partition utilization | 46% | 46.3% | P6 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 3.2% partition after placement, 2.0% top | P6, T8 |
@@ -81,15 +81,19 @@ Open:
 - Partition detailed routing. With one site of padding around every cell
   (P6) and only the horizontal layers derated, global routing has no overflow,
   but the vertical layers carry the partition's north-south traffic (M3 at 60%,
-  M5 at 44%, M4 at 16%) and detailed routing of R3 was still at 5,268
-  violations, mostly M3 shorts and spacing, after its eighth iteration
-  (`runs/r3_codec_route.rst`).
+  M5 at 44%, M4 at 16%). Detailed routing of R3 fell from 45,278 violations to
+  3,304 in twelve iterations, nearly all of them in the logic beside the read
+  buffer's pin faces (`runs/r3_codec_route.rst`). A keep-out in front of the
+  SRAM pin faces is the next change.
 - The partition's worst setup path is the `line_rd_req_valid` input into the
   request ready and the request FIFO (-20.7 ps after the clock tree), inside
   the 590 ps input budget.
-- The top's clock tree stage stopped in `repair_timing` with ODB-0445 on the
-  tree's non-default rules. The tree is now built without them; that run has
-  not finished. The top's clock tree, routing and GDS have not run.
+- The top's clock tree (T9, `runs/t9_top_cts.rst`) balances the mean
+  arrivals against the partitions but not the spread along the 2,100 um
+  strips: after repair it misses setup by 215.7 ps and hold by 303.9 ps at
+  8,173 endpoints, and hold repair stopped at the buffer limit. The top needs
+  a trunk with one balanced tap per partition and scan chains ordered by tap.
+  Its routing and GDS have not run.
 - In func mode the top times the partitions' `scan_in` pins against the
   partition's 590 ps scan port budget, and after the tree these paths miss by
   up to 336 ps.
