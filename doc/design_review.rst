@@ -11,10 +11,12 @@ the requirements, with nothing run, gave five more cases, R2-1 to R2-5. The plan
 and the interface document were fixed as the table says.
 
 The last column names the test or run that covers each case. The reference
-model's unit tests and all twelve bench runs pass (``signoff run --only
-lock,design,bench`` on `menard_top` at commit 246a544). The flat timing, the
-four-state power-cycle simulation, the scan shift simulation and sign-off's
-``ir`` have not been run yet, so the cases that name only those are still open.
+model's unit tests pass, and so do the partition bench's ten runs and the top
+bench's twelve (``signoff run --only lock,design,bench`` at commit 6827c54 for
+the top, run M3 at 8e68705 for the partition). Flat timing (run F1), the scan
+shift simulations and the four-state power-cycle simulation have run only on
+placed databases, and sign-off's ``ir``, ``drc`` and ``lvs`` have not run, so a
+case that names only those is still open.
 
 .. list-table::
    :header-rows: 1
