@@ -172,7 +172,7 @@ sim-scan-top: final-top final-codec
 	scripts/sim_scan_top.sh $(TOP_DIR)/6_final.odb $(CODEC_DIR)/6_final.odb
 
 sim-power: final-top final-codec
-	scripts/sim_power_cycle.sh $(TOP_DIR)/6_final.odb $(CODEC_DIR)/6_final.odb
+	scripts/sim_power_cycle.sh --top $(TOP_DIR)/6_final.v --partition $(CODEC_DIR)/6_final.v
 
 # Hand-off views of both levels, gathered in build/handoff
 HANDOFF := $(BUILD)/handoff

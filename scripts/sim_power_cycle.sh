@@ -1,12 +1,25 @@
 #!/usr/bin/env bash
-# Four-state power-cycle simulation of the top netlist in Icarus
+# Four-state power cycles in Icarus: scripts/sim_power_cycle.sh [--placed] [--top NETLIST] [--partition NETLIST] [--work DIR]
 set -u
 
-top=${1:-build/menard_top/6_final.odb}
-partition=${2:-build/menard_codec/6_final.odb}
-work=${POWER_SIM_DIR:-build/menard_top/power_sim}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 limit=${POWER_SIM_TIMEOUT:-5400}
+work=${POWER_SIM_DIR:-build/menard_top/power_sim}
+
+# Inputs: the final netlists of both levels, or sign-off's (OUT/layout/final.v)
+# through --top and --partition. A database (.odb) is written out here first,
+# so --placed takes both levels' placed databases for development runs.
+top=build/menard_top/6_final.v
+partition=build/menard_codec/6_final.v
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --placed) top=build/menard_top/3_place.odb; partition=build/menard_codec/3_place.odb; shift ;;
+    --top) top=${2:?--top needs a netlist}; shift 2 ;;
+    --partition) partition=${2:?--partition needs a netlist}; shift 2 ;;
+    --work) work=${2:?--work needs a folder}; shift 2 ;;
+    *) echo "sim_power_cycle: unknown option $1"; echo "sim_power_cycle: FAIL"; exit 2 ;;
+  esac
+done
 
 fail() {
   echo "FAIL  $1"
@@ -14,17 +27,20 @@ fail() {
   exit 1
 }
 
-for tool in openroad iverilog vvp timeout; do
+tools="iverilog vvp timeout"
+[[ "$top$partition" == *.odb* ]] && tools="$tools openroad"
+for tool in $tools; do
   command -v $tool > /dev/null || fail "no $tool on PATH"
 done
-for file in "$top" "$partition" tb/fakeram7_64x256.sv tb/tb_code_pkg.sv tests/cases/asap7_seq_models.v \
+for file in "$top" "$partition" "$kit/empty.v" tb/fakeram7_64x256.sv tb/tb_code_pkg.sv tests/cases/asap7_seq_models.v \
   scripts/sim_power_cycle.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$work"
 
-# Netlists: a database is written out without taps, fill and decaps, and the
-# LVT and SLVT cells take the kit's RVT models, which share their functions
+# Netlists without taps, fill and decaps, whose empty modules only cost Icarus
+# memory. The LVT and SLVT cells take the kit's RVT models, which share their
+# functions.
 netlist() {
   local source=$1 name=$2
   if [[ "$source" == *.odb ]]; then
@@ -42,7 +58,8 @@ EOF
     timeout 1800 openroad -exit -no_init -no_splash "$work/$name.tcl" > "$work/$name.log" 2>&1 \
       || fail "write_verilog of $source failed or timed out, see $work/$name.log"
   else
-    cp "$source" "$work/${name}_raw.v"
+    grep -vE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)\s+\S+\s*\(\s*\);\s*$' "$source" \
+      > "$work/${name}_raw.v"
   fi
   sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$work/${name}_raw.v" > "$work/$name.v"
 }
@@ -76,7 +93,7 @@ macros=$(grep -cE "^\s*fakeram7_64x256_vdd_mc .*VDD_MC\(vdd_mc\)" "$work/partiti
 echo "each partition: $registers registers and $macros macros lose their state with VDD_MC"
 
 # Watch list: every top register except the data registers that have no reset,
-# and the control pin of every clamp
+# and every clamp
 awk '
   $1 ~ /^(DFF|SDF)/ {
     name = $2
@@ -89,17 +106,65 @@ awk '
             name ~ /^u_ring_node\.g_segment\[[0-9]+\]\.stand_in_data_unused/)
     print name, pin, (data ? "data" : "control")
   }
-  $1 ~ /^AND2/ && $2 ~ /u_clamp\.u_clamp$/ {
-    name = $2
-    sub(/^\\/, "", name)
-    print name, "B", "clamp"
-  }
 ' "$work/top.v" > "$work/watch.txt"
+
+# Timing repair swaps the AND inputs of some clamps, so each clamp's data pin
+# is the one on a partition output and the other pin is its control
+awk '
+  BEGIN { RS = ";" }
+  $1 == "menard_codec" {
+    gsub(/[{}(),]/, " ")
+    for (i = 3; i <= NF; i++) {
+      if ($i !~ /^\./) {
+        partition_net[$i] = 1
+      }
+    }
+  }
+  $1 ~ /^AND2/ && $2 ~ /u_clamp\.u_clamp$/ {
+    count++
+    name[count] = $2
+    sub(/^\\/, "", name[count])
+    for (p = 1; p <= 2; p++) {
+      pin = (p == 1) ? "A" : "B"
+      match($0, "\\." pin "\\([^)]*\\)")
+      net[count, pin] = substr($0, RSTART + 3, RLENGTH - 4)
+      gsub(/^[ \t\n]+|[ \t\n]+$/, "", net[count, pin])
+    }
+  }
+  END {
+    for (c = 1; c <= count; c++) {
+      if ((net[c, "A"] in partition_net) == (net[c, "B"] in partition_net)) {
+        print name[c], "-", "clamp", "-"
+      } else if (net[c, "A"] in partition_net) {
+        print name[c], "B", "clamp", "A"
+      } else {
+        print name[c], "A", "clamp", "B"
+      }
+    }
+  }
+' "$work/top.v" >> "$work/watch.txt"
+! grep -q " - clamp -$" "$work/watch.txt" \
+  || fail "clamps with no single pin on a partition output: $(grep " - clamp -$" "$work/watch.txt" | head -n 3 | cut -d' ' -f1 | tr '\n' ' ')"
 registers=$(grep -c " control$" "$work/watch.txt")
 unwatched=$(grep -c " data$" "$work/watch.txt")
-clamps=$(grep -c " clamp$" "$work/watch.txt")
+clamps=$(grep -c " clamp [AB]$" "$work/watch.txt")
 [ "$registers" -gt 0 ] && [ "$clamps" -gt 0 ] || fail "watch list of $registers registers and $clamps clamps"
-echo "watching $registers top control registers and $clamps clamp controls; $unwatched top data registers not watched"
+swapped=$(grep -c " A clamp B$" "$work/watch.txt")
+echo "watching $registers top control registers and $clamps clamp controls ($swapped with swapped inputs); $unwatched top data registers not watched"
+
+# Partition outputs and instances, so that every output of every partition is
+# forced unknown while VDD_MC is down
+awk '/^module menard_codec/ { inside = 1 } inside && $1 == "output" { sub(/;$/, "", $NF); print $NF } inside && /^endmodule/ { exit }' \
+  "$work/partition.v" > "$work/partition_outputs.txt"
+awk '$1 == "menard_codec" { print $2 }' "$work/top.v" > "$work/partition_instances.txt"
+output_bits=$(awk '/^module menard_codec/ { inside = 1 }
+  inside && $1 == "output" { width = 1; if (match($2, /^\[[0-9]+:[0-9]+\]$/)) { split(substr($2, 2), range, /[:\]]/); width = range[1] - range[2] + 1 }; bits += width }
+  inside && /^endmodule/ { print bits + 0; exit }' "$work/partition.v")
+outputs=$(wc -l < "$work/partition_outputs.txt")
+instances=$(wc -l < "$work/partition_instances.txt")
+[ "$outputs" -gt 0 ] && [ "$instances" -eq 8 ] || fail "$outputs partition outputs and $instances partition instances"
+echo "forcing $outputs outputs ($output_bits bits) of each of $instances partitions unknown while VDD_MC is down"
+
 {
   echo "// Generated by scripts/sim_power_cycle.sh from $top"
   echo "localparam int WATCHED = $((registers + clamps));"
@@ -121,11 +186,25 @@ echo "watching $registers top control registers and $clamps clamp controls; $unw
   echo "task automatic count_clamps(output int data_known, output int open);"
   echo "  data_known = 0;"
   echo "  open = 0;"
-  while read -r name pin kind; do
+  while read -r name pin kind data; do
     [ "$kind" = clamp ] || continue
-    echo "  data_known += !\$isunknown(dut.\\$name .A);"
-    echo "  open += (dut.\\$name .B === 1'b1);"
+    echo "  data_known += !\$isunknown(dut.\\$name .$data);"
+    echo "  open += (dut.\\$name .$pin === 1'b1);"
   done < "$work/watch.txt"
+  echo "endtask"
+  echo "task partitions_off();"
+  while read -r instance; do
+    while read -r port; do
+      echo "  force dut.$instance.$port = 'x;"
+    done < "$work/partition_outputs.txt"
+  done < "$work/partition_instances.txt"
+  echo "endtask"
+  echo "task partitions_on();"
+  while read -r instance; do
+    while read -r port; do
+      echo "  release dut.$instance.$port;"
+    done < "$work/partition_outputs.txt"
+  done < "$work/partition_instances.txt"
   echo "endtask"
 } > "$work/power_cycle_watch.svh"
 
@@ -134,7 +213,7 @@ echo "watching $registers top control registers and $clamps clamp controls; $unw
 iverilog -g2012 -o "$work/sim.vvp" -s sim_power_cycle -I "$work" \
   "$kit"/asap7sc7p5t_AO_RVT_TT_201020.v "$kit"/asap7sc7p5t_OA_RVT_TT_201020.v \
   "$kit"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v "$kit"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-  tests/cases/asap7_seq_models.v tb/fakeram7_64x256.sv tb/tb_code_pkg.sv "$work/partition.v" "$work/top.v" \
+  "$kit"/empty.v tests/cases/asap7_seq_models.v tb/fakeram7_64x256.sv tb/tb_code_pkg.sv "$work/partition.v" "$work/top.v" \
   scripts/sim_power_cycle.sv > "$work/compile.log" 2>&1 \
   || { tail -n 20 "$work/compile.log"; fail "iverilog failed, see $work/compile.log"; }
 

@@ -1,4 +1,4 @@
-// Four-state power cycles of the top netlist under traffic: two unexpected VDD_MC losses, then park and wake
+// Four-state power cycles of the top netlist: VDD_MC lost in mid-traffic without a park, and a park with lines in flight
 `timescale 1ns/1ps
 
 module sim_power_cycle;
@@ -13,6 +13,7 @@ module sim_power_cycle;
   localparam int READS_IN_FLIGHT = 8;
   localparam int LINES_PER_PHASE = 12;
   localparam logic [79:0] IDENTITY_SWAP = {10{8'hE4}};
+  localparam int STOP_AFTER_FAILURE = 1000;
 
   // Regulator: power-good follows the enable after these delays, and the rail
   // itself goes down between enable and power-good and is up before power-good
@@ -122,10 +123,28 @@ module sim_power_cycle;
   wire [5*CHANNELS+11-1:0] control_outputs = {dfi_wrdata_en, line_rd_req_ready, line_rd_valid, line_wr_ready,
                                               line_wr_issue_ready, ctl_parked, ctl_err_irq, vreg_mc_en, ring_out};
 
-  // Every top output that a partition drives through a clamp
-  wire [CHANNELS*(320+1+1+1+512+8+1+1+1)+9-1:0] clamped_outputs =
+  // Every top output that a partition drives through a clamp. The top's scan_out
+  // is not among them, because scan insertion ends the chains in top registers.
+  wire [CHANNELS*(320+1+1+1+512+8+1+1+1)-1:0] clamped_outputs =
     {dfi_wrdata, dfi_wrdata_en, line_rd_req_ready, line_rd_valid, line_rd_data, line_rd_tag, line_rd_poison,
-     line_wr_ready, line_wr_issue_ready, scan_out};
+     line_wr_ready, line_wr_issue_ready};
+
+  function automatic string clamped_nonzero();
+    string ports;
+    ports = "";
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (dfi_wrdata[k] !== '0) ports = {ports, $sformatf(" dfi%0d_wrdata", k)};
+      if (dfi_wrdata_en[k] !== 1'b0) ports = {ports, $sformatf(" dfi%0d_wrdata_en", k)};
+      if (line_rd_req_ready[k] !== 1'b0) ports = {ports, $sformatf(" line%0d_rd_req_ready", k)};
+      if (line_rd_valid[k] !== 1'b0) ports = {ports, $sformatf(" line%0d_rd_valid", k)};
+      if (line_rd_data[k] !== '0) ports = {ports, $sformatf(" line%0d_rd_data", k)};
+      if (line_rd_tag[k] !== '0) ports = {ports, $sformatf(" line%0d_rd_tag", k)};
+      if (line_rd_poison[k] !== 1'b0) ports = {ports, $sformatf(" line%0d_rd_poison", k)};
+      if (line_wr_ready[k] !== 1'b0) ports = {ports, $sformatf(" line%0d_wr_ready", k)};
+      if (line_wr_issue_ready[k] !== 1'b0) ports = {ports, $sformatf(" line%0d_wr_issue_ready", k)};
+    end
+    return ports;
+  endfunction
 
   // checks
   typedef enum int {
@@ -154,14 +173,19 @@ module sim_power_cycle;
     check_name[CONFIGURATION] = "segments switched in, CONFIGURE taken without NACK by every partition, readies high after the drain";
     check_name[READ_LINES] = "every read line returned in order with its data, tag and no poison";
     check_name[WRITE_WORDS] = "both codewords of every issued write on DFI exactly 6 and 7 cycles after the issue";
-    check_name[PARK] = "parked with VDD_MC down, every clamp closed and every clamp input unknown";
+    check_name[PARK] = "park with reads and writes in flight: WAIT_IDLE while lines are held, none left at vreg_mc_en low, clamps closed on unknown inputs";
   end
+
+  longint first_failure_cycle = -1;
 
   function automatic void record(input check_t check, input bit passed, input string message);
     if (passed) begin
       check_passes[check]++;
     end else begin
       check_failures[check]++;
+      if (first_failure_cycle < 0) begin
+        first_failure_cycle = cycle;
+      end
       if (check_failures[check] <= 5) begin
         $display("FAIL  %0.1f ns: %s", $realtime, message);
       end
@@ -190,46 +214,9 @@ module sim_power_cycle;
     end
   end
 
-  // Every partition output is unknown while the rail is down. The partition's
-  // registers and macros lose their state through the VDD_MC cell models below.
-`define PARTITION_OFF(k) \
-  force dut.u_codec``k``.dfi_wrdata = 'x; \
-  force dut.u_codec``k``.dfi_wrdata_en = 1'bx; \
-  force dut.u_codec``k``.line_rd_req_ready = 1'bx; \
-  force dut.u_codec``k``.line_rd_valid = 1'bx; \
-  force dut.u_codec``k``.line_rd_data = 'x; \
-  force dut.u_codec``k``.line_rd_tag = 'x; \
-  force dut.u_codec``k``.line_rd_poison = 1'bx; \
-  force dut.u_codec``k``.line_wr_ready = 1'bx; \
-  force dut.u_codec``k``.line_wr_issue_ready = 1'bx; \
-  force dut.u_codec``k``.err_valid = 1'bx; \
-  force dut.u_codec``k``.err_poison = 1'bx; \
-  force dut.u_codec``k``.err_codeword = 1'bx; \
-  force dut.u_codec``k``.err_symbols = 'x; \
-  force dut.u_codec``k``.err_position = 'x; \
-  force dut.u_codec``k``.idle = 1'bx; \
-  force dut.u_codec``k``.ring_out = 'x; \
-  force dut.u_codec``k``.scan_out = 'x;
-
-`define PARTITION_ON(k) \
-  release dut.u_codec``k``.dfi_wrdata; \
-  release dut.u_codec``k``.dfi_wrdata_en; \
-  release dut.u_codec``k``.line_rd_req_ready; \
-  release dut.u_codec``k``.line_rd_valid; \
-  release dut.u_codec``k``.line_rd_data; \
-  release dut.u_codec``k``.line_rd_tag; \
-  release dut.u_codec``k``.line_rd_poison; \
-  release dut.u_codec``k``.line_wr_ready; \
-  release dut.u_codec``k``.line_wr_issue_ready; \
-  release dut.u_codec``k``.err_valid; \
-  release dut.u_codec``k``.err_poison; \
-  release dut.u_codec``k``.err_codeword; \
-  release dut.u_codec``k``.err_symbols; \
-  release dut.u_codec``k``.err_position; \
-  release dut.u_codec``k``.idle; \
-  release dut.u_codec``k``.ring_out; \
-  release dut.u_codec``k``.scan_out;
-
+  // Every partition output is unknown while the rail is down, through the
+  // forces listed from the netlist in partitions_off. The partition's registers
+  // and macros lose their state through the VDD_MC cell models below.
 `define PARTITION_LOST(k) \
   $isunknown({dut.u_codec``k``.dfi_wrdata_en, dut.u_codec``k``.line_rd_req_ready, dut.u_codec``k``.line_rd_valid, \
               dut.u_codec``k``.line_wr_ready, dut.u_codec``k``.line_wr_issue_ready, dut.u_codec``k``.idle})
@@ -239,14 +226,7 @@ module sim_power_cycle;
 
   always @(rail_on) begin
     if (rail_on) begin
-      `PARTITION_ON(0)
-      `PARTITION_ON(1)
-      `PARTITION_ON(2)
-      `PARTITION_ON(3)
-      `PARTITION_ON(4)
-      `PARTITION_ON(5)
-      `PARTITION_ON(6)
-      `PARTITION_ON(7)
+      partitions_on();
       $display("%0.1f ns: VDD_MC up, partition outputs released", $realtime);
 
       // the registers behind the released outputs must still be unknown
@@ -257,14 +237,7 @@ module sim_power_cycle;
              $sformatf("%0d of %0d partitions have unknown output registers as VDD_MC returns", partitions_lost,
                        CHANNELS));
     end else begin
-      `PARTITION_OFF(0)
-      `PARTITION_OFF(1)
-      `PARTITION_OFF(2)
-      `PARTITION_OFF(3)
-      `PARTITION_OFF(4)
-      `PARTITION_OFF(5)
-      `PARTITION_OFF(6)
-      `PARTITION_OFF(7)
+      partitions_off();
       rail_drops++;
       $display("%0.1f ns: VDD_MC down, partition outputs forced unknown", $realtime);
     end
@@ -303,8 +276,8 @@ module sim_power_cycle;
         samples_off++;
         count_clamps(clamps_data_known, clamps_open);
         record(CLAMPED_ZERO, clamps_open == 0 && clamped_outputs === '0,
-               $sformatf("%s, VDD_MC down: %0d clamps open, clamped outputs %s", phase, clamps_open,
-                         $isunknown(clamped_outputs) ? "unknown" : (clamped_outputs == '0) ? "zero" : "nonzero"));
+               $sformatf("%s, VDD_MC down: %0d clamps open, clamped outputs not zero:%s", phase, clamps_open,
+                         clamped_nonzero()));
       end
     end
   end
@@ -405,6 +378,8 @@ module sim_power_cycle;
   // requested at read_tail, on DFI from read_phy, returned at read_head.
   bit traffic_on = 1'b0;
   bit traffic_checks = 1'b0;
+  bit issuing = 1'b1;
+  bit line_hold = 1'b0;
   int reads_left [CHANNELS];
   int fills_left [CHANNELS];
   logic [511:0] read_data [CHANNELS][32];
@@ -452,6 +427,8 @@ module sim_power_cycle;
     end
     traffic_on = 1'b0;
     traffic_checks = 1'b0;
+    issuing = 1'b1;
+    line_hold = 1'b0;
     dfi_rddata_valid = '0;
     line_rd_req_valid = '0;
     line_rd_ready = '0;
@@ -488,7 +465,7 @@ module sim_power_cycle;
     logic [319:0] expected;
 
     // line side, stalled one cycle in four
-    line_rd_ready[k] = traffic_on && (cycle % 4 != 3);
+    line_rd_ready[k] = traffic_on && !line_hold && (cycle % 4 != 3);
     if (traffic_checks && line_rd_valid[k] === 1'b1 && line_rd_ready[k]) begin
       entry = read_head[k] % 32;
       if (read_head[k] == read_phy[k]) begin
@@ -523,8 +500,8 @@ module sim_power_cycle;
     if (line_rd_req_valid[k] && line_rd_req_ready[k] !== 1'b1) begin
       line_rd_req_valid[k] = 1'b1;
     end else begin
-      line_rd_req_valid[k] = traffic_on && reads_left[k] > 0 && read_tail[k] - read_head[k] < READS_IN_FLIGHT &&
-                             request_cycle[k] < cycle - 1;
+      line_rd_req_valid[k] = traffic_on && issuing && reads_left[k] > 0 &&
+                             read_tail[k] - read_head[k] < READS_IN_FLIGHT && request_cycle[k] < cycle - 1;
       if (line_rd_req_valid[k]) begin
         entry = read_tail[k] % 32;
         read_data[k][entry] = random_line();
@@ -569,8 +546,8 @@ module sim_power_cycle;
     if (line_wr_issue_valid[k] && line_wr_issue_ready[k] !== 1'b1) begin
       line_wr_issue_valid[k] = 1'b1;
     end else begin
-      line_wr_issue_valid[k] = traffic_on && issues[k] < fills[k] && fill_cycle[k][issues[k] % 64] < cycle &&
-                               write_tail[k] - write_head[k] <= 12;
+      line_wr_issue_valid[k] = traffic_on && issuing && issues[k] < fills[k] &&
+                               fill_cycle[k][issues[k] % 64] < cycle && write_tail[k] - write_head[k] <= 12;
       line_wr_issue_slot[k] = 6'(issues[k] % 64);
     end
     if (line_wr_issue_valid[k] && line_wr_issue_ready[k] === 1'b1) begin
@@ -588,7 +565,7 @@ module sim_power_cycle;
     if (line_wr_valid[k] && line_wr_ready[k] !== 1'b1) begin
       line_wr_valid[k] = 1'b1;
     end else begin
-      line_wr_valid[k] = traffic_on && fills_left[k] > 0 && fills[k] - issues[k] < 4;
+      line_wr_valid[k] = traffic_on && issuing && fills_left[k] > 0 && fills[k] - issues[k] < 4;
       line_wr_slot[k] = 6'(fills[k] % 64);
       line_wr_data[k] = random_line();
     end
@@ -695,11 +672,86 @@ module sim_power_cycle;
     end
   endtask
 
-  initial begin
+  function automatic int reads_in_flight();
+    int count;
+    count = 0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      count += read_tail[k] - read_head[k];
+    end
+    return count;
+  endfunction
+
+  // Park in mid-traffic. The controller stops presenting new requests in the
+  // cycle that it raises ctl_park_req, with reads and writes still in flight,
+  // and its line side holds the returned lines for a while. The sequencer must
+  // stay in WAIT_IDLE until every read is back and every issued write is on DFI.
+  task automatic park_in_flight();
+    int reads;
+    int writes;
+    int lines_before;
+    int words_before;
+    lines_before = lines_checked;
+    words_before = words_checked;
+    start_traffic("park with lines in flight");
+    repeat (30) @(negedge clk);
+    issuing = 1'b0;
+    line_hold = 1'b1;
+    ctl_park_req = 1'b1;
+    reads = reads_in_flight();
+    writes = lines_in_flight() - reads;
+    record(PARK, reads > 0 && writes > 0,
+           $sformatf("park: %0d reads and %0d writes in flight at the request", reads, writes));
+    $display("%0.1f ns: park requested with %0d reads and %0d writes in flight", $realtime, reads, writes);
+    phase = "park, line side holding";
+
+    repeat (150) @(negedge clk);
+    record(PARK, vreg_mc_en === 1'b1 && ctl_parked === 1'b0 && reads_in_flight() > 0 &&
+                 lines_in_flight() == reads_in_flight(),
+           $sformatf("park: vreg_mc_en %b, ctl_parked %b with %0d reads held and %0d writes owed after 150 cycles",
+                     vreg_mc_en, ctl_parked, reads_in_flight(), lines_in_flight() - reads_in_flight()));
+    line_hold = 1'b0;
+    phase = "park, draining";
+
+    `WAIT_FOR(vreg_mc_en, 1'b0, 4000.0, "vreg_mc_en low")
+    record(PARK, lines_in_flight() == 0, $sformatf("park: %0d lines in flight when vreg_mc_en fell", lines_in_flight()));
+    $display("%0.1f ns: park with lines in flight: %0d read lines and %0d DFI write words checked", $realtime,
+             lines_checked - lines_before, words_checked - words_before);
+
+    // Filled slots that were never issued are lost with VDD_MC
+    controller_reset();
+    phase = "park";
+  endtask
+
+  task automatic summarize();
     int unwatched;
     string first_unwatched;
     bit check_pass;
     bit verdict_pass;
+    $display("%0d read lines, %0d DFI write words, %0d samples with VDD_MC down, %0d watched registers and clamp controls",
+             lines_checked, words_checked, samples_off, WATCHED);
+    count_unwatched(unwatched, first_unwatched);
+    $display("not checked: %0d other top registers unknown at the end, first %s", unwatched, first_unwatched);
+    verdict_pass = 1'b1;
+    for (int check = 0; check < CHECK_COUNT; check++) begin
+      check_pass = (check_failures[check] == 0 && check_passes[check] > 0);
+      verdict_pass &= check_pass;
+      $display("%s %0d. %s (%0d passed, %0d failed)", check_pass ? "PASS" : "FAIL", check + 1, check_name[check],
+               check_passes[check], check_failures[check]);
+    end
+    $display("sim_power_cycle: %s", verdict_pass ? "PASS" : "FAIL");
+  endtask
+
+  // Stop soon after the first failure. On a broken netlist the waits for
+  // readies and lines run to their limits, which takes Icarus about an hour.
+  always @(negedge clk) begin
+    if (first_failure_cycle >= 0 && cycle == first_failure_cycle + STOP_AFTER_FAILURE) begin
+      $display("%0.1f ns: stopped %0d cycles after the first failure", $realtime, STOP_AFTER_FAILURE);
+      summarize();
+      $finish;
+    end
+  end
+
+  initial begin
     controller_reset();
     for (int k = 0; k < CHANNELS; k++) begin
       read_count[k] = 0;
@@ -738,10 +790,8 @@ module sim_power_cycle;
     start_traffic("traffic after the second loss");
     finish_traffic("traffic after the second loss");
 
-    // Park, with the rail dropping after vreg_mc_en falls
-    phase = "park";
-    ctl_park_req = 1'b1;
-    `WAIT_FOR(vreg_mc_en, 1'b0, 4000.0, "vreg_mc_en low")
+    // Park with lines in flight, the rail dropping after vreg_mc_en falls
+    park_in_flight();
     `WAIT_FOR(ctl_parked, 1'b1, 1000.0, "ctl_parked high")
     count_clamps(clamps_data_known, clamps_open);
     record(PARK, rail_on === 1'b0 && clamps_data_known == 0 && clamps_open == 0,
@@ -766,19 +816,7 @@ module sim_power_cycle;
            $sformatf("the rail dropped %0d times, %0d samples with it down outside the loss windows", rail_drops,
                      samples_off));
 
-    // summary
-    $display("%0d read lines, %0d DFI write words, %0d samples with VDD_MC down, %0d watched registers and clamp controls",
-             lines_checked, words_checked, samples_off, WATCHED);
-    count_unwatched(unwatched, first_unwatched);
-    $display("not checked: %0d other top registers unknown at the end, first %s", unwatched, first_unwatched);
-    verdict_pass = 1'b1;
-    for (int check = 0; check < CHECK_COUNT; check++) begin
-      check_pass = (check_failures[check] == 0 && check_passes[check] > 0);
-      verdict_pass &= check_pass;
-      $display("%s %0d. %s (%0d passed, %0d failed)", check_pass ? "PASS" : "FAIL", check + 1, check_name[check],
-               check_passes[check], check_failures[check]);
-    end
-    $display("sim_power_cycle: %s", verdict_pass ? "PASS" : "FAIL");
+    summarize();
     $finish;
   end
 
