@@ -41,13 +41,15 @@ T9     menard_top    6827c54    clock tree         -215.7    -115,462     -303.9
 M3     menard_codec  8e68705    mutants, coverage  -         -            -         -           -         -            `m3_partition_bench.rst`
 M4     menard_top    (tree)     mutants, coverage  -         -            -         -           -         -            `m4_top_mutants.rst`
 F1     menard_top    03ce9f9    flat, placement    -31.4     -5,031.1     +1.0      not routed  not run   -            `f1_flat_timing.rst`
+S1     menard_top    7836b2c    power cycle        -         -            -         -           -         -            `s1_power_cycle.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
 SRAM, and at the top the partitions are macros. The areas of P2 and T4 were not
 recorded. "(tree)" marks a run on a
 working tree that was never committed as such. F1 times the top flat with its
-eight partitions, so its TNS counts each partition's failing paths eight times.
+eight partitions, so its TNS counts each partition's failing paths eight times. S1 is
+the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
 README's table. ``menard_codec_place.png`` is drawn from P4's database and
