@@ -106,8 +106,12 @@ Open:
   only when the drain ends inside a line of unrequested read data, and an
   issue valid during the one cycle of clamp step 0.
 - Flat timing's final mode needs more than 9.2 GB free with propagated clocks
-  and has not run. The four-state power-cycle simulation has run only on the
-  placed netlists and without traffic while VDD_MC drops.
+  and has not run.
+- The four-state power-cycle simulation (run S1, `runs/s1_power_cycle.rst`)
+  passes on the placed netlists, with VDD_MC lost under 96 lines in flight
+  and a park with lines outstanding, but has not run on final netlists. The
+  interface document does not say what the host must do when VDD_MC is lost
+  outside a park; the test resets both `rst_n` and `ring_rst_n`.
 
 ## Building and testing
 
@@ -157,4 +161,4 @@ a rerun gives the same database):
 | `upf/` | power intent |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | test inputs written by the project: generated codeword vectors, flop and clock-gate models for Icarus |
+| `tests/cases/` | test inputs written by the project: generated codeword vectors, flop and clock-gate models for Icarus, bad inputs for the own checks |
