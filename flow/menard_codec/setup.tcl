@@ -9,7 +9,10 @@ set clock_period_ps 938
 set core_utilization 0.46
 set core_aspect 1.6
 set die_margin 2.16
-set macro_halo 2.16
+# The SRAM halo keeps rows away from the pin faces, where each macro's 770
+# pins escape on M3 and M5. With 2.16 um, routing run R3 left nearly all of
+# its violations in the logic beside the read buffer's pins.
+set macro_halo 8.64
 set read_sram_pattern *read_back*
 set write_sram_pattern *write_path*
 set tap_distance 25
