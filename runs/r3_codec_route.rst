@@ -17,8 +17,15 @@ but it then slowed down::
   5            5,658        5.5
   6            5,382        6.4
   7            5,268        5.7
+  8            5,207        ~10
+  9            4,911        ~10
+  10           3,865        ~10
+  11           3,304        ~6
+  12           2,819        ~10
+  13           2,543 (at 90%, stopped after 19 minutes)
 
-After iteration 5 the violations were mostly on M3::
+R3 was stopped in its fourteenth iteration. After iteration 5 the
+violations were mostly on M3::
 
   Viol/Layer          M2     V2     M3     V3     M4     V4     M5
   CutSpcTbl            0      0      0    241      0    137      0
@@ -35,3 +42,33 @@ M3 is the lowest vertical layer and takes 518 mm of the 1,160 mm of wire
 derated by 0.12 and M5 left free still had no overflow, with M3's demand down
 from 904,108 to 805,671 and M5's up from 538,118 to 635,343, so the next run
 can move about a tenth of the vertical wiring off M3.
+
+The router's report after iteration 10 places the 3,865 violations on a
+20 um grid. Nearly all lie in two cells of it, just east of the read buffer's
+SRAMs, where the macros' pins face the logic (x from 40 to 80 um, y from 40
+to 80 um; the SRAM pin faces stand at x = 36 um)::
+
+   y \ x    20    40    60    80
+   60       158  2368   398     1
+   40         9   854    76     0
+   20         1     0     0     0
+
+The nets in them are the read buffer's read data (`rdata_read1[*]`) and the
+buffers that repair put on it. Each fakeram7_64x256 has about 770 pins on its
+46.8 um face, and with a halo of 2.16 um the logic that reads them sat right
+against the face, so the pins' escapes on M3 and M5 competed with the cells'
+own pin access.
+
+P7 (commit a3eb7e7) widens the SRAM halo to 8.64 um (four rows), which cuts the rows in front
+of every pin face and between the stacked macros. Placement timing improved
+too, since the read-back logic no longer crowds the buffer's face:
+
+=================================  ==============  ===============
+figure after placement             P6 (160e8b6)    P7
+=================================  ==============  ===============
+WNS (ps)                           -21.3           -3.4
+TNS (ps)                           -875.0          -22.4
+failing endpoints                  127             11
+cells                              75,588          75,606
+utilization                        46.3%           46.3%
+=================================  ==============  ===============
