@@ -12,11 +12,11 @@ register ring.
 
 ![menard_codec placed, coloured by unit](runs/menard_codec_place.png)
 
-The partition after placement (run P6, commit 160e8b6): read front in orange
+The partition after placement (run P7, commit a3eb7e7): read front in orange
 near the DFI read pins, read back end in blue under the line-side read pins,
 engines in red and pink, write path in green, ring node in yellow, SRAMs in
-dark grey and the reserved M6 bands as blue stripes. Cells that synthesis
-renamed are light grey.
+dark grey with their 8.64 um halo, and the reserved M6 bands as blue stripes.
+Cells that synthesis renamed are light grey.
 
 ## Targets and results
 
@@ -37,11 +37,11 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 70,585 synthesized, 78,395 after the clock tree | P6, K4 (160e8b6) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,754 synthesized, 29,252 placed | T8 (7fab8d6) |
-| partition setup at SS, 0.938 ns | 0 ps | -20.7 ps after the clock tree, -84.9 ps on global-route parasitics | K4, R3 (7fab8d6) |
+| partition setup at SS, 0.938 ns | 0 ps | -3.4 ps after placement (P7); -20.7 ps after P6's clock tree, -84.9 ps on its global-route parasitics | P7 (a3eb7e7), K4, R3 (7fab8d6) |
 | partition hold at FF | 0 ps | +9.2 ps after the clock tree | K4 |
 | top setup at SS, hold at FF | 0 ps | -31.4 ps setup after placement; -215.7 ps setup and -303.9 ps hold after the clock tree | T8, T9 (6827c54) |
 | flat setup and hold, top with partitions | 0 ps | -31.4 ps setup, +1.0 ps hold on placed databases with ideal clocks | F1 (574c5c8) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 3,304 detailed-routing violations after twelve iterations, not converged | R3 (7fab8d6) |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 2,543 detailed-routing violations in the thirteenth iteration, stopped | R3 (7fab8d6) |
 | partition utilization | 46% | 46.3% | P6 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 3.2% partition after placement, 2.0% top | P6, T8 |
@@ -82,9 +82,10 @@ Open:
   (P6) and only the horizontal layers derated, global routing has no overflow,
   but the vertical layers carry the partition's north-south traffic (M3 at 60%,
   M5 at 44%, M4 at 16%). Detailed routing of R3 fell from 45,278 violations to
-  3,304 in twelve iterations, nearly all of them in the logic beside the read
-  buffer's pin faces (`runs/r3_codec_route.rst`). A keep-out in front of the
-  SRAM pin faces is the next change.
+  2,543 in thirteen iterations and was stopped, with nearly all of them in the
+  logic against the read buffer's pin faces (`runs/r3_codec_route.rst`). The
+  SRAM halo is now 8.64 um (P7, -3.4 ps after placement); its clock tree and
+  routing had not finished when this README was written.
 - The partition's worst setup path is the `line_rd_req_valid` input into the
   request ready and the request FIFO (-20.7 ps after the clock tree), inside
   the 590 ps input budget.
