@@ -53,5 +53,5 @@ eight partitions, so its TNS counts each partition's failing paths eight times. 
 the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_place.png`` is drawn from P4's database and
+README's table. ``menard_codec_place.png`` is drawn from P7's database and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.
