@@ -71,4 +71,20 @@ TNS (ps)                           -875.0          -22.4
 failing endpoints                  127             11
 cells                              75,588          75,606
 utilization                        46.3%           46.3%
+WNS after the clock tree (ps)      -20.7 (K4)      -33.3 (K5)
+TNS after the clock tree (ps)      -373.0          -273.4
+failing endpoints, clock tree      57              39
+hold after the clock tree (ps)     +9.2            +9.0
+hold buffers                       766             853
 =================================  ==============  ===============
+
+K5's failing endpoints all start at the `line_rd_req_valid` input, which
+reaches the request count and the ready register through the count's
+adder inside the 590 ps input budget::
+
+  -33.3  line_rd_req_valid  line_rd_req_ready_reg/D
+  -32.9  line_rd_req_valid  u_read_back.request_count[4]_reg/D
+
+Every cell on that path is already SLVT, so the next step is in the RTL: a
+request register at the pin, with the ready worked out for one request in
+flight, takes the input off the count.
