@@ -88,3 +88,8 @@ adder inside the 590 ps input budget::
 Every cell on that path is already SLVT, so the next step is in the RTL: a
 request register at the pin, with the ready worked out for one request in
 flight, takes the input off the count.
+
+R4 routes K5. Global routing had no overflow again, with about the same
+layer usage (M3 59.8%, M5 41.1%, M4 16.3%), and on its parasitics setup was
+-51.9 ps against R3's -84.9 ps, with hold at -5.2 ps before the routing
+stage's repair.
