@@ -240,9 +240,9 @@ cycles, so `line_rd_valid` is never high in the cycle after a line was accepted.
 When the line side is stalled the read-line buffer fills; the partition then
 holds `line_rd_req_ready` low so that every read in flight still has a slot.
 
-A read counts as outstanding from its request until its codeword 1 is decoded,
-five cycles after its last DFI cycle. With ``READ_INFLIGHT_MAX`` outstanding, the
-full rate of one line every two cycles therefore holds for round trips of up to
+A read counts as outstanding from the cycle of its acceptance until its
+codeword 1 is decoded, five cycles after its last DFI cycle. With
+``READ_INFLIGHT_MAX`` outstanding, the full rate of one line every two cycles therefore holds for round trips of up to
 27 cycles. Longer round trips, up to ``ROUND_TRIP_MAX``, are correct but slower.
 
 Uncontended, `line_rd_valid` rises ``READ_LATENCY`` (8) cycles after the line's
@@ -264,6 +264,14 @@ Request ready
 - ``READ_INFLIGHT_MAX`` requests are outstanding (accepted and not yet decoded);
 - the syndrome queue holds a line, an engine is busy, or both result queue entries are full;
 - the read-line buffer has no more free slots than requests are outstanding.
+
+The ready for a cycle is decided in the cycle before without looking at
+`line_rd_req_valid`. The count of outstanding requests therefore includes one
+for the previous cycle whenever `line_rd_req_ready` was high in it, whether or
+not a request was accepted. For example, with 15 reads outstanding and the
+ready high in cycle *c* but no request presented, the ready is low in cycle
+*c* + 1 and high again in cycle *c* + 2. A controller that presents a request
+in every cycle in which it has one never sees this extra low cycle.
 
 At the top the clamps hold it low while the partition is clamped.
 

@@ -104,8 +104,14 @@ or multiple) with the position and value. Stage 5 XORs the value into the one da
 byte for a check position, but the event is still reported.
 
 The request FIFO holds the addresses and tags of accepted read requests, and
-stage 5 pops one when a line's codeword 1 is decoded. The region is looked up
-once per line from the popped address, so both codewords use the same regions.
+stage 5 pops one when a line's codeword 1 is decoded. An accepted request
+first waits one cycle in a register at the pins and enters the FIFO in the
+next cycle. Stage 5 pairs a line with a request in that register too, and looks
+up its region there while the FIFO is empty. The pairing is decided when
+codeword 0 leaves stage 4, four cycles after the line's first DFI cycle. A
+request accepted before that DFI cycle is in the FIFO by the cycle after it,
+so three cycles are to spare. The region is looked up once per line from the
+popped address, so both codewords use the same regions.
 Region registers in force are replaced by a commit only between two lines.
 
 Multi-symbol stage
@@ -445,11 +451,16 @@ partition `rst_n`      -           -           300 ps           610 ps
 
 The last column is the clock period less the partition budget and the setup
 uncertainty. Every port is registered at the partition's pins, so each of
-these paths is a register and a short wire. The partition's `rst_n`, `idle`
-and `err_*` never reach a top port: they run to and from the top's registers
-beside the partition (`top_partition_control`). The reset's budget is 300 ps
-because it fans out unregistered inside the partition, and its top share is a
-register, a gate and a short wire.
+these paths is a register and a short wire. This includes
+`line_rd_req_valid`, which at first went straight into the request count and
+the ready register and missed setup by 33.3 ps after the clock tree (run K5).
+Its register at the pins makes `line_rd_req_ready` count a request for every
+cycle in which it was high (Menard-ECC interface, "Request ready").
+
+The partition's `rst_n`, `idle` and `err_*` never reach a top port: they run
+to and from the top's registers beside the partition (`top_partition_control`).
+The reset's budget is 300 ps because it fans out unregistered inside the
+partition, and its top share is a register, a gate and a short wire.
 
 The ring goes from one partition's output register through its clamp and the
 top's bypass multiplexer straight into the next partition's input register. The

@@ -78,6 +78,26 @@ module codec_read_back
   assign drain_ending = drain_count >= DRAIN_WIDTH'(DRAIN_CYCLES - 1);
   assign accept = ~draining;
 
+  // Request register at the pins. line_rd_req_valid arrives late from the
+  // controller, so it only sets this register, and the FIFO, the count and the
+  // ready see an accepted request one cycle later.
+  logic        request_held;
+  logic [23:0] request_held_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_held <= 1'b0;
+    end else begin
+      request_held <= line_rd_req_valid & line_rd_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_rd_req_ready) begin
+      request_held_data <= {line_rd_req_tag, line_rd_req_addr[29:14]};
+    end
+  end
+
   // request FIFO
   logic        request_push;
   logic        request_pop;
@@ -85,7 +105,7 @@ module codec_read_back
   logic [4:0]  request_count;
   logic [7:0]  head_tag;
 
-  assign request_push = line_rd_req_valid & line_rd_req_ready;
+  assign request_push = request_held;
 
   codec_fifo #(
     .WIDTH (24),
@@ -94,7 +114,7 @@ module codec_read_back
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (request_push),
-    .push_data ({line_rd_req_tag, line_rd_req_addr[29:14]}),
+    .push_data (request_held_data),
     .pop       (request_pop),
     .head_data (request_head),
     .count     (request_count)
@@ -104,12 +124,13 @@ module codec_read_back
 
   // Region of the oldest request, looked up a cycle ahead. The head is stable
   // from the cycle after the previous line's codeword 1 until this line's, which
-  // is at least two cycles later.
+  // is at least two cycles later. A request still in the pin register is looked
+  // up there, so that a line paired with it gets its region.
   logic [15:0] region_address;
   logic        head_device_next;
   logic        head_device;
 
-  assign region_address = request_head[15:0];
+  assign region_address = (request_count == '0) ? request_held_data[15:0] : request_head[15:0];
 
   always_comb begin
     head_device_next = 1'b0;
@@ -143,7 +164,9 @@ module codec_read_back
     end
   end
 
-  // codeword 0 waits for codeword 1
+  // Codeword 0 waits for codeword 1. A request in the pin register pairs too, so
+  // a request is paired as late as it was before the pin register was added.
+  logic         first_request;
   logic         first_paired;
   logic         first_single;
   logic         first_multiple;
@@ -151,17 +174,19 @@ module codec_read_back
   logic [63:0]  first_syndrome;
   logic [511:0] line_data;
 
+  assign first_request = (request_count != '0) | request_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_paired <= 1'b0;
       unpaired <= 1'b0;
     end else begin
       if (st4_first) begin
-        first_paired <= request_count != '0;
+        first_paired <= first_request;
       end else if (st4_second) begin
         first_paired <= 1'b0;
       end
-      if (st4_first && (request_count == '0)) begin
+      if (st4_first && !first_request) begin
         unpaired <= 1'b1;
       end
     end
@@ -441,19 +466,20 @@ module codec_read_back
   // Request ready from next-cycle counts. The engines also hold reads off while
   // the result queue is full, because a pending line that cannot start would
   // leave room for one line fewer than the outstanding reads in the queue.
-  // The ready is worked out for both values of this cycle's push and selected
-  // by it last, because line_rd_req_valid arrives late from the controller.
-  logic [4:0] request_count_kept;
+  // A request accepted in this cycle is in the pin register next cycle and not
+  // yet in the count, so the ready counts one whenever it is high now, without
+  // looking at line_rd_req_valid.
+  logic [4:0] request_count_next;
+  logic [5:0] request_outstanding_next;
   logic [4:0] syndrome_count_next;
   logic [1:0] result_count_next;
   logic [6:0] used_count_next;
   logic       engines_busy_next;
   logic       queues_allow;
-  logic       ready_if_kept;
-  logic       ready_if_pushed;
   logic       request_ready_next;
 
-  assign request_count_kept = request_count - 5'(request_pop);
+  assign request_count_next = request_count + 5'(request_push) - 5'(request_pop);
+  assign request_outstanding_next = 6'(request_count_next) + 6'(line_rd_req_ready);
   assign syndrome_count_next = syndrome_count + 5'(syndrome_push) - 5'(engine_start);
   assign result_count_next = result_count + 2'(result_push) - 2'(result_pop);
   assign used_count_next = used_count + 7'(line_decode) - 7'(output_load);
@@ -461,13 +487,9 @@ module codec_read_back
   assign queues_allow = run & drain_ending
                         & (syndrome_count_next == '0) & ~engines_busy_next
                         & (result_count_next != 2'(RESULT_DEPTH));
-  assign ready_if_kept = queues_allow
-                         & (request_count_kept != 5'(READ_INFLIGHT_MAX))
-                         & ((8'(used_count_next) + 8'(request_count_kept)) < 8'(READ_BUFFER_SLOTS));
-  assign ready_if_pushed = queues_allow
-                           & ((request_count_kept + 5'd1) != 5'(READ_INFLIGHT_MAX))
-                           & ((8'(used_count_next) + 8'(request_count_kept) + 8'd1) < 8'(READ_BUFFER_SLOTS));
-  assign request_ready_next = request_push ? ready_if_pushed : ready_if_kept;
+  assign request_ready_next = queues_allow
+                              & (request_outstanding_next < 6'(READ_INFLIGHT_MAX))
+                              & ((8'(used_count_next) + 8'(request_outstanding_next)) < 8'(READ_BUFFER_SLOTS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -477,7 +499,7 @@ module codec_read_back
     end
   end
 
-  assign idle_read = (request_count == '0) & ~first_paired & ~st4_valid & (used_count == '0) & (syndrome_count == '0) & ~engines_busy & (result_count == '0) & ~output_busy;
+  assign idle_read = (request_count == '0) & ~request_held & ~first_paired & ~st4_valid & (used_count == '0) & (syndrome_count == '0) & ~engines_busy & (result_count == '0) & ~output_busy;
 
   // slot and port checks
   slot_available : assert property (@(posedge clk) disable iff (!rst_n) !(line_decode && (used_count == 7'(READ_BUFFER_SLOTS))));
