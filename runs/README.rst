@@ -40,7 +40,7 @@ R3     menard_codec  7fab8d6    detailed route     -84.9     -            +2.9  
 T9     menard_top    6827c54    clock tree         -215.7    -115,462     -303.9    -           not run   -            `t9_top_cts.rst`
 P7     menard_codec  a3eb7e7    placement          -3.4      -22.4        not run   not routed  not run   11,092       `r3_codec_route.rst`
 K5     menard_codec  a3eb7e7    clock tree         -33.3     -273.4       +9.0      -           not run   -            `r3_codec_route.rst`
-R4     menard_codec  a3eb7e7    global route       -51.9     -            -5.2      0           not run   -            `r3_codec_route.rst`
+R4     menard_codec  a3eb7e7    detailed route     -51.9     -            -5.2      0           43,123      -            `r3_codec_route.rst`
 M3     menard_codec  8e68705    mutants, coverage  -         -            -         -           -         -            `m3_partition_bench.rst`
 M4     menard_top    (tree)     mutants, coverage  -         -            -         -           -         -            `m4_top_mutants.rst`
 F1     menard_top    03ce9f9    flat, placement    -31.4     -5,031.1     +1.0      not routed  not run   -            `f1_flat_timing.rst`

@@ -93,3 +93,9 @@ R4 routes K5. Global routing had no overflow again, with about the same
 layer usage (M3 59.8%, M5 41.1%, M4 16.3%), and on its parasitics setup was
 -51.9 ps against R3's -84.9 ps, with hold at -5.2 ps before the routing
 stage's repair.
+
+Detailed routing of R4 began at 43,123 violations after iteration 0 (R3:
+45,278). In its second iteration the process was killed when the machine ran
+out of memory, with the router at 33 GB beside two mutant runs, so R4 has no
+result. Commit 6ec49e1 then registered `line_rd_req_valid` at the pins, so
+the next routing run starts again from synthesis.

@@ -86,9 +86,12 @@ Open:
   logic against the read buffer's pin faces (`runs/r3_codec_route.rst`). The
   SRAM halo is now 8.64 um (P7, -3.4 ps after placement); its clock tree and
   routing had not finished when this README was written.
-- The partition's worst setup path is the `line_rd_req_valid` input into the
-  request ready and the request FIFO (-20.7 ps after the clock tree), inside
-  the 590 ps input budget.
+- The partition's clock tree K5 missed setup only on paths from the
+  `line_rd_req_valid` input (-33.3 ps). Commit 6ec49e1 registers the request
+  at the pins; both benches pass on it and mutants stay above their bars
+  (partition and top reruns on 6ec49e1), but no layout has run on it yet.
+  Routing run R4 on the wider halo was lost to an out-of-memory kill in its
+  second iteration.
 - The top's clock tree (T9, `runs/t9_top_cts.rst`) balances the mean
   arrivals against the partitions but not the spread along the 2,100 um
   strips: after repair it misses setup by 215.7 ps and hold by 303.9 ps at
