@@ -15,15 +15,15 @@ set clock_buffer_distance 80
 # ICGx1 that pin saw 193 ps of slew at SS.
 set partition_gate_cell ICGx5_ASAP7_75t_L
 
-# Split of each clock port into the partitions' feed and the top's registers,
-# in a cell that the tree builder does not take for one of its own
-set clock_split_buffer BUFx16f_ASAP7_75t_L
+# Tap for the top's registers beside each partition's clock gate, in a cell
+# that the tree builder does not take for one of its own
+set clock_tap_buffer BUFx16f_ASAP7_75t_L
 set clock_min_layer M4
 
 # The partitions' registers sit a whole partition tree behind their clock
 # pins, and the partitions' port budgets assume that they and the top's
-# registers share one mean arrival. Delay cells on the top's register root
-# make that up, to within the balance below.
+# registers share one mean arrival. Delay cells on each tap make that up for
+# the registers beside the partition, to within the balance below.
 set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_balance_ps 20
 set clock_delay_limit 40

@@ -47,33 +47,79 @@ foreach gate $partition_gates {
   [lindex $gate 0] swapMaster $gate_master
 }
 
-# Two roots at each clock port: the partitions' feed and the top's registers.
-# The register root gets the delay that lines the top's registers up with the
-# partitions' own registers. Their cell is kept off the tree builder's list,
-# which skips a net whose driver is on it.
-set roots {}
-foreach clock {clk ring_clk} {
-  set port_net [[$block findBTerm $clock] getNet]
-  set feed_pins {}
-  set register_pins {}
-  foreach iterm [$port_net getITerms] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[lsearch -exact -index 0 $partition_gates [$iterm getInst]] >= 0} {
-      lappend feed_pins $pin
-      set feed_sample $iterm
-    } else {
-      lappend register_pins $pin
-      set register_sample $iterm
+# Partitions west to east
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match $partition_pattern [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend partitions [list [expr {([$box xMin] + [$box xMax]) / 2}] [$inst getName]]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+
+proc nearest_partition {inst} {
+  global partitions
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest ""
+  foreach item $partitions {
+    if {$nearest eq "" || abs([lindex $item 0] - $x) < $best} {
+      set best [expr {abs([lindex $item 0] - $x)}]
+      set nearest [lindex $item 1]
     }
   }
-  if {[llength $feed_pins] != $partition_count} {
-    error "cts: $clock reaches [llength $feed_pins] partition gates, expected $partition_count"
+  return $nearest
+}
+
+# One tap for each partition and clock: the partition's clock gate, and beside
+# it a buffer for the top's registers nearest that partition in x. The scan
+# stitching joins flops to the hops between partitions by the same rule, so
+# scan neighbours and the partition they talk to share a tap. The tap cell is
+# kept off the tree builder's list, which skips a net whose driver is on it.
+set taps {}
+foreach clock {clk ring_clk} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set gate [lsearch -exact -index 0 $partition_gates $inst]
+    if {$gate >= 0} {
+      set partition [lindex [split [lindex [lindex $partition_gates $gate] 2] /] 0]
+      dict set taps $clock $partition gate $inst
+      continue
+    }
+    set partition [nearest_partition $inst]
+    dict lappend loads $partition [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    # registers behind a top clock gate count with the gate's tap
+    set registers [list $inst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set registers {}
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal] || [[$gated getMTerm] getSigType] eq "CLOCK"} {
+          lappend registers [$gated getInst]
+        }
+      }
+    }
+    dict set taps $clock $partition registers \
+      [concat [expr {[dict exists $taps $clock $partition registers] ? [dict get $taps $clock $partition registers] : {}}] $registers]
   }
-  foreach kind {partition register} pins [list $feed_pins $register_pins] \
-      sample [list $feed_sample $register_sample] {
-    insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins \
-      -buffer_name ${clock}_${kind}_root -net_name ${clock}_${kind}_root
-    dict set roots $clock $kind [[[$sample getNet] getFirstOutput] getInst]
+  foreach item $partitions {
+    set partition [lindex $item 1]
+    if {![dict exists $taps $clock $partition gate]} {
+      error "cts: $clock reaches no clock gate of $partition"
+    }
+    if {![dict exists $loads $partition]} {
+      dict set taps $clock $partition registers {}
+      continue
+    }
+    set sample [lindex [dict get $loads $partition] 0]
+    insert_buffer -buffer_cell $clock_tap_buffer -load_pins [dict get $loads $partition] \
+      -buffer_name ${clock}_tap_$partition -net_name ${clock}_tap_$partition
+    set tap [[[[sta::sta_to_db_pin $sample] getNet] getFirstOutput] getInst]
+    lassign [[dict get $taps $clock $partition gate] getLocation] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    dict set taps $clock $partition tap $tap
   }
 }
 detailed_placement
@@ -99,67 +145,94 @@ estimate_parasitics -placement
 report_checks -unconstrained -to [get_pins [lindex [lindex $partition_gates 0] 2]] \
   -format full_clock_expanded -fields {slew cap fanout}
 
-# Late arrivals at SS: the top's registers (partitions left out) and the
-# partitions' clock pins
-proc register_arrival {clock} {
+# Late arrivals at SS: the top's registers (partitions left out), those of
+# one tap, and the partitions' clock pins
+proc register_arrival {clock {side max}} {
   set values {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    lappend values [get_property $pin arrival_max_rise]
+    lappend values [get_property $pin arrival_${side}_rise]
   }
   return [list [llength $values] [tcl::mathfunc::min {*}$values] \
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
-proc partition_arrival {clock} {
-  global partition_gates
+proc tap_arrival {clock partition {side max}} {
+  global taps
+  if {![dict exists $taps $clock $partition tap]} {
+    return [register_arrival $clock $side]
+  }
   set values {}
-  foreach gate $partition_gates {
-    set pin [lindex $gate 2]
-    if {[string match */$clock $pin]} {
-      lappend values [get_property [get_pins $pin] arrival_max_rise]
+  foreach inst [dict get $taps $clock $partition registers] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend values [get_property $pin arrival_${side}_rise]
+      }
     }
   }
-  return $values
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+proc pin_arrival {clock partition {side max}} {
+  return [get_property [get_pins $partition/$clock] arrival_${side}_rise]
 }
 
-# Delay on the register root until the partitions' registers, at their pins'
-# arrival plus their own insertion, meet the top's register mean
+# Delay cells on each tap until the partition's registers, at its pin's
+# arrival plus its own insertion, meet the mean of the tap's registers. A
+# negative lag goes ahead of the partition's clock gate. A partition with no
+# top registers of a clock beside it is held to the mean of all of them.
+# insert_buffer estimates the wires that it changes, so a full estimate per
+# delay cell (a minute here) is left out.
 set delay_buffers 0
 foreach clock {clk ring_clk} {
-  set pin_values [partition_arrival $clock]
-  set pin_mean [expr {[tcl::mathop::+ {*}$pin_values] / [llength $pin_values]}]
-  set register_mean [lindex [register_arrival $clock] 2]
-  set lag [expr {$pin_mean + $partition_insertion_ps($clock) - $register_mean}]
-  puts [format "cts: %s partition pins %.1f, insertion %.1f, top registers %.1f, lag %.1f ps" \
-    $clock $pin_mean $partition_insertion_ps($clock) $register_mean $lag]
-  set target [dict get $roots $clock register]
-  set direction 1
-  if {$lag < 0} {
-    set target [dict get $roots $clock partition]
-    set direction -1
-  }
-  set step 0
-  while {$direction * $lag > $clock_balance_ps && $step < $clock_delay_limit} {
-    incr step
-    incr delay_buffers
-    set name ${clock}_delay_$step
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [$target getName]/A] \
-      -buffer_name $name -net_name $name
-    set target [[[$target findITerm A] getNet] getFirstOutput]
-    set target [$target getInst]
-    estimate_parasitics -placement
-    set pin_values [partition_arrival $clock]
-    set pin_mean [expr {[tcl::mathop::+ {*}$pin_values] / [llength $pin_values]}]
-    set register_mean [lindex [register_arrival $clock] 2]
-    set lag [expr {$pin_mean + $partition_insertion_ps($clock) - $register_mean}]
-  }
-  puts [format "cts: %s lag %.1f ps after %d delay cells" $clock $lag $step]
-  if {abs($lag) > $clock_balance_ps} {
-    error "cts: $clock still lags $lag ps after $step delay cells"
+  foreach item $partitions {
+    set partition [lindex $item 1]
+    set lag [expr {[pin_arrival $clock $partition] + $partition_insertion_ps($clock) \
+      - [lindex [tap_arrival $clock $partition] 2]}]
+    set first_lag $lag
+    if {$lag > 0 && ![dict exists $taps $clock $partition tap]} {
+      puts [format "cts: %s %s lag %.1f ps, no tap to delay" $clock $partition $lag]
+      continue
+    }
+    set direction 1
+    if {$lag > 0} {
+      set target [dict get $taps $clock $partition tap]
+      set pin A
+    } else {
+      set target [dict get $taps $clock $partition gate]
+      set pin CLK
+      set direction -1
+    }
+    set step 0
+    while {$direction * $lag > $clock_balance_ps && $step < $clock_delay_limit} {
+      incr step
+      incr delay_buffers
+      set name ${clock}_delay_${partition}_$step
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [$target getName]/$pin] \
+        -buffer_name $name -net_name $name
+      set target [[[$target findITerm $pin] getNet] getFirstOutput]
+      set target [$target getInst]
+      set pin A
+      set lag [expr {[pin_arrival $clock $partition] + $partition_insertion_ps($clock) \
+        - [lindex [tap_arrival $clock $partition] 2]}]
+    }
+    puts [format "cts: %s %s lag %.1f ps, %.1f ps after %d delay cells" \
+      $clock $partition $first_lag $lag $step]
+    if {abs($lag) > $clock_balance_ps} {
+      error "cts: $clock $partition still lags $lag ps after $step delay cells"
+    }
   }
 }
 detailed_placement
 estimate_parasitics -placement
+foreach clock {clk ring_clk} {
+  foreach item $partitions {
+    set partition [lindex $item 1]
+    puts [format "cts: %s %s lag %.1f ps after legalisation" $clock $partition \
+      [expr {[pin_arrival $clock $partition] + $partition_insertion_ps($clock) \
+        - [lindex [tap_arrival $clock $partition] 2]}]]
+  }
+}
 write_db $build_dir/4_cts_tree.odb
 
 # Port budgets from the built tree's mean arrival
@@ -197,35 +270,35 @@ puts $report [format "slew and capacitance violations  %d %d" [sta::max_slew_vio
   [sta::max_capacitance_violation_count]]
 puts $report "hold buffers  $hold_buffers"
 puts $report "clock delay cells  $delay_buffers"
-puts $report "\nlate clock arrival at SS (ps): top registers (count, least, mean, largest),\
-  partition pins, partition insertion"
+puts $report "\nlate clock arrival at SS (ps): top registers (count, least, mean, largest)"
 foreach clock {clk ring_clk} {
   lassign [register_arrival $clock] count least mean largest
-  set pins [lmap value [partition_arrival $clock] {format %.1f $value}]
-  puts $report [format "  %-8s %5d %7.1f %7.1f %7.1f  pins %s  insertion %.1f" $clock $count \
-    $least $mean $largest $pins $partition_insertion_ps($clock)]
+  puts $report [format "  %-8s %5d %7.1f %7.1f %7.1f" $clock $count $least $mean $largest]
+}
+puts $report "\nlate clock arrival at SS by tap (ps): partition pin, pin plus insertion,\
+  the tap's registers (count, least, mean, largest)"
+foreach clock {clk ring_clk} {
+  foreach item $partitions {
+    set partition [lindex $item 1]
+    set pin [pin_arrival $clock $partition]
+    puts $report [format "  %-8s %-9s %7.1f %7.1f  %5d %7.1f %7.1f %7.1f" $clock $partition $pin \
+      [expr {$pin + $partition_insertion_ps($clock)}] {*}[tap_arrival $clock $partition]]
+  }
 }
 # The balance is made at SS; at FF the wire-heavy top tree and the partition's
 # own tree scale apart
 source $handoff_dir/${partition_master}_clock_FF.tcl
-puts $report "\nearly clock arrival at FF (ps): top register mean, partition pin mean,\
-  partition insertion, lag"
+puts $report "\nearly clock arrival at FF by tap (ps): partition pin, pin plus insertion,\
+  the tap's register mean, lag"
 foreach clock {clk ring_clk} {
-  set registers {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    lappend registers [get_property $pin arrival_min_rise]
+  foreach item $partitions {
+    set partition [lindex $item 1]
+    set pin [pin_arrival $clock $partition min]
+    set mean [lindex [tap_arrival $clock $partition min] 2]
+    set partition_mean [expr {$pin + $partition_insertion_ps($clock)}]
+    puts $report [format "  %-8s %-9s %7.1f %7.1f %7.1f %7.1f" $clock $partition $pin $partition_mean \
+      $mean [expr {$partition_mean - $mean}]]
   }
-  set pins {}
-  foreach gate $partition_gates {
-    if {[string match */$clock [lindex $gate 2]]} {
-      lappend pins [get_property [get_pins [lindex $gate 2]] arrival_min_rise]
-    }
-  }
-  set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-  set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
-  puts $report [format "  %-8s %7.1f %7.1f %7.1f %7.1f" $clock $register_mean $pin_mean \
-    $partition_insertion_ps($clock) [expr {$pin_mean + $partition_insertion_ps($clock) - $register_mean}]]
 }
 
 foreach {side title} {max setup min hold} {
