@@ -38,6 +38,7 @@ K4     menard_codec  160e8b6    clock tree         -20.7     -373.0       +9.2  
 T8     menard_top    7fab8d6    placement          -31.4     -226.5       not run   not routed  not run   3,143        `t6_top_place.rst`
 R3     menard_codec  7fab8d6    detailed route     -84.9     -            +2.9      0           2,543     -            `r3_codec_route.rst`
 T9     menard_top    6827c54    clock tree         -215.7    -115,462     -303.9    -           not run   -            `t9_top_cts.rst`
+T10    menard_top    76fd89d    clock tree         -97.4     -11,286      -198.2    -           not run   -            `t10_top_clock.rst`
 P7     menard_codec  a3eb7e7    placement          -3.4      -22.4        not run   not routed  not run   11,092       `r3_codec_route.rst`
 K5     menard_codec  a3eb7e7    clock tree         -33.3     -273.4       +9.0      -           not run   -            `r3_codec_route.rst`
 R4     menard_codec  a3eb7e7    detailed route     -51.9     -            -5.2      0           43,123      -            `r3_codec_route.rst`
