@@ -39,7 +39,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,754 synthesized, 29,252 placed | T8 (7fab8d6) |
 | partition setup at SS, 0.938 ns | 0 ps | -3.4 ps after placement (P7); -20.7 ps after P6's clock tree, -84.9 ps on its global-route parasitics | P7 (a3eb7e7), K4, R3 (7fab8d6) |
 | partition hold at FF | 0 ps | +9.2 ps after the clock tree | K4 |
-| top setup at SS, hold at FF | 0 ps | -31.4 ps setup after placement; -215.7 ps setup and -303.9 ps hold after the clock tree | T8, T9 (6827c54) |
+| top setup at SS, hold at FF | 0 ps | -31.4 ps setup after placement; -97.4 ps setup and -198.2 ps hold after the clock tree, not closed | T8, T10 (76fd89d) |
 | flat setup and hold, top with partitions | 0 ps | -31.4 ps setup, +1.0 ps hold on placed databases with ideal clocks | F1 (574c5c8) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 2,543 detailed-routing violations in the thirteenth iteration, stopped | R3 (7fab8d6) |
 | partition utilization | 46% | 46.3% | P6 |
@@ -92,12 +92,13 @@ Open:
   (partition and top reruns on 6ec49e1), but no layout has run on it yet.
   Routing run R4 on the wider halo was lost to an out-of-memory kill in its
   second iteration.
-- The top's clock tree (T9, `runs/t9_top_cts.rst`) balances the mean
-  arrivals against the partitions but not the spread along the 2,100 um
-  strips: after repair it misses setup by 215.7 ps and hold by 303.9 ps at
-  8,173 endpoints, and hold repair stopped at the buffer limit. The top needs
-  a trunk with one balanced tap per partition and scan chains ordered by tap.
-  Its routing and GDS have not run.
+- The top's clock tree. One tap per partition and clock (T10,
+  `runs/t10_top_clock.rst`, commit 76fd89d) narrowed the top registers' clock
+  arrival from 658 to 1,281 ps down to 657 to 956 ps at SS, and after repair
+  setup misses by 97.4 ps (T9: 215.7 ps) and hold by 198.2 ps, with hold
+  repair still stopping at the buffer limit. The partitions' clock pins still
+  spread from 408 to 592 ps, because the taps are not lined up with each
+  other. The top's routing and GDS have not run.
 - In func mode the top times the partitions' `scan_in` pins against the
   partition's 590 ps scan port budget, and after the tree these paths miss by
   up to 336 ps.
