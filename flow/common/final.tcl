@@ -2,6 +2,9 @@
 # timing repair on the routed database where timing fails
 source flow/common/kit.tcl
 source flow/$::env(DESIGN)/setup.tcl
+if {![info exists repair_timing_options]} {
+  set repair_timing_options {}
+}
 source flow/$::env(DESIGN)/clock.tcl
 set build_dir $::env(BUILD_DIR)
 
@@ -74,9 +77,9 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_floor_ps} {
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp \
-      -max_passes $eco_max_passes
+      -max_passes $eco_max_passes {*}$repair_timing_options
   }
-  repair_timing -hold -hold_margin $hold_margin_ps
+  repair_timing -hold -hold_margin $hold_margin_ps {*}$repair_timing_options
   detailed_placement
 
   set touched {}

@@ -8,11 +8,14 @@ import klayout.db as db
 def_path, gds_path, design = sys.argv[1:4]
 block_lefs = []
 block_gds = []
+# Block LEFs by absolute path: klayout looks for a relative one beside the
+# DEF, and a macro that it misses becomes an empty dummy, which places a
+# mirrored instance one block width off (run V2's LVS)
 for option, value in zip(sys.argv[4::2], sys.argv[5::2]):
     if option == "--lef":
-        block_lefs.append(value)
+        block_lefs.append(os.path.abspath(value))
     elif option == "--gds":
-        block_gds.append(value)
+        block_gds.append(os.path.abspath(value))
     else:
         sys.exit(f"gds: unknown option {option}")
 for path in block_lefs + block_gds:

@@ -507,13 +507,15 @@ estimate_parasitics -placement
 # Slew and capacitance, setup, then hold with margin
 set_max_fanout 24 [current_design]
 repair_design -slew_margin $design_margin_pct -cap_margin $design_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp -max_passes $setup_passes
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp -max_passes $setup_passes \
+  {*}$repair_timing_options
 
 # Hold repair can stop at its buffer limit (RSZ-0060). The stage then still
 # writes its database, and the report counts what is left.
 set cells_before_hold [llength [$block getInsts]]
 set hold_stop ""
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent \
+  {*}$repair_timing_options} message]} {
   set hold_stop [lindex [split $message "\n"] 0]
   puts "cts: hold repair stopped: $hold_stop"
 }

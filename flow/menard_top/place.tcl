@@ -123,7 +123,7 @@ puts "place: $kept_nets partition output nets kept from repair"
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -repair_tns 100 -skip_last_gasp {*}$repair_timing_options
 
 # Legal placement
 detailed_placement

@@ -47,3 +47,8 @@ set detailed_route_end_iter 20
 set eco_route_end_iter 8
 # The final stage routes only the nets that its ECO touched
 set eco_reroute_all 0
+
+# Setup repair neither clones a gate nor swaps its pins. The partition output
+# nets ahead of the clamps are dont_touch, and either move on a clamp connects
+# a pin to one of them (ODB-0373 in the placement of run P10).
+set repair_timing_options {-skip_pin_swap -skip_gate_cloning}
