@@ -712,8 +712,9 @@ file or report section fails a check, as does a crash or a time-out.
    * - clamps
      - ``check_clamps.py``, ``check-clamps``
      - every partition output through exactly one clamp before any VDD logic
-       or top port, each clamp controlled only by clamp registers and
-       `test_mode`
+       or top port, the clamp being the only load of the output's net (a
+       buffer there fails too), each clamp controlled only by clamp registers
+       and `test_mode`
      - one clamp on each of the 876 outputs of every partition
      - ``clamps``
    * - clock insertion and skew
@@ -758,13 +759,13 @@ Every check is seen to fail on bad inputs. ``tests/cases/own_check_cases.py``
 writes broken copies of a database: cells added, a reserved band removed or
 routed through, a scan flop bypassed, a scan flop's SE taken from a functional
 net, a flop's D added to a chain, a third of the cells swapped to SLVT, a
-channel widened, a band blocked in the partition's abstract, a VDD buffer on
-a partition output ahead of its clamp, or every wire removed. The other bad
-inputs are a flow setup looser than the limits above, views that state an
-insertion 10 ps off, ``tests/cases/ir_voltage_bad``, a cut and a bypassed
-chain (``sim_scan_top.sh --cut 3 --skip 5``), a clamp control register without
-its reset (``tests/cases/power_cycle_reconnect.awk``) and a partition SPEF
-from another netlist (``tests/cases/flat_timing_stale.spef``).
+channel widened, a band blocked in the partition's abstract, a VDD buffer on a
+partition output beside its clamp or between the two, or every wire removed.
+The other bad inputs are a flow setup looser than the limits above, views that
+state an insertion 10 ps off, ``tests/cases/ir_voltage_bad``, a cut and a
+bypassed chain (``sim_scan_top.sh --cut 3 --skip 5``), a clamp control
+register without its reset (``tests/cases/power_cycle_reconnect.awk``) and a
+partition SPEF from another netlist (``tests/cases/flat_timing_stale.spef``).
 
 ``make check-selftest`` runs each check on a good input and on its bad
 inputs, group by group (``SELFTEST_GROUPS``), and fails when a check misses.

@@ -75,6 +75,12 @@ def name_of(iterm):
     return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
 
 
+def rail(inst):
+    nets = {iterm.getNet().getName() for iterm in inst.getITerms()
+            if iterm.getSigType() == "POWER" and iterm.getNet()}
+    return " and ".join(sorted(nets)) or "no supply"
+
+
 # Partition outputs by its Liberty, against its abstract in the database
 def liberty_outputs(path):
     widths = {}
@@ -206,12 +212,14 @@ def control_verdict(net):
     return control_cache[net.getId()]
 
 
-# From every partition output pin forward to exactly one clamp
+# From every partition output pin forward to exactly one clamp, which must be
+# the only load of the pin's net. A buffer there is still VDD logic that reads
+# VDD_MC unclamped, so the walk goes on through buffers only to name the clamp.
 clamp_instances = {inst.getName(): inst for inst in block.getInsts()
                    if fnmatch.fnmatchcase(inst.getName(), args.clamps)}
 clamps_reached = collections.Counter()
 sources = collections.Counter()
-buffered = 0
+between_cells = 0
 per_partition = {}
 
 for partition in partitions:
@@ -224,6 +232,7 @@ for partition in partitions:
             fail("unconnected", f"{where} is unconnected")
             continue
         clamp = None
+        between = []
         for _ in range(16):
             drivers = driver(net)
             loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
@@ -246,7 +255,7 @@ for partition in partitions:
             if not is_buffer(cell):
                 fail("cell", f"{where} feeds {name_of(loads[0])} ({cell.getName()}) before its clamp")
                 break
-            buffered += 1
+            between.append(load)
             outputs = [iterm for iterm in load.getITerms() if iterm.isOutputSignal()]
             net = outputs[0].getNet() if outputs else None
             if net is None:
@@ -254,10 +263,16 @@ for partition in partitions:
                 break
         else:
             fail("cell", f"{where}: more than 16 buffers before a clamp")
+        between_cells += len(between)
         if clamp is None:
             continue
 
         clamps_reached[clamp.getName()] += 1
+        if between:
+            cells = ", ".join(f"{inst.getName()} ({inst.getMaster().getName()} on {rail(inst)})"
+                              for inst in between)
+            fail("between", f"{where} reaches clamp {clamp.getName()} through {cells}")
+            continue
         controls = [iterm for iterm in input_iterms(clamp) if iterm.getNet() != net]
         if len(controls) != 1:
             fail("control", f"{where}: clamp {clamp.getName()} has {len(controls)} control inputs")
@@ -286,7 +301,7 @@ for name, good in per_partition.items():
 total = sum(per_partition.values())
 expected = len(abstract_outputs) * len(partitions)
 print(f"      {total} of {expected} clamped outputs, {len(clamp_instances)} clamp instances, "
-      f"{buffered} repair buffers before clamps")
+      f"{between_cells} cells between partition outputs and clamps")
 print(f"      clamp controls from {len(sources)} registers and {args.test_mode}, "
       f"{len(control_cache)} control nets")
 if off_lib:

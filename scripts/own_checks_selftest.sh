@@ -125,6 +125,9 @@ for group in $groups; do
       bad=$(case_db unclamped "$top_db") || { misses+=("clamps.bad"); continue; }
       expect fail clamps.bad "^FAIL  u_codec0/.* loads .* before its clamp" 1 \
         odb_python scripts/check_clamps.py --odb "$bad" --liberty "$liberty" --kit "$KIT_LIB_DIR"
+      bad=$(case_db clamp-buffer "$top_db") || { misses+=("clamps.buffered"); continue; }
+      expect fail clamps.buffered "^FAIL  u_codec0/.* reaches clamp .* through clamp_buffer \(BUFx2_ASAP7_75t_R on VDD\)" 1 \
+        odb_python scripts/check_clamps.py --odb "$bad" --liberty "$liberty" --kit "$KIT_LIB_DIR"
       ;;
 
     ir-map)

@@ -7,7 +7,7 @@ import sys
 import odb
 
 KINDS = ("utilization", "reserved-band", "reserved-wire", "scan-skip", "slvt", "unrouted",
-         "channel", "top-band", "abstract-band", "unclamped", "scan-enable", "scan-fanout")
+         "channel", "top-band", "abstract-band", "unclamped", "clamp-buffer", "scan-enable", "scan-fanout")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("kind", choices=KINDS)
@@ -139,11 +139,33 @@ elif args.kind == "unclamped":
     mterm = next(mterm for mterm in partition.getMaster().getMTerms()
                  if mterm.getIoType() == "OUTPUT" and mterm.getSigType() == "SIGNAL")
     net = partition.findITerm(mterm.getName()).getNet()
+    # The top's flow keeps these nets dont_touch, and ODB then refuses a new pin on them.
+    net.setDoNotTouch(False)
     load = odb.dbInst.create(block, database.findMaster("BUFx2_ASAP7_75t_R"), "unclamped_load")
     load.findITerm("A").connect(net)
     for supply in ("VDD", "VSS"):
         load.findITerm(supply).connect(block.findNet(supply))
     print(f"case unclamped: unclamped_load/A on u_codec0/{mterm.getName()} (net {net.getName()})")
+
+# Top: a buffer on VDD between one partition output and its clamp, as E2's
+# hold repair placed four
+elif args.kind == "clamp-buffer":
+    partition = block.findInst("u_codec0")
+    mterm = next(mterm for mterm in partition.getMaster().getMTerms()
+                 if mterm.getIoType() == "OUTPUT" and mterm.getSigType() == "SIGNAL")
+    net = partition.findITerm(mterm.getName()).getNet()
+    clamp_input = next(iterm for iterm in net.getITerms()
+                       if iterm.isInputSignal() and fnmatch.fnmatchcase(iterm.getInst().getName(), "g_clamp*"))
+    net.setDoNotTouch(False)
+    buffered = odb.dbNet.create(block, "clamp_buffer_out")
+    buffer = odb.dbInst.create(block, database.findMaster("BUFx2_ASAP7_75t_R"), "clamp_buffer")
+    clamp_input.disconnect()
+    clamp_input.connect(buffered)
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("Y").connect(buffered)
+    for supply in ("VDD", "VSS"):
+        buffer.findITerm(supply).connect(block.findNet(supply))
+    print(f"case clamp-buffer: clamp_buffer between u_codec0/{mterm.getName()} and {clamp_input.getInst().getName()}")
 
 # Any level: one scan flop's SE taken from its own D net in place of scan_en
 elif args.kind == "scan-enable":
