@@ -33,6 +33,50 @@ puts "place: [expr {[llength [$block getInsts]] - $before}] instances added by p
 # Global placement, pins and partitions fixed
 global_placement -density $place_density
 
+# The sequencer's registers of a partition's controls go between the sequencer
+# and that partition. Global placement pulled partition 7's to its partition,
+# which left 640 ps of wire behind 360 ps of next-state logic (run P10), and
+# beside the sequencer they left 1,000 ps of wire to the south copies (P11).
+# Each stands half the way to its partition's centre less 100 um, where the
+# logic ahead and the 200 um across to the south strip even out. Synthesis
+# names them after the copies' inputs, and merged partition 7's clock enable
+# with the ring node's.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sequencer_xs {}
+set sequencer_ys {}
+foreach inst [$block getInsts] {
+  if {[string match u_sequencer.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend sequencer_xs $x
+    lappend sequencer_ys $y
+  }
+}
+if {![llength $sequencer_xs]} {
+  error "place: no sequencer cells"
+}
+set sequencer_x [expr {[tcl::mathop::+ {*}$sequencer_xs] / [llength $sequencer_xs]}]
+set sequencer_y [expr {[tcl::mathop::+ {*}$sequencer_ys] / [llength $sequencer_ys]}]
+set control_registers 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {$name eq "clocks_on_reg"} {
+    set partition [expr {$partition_count - 1}]
+  } elseif {![regexp {^g_control\[([0-9]+)\]\.u_control\.(clamp_open|part_reset|clocks_on)_reg$} \
+      $name - partition]} {
+    continue
+  }
+  set box [[$block findInst u_codec$partition] getBBox]
+  set offset [expr {([$box xMin] + [$box xMax]) / 2 - $sequencer_x}]
+  set distance [expr {max(0, abs($offset) / 2 - 100 * $dbu)}]
+  set x [expr {$sequencer_x + ($offset < 0 ? -$distance : $distance)}]
+  $inst setLocation [expr {round($x)}] $sequencer_y
+  puts [format "place: %s at (%.1f, %.1f) um" $name [expr {$x / $dbu}] [expr {double($sequencer_y) / $dbu}]]
+  incr control_registers
+}
+if {$control_registers != 3 * $partition_count} {
+  error "place: $control_registers sequencer control registers, expected [expr {3 * $partition_count}]"
+}
+
 # The top's flops close the nine chains, stitched by location
 source scripts/insert_scan.tcl
 source scripts/insert_scan_top.tcl
@@ -68,7 +112,6 @@ proc partition_pin_behind {iterm} {
 
 # Clamps that global placement left far from the partition pin they serve
 # are moved next to it, just outside the partition's edge
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set limit [expr {round($clamp_distance * $dbu)}]
 set clamps 0
 set moved 0
