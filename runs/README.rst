@@ -62,6 +62,7 @@ U2     menard_top    5935fbf    detailed route     -159.9    -15,972.5    -136.4
 E2     menard_top    5935fbf    final, ECO         -203.7    -4,887.9     +3.2      0           0         -            `u1_top_route.rst`
 O2     both          5935fbf    own checks, final  -         -            -         -           -         -            `o2_own_checks_final.rst`
 V2     menard_top    5935fbf    sign-off, stopped  -         -            -         -           not run   -            `v2_top_signoff.rst`
+C2     menard_codec  ed1ae7a    closure study      -         -            -         0           not run   -            `c1_codec_closure_study.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
