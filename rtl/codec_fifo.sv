@@ -46,8 +46,20 @@ module codec_fifo #(
 
   assign head_data = entries[read_pointer];
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, since a gate-level run starts from random
+  // register values before the partition reset is asserted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // overflow checks
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && (count == COUNT_WIDTH'(DEPTH))));
-  no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !(pop && (count == '0)));
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && (count == COUNT_WIDTH'(DEPTH))));
+  no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && (count == '0)));
+`endif
 
 endmodule

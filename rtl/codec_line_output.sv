@@ -178,7 +178,19 @@ module codec_line_output
 
   assign busy = line_rd_valid | err_valid | held_valid;
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, since a gate-level run starts from random
+  // register values before the partition reset is asserted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // loads come at least two cycles apart
-  load_only_when_empty : assert property (@(posedge clk) disable iff (!rst_n) !(load && (line_rd_valid || held_valid)));
+  load_only_when_empty : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(load && (line_rd_valid || held_valid)));
+`endif
 
 endmodule

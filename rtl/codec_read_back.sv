@@ -510,12 +510,24 @@ module codec_read_back
 
   assign idle_read = (request_count == '0) & ~request_held & ~first_paired & ~st4_valid & (used_count == '0) & (syndrome_count == '0) & ~engines_busy & (result_count == '0) & ~output_busy;
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, since a gate-level run starts from random
+  // register values before the partition reset is asserted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // slot and port checks
-  slot_available : assert property (@(posedge clk) disable iff (!rst_n) !(line_decode && (used_count == 7'(READ_BUFFER_SLOTS))));
-  result_matches_slot : assert property (@(posedge clk) disable iff (!rst_n) !(result_pop && (result_slot != head_slot)));
-  result_available : assert property (@(posedge clk) disable iff (!rst_n) !(result_pop && (result_count == '0)));
-  engine_started_idle : assert property (@(posedge clk) disable iff (!rst_n) !(engine_start && !(engine0_ready && engine1_ready)));
-  write_never_blocked : assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && bist_active));
-  stored_not_above_used : assert property (@(posedge clk) disable iff (!rst_n) (stored_count <= used_count));
+  slot_available : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(line_decode && (used_count == 7'(READ_BUFFER_SLOTS))));
+  result_matches_slot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(result_pop && (result_slot != head_slot)));
+  result_available : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(result_pop && (result_count == '0)));
+  engine_started_idle : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(engine_start && !(engine0_ready && engine1_ready)));
+  write_never_blocked : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_valid && bist_active));
+  stored_not_above_used : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (stored_count <= used_count));
+`endif
 
 endmodule

@@ -105,9 +105,21 @@ module codec_result_queue (
   assign head_position1 = position_b[read_pointer];
   assign head_value1 = value_b[read_pointer];
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, since a gate-level run starts from random
+  // register values before the partition reset is asserted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // protocol checks
-  start_only_with_room : assert property (@(posedge clk) disable iff (!rst_n) !(start && (busy || (count == 2'(DEPTH)))));
-  done_only_while_busy : assert property (@(posedge clk) disable iff (!rst_n) !((done0 && (collected0 || !busy)) || (done1 && (collected1 || !busy))));
-  no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !(pop && (count == '0)));
+  start_only_with_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && (busy || (count == 2'(DEPTH)))));
+  done_only_while_busy : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((done0 && (collected0 || !busy)) || (done1 && (collected1 || !busy))));
+  no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && (count == '0)));
+`endif
 
 endmodule

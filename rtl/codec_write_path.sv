@@ -237,10 +237,22 @@ module codec_write_path
 
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    // The checks wait for the first reset, since a gate-level run starts from
+    // random register values before the partition reset is asserted. Only the
+    // body is left out of synthesis, because dropping the whole process
+    // renumbers the names that Yosys gives and changes the mapped netlist.
+`ifndef SYNTHESIS
+    static logic reset_seen = 1'b0;
+
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+
+    if (rst_n && reset_seen) begin
       assert (!(issue_accept && issue_stage[0]));
       assert (!(fill_accept && fill_full && !fill_write));
     end
+`endif
   end
 
 endmodule
