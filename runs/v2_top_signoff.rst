@@ -34,3 +34,47 @@ LVS could not trace the connections because the four mirrored partitions
 
 The GDS writer copies each partition's layout without its mirroring, so
 ``flow/common/gds.py`` has to apply the instance's orientation.
+
+Checks before the first reset
+-----------------------------
+
+Commit 5d1f3a5 makes every partition module with assertions wait for the
+first reset. A simulation-only flag, set on the first clock edge with
+``rst_n`` low, also disables the checks, and synthesis sees neither the flag
+nor the checks. We synthesized both levels with ``flow/synth.tcl`` as
+``make synth-codec`` and ``make synth-top`` do, and both ``1_synth.v`` files
+are byte for byte the same as before. A first version that also left the
+write path's assertion process out of synthesis changed the partition
+netlist (71,492 cells against 71,221), because it renumbered the names that
+Yosys gives and ABC then mapped the logic differently, so that process stays.
+
+The function checks on the new RTL, first the partition and then the top::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 24 s
+  PASS  bench        14 of 14 items passed, 85 s
+  PASS  coverage     3 of 3 items passed, 94 s
+  PASS  mutants      2 of 2 items passed, 334 s
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 102 s
+  PASS  coverage     3 of 3 items passed, 904 s
+  PASS  bench        16 of 16 items passed, 907 s
+  PASS  mutants      2 of 2 items passed, 2085 s
+
+``signoff run signoff/menard_top.toml --only gatesim`` on the same RTL::
+
+  ERROR gatesim      12 of 13 items passed, 347 s
+          error final/build: yosys exited with 1: ...: ERROR: Cannot add cell `\clk_delay_feed_u_codec1_24116819' because a signal with the same name was already created ...
+
+=============================  ====================  ==================
+gatesim                        V2                    after 5d1f3a5
+=============================  ====================  ==================
+Synthesized netlist, 12 runs   0 pass (time zero)    12 pass
+Final netlist                  not read              not read
+=============================  ====================  ==================
+
+Both function runs end in SIGNOFF PARTIAL and the gatesim run in SIGNOFF
+FAIL. Every run on the synthesized netlist passes from all four starts (three
+random and all ones). The final netlist is still E2's, from before ced9a3d,
+so its half of gatesim fails as in V2 until the top is rebuilt through layout.
