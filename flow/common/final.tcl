@@ -129,6 +129,31 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_floor_ps} {
   check_placement -verbose
 }
 
+# Supplies of every cell. global_connect passes over dont_touch cells, and the
+# top's clock tree, kept from repair, had about 700 cells without a supply in E3.
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept_cells $inst
+  }
+}
+global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+set unsupplied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unsupplied
+    }
+  }
+}
+if {$unsupplied} {
+  error "final: $unsupplied supply pins unconnected"
+}
+
 # Sign-off reads the database and the DEF as routed, so both are written
 # before extraction
 write_db $build_dir/6_final.odb
