@@ -63,6 +63,7 @@ E2     menard_top    5935fbf    final, ECO         -203.7    -4,887.9     +3.2  
 O2     both          5935fbf    own checks, final  -         -            -         -           -         -            `o2_own_checks_final.rst`
 V2     menard_top    5935fbf    sign-off, stopped  -         -            -         -           not run   -            `v2_top_signoff.rst`
 C2     menard_codec  ed1ae7a    closure study      -         -            -         0           not run   -            `c1_codec_closure_study.rst`
+C3     menard_codec  aa08006    global route       -71.6     -7,075.4     -6.6      0           not run   -            `c1_codec_closure_study.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

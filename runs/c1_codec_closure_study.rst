@@ -241,3 +241,167 @@ at every corner. The engines' own 45 ps miss is not closed by any of these
 changes. The top's final stage keeps the incremental ECO, and its E2 log has the
 same EST-0027 warning three times. The study's own scripts were one-off and are not in the
 repository.
+
+C3: the branch through global routing
+-------------------------------------
+
+Run C3 took the branch ``closure`` at aa08006 from synthesis through
+placement and the clock tree with ``make cts-codec``, in a build of its own at
+four threads (``THREADS``, ``PLACE_THREADS`` and ``LAYOUT_THREADS`` all set to
+4, where the Makefile fixes six for placement and eight for the clock tree, so
+the databases are not the ones a plain ``make`` gives). Synthesis ran again,
+because the branch changes ``flow/common/kit.tcl`` and the partition's
+``setup.tcl``, and wrote the same netlist as main's build. Global routing then
+ran on ``4_cts.odb`` from a copy of ``flow/common/route.tcl`` that stops
+before detailed routing. It keeps the stage's own steps: the global route,
+the estimate, slew and capacitance repair, the incremental route and the
+estimate again. All estimates use the calibrated wire values of 248c526.
+Detailed routing was not started.
+
+The stages took 50 s (synthesis), 9 s (floorplan), 676 s (placement) and
+1,138 s (clock tree). The floorplan log, then the placement and clock tree
+reports, read::
+
+  pdn: M6 pitch 4.928 um, 6 pairs between bands, 0.464 um from each band edge
+
+  worst setup slack (ps)  -33.6
+  total negative slack (ps)  -3140.8
+  setup violating endpoints  216
+
+  worst setup slack (ps)  -29.0
+  total negative setup slack (ps)  -905.3
+  setup violating endpoints  84
+  worst hold slack (ps)  7.8
+
+Global routing finished without overflow on every layer. The new grid costs
+what the study predicted from K6's tree (M3 capacity 1,271,723, M3 at 65.9%),
+and the larger netlist adds a little more:
+
+=====  ===========  ========  ===========  ========
+layer  R5 capacity  R5 usage  C3 capacity  C3 usage
+=====  ===========  ========  ===========  ========
+M2     863,952      44.5%     863,909      45.8%
+M3     1,314,381    62.8%     1,271,723    67.3%
+M4     982,589      17.6%     963,368      22.2%
+M5     1,240,574    48.5%     1,073,643    53.8%
+M6     553,725      1.7%      532,989      3.8%
+=====  ===========  ========  ===========  ========
+
+============================================  ==============  ==============
+figure                                        P9, K6, R5      C3
+============================================  ==============  ==============
+wire parasitics of the estimates              platform        calibrated
+placement WNS / TNS (ps)                      -35.4 / -1,406  -33.6 / -3,141
+clock tree WNS / TNS (ps)                     -2.0 / -3.5     -29.0 / -905.3
+clock tree setup endpoints                    2               84
+clock tree hold WNS (ps)                      +9.0            +7.8
+hold and useful-skew buffers                  851 and 8       743 and 105
+clk register arrival spread at SS (ps)        57.5            86.6
+cells after the clock tree                    79,064          85,038
+global route overflow                         0               0
+global wire (mm)                              1,297.3         1,349.0
+nets routed                                   80,937          86,919
+first estimate WNS (ps)                       -43.3           -59.9
+first estimate hold WNS (ps)                  +1.6            -34.4
+slew repair of the routing stage              139 nets        209 nets
+after the repair: WNS (ps)                    -37.6           -71.6
+after the repair: TNS (ps)                    -2,905.4        -7,075.4
+after the repair: setup endpoints             not recorded    407
+after the repair: hold WNS (ps), endpoints    +1.1            -6.6, 10
+after the repair: slew and capacitance pins   not recorded    133 and 0
+============================================  ==============  ==============
+
+K6's figures come from ``4_cts_report.txt`` and R5's from its routing log.
+On near-critical paths the calibrated estimate reads about 30 ps worse than
+the platform's, so C3's -71.6 ps does not by itself mean that the branch made
+timing worse. Unlike R5's -37.6 ps, though, it is meant to match extraction,
+which the study found true within 2 ps on average and 13 to 35 ps for single
+paths.
+
+After the routing stage's repair and incremental route, the five worst
+endpoints are all in engine 0:
+
+=======  ==========================================  =========================================
+slack    startpoint                                  endpoint
+=======  ==========================================  =========================================
+-71.6    u_read_back.u_engine0.auxiliary[31]_reg     u_read_back.u_engine0.locator[21]_reg/D
+-71.1    u_read_back.u_engine0.auxiliary[31]_reg     u_read_back.u_engine0.locator[19]_reg/D
+-70.1    u_read_back.u_engine0.auxiliary[31]_reg     u_read_back.u_engine0.locator[6]_reg/D
+-66.4    u_read_back.u_engine0.auxiliary[31]_reg     u_read_back.u_engine0.locator[29]_reg/D
+-65.6    u_read_back.u_engine0.auxiliary[31]_reg     u_read_back.u_engine0.locator[30]_reg/D
+=======  ==========================================  =========================================
+
+Before the repair the worst were ``_126854_`` to the enable of the read
+buffer's second SRAM gate (-59.9 ps) and ``u_engine0.locator[23]_reg`` to four
+locator registers (-47.4 to -39.8 ps). The 407 failing endpoints fall in
+three groups: engine 0 (110 endpoints, -3,882 ps, worst -71.6), engine 1 (78,
+-1,069 ps, worst -33.1) and the line read data registers with both SRAM gate
+enables (213 and 4, -1,935 ps, worst -64.7 at the gate). The last group all
+starts at ``_126854_``, a copy of ``u_read_back.head_slot[2]_reg`` that
+synthesis made. Its buffer tree takes 166 ps in one BUFx6f stage with 41
+loads, and the gate's clock pin sees the clock 140 ps before that register
+does, since the SRAM clocks are hung early on purpose.
+
+The worst path repeats E1's pattern at another register.
+``u_engine0.auxiliary[31]_reg`` has its two functional loads beside it, and
+its scan output goes to ``st4_data[241]_reg/SI`` 40 um south. The incremental
+route took that hop west round the busy middle, from 76 um of guide in the
+first route to 115 um, and the SDFHx1 now drives 23 fF::
+
+     3   22.9  296.4  176.4  524.3 ^ u_read_back.u_engine0.auxiliary[31]_reg/QN (SDFHx1_ASAP7_75t_L)
+  [INFO GRT-0237] Net _000547_ global route wire length: 114.57um
+
+This is how the routing stage's slew repair made setup worse (-59.9 to
+-71.6 ps, 293 to 407 endpoints): its 419 buffers shortened the nets that it
+changed, such as the detoured output of ``locator[23]_reg``, while the
+incremental route moved other nets onto longer paths. After the repair, 293
+nets have guides over three times their pins' half-perimeter plus 20 um,
+and 2,027 have guides over twice it and over 50 um (187 mm).
+
+Hold misses by 6.6 ps at FF on ten scan hops of ``u_ring_node`` (34.4 ps on
+26 endpoints before the repair, with ``ring_in[7]`` among them). On the
+global-route estimate, the ring registers on the leaves behind the repeater
+``max_length23259`` are clocked 75 to 100 ps after the others at FF. Their
+latency at SS spans 215 to 341 ps on the first estimate and 214 to 300 ps
+after the repair, where the clock tree stage measured a spread of 45.3 ps.
+
+Reserved bands and congestion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid leaves the bands free. The floorplan check on ``3_place.odb`` gives
+``pass  reserved M6 bands free of partition shapes`` and
+``pass  824 of 2464 M6 tracks reserved``. The global route puts 12.6 mm of
+signal wire on M6 (3.8% of its capacity), and none of its 913 M6 guide
+boxes lies inside a band. The pictures of the placed and clock tree
+databases (``3_place.png``, ``4_cts.png``) match K6's, with the engines' registers across the middle and the read front below
+them.
+
+No layer overflows, so the router wrote no congestion report, and the
+routing heat map cannot be dumped without the GUI (``GUI-0072``). We counted
+guide length per 10 um tile instead. M3, and M5 less so, are busiest over
+the logic between the SRAM columns, from x = 40 to 200 um and y = 30 to
+110 um, and most of all at x = 80 to 140 um, y = 60 to 90 um, between the
+read front and the two engines. M4 peaks beside the read SRAMs' pin faces at
+x = 40 to 60 um. The north strip above the macros is lighter.
+
+Verdict
+~~~~~~~
+
+Detailed routing should not start on this database. Overflow is zero, but
+setup misses by 71.6 ps at 407 endpoints on an estimate that is meant to
+match extraction, hold misses on the ring's scan hops, and 133 pins exceed
+the slew limit. The routing stage repairs no setup, and the final stage's
+trial on R5 recovered 18 ps in its own view, so routing now would end far
+from the limit. Three things come first: the engines' logic depth (placement's worst path,
+27 levels in engine 0, already missed by 33.6 ps),
+the fanout of ``_126854_`` to the line read data registers and the SRAM
+gates, and scan hops from the engines' critical registers, which should stay
+local or get their own buffer. The ring clock's late branch also needs a
+look before any hold repair.
+
+Not checked in C3: detailed routing, extraction, the final stage and
+sign-off, including the IR drop of the new grid on this placement. The
+guide-based detour counts and the tile map are our own estimates from the
+guide files, not router output, and a guide box overstates a wire's length
+by up to one 0.57 um cell. The scripts of this run were one-off and are not
+in the repository.
