@@ -64,6 +64,7 @@ O2     both          5935fbf    own checks, final  -         -            -     
 V2     menard_top    5935fbf    sign-off, stopped  -         -            -         -           not run   -            `v2_top_signoff.rst`
 C2     menard_codec  ed1ae7a    closure study      -         -            -         0           not run   -            `c1_codec_closure_study.rst`
 C3     menard_codec  aa08006    global route       -71.6     -7,075.4     -6.6      0           not run   -            `c1_codec_closure_study.rst`
+X1     menard_top    ed56d7b    rtl check cause    -         -            -         -           -         -            `x1_top_rtl_check.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
