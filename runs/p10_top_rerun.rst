@@ -113,3 +113,101 @@ of them. It has not been made.
 The final stage's ECO also has the fault that run C2 found at the partition:
 on the routed database its global route routes no net, so repair sees the
 nets that it makes without parasitics (EST-0027 three times in E3's log).
+
+South taps (trial)
+------------------
+
+We tried that fix on the branch ``south-tap``. Each partition's ten
+south-strip registers get a tap of their own at their centre
+(``clk_tap_south_u_codec0`` and so on), driven from the partition's top feed
+beside the north tap and balanced as one more branch behind it. ring_clk has
+no register in the south strip. T14 built the tree with this change (commit
+d7430d7) and T15 with one more (commit 5f34836, below), each on a copy of
+P12's database at four threads. Both then ran only the routing stage's
+commands up to the end of global routing: global route, slew repair and
+timing on global-route parasitics. Neither was routed in detail, extracted
+or taken through the final stage. The same commands on T13's database give
+U3's first line exactly, and the U3 column's other figures come from that
+run.
+
+======================  ==========  ==========  ==========
+tree stage              T13         T14         T15
+======================  ==========  ==========  ==========
+worst setup (ps)        -27.8       -26.3       -34.0
+total setup (ps)        -268.5      -600.1      -1,287.1
+setup endpoints         41          70          94
+worst hold (ps)         +4.9        +8.5        +7.3
+hold buffers            4,065       2,892       3,593
+clock delay cells       360         338         367
+======================  ==========  ==========  ==========
+
+======================  ==========  ==========  ==========
+global route            U3          T14         T15
+======================  ==========  ==========  ==========
+overflow                0           0           0
+worst setup (ps)        -398.8      -316.3      -155.9
+total setup (ps)        -281,127.4  -327,852.4  -21,570.6
+setup endpoints         1,923       5,040       712
+worst hold (ps)         -201.7      -334.7      -2.9
+total hold (ps)         -3,586.2    -297,805.7  -216.1
+hold endpoints          83          6,714       157
+======================  ==========  ==========  ==========
+
+The taps do what they were meant to. At global route every south register
+gets its clock at 13 to 15 ps of slew, where U3's leaves delivered up to
+1,391 ps. T14 is still worse than U3 in all but the worst setup, for two
+reasons. The tree builder built a tree on each top feed, which now has a
+sink on either side of the partition row, and put its branch buffers half
+way. At u_codec1 they were legalised into the south strip, so the north
+tap's clock crossed the row twice, and u_codec1's north registers carry the
+worst paths::
+
+  -316.3  g_control[1].u_control.open_north_q[0]_reg/QN  g_control[1].u_control.err_valid_q_reg/D
+  -334.7  u_codec1/scan_out[5]  g_control[1].u_control.open_north_q[5]_reg/SI
+
+Secondly, the port budgets are referenced to the register whose clock
+arrival is nearest the mean when the constraints are read, and the routing
+stage reads them before it has any wire parasitics. In T14 that register is
+``g_control[3].u_control.open_south_q[2]_reg``, which the global route puts
+at 1,200.3 ps at SS against a mean of 1,005.8 ps. Every port budget moves by
+about 190 ps, and 4,416 setup misses at partition inputs and 6,430 hold
+misses at partition outputs follow from it. U3 and T15 take
+``u_error_log.g_pending[4].codeword_reg`` (1,056.8 ps in T15).
+
+T15 keeps the tree builder off the eight top feeds that drive a south tap
+(``set_cts_config -skip_nets``). Its global route is better than U3's in
+every figure. DFI outputs launched from south registers still fail at 205
+endpoints, by 48.6 ps at most, where U3 had 1,595 failing by up to 398.8 ps.
+The worst setup paths end at south registers, from their partition's clamp
+register in the north strip, and the worst hold paths are line-side inputs::
+
+  -155.9  g_control[0].u_control.clamp_open_reg/QN  g_control[0].u_control.open_south_q[0]_reg/D
+  -2.9    line7_wr_data[362]  u_codec7/line_wr_data[362]
+
+Clocks of two south registers at global route (ps):
+
+==============================================  =================  =================  =================
+clock pin                                       U3                 T14                T15
+==============================================  =================  =================  =================
+``g_control[2].u_control.south_gate_n[1]_reg``  SS 1,510.1, slew   SS 1,213.3, slew   SS 1,259.9, slew
+                                                1,341.4, FF 962.7  12.6, FF 708.4     12.6, FF 756.2
+``g_control[0].u_control.south_gate_n[0]_reg``  SS 1,329.6, slew   SS 1,093.1, slew   SS 1,116.3, slew
+                                                54.0, FF 849.2     12.8, FF 664.4     12.9, FF 699.2
+==============================================  =================  =================  =================
+
+The first of these is the pin that the section above describes. U3's log
+gives it 1,080.5 ps of slew and 359.2 ps of wire delay on the extracted
+parasitics, so the 359 ps there is the wire's delay, not the slew.
+
+The crossing is still longer than the tree stage thinks. The global route
+takes the feed to the south tap along M4 to the next channel, down it on M5
+and back on M4 (333 um at u_codec2, where the straight line is 160 um). The
+top's routes use almost no M7 (664 um in all of U3). At SS that wire costs 294 ps
+at u_codec2, so in T15 the south registers arrive 111 to 255 ps after the
+mean, where the tree stage had balanced them to within 10 ps of the north
+taps. Balancing the south branch on a global route of the clock nets, or
+placing the crossing's buffers at the channel's ends so that the estimate
+follows the route, should close most of that. We have not found out why the
+router takes no M7 over the partitions. T15's tree stage also misses setup
+by 6 ps more than T13's, on line outputs from ``open_north_q[0]`` of
+partition 2. The branch is not merged.
