@@ -102,8 +102,8 @@ Every miss above has an end in the south strip, and the cause is the clock
 there. Each partition's tap stands in the north strip beside the partition's
 clock gate, and the tree builder's leaf clusters take registers from both
 strips. In U3 a leaf buffer at partition 0 reached its south registers
-through 323 ps of wire, and a leaf at partition 2 delivered its clock with
-359 ps of slew, where the tree stage's estimate (clock wires on M5 along
+through 323 ps of wire, and a leaf at partition 2 delivered its clock
+359 ps late with 1,080 ps of slew, where the tree stage's estimate (clock wires on M5 along
 Steiner routes) had seen neither. The clock wire across the partition row
 has to pass between or over the partitions. The fix is a tap of its own for
 each partition's south registers, placed in the south strip and balanced as a
@@ -195,9 +195,8 @@ clock pin                                       U3                 T14          
                                                 54.0, FF 849.2     12.8, FF 664.4     12.9, FF 699.2
 ==============================================  =================  =================  =================
 
-The first of these is the pin that the section above describes. U3's log
-gives it 1,080.5 ps of slew and 359.2 ps of wire delay on the extracted
-parasitics, so the 359 ps there is the wire's delay, not the slew.
+The first of these is the pin that the section above describes, with
+1,080.5 ps of slew and 359.2 ps of wire delay on U3's extracted parasitics.
 
 The crossing is still longer than the tree stage thinks. The global route
 takes the feed to the south tap along M4 to the next channel, down it on M5
