@@ -8,10 +8,10 @@ gds = "build/menard_top/6_final.gds"
 
 # mux scan by script after placement; scan_out is tied low in the RTL
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_codec*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops swapped in the floorplan stage and stitched by location after global placement"
+reason = "scan flops swapped in the floorplan stage and stitched by location after global placement; the stitching puts top flops in the hops between partitions, so a partition's scan_in comes from a top register, which the partition reads only with scan_en high (the shift itself is covered by make sim-scan-top)"
 
 [[mode]]
 name = "func"
