@@ -65,6 +65,17 @@ V2     menard_top    5935fbf    sign-off, stopped  -         -            -     
 C2     menard_codec  ed1ae7a    closure study      -         -            -         0           not run   -            `c1_codec_closure_study.rst`
 C3     menard_codec  aa08006    global route       -71.6     -7,075.4     -6.6      0           not run   -            `c1_codec_closure_study.rst`
 X1     menard_top    ed56d7b    rtl check cause    -         -            -         -           -         -            `x1_top_rtl_check.rst`
+P10    menard_top    399b9cc    placement          -116.0    -238.4       not run   not routed  not run   -            `p10_top_rerun.rst`
+P11    menard_top    (tree)     placement          -159.0    -1,507.0     not run   not routed  not run   -            `p10_top_rerun.rst`
+P12    menard_top    7bd782b    placement          +0.6      0.0          not run   not routed  not run   3,151        `p10_top_rerun.rst`
+T13    menard_top    7bd782b    clock tree         -27.8     -268.5       +4.9      -           not run   -            `p10_top_rerun.rst`
+U3     menard_top    7bd782b    detailed route     -265.6    -68,804.1    -149.8    0           1         3,674        `p10_top_rerun.rst`
+E3     menard_top    7bd782b    final, ECO         -301.6    -36,846.0    -33.0     0           0         -            `p10_top_rerun.rst`
+V3     menard_top    ed56d7b    sign-off, whole    -300.8    -            -33.0     0           136,607   4,321        `v3_top_signoff.rst`
+E4     menard_top    ed56d7b    final, supplies    -         -            -         -           -         -            `v3_top_signoff.rst`
+V4     menard_top    5641a87    sign-off, partial  -         -            -         -           -         -            `v3_top_signoff.rst`
+F2     both          ed56d7b    flat, sign-off     -300.8    -            -47.2     -           -         -            `v3_top_signoff.rst`
+O3     both          ed56d7b    own checks, final  -         -            -         -           -         -            `v3_top_signoff.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -61,3 +61,30 @@ The markers lie in the top grid's via stacks from the M2 rails to the M7
 straps, which ``flow/menard_top/pdn.tcl`` connects without a cut pitch. The
 partition grid's M6 to M7 connection already has ``-cut_pitch 0.078``, and
 the top's stack needs the same.
+
+E4, V4 and the own checks
+-------------------------
+
+E4 is E3's database with the final stage's new supply step (ed56d7b) applied
+by a script of the same lines, which connected the 814 tree cells and left no
+supply pin open. Its netlist is byte for byte E3's. The stage itself has not
+been run again to confirm that it gives the same database. V4 ran
+``--only grid,equiv,lvs`` on E4 with the new ``[[inserted]]`` hold::
+
+  PASS  equiv        6 of 6 items passed, 108 s
+
+The project's own checks on E4 (O3)::
+
+  check-final-top   PASS (supplies of every cell on their rail)
+  check-clamps      PASS  7008 of 7008 clamped outputs, 0 cells between partition outputs and clamps
+  check-slvt        PASS  menard_top 4.19%, menard_codec 4.96%
+  check-insertion   FAIL  partitions 50.5 to 107.6 ps early at SS, against 46.9 ps
+  sim-power         PASS  on E3's netlist, which is E4's
+
+F2 timed the top flat with its eight partitions on V3's netlists and
+extracted parasitics. Only func at SS finished, with setup -300.8 ps and hold
+-47.2 ps. The FF session was ended by the out-of-memory killer beside V4, and
+the script also fails each session on 27 unexpected warnings ("No common
+period was found between clocks clk and ring_clk"), so scan_shift did not
+run. The scan shift simulation of the top's chains was still running when
+this record was written.

@@ -39,38 +39,34 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,754 synthesized, 29,252 placed | T8 (7fab8d6) |
 | partition setup at SS, 0.938 ns | 0 ps | -105.7 ps (253 endpoints) after the final stage's ECO, extracted; -117.5 ps routed before it; -2.0 ps after the clock tree | E1 (5b0f7c8), R5 (21cc510), K6 (b54a06e) |
 | partition hold at FF | 0 ps | +2.6 ps after the final stage, extracted; +9.0 ps after the clock tree | E1, K6 |
-| top setup at SS, hold at FF | 0 ps | -203.7 ps setup (242 endpoints) and +3.2 ps hold after the final stage, extracted, on the final partition's views | E2 (5935fbf) |
-| flat setup and hold, top with partitions | 0 ps | -31.4 ps setup, +1.0 ps hold on placed databases with ideal clocks | F1 (574c5c8) |
+| top setup at SS, hold at FF | 0 ps | -300.8 ps setup (211 endpoints), -175.6 ps at outputs, -33.0 ps hold (3 endpoints) in sign-off, all on south-strip registers; +0.6 ps after placement | V3 (ed56d7b), P12 (7bd782b) |
+| flat setup and hold, top with partitions | 0 ps | func at SS on sign-off's netlists and parasitics: -300.8 ps setup, -47.2 ps hold; func at FF and scan_shift not measured (the FF session was ended by the out-of-memory killer) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; one detailed-routing marker after fifteen iterations, none after the final stage's full route | R5, E1 |
 | partition utilization | 46% | 46.4% after placement, core fixed at 245.808 x 153.360 um | P9 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
-| SLVT share | at most 25% of cells per level | 4.96% partition final (`make check-slvt` script on E1), 2.0% top placed | E1, T8 |
-| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, but four through a VDD buffer ahead of the clamp, which the four-state simulation fails | E2, O2 |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.92% VDD and 0.96% VSS against 0.4%; DRC, connectivity trace, equivalence and gate-level simulation pass; the kit has no antenna rules; top not run | V1 (13e78e9) |
+| SLVT share | at most 25% of cells per level | 4.96% partition final, 4.19% top final (`make check-slvt` script) | E1, E4 |
+| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E4 (ed56d7b) |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.92% VDD and 0.96% VSS against 0.4%; DRC, connectivity trace, equivalence and gate-level simulation pass. Top: LVS and gate-level simulation pass, equivalence passes on E4, 136,607 V6 spacing markers, IR not yet computed. The kit has no antenna rules | V1 (13e78e9), V3 (ed56d7b), V4 |
 
 ## Status
 
-The design is not signed off. These figures come from commits 5b0f7c8 (flow)
-and 13e78e9 (sign-off configuration) and the runs named with them. RTL freeze
-is declared at commit b54a06e: from here an RTL change needs a reason from a
-report, a review or a failing test.
+The design is not signed off. The top's figures come from commit ed56d7b
+and runs P12 to V4 (`runs/p10_top_rerun.rst`, `runs/v3_top_signoff.rst`), the
+partition's from commits 5b0f7c8 and 13e78e9 (E1, V1). RTL freeze is declared
+at commit b54a06e. One change has been made since, with run V2 as its reason:
+the partition's assertions wait for the first reset (5d1f3a5), which left both
+synthesized netlists unchanged byte for byte.
 
-The partition has a routed database, its GDS, its views for the top and a
-whole `signoff run` (V1, `runs/v1_codec_signoff.rst`): SIGNOFF FAIL with 25
-checks passed and three failed, setup slack (-105.7 ps), slew and capacitance
-(1,216 and 37 pins) and static IR drop (0.92% against 0.4%). Those three are
-listed in `signoff/pending`. The top has a routed database and a GDS from its
-final stage (E2, commit 5935fbf): no router marker, hold met (+3.2 ps) and
-setup missing by 203.7 ps inside the control copies. Its own checks found
-three flow faults (O2, `runs/o2_own_checks_final.rst`): clock taps on the
-switched rail, buffers ahead of four clamps, and delay cells named like their
-nets, which stops Verilator and sign-off's logic checks. Commit ced9a3d fixes
-all three but has not run through layout. The top's first whole sign-off run
-on E2 (V2, `runs/v2_top_signoff.rst`) was stopped without a verdict. Before it
-was stopped it showed three more faults: the names again, which stop the logic
-checks; the assertion `write_never_blocked` in `rtl/codec_read_back.sv`
-firing at time zero of gate-level runs, before the first reset; and the GDS
-writer leaving the mirrored partitions unmirrored, which stops LVS.
+Both levels have a routed database, a GDS and a whole `signoff run`. The
+partition's (V1) is SIGNOFF FAIL on setup slack (-105.7 ps), slew and
+capacitance, and static IR drop. The top's (V3, on E3) is SIGNOFF FAIL with
+21 checks passed, LVS, the gate-level runs and crossings among them. Its
+timing misses (setup -300.8 ps, hold -33.0 ps, port skew and clock slew) all
+sit on registers in the south strip, whose clock crosses the partition row
+from the north taps. The grid check failed on 814 clock tree cells without a
+supply, which the final stage connects since ed56d7b (E4, the database now in
+`build/`). DRC found 136,607 V6 spacing markers in the top grid's via stacks.
+Every miss is in `signoff/pending` with its figure.
 
 Closed:
 
@@ -105,35 +101,40 @@ Closed:
 
 Open:
 
-- Partition IR drop: 0.92% on VDD and 0.96% on VSS against the 0.4% share,
-  worst in the read front between the M6 straps and under the reserved bands
+- Partition IR drop: 0.92% on VDD and 0.96% on VSS against the 0.4% share
   (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`).
-- Partition setup. After the ECO setup misses by 105.7 ps at 253 endpoints,
-  all in the second error locator engine, and 1,237 nets break the slew
-  limit. Repair's own estimate ended at -14.3 ps, so the flow's wire
-  estimates are about 90 ps optimistic against extraction, as they were
-  between R5's global route and its extraction. They need to be brought in
-  line with the extraction rules before more repair.
-- The top's clock tree T11 (`runs/t11_top_clock.rst`) lines the partitions
-  up within 14 ps and finishes hold repair, but setup misses by 175.9 ps
-  after the tree and by 679.8 ps on global-route parasitics (U1,
-  `runs/u1_top_route.rst`). On the final partition's views (T12) the tree
-  meets hold (+7.0 ps) and misses setup by 193.5 ps at 102 endpoints. Its
-  routing stopped in slew repair (RSZ-3006) on a clock gate kept dont_touch,
-  which the tree stage no longer does. Routed again (U2), the top misses hold
-  at 1,356 endpoints, mostly in the control copies whose registers straddle
-  the partition row, and setup on their paths to the DFI ports and clamps. The partitions lead the top registers by 60 ps,
-  which breaks the 46.9 ps insertion bound at SS. Both of its detailed routes
-  were ended by the out-of-memory killer beside the partition's final stage.
-  T11 and U1 used partition views from a placement (P8) whose core was
-  0.432 um narrower than the fixed core, so the top starts again from its
-  floorplan on the final partition's views.
+  Branch `closure` holds a denser M5 and M6 grid whose estimated drop is 0.23%
+  and 0.28% (C2, `runs/c1_codec_closure_study.rst`), not yet routed.
+- Partition setup and slew. The final stage's ECO repaired without parasitics
+  for the nets that it made (EST-0027), and its reroute left 797 nets at 2 to
+  10 times their length, which carry nearly all of the 1,216 slew pins (C2).
+  With the wire values calibrated to extraction, branch `closure` still
+  misses by 71.6 ps at global route (C3), in the engines' logic depth and a
+  high-fanout copy of `head_slot`. The same ECO fault is in the top's final
+  stage.
+- Top clocking of the south strip. Branch `south-tap` gives those registers a
+  tap of their own (T15): -155.9 ps setup and -2.9 ps hold at global route,
+  against U3's -398.8 and -201.7. The crossing still detours through a
+  channel, the top's routes use almost no M7, and the port budgets' reference
+  register is picked before any wire exists.
+- Top DRC: the grid's M2 to M7 via stacks need a cut pitch (V6.S.1-2-3).
+- Top `rtl` check: keep the sequencer's `part_reset` and `clocks_on` apart
+  from partition 7's copies and give each ring segment its own `settle`
+  counter, an RTL change with X1 as its reason (`runs/x1_top_rtl_check.rst`).
+  Then the top is laid out again and IR is computed on it.
+- The partition's sign-off has to run again on the guarded RTL (`levels`).
+- The partitions' registers lead the top's by 50 to 108 ps at SS, where the
+  project's insertion check allows 46.9 ps (`make check-insertion` fails by
+  design until the lead is taken out of the tree, see
+  `runs/p10_top_rerun.rst`).
 - In func mode the partition's port budgets leave the top no room for on-chip
   variation over its clock insertion of about 1 ns.
-- Flat timing, scan shift and the four-state simulation have run only on
-  placed databases. The interface document does not say what the host must
-  do when VDD_MC is lost outside a park; the test resets both `rst_n` and
-  `ring_rst_n`.
+- Weaknesses found by simulation and not yet fixed in the partition's ring
+  node: a core reset while a CTRL request is pending runs the command again
+  after the reset, and the first STATUS or BIST read after power-up can
+  return power-up values rather than the documented 0x00 (X1). The interface
+  document does not say what the host must do when VDD_MC is lost outside a
+  park.
 - The partition is 2.6 times the planned cell count and 250 um wide rather than
   200 um, so the top is 2,100 um wide rather than 1,670 um. `SEARCH_WIDTH` is
   5, the nearest setting to the planned size, for more cycles per
