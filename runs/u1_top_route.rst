@@ -127,4 +127,4 @@ inserted 5,819 hold buffers, and the ECO route converged to no marker::
 Hold is met on the extracted parasitics. Setup misses inside the control
 copies, whose registers stand in the strips on both sides of the partition
 row and are joined by wires across it. The GDS merges the eight copies of
-E1's partition GDS (``menard_top_final.png`` is drawn from E2's database).
+E1's partition GDS. E2's picture has since been replaced by E3's.

@@ -88,3 +88,8 @@ the script also fails each session on 27 unexpected warnings ("No common
 period was found between clocks clk and ring_clk"), so scan_shift did not
 run. The scan shift simulation of the top's chains was still running when
 this record was written.
+
+``menard_top_final.png`` is drawn from E3's database by
+``flow/common/picture.py``: the control copies and clamps in the strips above
+and below the partition row, the sequencer's control registers in red beside
+partition 4.
