@@ -91,5 +91,5 @@ this record was written.
 
 ``menard_top_final.png`` is drawn from E3's database by
 ``flow/common/picture.py``: the control copies and clamps in the strips above
-and below the partition row, the sequencer's control registers in red beside
-partition 4.
+and below the partition row, and the dense cluster at the middle of the north
+strip, where the sequencer stands.
