@@ -72,8 +72,9 @@ been run again to confirm that it gives the same database. V4 ran
 ``--only grid,equiv,lvs`` on E4 with the new ``[[inserted]]`` hold::
 
   PASS  equiv        6 of 6 items passed, 108 s
+  PASS  grid         9 of 9 items passed, 1328 s
 
-The project's own checks on E4 (O3)::
+Both rows have left ``signoff/pending``. The project's own checks on E4 (O3)::
 
   check-final-top   PASS (supplies of every cell on their rail)
   check-clamps      PASS  7008 of 7008 clamped outputs, 0 cells between partition outputs and clamps
