@@ -73,22 +73,23 @@ been run again to confirm that it gives the same database. V4 ran
 
   PASS  equiv        6 of 6 items passed, 108 s
   PASS  grid         9 of 9 items passed, 1328 s
+  PASS  lvs          7 of 7 items passed, 1631 s
 
-Both rows have left ``signoff/pending``. The project's own checks on E4 (O3)::
+The equiv and grid rows have left ``signoff/pending``. The project's own checks on E4 (O3)::
 
   check-final-top   PASS (supplies of every cell on their rail)
   check-clamps      PASS  7008 of 7008 clamped outputs, 0 cells between partition outputs and clamps
   check-slvt        PASS  menard_top 4.19%, menard_codec 4.96%
   check-insertion   FAIL  partitions 50.5 to 107.6 ps early at SS, against 46.9 ps
   sim-power         PASS  on E3's netlist, which is E4's
+  sim-scan-top      PASS  all nine chains shifted through the eight partitions, non-inverting
 
 F2 timed the top flat with its eight partitions on V3's netlists and
 extracted parasitics. Only func at SS finished, with setup -300.8 ps and hold
 -47.2 ps. The FF session was ended by the out-of-memory killer beside V4, and
 the script also fails each session on 27 unexpected warnings ("No common
 period was found between clocks clk and ring_clk"), so scan_shift did not
-run. The scan shift simulation of the top's chains was still running when
-this record was written.
+run.
 
 ``menard_top_final.png`` is drawn from E3's database by
 ``flow/common/picture.py``: the control copies and clamps in the strips above

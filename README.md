@@ -65,7 +65,9 @@ timing misses (setup -300.8 ps, hold -33.0 ps, port skew and clock slew) all
 sit on registers in the south strip, whose clock crosses the partition row
 from the north taps. The grid check failed on 814 clock tree cells without a
 supply, which the final stage connects since ed56d7b (E4, the database now in
-`build/`). DRC found 136,607 V6 spacing markers in the top grid's via stacks.
+`build/`). On E4, grid, LVS and equivalence pass (V4, a partial run), and the
+project's scan shift through all nine chains, clamp, floorplan and SLVT
+checks pass. DRC found 136,607 V6 spacing markers in the top grid's via stacks.
 Every miss is in `signoff/pending` with its figure.
 
 Closed:
