@@ -153,10 +153,13 @@ for mode in $modes; do
     fi
 
     # Every log line must be the banner, the closing line, the kit's Liberty
-    # warning 1212, or the note on each clock gate's SE pin set to don't care
+    # warning 1212, the note on each clock gate's SE pin set to don't care, or
+    # warning 1010 on clk and ring_clk, whose crossings the SDC times by
+    # set_max_delay alone, since their periods have no common multiple
     known='^OpenSTA [0-9.]+ |^License GPLv3|^This (is free|program comes)|^under certain conditions|^$'
     known="$known|^Warning 1212: .*\\.lib line [0-9]+, timing group from output port\\.$"
     known="$known|^Warning 1521: propagated logic value 1 differs from constraint value of X on pin [^ ]+u_icg/SE\\.$"
+    known="$known|^Warning 1010: No common period was found between clocks clk and ring_clk\\.$"
     known="$known|^flat timing session $mode $corner done$"
     unknown=$(grep -cvE "$known" "$log")
     [ "$unknown" = 0 ] || fail "$session: $unknown unexpected log lines, first: $(grep -m1 -vE "$known" "$log")"
