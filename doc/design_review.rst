@@ -13,10 +13,12 @@ and the interface document were fixed as the table says.
 The last column names the test or run that covers each case. The reference
 model's unit tests pass, and so do the partition bench's ten runs and the top
 bench's twelve (``signoff run --only lock,design,bench`` at commit 6827c54 for
-the top, run M3 at 8e68705 for the partition). Flat timing (run F1), the scan
-shift simulations and the four-state power-cycle simulation have run only on
-placed databases, and sign-off's ``ir``, ``drc`` and ``lvs`` have not run, so a
-case that names only those is still open.
+the top, run M3 at 8e68705 for the partition). The scan shift
+simulations and the four-state power-cycle simulation have run on the final
+databases of both levels (O3), and flat timing on sign-off's netlists (F2).
+Sign-off's ``drc`` and ``lvs`` have run at both levels (V1, V3, V4) and
+``ir`` at the partition only, so a case that names the top's IR is still
+open.
 
 .. list-table::
    :header-rows: 1

@@ -87,6 +87,16 @@ Closed:
   trace that stands in for LVS, routing, grid and power. The partition's
   floorplan check (`make check-final-codec`) and scan shift through its nine
   chains (`make sim-scan`) pass on the final database.
+- Top sign-off V3 and V4 apart from the pending items: bench, coverage,
+  mutants, gate-level simulation on both netlists, structure, crossings (with
+  the top's own entries), placement, routing, power, macros, LVS, and on E4
+  grid and equivalence. The top's scan shift through all nine chains, the
+  four-state park and wake, the clamp check and the floorplan check pass on
+  the final database (O3).
+- Top flow from RTL to GDS with the partitions from their abstracts, in one
+  row with 9.96 um channels and the mirrored copies on track: placement P12
+  meets setup, clock tree T13, routing U3 and the final stage E3 to no router
+  marker.
 - Partition flow from RTL to GDS: placement P9 (-35.4 ps), clock tree K6
   (-2.0 ps setup, +9.0 ps hold), routing R5 with no global-route overflow and
   one detailed-routing marker, and the final stage E1 with an ECO round,
