@@ -74,7 +74,7 @@ E3     menard_top    7bd782b    final, ECO         -301.6    -36,846.0    -33.0 
 V3     menard_top    ed56d7b    sign-off, whole    -300.8    -            -33.0     0           136,607   4,321        `v3_top_signoff.rst`
 E4     menard_top    ed56d7b    final, supplies    -         -            -         -           -         -            `v3_top_signoff.rst`
 V4     menard_top    5641a87    sign-off, partial  -         -            -         -           -         -            `v3_top_signoff.rst`
-F2     both          ed56d7b    flat, sign-off     -300.8    -            -47.2     -           -         -            `v3_top_signoff.rst`
+F2     both          ed56d7b    flat, sign-off     -300.8    -171,466.4   -47.2     -           -         -            `v3_top_signoff.rst`
 O3     both          ed56d7b    own checks, final  -         -            -         -           -         -            `v3_top_signoff.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 

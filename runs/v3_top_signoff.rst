@@ -85,11 +85,20 @@ The equiv and grid rows have left ``signoff/pending``. The project's own checks 
   sim-scan-top      PASS  all nine chains shifted through the eight partitions, non-inverting
 
 F2 timed the top flat with its eight partitions on V3's netlists and
-extracted parasitics. Only func at SS finished, with setup -300.8 ps and hold
--47.2 ps. The FF session was ended by the out-of-memory killer beside V4, and
-the script also fails each session on 27 unexpected warnings ("No common
-period was found between clocks clk and ring_clk"), so scan_shift did not
-run.
+extracted parasitics, in both modes at SS and FF (about 12 minutes and 10.5 GB
+a session). The first attempt stopped after func at SS on OpenSTA's warning
+1010 about clk and ring_clk, which the script now accepts, and lost its FF
+session to the out-of-memory killer beside V4. The second run finished::
+
+  setup worst_slack_ps -300.8   (3,344 endpoints)
+  hold worst_slack_ps -47.2     (1,682 endpoints)
+  -47.2  line5_wr_issue_slot[5] to u_codec5/u_write_path.issue_slot[5]_reg/D
+  -46.3  dfi2_rddata[26] to u_codec2/u_read_front.st1_data[26]_reg/D
+
+Setup agrees with V3. The hold misses are input ports straight into the
+partitions, seen only flat: the partitions' registers lead the top's clock
+by 50 to 108 ps at SS, and the ports' budgets count from the top registers'
+mean. The worst boundary path out of a partition has 3.7 ps of setup slack.
 
 ``menard_top_final.png`` is drawn from E3's database by
 ``flow/common/picture.py``: the control copies and clamps in the strips above

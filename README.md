@@ -40,7 +40,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition setup at SS, 0.938 ns | 0 ps | -105.7 ps (253 endpoints) after the final stage's ECO, extracted; -117.5 ps routed before it; -2.0 ps after the clock tree | E1 (5b0f7c8), R5 (21cc510), K6 (b54a06e) |
 | partition hold at FF | 0 ps | +2.6 ps after the final stage, extracted; +9.0 ps after the clock tree | E1, K6 |
 | top setup at SS, hold at FF | 0 ps | -300.8 ps setup (211 endpoints), -175.6 ps at outputs, -33.0 ps hold (3 endpoints) in sign-off, all on south-strip registers; +0.6 ps after placement | V3 (ed56d7b), P12 (7bd782b) |
-| flat setup and hold, top with partitions | 0 ps | func at SS on sign-off's netlists and parasitics: -300.8 ps setup, -47.2 ps hold; func at FF and scan_shift not measured (the FF session was ended by the out-of-memory killer) | F2 (ed56d7b) |
+| flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; one detailed-routing marker after fifteen iterations, none after the final stage's full route | R5, E1 |
 | partition utilization | 46% | 46.4% after placement, core fixed at 245.808 x 153.360 um | P9 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
@@ -140,7 +140,9 @@ Open:
   design until the lead is taken out of the tree, see
   `runs/p10_top_rerun.rst`).
 - In func mode the partition's port budgets leave the top no room for on-chip
-  variation over its clock insertion of about 1 ns.
+  variation over its clock insertion of about 1 ns. Flat timing (F2) misses
+  hold by up to 47.2 ps at 1,682 input ports straight into the partitions,
+  which neither level sees alone.
 - Weaknesses found by simulation and not yet fixed in the partition's ring
   node: a core reset while a CTRL request is pending runs the command again
   after the reset, and the first STATUS or BIST read after power-up can
