@@ -231,13 +231,24 @@ module codec_ring_node (
     .data_out (mirror_ack_sync)
   );
 
+  // The first handshake after a ring reset only starts the exchange: the
+  // acknowledge may be left over from before the reset, and the clk side may
+  // not yet have captured status_hold, which has no reset. Copying it then
+  // made the first STATUS or BIST read after a power-up return power-up
+  // values instead of 0x00.
+  logic mirror_primed;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       mirror_req <= 1'b0;
+      mirror_primed <= 1'b0;
       status_mirror <= '0;
     end else if (mirror_ack_sync == mirror_req) begin
       mirror_req <= !mirror_req;
-      status_mirror <= status_hold;
+      mirror_primed <= 1'b1;
+      if (mirror_primed) begin
+        status_mirror <= status_hold;
+      end
     end
   end
 

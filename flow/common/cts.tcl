@@ -15,8 +15,7 @@ read_db $build_dir/3_place.odb
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+kit_wire_rc
 set_dont_use $kit_dont_use
 kit_place_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

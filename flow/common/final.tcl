@@ -23,8 +23,7 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
-source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+kit_wire_rc
 set_dont_use $kit_dont_use
 kit_place_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -72,7 +71,26 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_floor_ps} {
   # that the routing stage's own repair had changed (RSZ-0074 in run R5), so
   # every net is routed globally again first. Unchanged nets keep the SPEF.
   remove_fillers
-  global_route -congestion_iterations 50
+  if {$eco_reroute_all} {
+    # Where the whole block is routed again anyway, every signal wire goes
+    # first, so that global routing routes every net and repair has an
+    # estimate of each. On the wired database global routing routed no net
+    # and repair used wire load models for the nets that it made (EST-0027
+    # in run E1, study C2).
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+    puts [format "final: ECO on global-route parasitics, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
+      [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] \
+      [sta::max_slew_violation_count]]
+  } else {
+    global_route -congestion_iterations 50
+  }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup_slack < 0} {
@@ -105,19 +123,20 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_floor_ps} {
   puts "final: ECO moved or changed $eco_cells cells, $eco_nets nets rerouted"
   global_route -end_incremental -congestion_report_file $build_dir/6_congestion_eco.rpt
 
-  # Where eco_reroute_all is set, every signal wire goes and the whole block
-  # is routed again along the new guides. The router found no access point
-  # for a pin of an untouched net beside the moved cells (DRT-1231 in R5).
+  # Where eco_reroute_all is set, the whole block is routed again, globally
+  # from scratch and then in detail. The router found no access point for a
+  # pin of an untouched net beside the moved cells (DRT-1231 in R5), and the
+  # incremental global route gave 797 nets detours of two to ten times their
+  # length in E1, which the full detailed route followed (study C2).
   set end_iter $eco_route_end_iter
   if {$eco_reroute_all} {
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {![$net isSpecial] && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion_full.rpt
+    estimate_parasitics -global_routing
+    puts [format "final: after the ECO and a second global route, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
+      [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] \
+      [sta::max_slew_violation_count]]
     set end_iter $detailed_route_end_iter
-    puts "final: every signal wire removed for a full detailed route"
+    puts "final: whole block routed again"
   }
   detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1 -droute_end_iter $end_iter
   set fillers {}

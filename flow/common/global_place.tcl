@@ -9,7 +9,7 @@ foreach lib [kit_liberty SS {L R SL}] {
 read_liberty $kit_sram_lib
 read_db $build_dir/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
-source $kit_dir/setRC.tcl
+kit_wire_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 

@@ -41,3 +41,29 @@ proc kit_place_padding {} {
   }
   return {}
 }
+
+# Wire parasitics of the estimates: the platform's values, then a level's own
+# per-layer capacitance (signal_layer_capacitance, in setRC.tcl's units of
+# fF/um) and its Steiner-estimate value for placement (signal_wire_rc, kohm/um
+# and fF/um), where its setup gives them. The clock's estimate keeps the
+# platform's values of its layer, so it is set before the layers change.
+proc kit_wire_rc {} {
+  global kit_dir
+  uplevel #0 [list source $kit_dir/setRC.tcl]
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  if {[info exists ::signal_layer_capacitance]} {
+    dict for {layer capacitance} $::signal_layer_capacitance {
+      set_layer_rc -layer $layer -capacitance $capacitance \
+        -resistance [dict get $::kit_layer_resistance $layer]
+    }
+  }
+  if {[info exists ::signal_wire_rc]} {
+    lassign $::signal_wire_rc resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  }
+}
+# The platform's layer resistance in kohm/um, as setRC.tcl gives it
+set kit_layer_resistance {M1 7.04175E-02 M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02
+  M5 1.93005E-02 M6 1.18619E-02 M7 1.25311E-02}

@@ -14,7 +14,7 @@ read_sdc $::env(SDC_FILE)
 # needs. Freed here, their nets get buffered and the shift paths are seen.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-source $kit_dir/setRC.tcl
+kit_wire_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 

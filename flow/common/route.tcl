@@ -19,8 +19,7 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
-source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+kit_wire_rc
 set_dont_use $kit_dont_use
 kit_place_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

@@ -176,6 +176,8 @@ for {set band 0} {$band < $reserved_m6_bands} {incr band} {
   set first [expr {int(round(($centre - $m6_offset) / $m6_pitch)) - $band_tracks / 2}]
   set y_low [expr {$m6_offset + $first * $m6_pitch - $m6_pitch / 2}]
   set y_high [expr {$y_low + $band_tracks * $m6_pitch}]
+  set band_starts($band) $y_low
+  set band_ends($band) $y_high
   odb::dbObstruction_create $block $m6 0 [expr {round($y_low * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($y_high * $dbu)}]
 }
@@ -200,11 +202,37 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 pairs at an eighth of the reserved bands' period, placed so that a pair
+# sits 0.464 um outside each band edge: with a 5.4 um pitch the rows under a
+# band were fed from straps 15.9 to 21.3 um apart, and run V1 measured 0.92%
+# static drop there (study C2). The M5 straps, 0.216 um wide at 2.7 um, carry
+# the current across each band. Their stacks down to M2 are held to two cuts,
+# since full cut arrays took a tenth of the M3 tracks in a global-route trial.
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_band_clearance 0.464
+set band_period [expr {$band_starts(1) - $band_starts(0)}]
+for {set band 1} {$band < $reserved_m6_bands} {incr band} {
+  set period [expr {$band_starts($band) - $band_starts([expr {$band - 1}])}]
+  if {abs($period - $band_period) > 1e-6} {
+    error "floorplan: reserved bands not evenly spaced ($period against $band_period um)"
+  }
+}
+set m6_pitch_grid [expr {$band_period / 8}]
+# pdngen's offset places the first strap's centre
+set m6_first [expr {$band_ends(0) + $m6_band_clearance + $m6_strap_width / 2 - $core_bottom}]
+set m6_offset_grid [expr {$m6_first - $m6_pitch_grid * floor($m6_first / $m6_pitch_grid)}]
+set m6_pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+set pairs_between [expr {int(floor(($band_period - ($band_ends(0) - $band_starts(0)) \
+  - 2 * $m6_band_clearance - $m6_pair) / $m6_pitch_grid + 1e-6)) + 1}]
+puts [format "pdn: M6 pitch %.3f um, %d pairs between bands, %.3f um from each band edge" \
+  $m6_pitch_grid $pairs_between $m6_band_clearance]
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_pitch_grid -offset $m6_offset_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2 -max_rows 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \

@@ -62,3 +62,13 @@ set eco_route_end_iter 8
 # An ECO route of the touched nets alone stopped in R5 with DRT-1231, so the
 # final stage routes the whole partition again after its ECO
 set eco_reroute_all 1
+
+# Wire parasitics of the estimates, fitted to the extraction of final run E1
+# (study C2, runs/c1_codec_closure_study.rst): per-layer capacitance in fF/um
+# from a least squares fit of 27,463 extracted nets on their routed length per
+# layer; the fitted resistance matched the platform's, which stays. The
+# platform's layer capacitance read 1.27 times low on nets of 20 um and more.
+# Placement's Steiner estimate matched extraction at 1.18 times the layers'
+# mean (kohm/um, fF/um).
+set signal_layer_capacitance {M2 0.194 M3 0.192 M4 0.198 M5 0.207 M6 0.189}
+set signal_wire_rc {0.0367 0.2333}
