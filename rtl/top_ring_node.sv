@@ -173,7 +173,6 @@ module top_ring_node (
   logic [7:0] segment_input [PARTITIONS + 1];
   logic [7:0] stand_in_out [PARTITIONS];
   logic [7:0] stand_in_quiet;
-  logic [1:0] settle [PARTITIONS];
 
   assign segment_input[0] = node_out;
   assign ring_out = segment_input[PARTITIONS];
@@ -182,6 +181,10 @@ module top_ring_node (
     logic       stand_in_write_unused;
     logic [7:0] stand_in_address_unused;
     logic [7:0] stand_in_data_unused;
+
+    // Each counter is declared inside its segment, because read_slang infers an
+    // array of them as a memory and the netlist then renames and packs them.
+    logic [1:0] settle;
 
     ring_hop u_stand_in (
       .ring_clk       (ring_clk),
@@ -211,7 +214,7 @@ module top_ring_node (
         if (!segments_in_req_sync && stand_in_quiet[k]) begin
           switched_in[k] <= 1'b0;
         end
-      end else if (segments_in_req_sync && stand_in_quiet[k] && (settle[k] == 2'd2) && !part_reset_sync) begin
+      end else if (segments_in_req_sync && stand_in_quiet[k] && (settle == 2'd2) && !part_reset_sync) begin
         switched_in[k] <= 1'b1;
       end
     end
@@ -219,9 +222,9 @@ module top_ring_node (
     // idle cycles clocked into the bypassed partition
     always_ff @(posedge ring_clk) begin
       if (!ring_rst_n || switched_in[k] || !ring_clock_on[k]) begin
-        settle[k] <= 2'd0;
-      end else if (settle[k] != 2'd2) begin
-        settle[k] <= settle[k] + 2'd1;
+        settle <= 2'd0;
+      end else if (settle != 2'd2) begin
+        settle <= settle + 2'd1;
       end
     end
 

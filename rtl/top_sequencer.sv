@@ -221,7 +221,10 @@ module top_sequencer (
   end
 
   // A core reset keeps the segment request where the ring node already is, so that it
-  // leaves the ring bypass state unchanged.
+  // leaves the ring bypass state unchanged. The block is kept because synthesis would
+  // otherwise merge part_reset and clocks_on into partition 7's copies, which load the
+  // same values, and the netlist would lose the RTL's register names.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_reset <= 1'b1;
