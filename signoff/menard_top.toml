@@ -96,11 +96,9 @@ from = ["vreg_mc_good"]
 reason = "the regulator's power-good is an asynchronous level, and the sequencer acts only on its lib_sync2 copy in clk, leaving POWER_OFF when it is low and POWER_ON when it is high (Menard-ECC interface, Power)"
 
 # sequencer and ring node
-# Synthesis merges the sequencer's part_reset register with its equal copy for
-# partition 7, which keeps the copy's name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["segments_in_req_reg", "clocks_on_reg", "g_control[7].u_control.part_reset_reg", "segments_in_ack_reg"]
+from = ["segments_in_req_reg", "clocks_on_reg", "part_reset_reg", "segments_in_ack_reg"]
 reason = "the sequencer's segments-in request, clocks-on and partition-reset levels each enter a lib_sync2 in ring_clk, and the ring node's acknowledge that every segment follows the request enters one in clk, where the sequencer waits for it before it leaves BYPASS or SWITCH_IN (Menard-ECC specification, Clocks and resets)"
 
 # log freeze handshake

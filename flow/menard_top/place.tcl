@@ -39,8 +39,7 @@ global_placement -density $place_density
 # beside the sequencer they left 1,000 ps of wire to the south copies (P11).
 # Each stands half the way to its partition's centre less 100 um, where the
 # logic ahead and the 200 um across to the south strip even out. Synthesis
-# names them after the copies' inputs, and merged partition 7's clock enable
-# with the ring node's.
+# names them after the copies' inputs.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sequencer_xs {}
 set sequencer_ys {}
@@ -59,9 +58,7 @@ set sequencer_y [expr {[tcl::mathop::+ {*}$sequencer_ys] / [llength $sequencer_y
 set control_registers 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {$name eq "clocks_on_reg"} {
-    set partition [expr {$partition_count - 1}]
-  } elseif {![regexp {^g_control\[([0-9]+)\]\.u_control\.(clamp_open|part_reset|clocks_on)_reg$} \
+  if {![regexp {^g_control\[([0-9]+)\]\.u_control\.(clamp_open|part_reset|clocks_on)_reg$} \
       $name - partition]} {
     continue
   }
