@@ -53,9 +53,13 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 The design is not signed off. The top's figures come from commit ed56d7b
 and runs P12 to V4 (`runs/p10_top_rerun.rst`, `runs/v3_top_signoff.rst`), the
 partition's from commits 5b0f7c8 and 13e78e9 (E1, V1). RTL freeze is declared
-at commit b54a06e. One change has been made since, with run V2 as its reason:
-the partition's assertions wait for the first reset (5d1f3a5), which left both
-synthesized netlists unchanged byte for byte.
+at commit b54a06e. Three changes have been made since, each with a report as
+its reason: the partition's assertions wait for the first reset (5d1f3a5, run
+V2, both netlists unchanged byte for byte), the partition's status mirror
+skips its first copy after a ring reset (1772a49, X1), and the top keeps the
+sequencer's registers apart from partition 7's copies and each ring segment's
+settle counter under its own name (5fd8d05, X1). The layout and sign-off
+figures below predate the last two and the flow changes of 1772a49.
 
 Both levels have a routed database, a GDS and a whole `signoff run`. The
 partition's (V1) is SIGNOFF FAIL on setup slack (-105.7 ps), slew and
@@ -115,25 +119,29 @@ Open:
 
 - Partition IR drop: 0.92% on VDD and 0.96% on VSS against the 0.4% share
   (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`).
-  Branch `closure` holds a denser M5 and M6 grid whose estimated drop is 0.23%
-  and 0.28% (C2, `runs/c1_codec_closure_study.rst`), not yet routed.
+  Since 1772a49 the flow builds a denser M5 and M6 grid whose estimated drop
+  is 0.23% and 0.28% (C2, `runs/c1_codec_closure_study.rst`), not yet signed
+  off.
 - Partition setup and slew. The final stage's ECO repaired without parasitics
   for the nets that it made (EST-0027), and its reroute left 797 nets at 2 to
   10 times their length, which carry nearly all of the 1,216 slew pins (C2).
-  With the wire values calibrated to extraction, branch `closure` still
-  misses by 71.6 ps at global route (C3), in the engines' logic depth and a
-  high-fanout copy of `head_slot`. The same ECO fault is in the top's final
-  stage.
-- Top clocking of the south strip. Branch `south-tap` gives those registers a
-  tap of their own (T15): -155.9 ps setup and -2.9 ps hold at global route,
-  against U3's -398.8 and -201.7. The crossing still detours through a
+  Since 1772a49 the estimates use wire values calibrated to extraction and
+  the final stage repairs on a global route of every net and routes the whole
+  block again. A trial of that flow missed by 71.6 ps at global route (C3), in
+  the engines' logic depth and a high-fanout copy of `head_slot`. The top's
+  final stage keeps the incremental ECO and its EST-0027 fault.
+- Top clocking of the south strip. A trial that gave those registers a tap of
+  their own (T15) reached -155.9 ps setup and -2.9 ps hold at global route,
+  against U3's -398.8 and -201.7; it is not in the flow yet. The crossing still detours through a
   channel, the top's routes use almost no M7, and the port budgets' reference
   register is picked before any wire exists.
 - Top DRC: the grid's M2 to M7 via stacks need a cut pitch (V6.S.1-2-3).
-- Top `rtl` check: keep the sequencer's `part_reset` and `clocks_on` apart
-  from partition 7's copies and give each ring segment its own `settle`
-  counter, an RTL change with X1 as its reason (`runs/x1_top_rtl_check.rst`).
-  Then the top is laid out again and IR is computed on it.
+- Top `rtl` check: since 5fd8d05 the sequencer's `part_reset` and
+  `clocks_on` stay apart from partition 7's copies and each ring segment has
+  its own `settle` counter (X1, `runs/x1_top_rtl_check.rst`). The synthesized
+  top keeps the RTL's register names and passes bench, coverage and mutants
+  (27 of 30, control 17 of 20). The top has to be laid out again before the
+  check and IR can run on it.
 - The partition's sign-off has to run again on the guarded RTL (`levels`).
 - The partitions' registers lead the top's by 50 to 108 ps at SS, where the
   project's insertion check allows 46.9 ps (`make check-insertion` fails by
@@ -143,12 +151,15 @@ Open:
   variation over its clock insertion of about 1 ns. Flat timing (F2) misses
   hold by up to 47.2 ps at 1,682 input ports straight into the partitions,
   which neither level sees alone.
-- Weaknesses found by simulation and not yet fixed in the partition's ring
-  node: a core reset while a CTRL request is pending runs the command again
-  after the reset, and the first STATUS or BIST read after power-up can
-  return power-up values rather than the documented 0x00 (X1). The interface
-  document does not say what the host must do when VDD_MC is lost outside a
-  park.
+- A weakness of the partition's ring node, found by simulation and not yet
+  fixed: a core reset while a CTRL request is pending runs the command again
+  after the reset. The partition bench's `bist` run sends BIST_START during a
+  core reset and expects it to be taken in the drain, so a fix has to tell a
+  request taken before the reset from one that arrived during it. The first
+  STATUS or BIST read after power-up could return power-up values rather
+  than the documented 0x00 (X1); the RTL is fixed in 1772a49, and the bench
+  and coverage pass on it. The interface document does not say what the host
+  must do when VDD_MC is lost outside a park.
 - The partition is 2.6 times the planned cell count and 250 um wide rather than
   200 um, so the top is 2,100 um wide rather than 1,670 um. `SEARCH_WIDTH` is
   5, the nearest setting to the planned size, for more cycles per
