@@ -675,6 +675,37 @@ module menard_codec_tb;
     end
   endtask
 
+  // Called at a falling edge with the ring in reset. The reset ends with a
+  // read header on ring_in, so the packet enters in the first ring_clk cycle
+  // after it. The interface lets such a packet be lost, which gives a note.
+  task automatic ring_release_read(input logic [7:0] address, output bit returned, output logic [7:0] data);
+    logic [7:0] packet [3];
+    logic [7:0] back [3];
+    int received;
+    packet = '{8'h80, address, 8'h00};
+    back = '{8'h00, 8'h00, 8'h00};
+    received = 0;
+    ring_rst_n = 1'b1;
+    for (int step = 0; step < 8 + loop_offset; step++) begin
+      if (step > 0) begin
+        @(negedge ring_clk);
+      end
+      if (received < 3 && (received > 0 || ring_out[7] === 1'b1)) begin
+        back[received] = ring_out;
+        received++;
+      end
+      ring_in = (step < 3) ? packet[step] : 8'h00;
+    end
+    returned = received == 3;
+    data = back[2];
+    if (received == 0) begin
+      $display("note: the read of %02h sent in the first ring cycle after a ring reset was lost", address);
+    end else if (!returned || back[0] !== 8'hA0 || back[1] !== address) begin
+      fail($sformatf("ring: read of %02h in the first cycle after a ring reset came back as %p", address, back));
+      returned = 1'b0;
+    end
+  endtask
+
   // wait for a handshake to end
   task automatic wait_not_busy(input string what);
     logic [7:0] status;
@@ -718,12 +749,39 @@ module menard_codec_tb;
     rst_n = 1'b1;
   endtask
 
+  // The ring reset ends first, so that the mirror is read while the core is
+  // still in reset. STATUS.IDLE and STATUS.DRAINING may read either level
+  // then, because the mirror may already carry the clk side, whose IDLE and
+  // DRAINING the interface leaves open during a core reset. The mirror must
+  // never show the values that its registers powered up with.
   task automatic power_up();
+    bit returned;
+    logic [7:0] value;
+
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+
+    // first accesses, core in reset
+    ring_release_read(REG_BIST, returned, value);
+    if (returned && value !== 8'h00) begin
+      fail($sformatf("power-up: BIST reads %02h in the first ring cycle after the ring reset, expected 00", value));
+    end
+    ring_read(REG_STATUS, value);
+    if ($isunknown(value) || (value & 8'hF9) !== 8'h00) begin
+      fail($sformatf("power-up: STATUS reads %02h with the core in reset, expected 00 apart from IDLE and DRAINING", value));
+    end
+    ring_read(REG_BIST, value);
+    if (value !== 8'h00) begin
+      fail($sformatf("power-up: BIST reads %02h with the core in reset, expected 00", value));
+    end
     rst_n = 1'b1;
+
+    // mirror of the clk side once the drain has ended
+    wait_cycles(DRAIN_CYCLES);
+    repeat (8) @(negedge ring_clk);
+    ring_expect(REG_STATUS, 8'h02, "power-up: STATUS 8 ring_clk cycles after the drain");
+    ring_expect(REG_BIST, 8'h00, "power-up: BIST 8 ring_clk cycles after the drain");
     wait_cycles(2);
   endtask
 
@@ -1081,6 +1139,7 @@ module menard_codec_tb;
 
   // every staged register keeps its own value
   task automatic test_registers();
+    bit returned;
     logic [7:0] value;
     logic [7:0] expected [256];
     ring_expect(REG_ID, 8'hC0, "ID");
@@ -1133,6 +1192,26 @@ module menard_codec_tb;
       fail($sformatf("STATUS %02h after a ring reset, expected CONFIGURED", value));
     end
     wait_reads_done(4000, "reads across a ring reset");
+
+    // Traffic starts inside a long ring reset alone, so IDLE from before the
+    // reset is more than 8 ring_clk cycles old when the reset ends. A read in
+    // the first cycle after it must give the reset value or the clk side.
+    repeat (8) @(negedge ring_clk);
+    ring_expect(REG_STATUS, 8'h03, "STATUS configured with no traffic");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    for (int i = 0; i < 300 + loop_offset; i++) begin
+      plan_read(30'($urandom), '0, '0);
+    end
+    repeat (12) @(negedge ring_clk);
+    ring_release_read(REG_STATUS, returned, value);
+    if (returned && value !== 8'h00 && value !== 8'h01) begin
+      fail($sformatf("STATUS %02h in the first ring cycle after a ring reset in traffic, expected 00 or 01", value));
+    end
+    repeat (8) @(negedge ring_clk);
+    ring_expect(REG_STATUS, 8'h01, "STATUS in traffic 8 ring_clk cycles after a ring reset");
+    wait_reads_done(4000, "reads started inside a ring reset");
   endtask
 
   // Uncontended latencies, then fills and issues at full rate, then reads with
