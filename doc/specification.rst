@@ -592,7 +592,9 @@ event and write codeword against them.
 The partition bench, `menard_codec_tb` (``tb/menard_codec_tb.sv``), drives one
 partition at its own pins as the top does. It stages the swap and regions over
 the ring, returns read data in request order and fills and issues write slots
-on their own channels. Its runs are the ones that sign-off counts for the
+on their own channels. Every run begins with a ring reset that ends while the core
+is still in reset, and reads STATUS and BIST in the first ring cycle after it,
+where both must read their reset values (IDLE and DRAINING excepted). Its runs are the ones that sign-off counts for the
 partition:
 
 ==========  =========================================================================================
@@ -611,7 +613,7 @@ buffer      the line side stalled until every buffer slot and the output registe
             that exactly 65 reads are accepted, then the buffer drained
 registers   ID, unused addresses, CTRL values that are no command, a write behind a COMMIT, packets
             for other nodes, every staged register read back, and a ring reset in mid-traffic that
-            keeps the registers in force
+            keeps the registers in force, with STATUS read in the first ring cycle after it
 regions     overlapping regions of both modes, one with DEVICE but not ENABLE, then a COMMIT in
             mid-traffic beside a staged swap that must not take effect
 device      device mode with errors that the engines must give up on (linear complexity eight, or an

@@ -123,7 +123,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 # Power at full read streaming on the partition's subchannel, one symbol error
 # in each codeword. The workload run streams reads at full rate from about
-# 1,650 to 2,840 ns, after configuration over the ring, the latency reads and
+# 1,940 to 2,850 ns, after configuration over the ring, the latency reads and
 # the full-rate writes, and it fails when that stream does not cover this
 # window. Liberty counts an idle fakeram7_64x256 at 0.129 mW of leakage only,
 # so each SRAM is lifted by the shortfall to the specification's 2 mW.
