@@ -205,9 +205,11 @@ add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offse
 # M6 pairs at an eighth of the reserved bands' period, placed so that a pair
 # sits 0.464 um outside each band edge: with a 5.4 um pitch the rows under a
 # band were fed from straps 15.9 to 21.3 um apart, and run V1 measured 0.92%
-# static drop there (study C2). The M5 straps, 0.216 um wide at 2.7 um, carry
-# the current across each band. Their stacks down to M2 are held to two cuts,
-# since full cut arrays took a tenth of the M3 tracks in a global-route trial.
+# static drop there (study C2). The M5 straps, 0.216 um wide, carry the
+# current across each band. They stay at 5.4 um, because at 2.7 um their
+# stacks down to M2 were 1.7 times as many and detailed routing of R6 stalled
+# on the stacks' M3 pads (25,521 violations after three iterations, 7,482 of
+# them M3 spacing). The stacks are held to two cuts.
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_band_clearance 0.464
@@ -227,7 +229,7 @@ set pairs_between [expr {int(floor(($band_period - ($band_ends(0) - $band_starts
   - 2 * $m6_band_clearance - $m6_pair) / $m6_pitch_grid + 1e-6)) + 1}]
 puts [format "pdn: M6 pitch %.3f um, %d pairs between bands, %.3f um from each band edge" \
   $m6_pitch_grid $pairs_between $m6_band_clearance]
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_pitch_grid -offset $m6_offset_grid
 add_pdn_connect -grid core -layers {M1 M2}
