@@ -64,9 +64,11 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
   -offset [expr {$m9_offset + $m9_width / 2}] -nets $m9_nets
 
-# Via rules of the kit's deck: V6 cuts at least 0.078 apart, V8 at 0.114
+# Via rules of the kit's deck: V6 cuts at least 0.078 apart, V8 at 0.114.
+# The technology LEF allows V6 cuts 0.034 apart, and pdngen packs the stack
+# from the M2 rails to the M7 straps that tightly unless given the pitch.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
