@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
   }
 }
 set partitions [lsort -integer -index 0 $partitions]
+set row_bottom [[[$block findInst [lindex [lindex $partitions 0] 1]] getBBox] yMin]
 
 proc nearest_partition {inst} {
   global partitions
@@ -114,6 +115,10 @@ proc feed_group {inst} {
 # kept off the tree builder's list, which skips a net whose driver is on it.
 # A top clock gate (the error log's) stays off the tap: its registers sit a
 # gate and a tree further on, so it gets a branch of its own beside the tap.
+# A partition's registers in the south strip get a south tap at their centre,
+# driven by one wire across the partition row from the top feed, because a
+# leaf that took registers from both strips crossed the row itself with up
+# to 1,080 ps of slew (U3).
 set taps {}
 proc add_to_tap {clock group key value} {
   global taps
@@ -122,6 +127,16 @@ proc add_to_tap {clock group key value} {
     set values [dict get $taps $clock $group $key]
   }
   dict set taps $clock $group $key [lappend values $value]
+}
+proc centre {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 proc group_location {clock group} {
   global taps module_centres
@@ -153,8 +168,12 @@ foreach clock {clk ring_clk} {
       add_to_tap $clock $group gated [list $inst $registers]
       continue
     }
-    dict lappend loads $group [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    add_to_tap $clock $group registers $inst
+    set side ""
+    if {![dict exists $module_centres $group] && [lindex [$inst getLocation] 1] < $row_bottom} {
+      set side south_
+    }
+    dict lappend loads $side$group [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    add_to_tap $clock $group ${side}registers $inst
   }
   dict set groups $clock [lmap item $partitions {lindex $item 1}]
   foreach module [dict keys $module_centres] {
@@ -166,19 +185,25 @@ foreach clock {clk ring_clk} {
     if {![dict exists $module_centres $group] && ![dict exists $taps $clock $group gate]} {
       error "cts: $clock reaches no clock gate of $group"
     }
-    foreach key {registers gated} {
+    foreach key {registers south_registers gated} {
       if {![dict exists $taps $clock $group $key]} {
         dict set taps $clock $group $key {}
       }
     }
-    if {![dict exists $loads $group]} continue
-    set sample [lindex [dict get $loads $group] 0]
-    insert_buffer -buffer_cell $clock_tap_buffer -load_pins [dict get $loads $group] \
-      -buffer_name ${clock}_tap_$group -net_name ${clock}_tap_net_$group
-    set tap [[[[sta::sta_to_db_pin $sample] getNet] getFirstOutput] getInst]
-    $tap setLocation {*}[group_location $clock $group]
-    $tap setPlacementStatus PLACED
-    dict set taps $clock $group tap $tap
+    foreach side {"" south_} {
+      if {![dict exists $loads $side$group]} continue
+      set sample [lindex [dict get $loads $side$group] 0]
+      insert_buffer -buffer_cell $clock_tap_buffer -load_pins [dict get $loads $side$group] \
+        -buffer_name ${clock}_tap_$side$group -net_name ${clock}_tap_${side}net_$group
+      set tap [[[[sta::sta_to_db_pin $sample] getNet] getFirstOutput] getInst]
+      if {$side eq ""} {
+        $tap setLocation {*}[group_location $clock $group]
+      } else {
+        $tap setLocation {*}[centre [dict get $taps $clock $group south_registers]]
+      }
+      $tap setPlacementStatus PLACED
+      dict set taps $clock $group ${side}tap $tap
+    }
   }
 }
 
@@ -192,8 +217,10 @@ foreach clock {clk ring_clk} {
 foreach clock {clk ring_clk} {
   foreach group [dict get $groups $clock] {
     set loads {}
-    if {[dict exists $taps $clock $group tap]} {
-      lappend loads [get_pins [[dict get $taps $clock $group tap] getName]/A]
+    foreach key {tap south_tap} {
+      if {[dict exists $taps $clock $group $key]} {
+        lappend loads [get_pins [[dict get $taps $clock $group $key] getName]/A]
+      }
     }
     foreach gated [dict get $taps $clock $group gated] {
       lappend loads [get_pins [[lindex $gated 0] getName]/CLK]
@@ -220,7 +247,23 @@ foreach clock {clk ring_clk} {
     dict set taps $clock $group feed $feed
   }
 }
+
 detailed_placement
+
+# The tree builder stays off a top feed that drives a south tap. Given that
+# net, it put its branch buffers half way across the partition row, where
+# legalisation moved them into either strip, and at u_codec1 the north tap's
+# clock crossed the row twice (T14).
+set crossing_nets {}
+foreach clock {clk ring_clk} {
+  foreach group [dict get $groups $clock] {
+    if {[dict exists $taps $clock $group south_tap]} {
+      lappend crossing_nets [[[[dict get $taps $clock $group top_feed] findITerm Y] getNet] getName]
+    }
+  }
+}
+puts "cts: [llength $crossing_nets] top feeds cross the partition row: $crossing_nets"
+set_cts_config -skip_nets $crossing_nets
 
 # The tree builder takes the clock gates for macros and lines them up with
 # the registers by chains of delay buffers, over a microsecond here. The
@@ -268,12 +311,12 @@ proc group_arrival {registers side} {
   }
   return [arrival_figures $values]
 }
-proc tap_arrival {clock partition {side max}} {
+proc tap_arrival {clock partition {side max} {strip ""}} {
   global taps
-  if {![dict exists $taps $clock $partition tap]} {
+  if {![dict exists $taps $clock $partition ${strip}tap]} {
     return [register_arrival $clock $side]
   }
-  return [group_arrival [dict get $taps $clock $partition registers] $side]
+  return [group_arrival [dict get $taps $clock $partition ${strip}registers] $side]
 }
 proc pin_arrival {clock partition {side max}} {
   return [get_property [get_pins $partition/$clock] arrival_${side}_rise]
@@ -285,7 +328,8 @@ proc partition_arrival {clock partition side} {
 }
 proc top_registers {clock partition} {
   global taps
-  set registers [dict get $taps $clock $partition registers]
+  set registers [concat [dict get $taps $clock $partition registers] \
+    [dict get $taps $clock $partition south_registers]]
   foreach group [dict get $taps $clock $partition gated] {
     lappend registers {*}[lindex $group 1]
   }
@@ -302,9 +346,11 @@ proc partition_lag {clock partition side} {
 proc branches {clock partition} {
   global taps
   set found {}
-  if {[dict exists $taps $clock $partition tap]} {
-    lappend found [list tap [dict get $taps $clock $partition tap] A \
-      [dict get $taps $clock $partition registers]]
+  foreach {name key registers} {tap tap registers tap_south south_tap south_registers} {
+    if {[dict exists $taps $clock $partition $key]} {
+      lappend found [list $name [dict get $taps $clock $partition $key] A \
+        [dict get $taps $clock $partition $registers]]
+    }
   }
   foreach group [dict get $taps $clock $partition gated] {
     lassign $group gate registers
@@ -566,6 +612,15 @@ foreach clock {clk ring_clk} {
     puts $report [format "  %-8s %-9s %7.1f %7.1f  %5d %7.1f %7.1f %7.1f" $clock $partition \
       [pin_arrival $clock $partition min] [partition_arrival $clock $partition min] \
       {*}[tap_arrival $clock $partition min]]
+  }
+}
+puts $report "\nsouth taps (ps): the tap's registers (count, least, mean, largest), late at SS, early at FF"
+foreach clock {clk ring_clk} {
+  foreach item $partitions {
+    set partition [lindex $item 1]
+    if {![dict exists $taps $clock $partition south_tap]} continue
+    puts $report [format "  %-8s %-9s %5d %7.1f %7.1f %7.1f  %5d %7.1f %7.1f %7.1f" $clock $partition \
+      {*}[tap_arrival $clock $partition max south_] {*}[tap_arrival $clock $partition min south_]]
   }
 }
 
