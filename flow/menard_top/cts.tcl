@@ -248,21 +248,59 @@ foreach clock {clk ring_clk} {
   }
 }
 
-detailed_placement
-
-# The tree builder stays off a top feed that drives a south tap. Given that
-# net, it put its branch buffers half way across the partition row, where
-# legalisation moved them into either strip, and at u_codec1 the north tap's
-# clock crossed the row twice (T14).
-set crossing_nets {}
+# The wire to a south tap crosses the partition row in the channel nearest
+# the top feed, between a buffer at each end of the channel. The global
+# router leaves M7 over the partitions closed wherever the partition has
+# M6 shapes, so it takes that wire through a channel anyway (333 um at
+# u_codec2 in T15, where the tree stage had estimated the straight 160 um).
+# With the buffers there the estimate and the route follow one path.
+set row_top [[[$block findInst [lindex [lindex $partitions 0] 1]] getBBox] yMax]
+set channels {}
+set previous [[$block getCoreArea] xMin]
+foreach item $partitions {
+  set box [[$block findInst [lindex $item 1]] getBBox]
+  lappend channels [expr {($previous + [$box xMin]) / 2}]
+  set previous [$box xMax]
+}
+lappend channels [expr {($previous + [[$block getCoreArea] xMax]) / 2}]
+set halo [expr {round(2 * $partition_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 foreach clock {clk ring_clk} {
   foreach group [dict get $groups $clock] {
-    if {[dict exists $taps $clock $group south_tap]} {
-      lappend crossing_nets [[[[dict get $taps $clock $group top_feed] findITerm Y] getNet] getName]
+    if {![dict exists $taps $clock $group south_tap]} continue
+    set feed_x [lindex [[dict get $taps $clock $group top_feed] getLocation] 0]
+    set channel [lindex $channels 0]
+    foreach x $channels {
+      if {abs($x - $feed_x) < abs($channel - $feed_x)} {
+        set channel $x
+      }
+    }
+    set tap_pin [get_pins [[dict get $taps $clock $group south_tap] getName]/A]
+    foreach {end y} [list north [expr {$row_top + $halo}] south [expr {$row_bottom - $halo}]] {
+      insert_buffer -buffer_cell $clock_tap_buffer -load_pins $tap_pin \
+        -buffer_name ${clock}_cross_${end}_$group -net_name ${clock}_cross_${end}_net_$group
+      set buffer [[[[sta::sta_to_db_pin $tap_pin] getNet] getFirstOutput] getInst]
+      $buffer setLocation $channel $y
+      $buffer setPlacementStatus PLACED
+      dict set taps $clock $group cross_$end $buffer
     }
   }
 }
-puts "cts: [llength $crossing_nets] top feeds cross the partition row: $crossing_nets"
+detailed_placement
+
+# The tree builder stays off the nets from a top feed to its south tap.
+# Given the top feed's net, it put its branch buffers half way across the
+# partition row, where legalisation moved them into either strip, and at
+# u_codec1 the north tap's clock crossed the row twice (T14).
+set crossing_nets {}
+foreach clock {clk ring_clk} {
+  foreach group [dict get $groups $clock] {
+    if {![dict exists $taps $clock $group south_tap]} continue
+    foreach key {top_feed cross_north cross_south} {
+      lappend crossing_nets [[[[dict get $taps $clock $group $key] findITerm Y] getNet] getName]
+    }
+  }
+}
+puts "cts: [llength $crossing_nets] nets to the south taps: $crossing_nets"
 set_cts_config -skip_nets $crossing_nets
 
 # The tree builder takes the clock gates for macros and lines them up with
@@ -346,7 +384,7 @@ proc partition_lag {clock partition side} {
 proc branches {clock partition} {
   global taps
   set found {}
-  foreach {name key registers} {tap tap registers tap_south south_tap south_registers} {
+  foreach {name key registers} {tap tap registers tap_south cross_north south_registers} {
     if {[dict exists $taps $clock $partition $key]} {
       lappend found [list $name [dict get $taps $clock $partition $key] A \
         [dict get $taps $clock $partition $registers]]
