@@ -19,6 +19,17 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Port budgets count from the register whose clock comes nearest the mean.
+# The routing and final stages read this file straight after their database,
+# before any wire has parasitics, and a register picked then can lie far off
+# the mean once its wires count (a south-strip register, 194 ps late at
+# global route in T14). A flow session with the tree built and nothing
+# estimated yet therefore estimates the wires from placement first.
+if {[info exists ::clock_tree_built] && $::clock_tree_built && [info commands kit_wire_rc] ne ""
+    && [info exists ::clock_wire_layer] && ![est::have_estimated_parasitics]} {
+  kit_wire_rc
+  estimate_parasitics -placement
+}
 set core [at_mean_arrival clk]
 
 # clk: DFI toward the PHY
