@@ -76,6 +76,12 @@ E4     menard_top    ed56d7b    final, supplies    -         -            -     
 V4     menard_top    5641a87    sign-off, partial  -         -            -         -           -         -            `v3_top_signoff.rst`
 F2     both          ed56d7b    flat, sign-off     -300.8    -171,466.4   -47.2     -           -         -            `v3_top_signoff.rst`
 O3     both          ed56d7b    own checks, final  -         -            -         -           -         -            `v3_top_signoff.rst`
+P13    menard_top    2d636dd    placement          -0.5      -1.7         not run   not routed  not run   3,150        `t16_top_south_tap.rst`
+T16a   menard_top    (tree)     clock tree         -41.1     -1,981.8     -40.7     -           not run   -            `t16_top_south_tap.rst`
+T16a   menard_top    (tree)     global route       -163.0    -31,124.6    -36.0     0           not run   -            `t16_top_south_tap.rst`
+T16b   menard_top    f39204d    clock tree         -40.2     -1,967.6     +7.8      -           not run   -            `t16_top_south_tap.rst`
+T16b   menard_top    f39204d    global route       -378.0    -21,040.8    -12.7     0           not run   -            `t16_top_south_tap.rst`
+T16c   menard_top    (tree)     global route       -376.8    -17,748.1    -102.9    0           not run   -            `t16_top_south_tap.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
