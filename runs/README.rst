@@ -82,6 +82,12 @@ T16a   menard_top    (tree)     global route       -163.0    -31,124.6    -36.0 
 T16b   menard_top    f39204d    clock tree         -40.2     -1,967.6     +7.8      -           not run   -            `t16_top_south_tap.rst`
 T16b   menard_top    f39204d    global route       -378.0    -21,040.8    -12.7     0           not run   -            `t16_top_south_tap.rst`
 T16c   menard_top    (tree)     global route       -376.8    -17,748.1    -102.9    0           not run   -            `t16_top_south_tap.rst`
+P14    menard_codec  1772a49    placement          -90.5     -31,082.8    not run   not routed  not run   11,930       `r7_codec_rebuild.rst`
+K7     menard_codec  1772a49    clock tree         -78.0     -5,051.3     +8.1      -           not run   -            `r7_codec_rebuild.rst`
+R6     menard_codec  1772a49    detailed, stopped  -95.7     -            -13.5     0           13,830    -            `r7_codec_rebuild.rst`
+P15    menard_codec  816eaa8    placement          -83.1     -14,008.2    not run   not routed  not run   11,919       `r7_codec_rebuild.rst`
+K8     menard_codec  816eaa8    clock tree         -68.0     -6,456.6     +8.8      -           not run   -            `r7_codec_rebuild.rst`
+R7     menard_codec  816eaa8    detailed route     -72.5     -9,455.0     -18.1     0           27        12,344       `r7_codec_rebuild.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -35,14 +35,14 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition mutants | at least 85% caught | 27 of 30 (90%), control 20 of 20 | M3 (8e68705) |
 | top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M4 (9700f07) |
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
-| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,221 synthesized, 79,341 routed | P9 (b54a06e), R5 (21cc510) |
+| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,259 synthesized, 85,257 routed | P15, R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,754 synthesized, 29,252 placed | T8 (7fab8d6) |
-| partition setup at SS, 0.938 ns | 0 ps | -105.7 ps (253 endpoints) after the final stage's ECO, extracted; -117.5 ps routed before it; -2.0 ps after the clock tree | E1 (5b0f7c8), R5 (21cc510), K6 (b54a06e) |
-| partition hold at FF | 0 ps | +2.6 ps after the final stage, extracted; +9.0 ps after the clock tree | E1, K6 |
+| partition setup at SS, 0.938 ns | 0 ps | -72.5 ps (316 endpoints) routed, extracted, before the final stage; -68.0 ps after the clock tree, on wire values fitted to extraction. Earlier flow: -105.7 ps after E1's ECO | R7, K8 (816eaa8), E1 (5b0f7c8) |
+| partition hold at FF | 0 ps | -18.1 ps (22 endpoints, ring inputs) routed, before the final stage's hold repair; +8.8 ps after the clock tree. Earlier flow: +2.6 ps after E1 | R7, K8, E1 |
 | top setup at SS, hold at FF | 0 ps | -300.8 ps setup (211 endpoints), -175.6 ps at outputs, -33.0 ps hold (3 endpoints) in sign-off, all on south-strip registers; +0.6 ps after placement | V3 (ed56d7b), P12 (7bd782b) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; one detailed-routing marker after fifteen iterations, none after the final stage's full route | R5, E1 |
-| partition utilization | 46% | 46.4% after placement, core fixed at 245.808 x 153.360 um | P9 |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 27 detailed-routing markers after fifteen iterations. Earlier flow: none after E1's full route | R7, E1 |
+| partition utilization | 46% | 48.4% after placement (the floorplan check allows 3 points), core fixed at 245.808 x 153.360 um | P15 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 4.96% partition final, 4.19% top final (`make check-slvt` script) | E1, E4 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E4 (ed56d7b) |
@@ -51,27 +51,32 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 ## Status
 
 The design is not signed off. The top's figures come from commit ed56d7b
-and runs P12 to V4 (`runs/p10_top_rerun.rst`, `runs/v3_top_signoff.rst`), the
-partition's from commits 5b0f7c8 and 13e78e9 (E1, V1). RTL freeze is declared
-at commit b54a06e. Three changes have been made since, each with a report as
-its reason: the partition's assertions wait for the first reset (5d1f3a5, run
-V2, both netlists unchanged byte for byte), the partition's status mirror
-skips its first copy after a ring reset (1772a49, X1), and the top keeps the
-sequencer's registers apart from partition 7's copies and each ring segment's
-settle counter under its own name (5fd8d05, X1). The layout and sign-off
-figures below predate the last two and the flow changes of 1772a49.
+and runs P12 to V4 (`runs/p10_top_rerun.rst`, `runs/v3_top_signoff.rst`).
+The partition's sign-off figures come from commits 5b0f7c8 and 13e78e9 (E1,
+V1), and its layout figures from the rebuild at 816eaa8 (P15, K8 and R7,
+`runs/r7_codec_rebuild.rst`), whose final stage and sign-off have not run
+yet. RTL freeze is declared at commit b54a06e. Three changes have been made
+since, each with a report as its reason: the partition's assertions wait for
+the first reset (5d1f3a5, run V2, both netlists unchanged byte for byte), the
+partition's status mirror skips its first copy after a ring reset (1772a49,
+X1), and the top keeps the sequencer's registers apart from partition 7's
+copies and each ring segment's settle counter under its own name (5fd8d05,
+X1). The top has not been laid out with the last change, nor with the south
+taps and grid cut pitch of `runs/t16_top_south_tap.rst`.
 
-Both levels have a routed database, a GDS and a whole `signoff run`. The
+Both levels have had a routed database, a GDS and a whole `signoff run`. The
 partition's (V1) is SIGNOFF FAIL on setup slack (-105.7 ps), slew and
-capacitance, and static IR drop. The top's (V3, on E3) is SIGNOFF FAIL with
-21 checks passed, LVS, the gate-level runs and crossings among them. Its
-timing misses (setup -300.8 ps, hold -33.0 ps, port skew and clock slew) all
-sit on registers in the south strip, whose clock crosses the partition row
-from the north taps. The grid check failed on 814 clock tree cells without a
-supply, which the final stage connects since ed56d7b (E4, the database now in
-`build/`). On E4, grid, LVS and equivalence pass (V4, a partial run), and the
-project's scan shift through all nine chains, clamp, floorplan and SLVT
-checks pass. DRC found 136,607 V6 spacing markers in the top grid's via stacks.
+capacitance, and static IR drop. The rebuild R7, with wire values fitted to
+extraction and a denser grid, routes to -72.5 ps setup and 16 slew pins on
+its extraction, with 27 router markers left. The top's (V3, on E3) is SIGNOFF
+FAIL with 21 checks passed, LVS, the gate-level runs and crossings among
+them. Its timing misses (setup -300.8 ps, hold -33.0 ps, port skew and clock
+slew) all sit on registers in the south strip, whose clock crosses the
+partition row from the north taps. The grid check failed on 814 clock tree
+cells without a supply, which the final stage connects since ed56d7b (E4).
+On E4, grid, LVS and equivalence pass (V4, a partial run), and the project's
+scan shift through all nine chains, clamp, floorplan and SLVT checks pass.
+DRC found 136,607 V6 spacing markers in the top grid's via stacks.
 Every miss is in `signoff/pending` with its figure.
 
 Closed:
@@ -106,6 +111,7 @@ Closed:
   one detailed-routing marker, and the final stage E1 with an ECO round,
   a full detailed route to no marker, fill and extraction
   (`runs/r5_codec_route.rst`). The core is fixed at 245.808 x 153.360 um.
+  The rebuild at 816eaa8 has run through routing (R7).
 - The project's own checks, each seen to fail on its bad inputs in
   `make check-selftest` (O1, `runs/o1_own_checks.rst`): the partition and top
   floorplan checks (utilization, channels, the reserved M6 share, scan enable
@@ -118,24 +124,33 @@ Closed:
 Open:
 
 - Partition IR drop: 0.92% on VDD and 0.96% on VSS against the 0.4% share
-  (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`).
-  Since 1772a49 the flow builds a denser M5 and M6 grid whose estimated drop
-  is 0.23% and 0.28% (C2, `runs/c1_codec_closure_study.rst`), not yet signed
-  off.
-- Partition setup and slew. The final stage's ECO repaired without parasitics
-  for the nets that it made (EST-0027), and its reroute left 797 nets at 2 to
-  10 times their length, which carry nearly all of the 1,216 slew pins (C2).
-  Since 1772a49 the estimates use wire values calibrated to extraction and
-  the final stage repairs on a global route of every net and routes the whole
-  block again. A trial of that flow missed by 71.6 ps at global route (C3), in
-  the engines' logic depth and a high-fanout copy of `head_slot`. The top's
-  final stage keeps the incremental ECO and its EST-0027 fault.
-- Top clocking of the south strip. A trial that gave those registers a tap of
-  their own (T15) reached -155.9 ps setup and -2.9 ps hold at global route,
-  against U3's -398.8 and -201.7; it is not in the flow yet. The crossing still detours through a
-  channel, the top's routes use almost no M7, and the port budgets' reference
-  register is picked before any wire exists.
-- Top DRC: the grid's M2 to M7 via stacks need a cut pitch (V6.S.1-2-3).
+  in V1 (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`).
+  Since 816eaa8 the M6 straps sit at an eighth of the reserved bands' period
+  beside every band and the M5 straps are 0.216 um wide, which C2 estimated
+  at 0.42% and 0.45% on V1's power (`runs/c1_codec_closure_study.rst`). M5
+  straps at 2.7 um (estimated 0.23% and 0.28%) doubled the M2 to M5 stacks,
+  and detailed routing R6 stalled on their M3 pads (`runs/r7_codec_rebuild.rst`).
+- Partition setup: -72.5 ps at 316 endpoints on R7's extraction, all but a
+  few in the locator engines' BM step. Each step decodes the phase from the
+  step counter and takes two GF(2^8) multiplications in series; registering
+  the phase decodes, or two cycles per BM step, is the next RTL change to
+  try. R7 also has 16 slew pins, 22 hold misses at ring inputs and 27 router
+  markers, which its final stage (an ECO on a global route of every net and a
+  full reroute, since 1772a49) is meant to clear. The top's final stage keeps
+  the incremental ECO and its EST-0027 fault.
+- Top clocking of the south strip. Since 3b9f225 those registers have a tap
+  of their own, and since cdea733 the feed to it runs between buffers at the
+  ends of the nearest channel (T16, `runs/t16_top_south_tap.rst`). On early
+  partition views at global route that gives -378.0 ps setup and -12.7 ps
+  hold, where the taps alone gave -163.0 and -36.0 and U3 -398.8 and -201.7.
+  The tree stage balances the south branch on the mean of SS and FF, which
+  leaves it 76 to 119 ps early at SS. FastRoute keeps M7 closed over a
+  partition wherever its abstract has M6, so no route crosses the row north
+  to south; `global_route -use_cugr` does cross on M7 (T16c) but is not in the
+  flow. Not yet routed in detail.
+- Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
+  pitch, and every V6 cut of the floorplan is at least 0.046 um from its
+  neighbour against the rule's 0.045 um. Not yet confirmed by sign-off's DRC.
 - Top `rtl` check: since 5fd8d05 the sequencer's `part_reset` and
   `clocks_on` stay apart from partition 7's copies and each ring segment has
   its own `settle` counter (X1, `runs/x1_top_rtl_check.rst`). The synthesized
