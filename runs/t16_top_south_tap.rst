@@ -181,6 +181,32 @@ u_codec4 and u_codec6). After the repair and its incremental route, which
 is FastRoute's, six crossings were back in the channels and setup read
 -376.8 ps. Which nets the incremental step rerouted was not found out.
 
+T17: the merged flow on routed partition views
+-----------------------------------------------
+
+T17 ran the top at commit 0632425, with the kept sequencer registers of
+5fd8d05, on views written from R7's routed partition (``5_route.odb`` and its
+SPEF, ``runs/r7_codec_rebuild.rst``): synthesis, floorplan, placement and the
+tree stage by ``make`` in a build of its own, then the routing stage's
+commands up to the end of global routing. Placement places the 24 partition
+control registers as before and meets setup but for two endpoints::
+
+  worst setup slack (ps)  -0.5      (placement)
+  worst setup slack (ps)  -40.7     (clock tree, 43 endpoints, hold +8.1, 2,961 hold buffers)
+  grtry: setup -359.7 ps (total -16092.0, 433 endpoints), hold -1.2 ps (total -3.4, 3 endpoints), slew 17
+
+The tree stage puts the south taps' registers at 967 to 999 ps late at SS,
+against 1,002 to 1,045 ps for the north taps' means, and 579 to 608 ps early
+at FF against 547 to 574 ps, so the south branch is again balanced on the
+mean of the two corners. The partitions' pins plus insertion sit at 906 to
+936 ps at SS, 66 to 110 ps ahead of their taps' registers.
+
+At global route the worst setup paths are data, not clock: the clamp state
+of partitions 1 and 6 crossing to ``open_south_q`` in the south strip arrives
+at 2,083 ps, more than 1 ns after its launch, because the data takes the
+same channel detour as the clock did. Hold is nearly met (-1.2 ps at three
+error-log registers).
+
 Not run
 -------
 
