@@ -147,7 +147,10 @@ Open:
   leaves it 76 to 119 ps early at SS. FastRoute keeps M7 closed over a
   partition wherever its abstract has M6, so no route crosses the row north
   to south; `global_route -use_cugr` does cross on M7 (T16c) but is not in the
-  flow. Not yet routed in detail.
+  flow. On R7's routed views the whole merged flow reaches -359.7 ps setup
+  and -1.2 ps hold at global route (T17), where the worst paths are the clamp
+  state's data crossing to the south strip through the same channel detour.
+  Not yet routed in detail.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
   pitch, and every V6 cut of the floorplan is at least 0.046 um from its
   neighbour against the rule's 0.045 um. Not yet confirmed by sign-off's DRC.
