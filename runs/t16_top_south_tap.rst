@@ -207,6 +207,21 @@ at 2,083 ps, more than 1 ns after its launch, because the data takes the
 same channel detour as the clock did. Hold is nearly met (-1.2 ps at three
 error-log registers).
 
+The same tree routed globally with ``global_route -use_cugr`` in place of
+FastRoute reads far better before any repair, because the crossings can take
+M7 over the partitions::
+
+  worst slack max -627.85          (FastRoute, first estimate)
+  cugr: first estimate setup -82.9 hold -2.6 endpoints 260
+
+Slew repair found only 6 violations on the CUGR estimate. A second CUGR
+route after the repair, in place of FastRoute's incremental one, ended with
+267 wire overflow and stopped with ``[ERROR GRT-0076] Net
+clk_delay_feed_u_codec5_258_net16809 does not have route guides``, so
+no figure after repair exists. The routing stage on CUGR throughout is the
+next trial for the top, since the crossings' detours cost about 545 ps at
+the first estimate.
+
 Not run
 -------
 
