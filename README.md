@@ -150,7 +150,9 @@ Open:
   flow. On R7's routed views the whole merged flow reaches -359.7 ps setup
   and -1.2 ps hold at global route (T17), where the worst paths are the clamp
   state's data crossing to the south strip through the same channel detour.
-  Not yet routed in detail.
+  On the same tree the first estimate reads -82.9 ps with CUGR against
+  -627.9 ps with FastRoute, so the routing stage on CUGR throughout is the
+  next trial. Not yet routed in detail.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
   pitch, and every V6 cut of the floorplan is at least 0.046 um from its
   neighbour against the rule's 0.045 um. Not yet confirmed by sign-off's DRC.
