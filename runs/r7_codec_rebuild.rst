@@ -105,3 +105,33 @@ The hold misses are ring inputs into ``u_ring_node.access_data`` and the new
 ``mirror_primed`` register at FF, which the final stage's hold repair is
 there for. The worst setup paths are the engines' BM step, as after the
 clock tree.
+
+Final stage E5
+--------------
+
+E5 ran the final stage of 1772a49 on R7: every signal wire removed, a global
+route of every net, repair on its calibrated estimate, a second global route
+from scratch and a full detailed route. EST-0027 did not appear. The log
+reads::
+
+  final: ECO on global-route parasitics, setup -79.9 ps (288 endpoints), hold -15.0 ps, 6 slew violations
+  final: ECO moved or changed 1738 cells, 3312 nets rerouted
+  final: after the ECO and a second global route, setup -85.3 ps (205 endpoints), hold 6.5 ps, 1 slew violations
+
+==============================  ===============  ===============  ===============
+final, extracted                E1               R7 (routed)      E5
+==============================  ===============  ===============  ===============
+setup WNS / TNS (ps)            -105.7 / -11,611 -72.5 / -9,455   -74.8 / -5,359
+setup endpoints                 253              316              190
+hold WNS (ps), endpoints        +2.6, 0          -18.1, 22        +7.2, 0
+slew and capacitance pins       1,237, 39        16, 0            11, 0
+router markers                  0                27               29
+==============================  ===============  ===============  ===============
+
+The full detailed route took about 95 minutes and left 29 markers (13 metal
+spacing, 9 end-of-line keep-outs, 5 shorts, 2 end-of-line spacing), so the
+denser grid costs the router what E1's route did not have. Hold is met, the
+slew violations of E1 are gone, and setup is down to the engines' BM step
+(-74.8 ps from ``u_engine0.chunk[0]_reg`` to ``locator[4]_reg``). The
+partition picture in ``runs/menard_codec_final.png`` is drawn from E5's
+database.

@@ -12,7 +12,7 @@ register ring.
 
 ![menard_codec routed, coloured by unit](runs/menard_codec_final.png)
 
-The routed partition (run E1, commit 5b0f7c8): read front in orange near the
+The routed partition (run E5, commit 816eaa8): read front in orange near the
 DFI read pins, read back end in blue under the line-side read pins, engines
 in red and pink, write path in green, ring node in yellow, SRAMs in dark grey
 with their 8.64 um halo, and the reserved M6 bands as blue stripes. Cells
@@ -37,11 +37,11 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,259 synthesized, 85,257 routed | P15, R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,754 synthesized, 29,252 placed | T8 (7fab8d6) |
-| partition setup at SS, 0.938 ns | 0 ps | -72.5 ps (316 endpoints) routed, extracted, before the final stage; -68.0 ps after the clock tree, on wire values fitted to extraction. Earlier flow: -105.7 ps after E1's ECO | R7, K8 (816eaa8), E1 (5b0f7c8) |
-| partition hold at FF | 0 ps | -18.1 ps (22 endpoints, ring inputs) routed, before the final stage's hold repair; +8.8 ps after the clock tree. Earlier flow: +2.6 ps after E1 | R7, K8, E1 |
+| partition setup at SS, 0.938 ns | 0 ps | -74.8 ps (190 endpoints) after the final stage, extracted; -72.5 ps routed before it; -68.0 ps after the clock tree, on wire values fitted to extraction. Earlier flow: -105.7 ps after E1's ECO | E5, R7, K8 (816eaa8), E1 (5b0f7c8) |
+| partition hold at FF | 0 ps | +7.2 ps after the final stage, extracted; -18.1 ps (22 endpoints, ring inputs) routed before it; +8.8 ps after the clock tree | E5, R7, K8 |
 | top setup at SS, hold at FF | 0 ps | -300.8 ps setup (211 endpoints), -175.6 ps at outputs, -33.0 ps hold (3 endpoints) in sign-off, all on south-strip registers; +0.6 ps after placement | V3 (ed56d7b), P12 (7bd782b) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 27 detailed-routing markers after fifteen iterations. Earlier flow: none after E1's full route | R7, E1 |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 27 detailed-routing markers after fifteen iterations of R7 and 29 after E5's full route. Earlier flow: none after E1's full route | R7, E5, E1 |
 | partition utilization | 46% | 48.4% after placement (the floorplan check allows 3 points), core fixed at 245.808 x 153.360 um | P15 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 4.96% partition final, 4.19% top final (`make check-slvt` script) | E1, E4 |
@@ -53,9 +53,9 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 The design is not signed off. The top's figures come from commit ed56d7b
 and runs P12 to V4 (`runs/p10_top_rerun.rst`, `runs/v3_top_signoff.rst`).
 The partition's sign-off figures come from commits 5b0f7c8 and 13e78e9 (E1,
-V1), and its layout figures from the rebuild at 816eaa8 (P15, K8 and R7,
-`runs/r7_codec_rebuild.rst`), whose final stage and sign-off have not run
-yet. RTL freeze is declared at commit b54a06e. Three changes have been made
+V1), and its layout figures from the rebuild at 816eaa8 (P15, K8, R7 and
+the final stage E5, `runs/r7_codec_rebuild.rst`), whose sign-off has not
+run yet. RTL freeze is declared at commit b54a06e. Three changes have been made
 since, each with a report as its reason: the partition's assertions wait for
 the first reset (5d1f3a5, run V2, both netlists unchanged byte for byte), the
 partition's status mirror skips its first copy after a ring reset (1772a49,
@@ -67,8 +67,8 @@ taps and grid cut pitch of `runs/t16_top_south_tap.rst`.
 Both levels have had a routed database, a GDS and a whole `signoff run`. The
 partition's (V1) is SIGNOFF FAIL on setup slack (-105.7 ps), slew and
 capacitance, and static IR drop. The rebuild R7, with wire values fitted to
-extraction and a denser grid, routes to -72.5 ps setup and 16 slew pins on
-its extraction, with 27 router markers left. The top's (V3, on E3) is SIGNOFF
+extraction and a denser grid, reaches -74.8 ps setup at 190 endpoints, hold
+met and 11 slew pins after its final stage E5, with 29 router markers left. The top's (V3, on E3) is SIGNOFF
 FAIL with 21 checks passed, LVS, the gate-level runs and crossings among
 them. Its timing misses (setup -300.8 ps, hold -33.0 ps, port skew and clock
 slew) all sit on registers in the south strip, whose clock crosses the
@@ -111,7 +111,7 @@ Closed:
   one detailed-routing marker, and the final stage E1 with an ECO round,
   a full detailed route to no marker, fill and extraction
   (`runs/r5_codec_route.rst`). The core is fixed at 245.808 x 153.360 um.
-  The rebuild at 816eaa8 has run through routing (R7).
+  The rebuild at 816eaa8 has run through the final stage (E5) and GDS.
 - The project's own checks, each seen to fail on its bad inputs in
   `make check-selftest` (O1, `runs/o1_own_checks.rst`): the partition and top
   floorplan checks (utilization, channels, the reserved M6 share, scan enable
@@ -134,9 +134,9 @@ Open:
   few in the locator engines' BM step. Each step decodes the phase from the
   step counter and takes two GF(2^8) multiplications in series; registering
   the phase decodes, or two cycles per BM step, is the next RTL change to
-  try. R7 also has 16 slew pins, 22 hold misses at ring inputs and 27 router
-  markers, which its final stage (an ECO on a global route of every net and a
-  full reroute, since 1772a49) is meant to clear. The top's final stage keeps
+  try. The final stage E5 (an ECO on a global route of every net and a full
+  reroute, since 1772a49) met hold and left 11 slew pins, but its route left
+  29 markers on the denser grid. The top's final stage keeps
   the incremental ECO and its EST-0027 fault.
 - Top clocking of the south strip. Since 3b9f225 those registers have a tap
   of their own, and since cdea733 the feed to it runs between buffers at the
