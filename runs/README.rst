@@ -89,6 +89,7 @@ P15    menard_codec  816eaa8    placement          -83.1     -14,008.2    not ru
 K8     menard_codec  816eaa8    clock tree         -68.0     -6,456.6     +8.8      -           not run   -            `r7_codec_rebuild.rst`
 R7     menard_codec  816eaa8    detailed route     -72.5     -9,455.0     -18.1     0           27        12,344       `r7_codec_rebuild.rst`
 E5     menard_codec  816eaa8    final, ECO         -74.8     -5,359.1     +7.2      0           29        -            `r7_codec_rebuild.rst`
+V5     menard_codec  816eaa8    sign-off, whole    -74.8     -5,359       +5.2      0           pass      12,385       `v5_codec_signoff.rst`
 T17    menard_top    0632425    placement          -0.5      -0.5         not run   not routed  not run   -            `t16_top_south_tap.rst`
 T17    menard_top    0632425    clock tree         -40.7     -907.2       +8.1      -           not run   -            `t16_top_south_tap.rst`
 T17    menard_top    0632425    global route       -359.7    -16,092.0    -1.2      0           not run   -            `t16_top_south_tap.rst`

@@ -1,0 +1,39 @@
+V5: the partition's sign-off on E5
+==================================
+
+V5 is ``make signoff-codec`` (``signoff run signoff/menard_codec.toml -j 8``,
+without ``--record``) on E5's database and GDS at commit 816eaa8
+(``runs/r7_codec_rebuild.rst``). It took 23 minutes::
+
+  SIGNOFF FAIL menard_codec (not signed off): 23 passed; failed: routing, lvs, record;
+  open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================  ===========================  ===========================
+check                  V1 (E1, 13e78e9)             V5 (E5, 816eaa8)
+=====================  ===========================  ===========================
+setup at SS            -105.7 ps, 253 endpoints     -74.8 ps, 190 endpoints
+hold                   +2.6 ps                      +5.2 ps
+slew over 320 ps       1,216 pins                   11 pins (worst 352.8 ps)
+capacitance            37 pins                      0
+static IR, VDD / VSS   0.92% / 0.96%                0.444% / 0.449%
+routing                pass                         fail, router markers
+LVS (trace)            pass                         fail, 2 shorts
+DRC                    pass                         pass
+=====================  ===========================  ===========================
+
+The IR drop lands where study C2 estimated this grid (0.42% and 0.45%), now
+worst at ``clkbuf_6_8__f_clk`` (97.5, 18.6) um rather than under a band.
+The 29 markers of E5's full detailed route fail the routing check, and two of
+its shorts are the connectivity trace's two shorts, both at the read buffer's
+data beside the first read SRAM (``rdata_read1[177]`` and ``[194]`` to
+``[196]``, near x = 44 to 57 um, y = 66 to 68 um). DRC passes, since the
+deck does not see those shapes as its own rule errors. The record check fails
+because this run did not update ``runs/signoff.csv``, whose figures are
+still V1's (cell area 12,385 against 11,656 um2, setup and wire length).
+``levels`` is not applicable now that the RTL and the report agree.
+
+The other checks pass: bench (14 of 14), coverage, mutants, gate-level
+simulation (20 of 20), equivalence, rtl, structure, crossings, grid, power
+(58.1 mW), corners, parasitics, clocks, constraints and DRC. The own checks
+(floorplan, scan shift, SLVT) were not run on E5, and the IR maps were not
+drawn from this run.

@@ -46,16 +46,16 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 4.96% partition final, 4.19% top final (`make check-slvt` script) | E1, E4 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E4 (ed56d7b) |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.92% VDD and 0.96% VSS against 0.4%; DRC, connectivity trace, equivalence and gate-level simulation pass. Top: LVS and gate-level simulation pass, equivalence passes on E4, 136,607 V6 spacing markers, IR not yet computed. The kit has no antenna rules | V1 (13e78e9), V3 (ed56d7b), V4 |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.444% VDD and 0.449% VSS against 0.4%; DRC, equivalence and gate-level simulation pass, the connectivity trace finds 2 shorts (V5, 816eaa8). Top: LVS and gate-level simulation pass, equivalence passes on E4, 136,607 V6 spacing markers, IR not yet computed. The kit has no antenna rules | V1 (13e78e9), V3 (ed56d7b), V4 |
 
 ## Status
 
 The design is not signed off. The top's figures come from commit ed56d7b
 and runs P12 to V4 (`runs/p10_top_rerun.rst`, `runs/v3_top_signoff.rst`).
 The partition's sign-off figures come from commits 5b0f7c8 and 13e78e9 (E1,
-V1), and its layout figures from the rebuild at 816eaa8 (P15, K8, R7 and
-the final stage E5, `runs/r7_codec_rebuild.rst`), whose sign-off has not
-run yet. RTL freeze is declared at commit b54a06e. Three changes have been made
+V1), and its layout and sign-off figures from the rebuild at 816eaa8 (P15,
+K8, R7, the final stage E5 and sign-off V5, `runs/r7_codec_rebuild.rst`,
+`runs/v5_codec_signoff.rst`). RTL freeze is declared at commit b54a06e. Three changes have been made
 since, each with a report as its reason: the partition's assertions wait for
 the first reset (5d1f3a5, run V2, both netlists unchanged byte for byte), the
 partition's status mirror skips its first copy after a ring reset (1772a49,
@@ -67,8 +67,10 @@ taps and grid cut pitch of `runs/t16_top_south_tap.rst`.
 Both levels have had a routed database, a GDS and a whole `signoff run`. The
 partition's (V1) is SIGNOFF FAIL on setup slack (-105.7 ps), slew and
 capacitance, and static IR drop. The rebuild R7, with wire values fitted to
-extraction and a denser grid, reaches -74.8 ps setup at 190 endpoints, hold
-met and 11 slew pins after its final stage E5, with 29 router markers left. The top's (V3, on E3) is SIGNOFF
+extraction and a denser grid, is SIGNOFF FAIL in V5 with 23 checks passed,
+DRC, gate-level simulation and equivalence among them: setup -74.8 ps at 190
+endpoints, 11 slew pins, static IR 0.444% and 0.449% against 0.4%, and 29
+router markers, two of them shorts that the connectivity trace finds. The top's (V3, on E3) is SIGNOFF
 FAIL with 21 checks passed, LVS, the gate-level runs and crossings among
 them. Its timing misses (setup -300.8 ps, hold -33.0 ps, port skew and clock
 slew) all sit on registers in the south strip, whose clock crosses the
@@ -162,7 +164,9 @@ Open:
   top keeps the RTL's register names and passes bench, coverage and mutants
   (27 of 30, control 17 of 20). The top has to be laid out again before the
   check and IR can run on it.
-- The partition's sign-off has to run again on the guarded RTL (`levels`).
+- Partition routing: E5's full reroute on the denser grid left 29 markers,
+  two of them shorts at the first read SRAM's data pins (V5). The own checks
+  were not run on E5.
 - The partitions' registers lead the top's by 50 to 108 ps at SS, where the
   project's insertion check allows 46.9 ps (`make check-insertion` fails by
   design until the lead is taken out of the tree, see
