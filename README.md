@@ -125,11 +125,12 @@ Closed:
 
 Open:
 
-- Partition IR drop: 0.92% on VDD and 0.96% on VSS against the 0.4% share
-  in V1 (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`).
-  Since 816eaa8 the M6 straps sit at an eighth of the reserved bands' period
-  beside every band and the M5 straps are 0.216 um wide, which C2 estimated
-  at 0.42% and 0.45% on V1's power (`runs/c1_codec_closure_study.rst`). M5
+- Partition IR drop: 0.444% on VDD and 0.449% on VSS against the 0.4% share
+  in V5 (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`,
+  drawn from V5 by `make ir-maps`), where V1 had 0.92% and 0.96%. Since
+  816eaa8 the M6 straps sit at an eighth of the reserved bands' period beside
+  every band and the M5 straps are 0.216 um wide, as C2 estimated
+  (`runs/c1_codec_closure_study.rst`). M5
   straps at 2.7 um (estimated 0.23% and 0.28%) doubled the M2 to M5 stacks,
   and detailed routing R6 stalled on their M3 pads (`runs/r7_codec_rebuild.rst`).
 - Partition setup: -72.5 ps at 316 endpoints on R7's extraction, all but a
