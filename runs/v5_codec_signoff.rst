@@ -34,7 +34,9 @@ still V1's (cell area 12,385 against 11,656 um2, setup and wire length).
 
 The other checks pass: bench (14 of 14), coverage, mutants, gate-level
 simulation (20 of 20), equivalence, rtl, structure, crossings, grid, power
-(58.1 mW), corners, parasitics, clocks, constraints and DRC. The own checks
-(floorplan, scan shift, SLVT) were not run on E5. The IR maps in ``runs/``
+(58.1 mW), corners, parasitics, clocks, constraints and DRC. On E5 the project's scan shift simulation passes through all nine chains
+(``make sim-scan``), and the final floorplan check fails on utilization
+(``FAIL  utilization 49.6% against 46% +-3``, ``make check-final-codec``).
+The SLVT check needs the top's final database and was not run. The IR maps in ``runs/``
 are drawn from this run's ir folder by ``scripts/ir_map.py``, as ``make
 ir-maps`` does for the partition.

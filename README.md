@@ -166,8 +166,9 @@ Open:
   (27 of 30, control 17 of 20). The top has to be laid out again before the
   check and IR can run on it.
 - Partition routing: E5's full reroute on the denser grid left 29 markers,
-  two of them shorts at the first read SRAM's data pins (V5). The own checks
-  were not run on E5.
+  two of them shorts at the first read SRAM's data pins (V5). On E5 the scan
+  shift through all nine chains passes, and the final floorplan check fails
+  on utilization, 49.6% against 46% and its 3 points.
 - The partitions' registers lead the top's by 50 to 108 ps at SS, where the
   project's insertion check allows 46.9 ps (`make check-insertion` fails by
   design until the lead is taken out of the tree, see
