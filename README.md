@@ -42,7 +42,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top setup at SS, hold at FF | 0 ps | -300.8 ps setup (211 endpoints), -175.6 ps at outputs, -33.0 ps hold (3 endpoints) in sign-off, all on south-strip registers; +0.6 ps after placement | V3 (ed56d7b), P12 (7bd782b) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 27 detailed-routing markers after fifteen iterations of R7 and 29 after E5's full route. Earlier flow: none after E1's full route | R7, E5, E1 |
-| partition utilization | 46% | 48.4% after placement (the floorplan check allows 3 points), core fixed at 245.808 x 153.360 um | P15 |
+| partition utilization | 46% | 48.4% after placement, 49.6% after the final stage, where the floorplan check allows 3 points (fails on E5); core fixed at 245.808 x 153.360 um | P15, E5 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 4.96% partition final, 4.19% top final (`make check-slvt` script) | E1, E4 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E4 (ed56d7b) |
