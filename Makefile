@@ -200,10 +200,10 @@ handoff: gds-codec gds-top views-codec
 
 # Sign-off of both levels, then the project's own checks
 signoff-codec: gds-codec
-	$(SIGNOFF) run signoff/$(CODEC).toml -j $(LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/$(CODEC).toml -j $(LAYOUT_THREADS) --record
 
 signoff-top: gds-top
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --record
 
 # IR maps from the last sign-off runs, full scale at each level's drop limit
 ir-maps:

@@ -96,14 +96,20 @@ cts-top: place-top
 	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
 	  -log $(TOP_DIR)/logs/4_cts.log flow/$(TOP)/cts.tcl > /dev/null)
 
+# The top's global router runs once a session, so routing and the final
+# stage each take two sessions (flow/menard_top/setup.tcl)
 route-top: cts-top
 	$(call top_stage,$(TOP_DIR),5_route,$(TOP_DIR)/5_route.odb,$(TOP_ROUTE_INPUTS), \
-	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
+	  $(TOP_ENV) ROUTE_PHASE=global $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
+	  -log $(TOP_DIR)/logs/5_route_global.log flow/common/route.tcl > /dev/null && \
+	  $(TOP_ENV) ROUTE_PHASE=detail $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
 	  -log $(TOP_DIR)/logs/5_route.log flow/common/route.tcl > /dev/null)
 
 final-top: route-top
 	$(call top_stage,$(TOP_DIR),6_final,$(TOP_DIR)/6_final.odb,$(TOP_FINAL_INPUTS), \
-	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
+	  $(TOP_ENV) FINAL_PHASE=eco $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
+	  -log $(TOP_DIR)/logs/6_final_eco.log flow/common/final.tcl > /dev/null && \
+	  $(TOP_ENV) FINAL_PHASE=route $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
 	  -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl > /dev/null && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png 2100 \
 	  > $(TOP_DIR)/logs/6_final_picture.log 2>&1)

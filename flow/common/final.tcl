@@ -17,7 +17,18 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/5_route.odb
+# With a router that runs once a session, the stage runs twice:
+# FINAL_PHASE=eco repairs and writes 6_eco.odb, and FINAL_PHASE=route routes
+# the nets that the ECO left without wires in a fresh session
+set phase [expr {[info exists ::env(FINAL_PHASE)] ? $::env(FINAL_PHASE) : "all"}]
+if {![info exists global_route_flags]} {
+  set global_route_flags {}
+}
+if {$phase eq "route"} {
+  read_db $build_dir/6_eco.odb
+} else {
+  read_db $build_dir/5_route.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -52,15 +63,19 @@ proc extracted_timing {spef {extract 1}} {
     [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
 }
 
-set routed [extracted_timing $build_dir/5_route.spef 0]
+set eco_cells 0
+set eco_nets 0
+if {$phase eq "route"} {
+  source $build_dir/6_eco_summary.tcl
+} else {
+  set routed [extracted_timing $build_dir/5_route.spef 0]
+}
 puts [format "final: routed setup %.1f ps (%.1f, %d endpoints), hold %.1f ps (%.1f, %d endpoints)" {*}$routed]
 
 # ECO round: repair on the extracted parasitics, then reroute the nets whose
 # pins changed or moved
-set eco_cells 0
-set eco_nets 0
 lassign $routed setup_slack - - hold_slack
-if {$setup_slack < 0 || $hold_slack < $eco_hold_floor_ps} {
+if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -122,7 +137,19 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_floor_ps} {
   }
   puts "final: ECO moved or changed $eco_cells cells, $eco_nets nets rerouted"
   global_route -end_incremental -congestion_report_file $build_dir/6_congestion_eco.rpt
-
+}
+if {$phase eq "eco"} {
+  write_db $build_dir/6_eco.odb
+  set summary [open $build_dir/6_eco_summary.tcl w]
+  puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets"
+  close $summary
+  exit
+}
+if {$phase eq "route" && $eco_cells} {
+  global_route {*}$global_route_flags -congestion_iterations 50 \
+    -congestion_report_file $build_dir/6_congestion_eco.rpt
+}
+if {$eco_cells} {
   # Where eco_reroute_all is set, the whole block is routed again, globally
   # from scratch and then in detail. The router found no access point for a
   # pin of an untouched net beside the moved cells (DRT-1231 in R5), and the

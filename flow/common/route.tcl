@@ -13,7 +13,15 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/4_cts.odb
+# With a router that runs once a session (global_route_sessions 2), the
+# stage runs twice: ROUTE_PHASE=global routes and repairs, and
+# ROUTE_PHASE=detail routes the repaired database afresh and in detail.
+set phase [expr {[info exists ::env(ROUTE_PHASE)] ? $::env(ROUTE_PHASE) : "all"}]
+if {$phase eq "detail"} {
+  read_db $build_dir/5_repair.odb
+} else {
+  read_db $build_dir/4_cts.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -33,8 +41,11 @@ dict for {layer adjustment} $global_route_adjustments {
 }
 
 # Global route; with overflow the stage stops here
-set command [list global_route -congestion_iterations 50 \
-  -congestion_report_file $build_dir/5_congestion.rpt -verbose]
+if {![info exists global_route_flags]} {
+  set global_route_flags {}
+}
+set command [list global_route {*}$global_route_flags -congestion_iterations 50 \
+  -congestion_report_file $build_dir/5_congestion[expr {$phase eq "detail" ? "_detail" : ""}].rpt -verbose]
 set routed [catch {tee -variable global_log $command} message]
 set overflow -1
 foreach line [split $global_log \n] {
@@ -55,11 +66,20 @@ puts "route: global route overflow 0"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_congestion_repair.rpt
-estimate_parasitics -global_routing
+if {$phase eq "global"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  write_db $build_dir/5_repair.odb
+  puts [format "route: repaired on global-route parasitics, setup %.1f ps, hold %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  exit
+} elseif {$phase eq "all"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/5_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
 set global_setup [sta::worst_slack -max]
 set global_setup_total [sta::total_negative_slack -max]
 set global_hold [sta::worst_slack -min]

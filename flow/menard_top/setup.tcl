@@ -41,6 +41,15 @@ proc macro_liberty {corner} {
 # Global routing capacity by layer
 set global_route_adjustments {M2 0.25 M3 0.10 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 
+# CUGR takes the nets that cross the partition row over the partitions on M7.
+# FastRoute took them down the channels on M3, and the clamp state reached the
+# south strip 1 ns after its launch (T17: -627.9 ps against -82.9 ps at the
+# first estimate). CUGR keeps its routing graph from one call to the next, so
+# a second route in one session overflowed, and its incremental mode sent the
+# repaired nets back through the channels (-621.9 ps). Each CUGR route
+# therefore runs in a session of its own.
+set global_route_flags {-use_cugr}
+
 # Detailed routing's last iteration in the routing stage and in the final
 # stage's ECO route; past them the remaining violations stay as markers
 set detailed_route_end_iter 20
