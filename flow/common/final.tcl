@@ -21,9 +21,6 @@ foreach corner {SS FF} {
 # FINAL_PHASE=eco repairs and writes 6_eco.odb, and FINAL_PHASE=route routes
 # the nets that the ECO left without wires in a fresh session
 set phase [expr {[info exists ::env(FINAL_PHASE)] ? $::env(FINAL_PHASE) : "all"}]
-if {![info exists global_route_flags]} {
-  set global_route_flags {}
-}
 if {$phase eq "route"} {
   read_db $build_dir/6_eco.odb
 } else {
@@ -86,6 +83,26 @@ if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps)}
   # that the routing stage's own repair had changed (RSZ-0074 in run R5), so
   # every net is routed globally again first. Unchanged nets keep the SPEF.
   remove_fillers
+
+  # In two sessions every signal wire goes, and the second session routes the
+  # whole block again. Repair then keeps the extracted values of the nets
+  # that it does not touch and estimates the rest from placement. On the
+  # wired database repair estimates changed nets from global routes, and the
+  # routing stage's CUGR guides reached too few pins of some nets for that
+  # (RSZ-0074 in E6). The fresh estimate also clears the one that the top's
+  # SDC makes before the fillers go, which repair refuses once they have
+  # gone (EST-0104 in E6).
+  if {$phase eq "eco"} {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    estimate_parasitics -placement
+    extracted_timing $build_dir/5_route.spef 0
+    est::set_parasitics_src placement
+  }
   if {$eco_reroute_all} {
     # Where the whole block is routed again anyway, every signal wire goes
     # first, so that global routing routes every net and repair has an
@@ -103,10 +120,12 @@ if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps)}
     puts [format "final: ECO on global-route parasitics, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
       [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] \
       [sta::max_slew_violation_count]]
-  } else {
+  } elseif {$phase ne "eco"} {
     global_route -congestion_iterations 50
   }
-  global_route -start_incremental
+  if {$phase ne "eco"} {
+    global_route -start_incremental
+  }
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp \
@@ -136,7 +155,9 @@ if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps)}
     incr eco_nets
   }
   puts "final: ECO moved or changed $eco_cells cells, $eco_nets nets rerouted"
-  global_route -end_incremental -congestion_report_file $build_dir/6_congestion_eco.rpt
+  if {$phase ne "eco"} {
+    global_route -end_incremental -congestion_report_file $build_dir/6_congestion_eco.rpt
+  }
 }
 if {$phase eq "eco"} {
   write_db $build_dir/6_eco.odb
@@ -146,8 +167,18 @@ if {$phase eq "eco"} {
   exit
 }
 if {$phase eq "route" && $eco_cells} {
-  global_route {*}$global_route_flags -congestion_iterations 50 \
-    -congestion_report_file $build_dir/6_congestion_eco.rpt
+  # CUGR left a short net of the repaired top without a route, whose pins lie
+  # in two of the global router's cells (GRT-0076 in E6, also with the routing
+  # stage's guides cleared), so this route is FastRoute's. It takes the nets
+  # across the partition row through the channels again (E6: -632.4 ps setup
+  # here, against -51.5 ps on the routing stage's CUGR wires).
+  grt::clear_route_guides
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $build_dir/6_congestion_full.rpt
+  estimate_parasitics -global_routing
+  puts [format "final: after the ECO and a global route, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
+    [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] \
+    [sta::max_slew_violation_count]]
 }
 if {$eco_cells} {
   # Where eco_reroute_all is set, the whole block is routed again, globally
@@ -156,7 +187,9 @@ if {$eco_cells} {
   # incremental global route gave 797 nets detours of two to ten times their
   # length in E1, which the full detailed route followed (study C2).
   set end_iter $eco_route_end_iter
-  if {$eco_reroute_all} {
+  if {$phase eq "route"} {
+    set end_iter $detailed_route_end_iter
+  } elseif {$eco_reroute_all} {
     global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion_full.rpt
     estimate_parasitics -global_routing
     puts [format "final: after the ECO and a second global route, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
