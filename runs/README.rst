@@ -93,6 +93,15 @@ V5     menard_codec  816eaa8    sign-off, whole    -74.8     -5,359       +5.2  
 T17    menard_top    0632425    placement          -0.5      -0.5         not run   not routed  not run   -            `t16_top_south_tap.rst`
 T17    menard_top    0632425    clock tree         -40.7     -907.2       +8.1      -           not run   -            `t16_top_south_tap.rst`
 T17    menard_top    0632425    global route       -359.7    -16,092.0    -1.2      0           not run   -            `t16_top_south_tap.rst`
+P16    menard_top    f92e2b3    placement          -0.4      -0.4         not run   not routed  not run   3,140        `u4_top_full_pass.rst`
+T18    menard_top    f92e2b3    clock tree         -51.0     -1,618.5     +7.6      -           not run   -            `u4_top_full_pass.rst`
+U4     menard_top    029e585    detailed route     -51.5     -2,628.7     -47.9     0           0         3,507        `u4_top_full_pass.rst`
+V6     menard_codec  029e585    sign-off, whole    -74.8     -5,359       +5.2      0           pass      12,385       `v5_codec_signoff.rst`
+E6     menard_top    26c74f1    final, ECO         -295.3    -36,308.5    -19.1     0           1         -            `u4_top_full_pass.rst`
+P17    menard_codec  bb9e64e    placement          -2.6      -7.1         not run   not routed  not run   11,788       `x2_engine_retime.rst`
+K9     menard_codec  bb9e64e    clock tree         +20.3     0.0          +5.4      -           not run   12,149       `x2_engine_retime.rst`
+R8     menard_codec  bb9e64e    global route       +0.4      0.0          +3.9      0           not run   -            `x2_engine_retime.rst`
+X2     menard_codec  4270fb5    engine proof       -         -            -         -           -         -            `x2_engine_retime.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -40,3 +40,24 @@ simulation (20 of 20), equivalence, rtl, structure, crossings, grid, power
 The SLVT check needs the top's final database and was not run. The IR maps in ``runs/``
 are drawn from this run's ir folder by ``scripts/ir_map.py``, as ``make
 ir-maps`` does for the partition.
+
+V6: the same database with its figures recorded
+------------------------------------------------
+
+V6 is ``signoff run signoff/menard_codec.toml -j 6 --record`` on E5 again, at
+commit 029e585, whose flow changes touch only the top. Every figure and
+verdict is V5's, and the run wrote E5's figures to ``runs/signoff.csv``
+(cell area 12,385 um2, setup -74.8 ps, hold +5.2 ps, 58.1 mW, 1.18 m of
+wire). Its record check then failed only on the pending row that V5 had
+left for it::
+
+  FAIL  record       0 of 1 items passed, 0 s
+        fail pending/*: nothing fails under the pending row menard_codec:record: remove the row
+  SIGNOFF FAIL menard_codec (not signed off): 23 passed; failed: record; open: routing, ir, lvs, slack, electrical
+
+The row is gone (a8be404), so every remaining failure of E5 is on the
+pending list. The IR drop has one hot spot: of 650,602 VDD nodes only five
+exceed 0.4%, all on one M1 rail under ``clkbuf_6_8__f_clk``, a BUFx24 of the
+tree's upper levels in the middle of a reserved band, where the rows are fed
+along the M5 straps from M6 straps 6.6 um away. The next worst spot reads
+0.371%, also under a tree buffer in a band.

@@ -1,0 +1,137 @@
+P16 to V7: the top on E5's views, routed with CUGR
+==================================================
+
+The top was laid out again from synthesis on the views of E5, the routed
+partition of 816eaa8, with the kept sequencer registers of 5fd8d05, the
+south taps and channel-end buffers of the tree stage, and the grid's
+0.078 um cut pitch (``runs/t16_top_south_tap.rst``). Each stage ran from
+``make`` at the Makefile's thread counts, and the routing stage on CUGR in
+two sessions (commit 029e585).
+
+Placement and tree
+------------------
+
+Placement P16 meets setup but for one endpoint, and the tree stage T18 ends
+at -51.0 ps on the line-side write inputs into the partitions::
+
+  worst setup slack (ps)  -0.4      (P16, 29,282 cells, utilization 62.0%)
+  worst setup slack (ps)  -51.0     (T18, 110 endpoints, line0_wr_valid to u_codec0/line_wr_valid)
+  worst hold slack (ps)   7.6       (T18, 2,471 hold buffers, 352 clock delay cells)
+
+As designed (``partition_lead_ps``), the partitions' registers lead the top's
+on the mean of SS and FF, by 83 to 108 ps at SS and 24 to 33 ps at FF. At
+SS those 83 to 108 ps come off the budget of every input into a partition.
+
+Routing on CUGR
+---------------
+
+T17 had shown that FastRoute takes the nets that cross the partition row
+through the channels on M3, where CUGR takes them over the partitions on M7
+(-627.9 ps against -82.9 ps at the first estimate). A trial on T17's tree
+then showed two faults of CUGR within one session:
+
+- a second ``global_route -use_cugr`` after repair read 267 overflow and
+  stopped with GRT-0076, because CUGR keeps its routing graph from the first
+  call
+- ``global_route -start_incremental -use_cugr`` around ``repair_design``
+  sent the repaired design's nets back through the channels, from -82.9 ps
+  to -621.9 ps, although repair had resized one cell
+
+The routing stage therefore runs twice for the top: ``ROUTE_PHASE=global``
+routes with CUGR, repairs slew and capacitance and writes ``5_repair.odb``,
+and ``ROUTE_PHASE=detail`` routes that database afresh with CUGR in a new
+session and then in detail. The partition keeps its single session.
+
+U4's global route has no overflow and reads -83.2 ps setup and -11.5 ps
+hold. Detailed routing reached no violation by its iteration 17, counting
+from 0 (4,945 after the first), and the top's M7 carries 16,430 um of signal wire,
+against 664 um in U3::
+
+  global route: overflow 0, worst setup -83.2 ps, total -5803.0 ps, worst hold -11.5 ps
+  worst setup slack (ps)  -51.5     (108 endpoints, core_rst_n_reg to u_error_log.corrected[57]_reg)
+  worst hold slack (ps)  -47.9      (2,692 endpoints, line0_wr_data[136] to u_codec0/line_wr_data[136])
+  router violations  0
+
+Extraction moves the partitions' clock pins later at FF than the tree
+stage's estimate (u_codec0 from 396 to 451 ps), so the lead at FF is gone
+and the inputs into the partitions miss hold by up to 48 ps. At SS the same
+shift gives those inputs setup back, and the worst setup path is now the
+error log's reset.
+
+The final stage
+---------------
+
+E6 took four attempts, each of which ended on a fault of the tools rather
+than of the design:
+
+===========================================  =============================================
+attempt                                      end
+===========================================  =============================================
+ECO on the wired database, as E3             ``EST-0104 inconsistent parasitics state``: the
+                                             SDC's placement estimate was stale once the
+                                             fillers were removed
+the same with a fresh estimate first         ``RSZ-0074``: setup repair found the CUGR
+                                             guides of ``net14976`` reaching 1 of 3 pins
+no global route before repair                segmentation fault in ``repair_timing``
+                                             (``UnbufferMove``), which forces global-route
+                                             estimates on a routed design
+every wire removed, then repair              repair completes; CUGR on the repaired
+                                             netlist in a new session stops with
+                                             ``GRT-0076 Net _00804_ does not have route
+                                             guides``, also with the guides cleared
+===========================================  =============================================
+
+``_00804_`` is a three-pin net that hold repair had given a buffer; CUGR
+returned no route for it. A hold-only ECO on the wired top, with FastRoute's
+incremental route, spent more than an hour in hold repair, routing globally
+again after every buffer, and was stopped.
+
+The committed stage (26c74f1) therefore runs in two sessions.
+``FINAL_PHASE=eco`` removes every signal wire, estimates from placement,
+reads the routing stage's SPEF over it and repairs, so that repair keeps the
+extracted values of the nets that it does not touch. ``FINAL_PHASE=route``
+routes the whole top again with FastRoute and in detail. Repair met hold but
+for 3.7 ps with 8,714 hold buffers at 3,830 endpoints, nearly all inputs into
+the partitions, and left setup at -51.3 ps on six endpoints. FastRoute then
+took the nets across the partition row through the channels again::
+
+  final: after the ECO and a global route, setup -632.4 ps (1606 endpoints), hold -0.9 ps, 152 slew violations
+  final: setup -295.3 ps (total -36308.5, 1563 endpoints), hold -19.1 ps (total -599.0, 63 endpoints)
+  slew and capacitance violations  79 0
+  router violations  1
+
+Detailed routing fell from 7,625 violations to one by its seventh iteration
+and kept that one, an M3 spacing marker between VSS and ``net16169`` at
+(188.71, 41.60) um. M7 carries 793 um, against U4's 16,430.
+
+===============================  ===============  ===============
+figure                           U4 (routed)      E6 (final)
+===============================  ===============  ===============
+setup WNS at SS (ps)             -51.5            -295.3
+setup endpoints                  108              1,563
+hold WNS at FF (ps)              -47.9            -19.1
+hold endpoints                   2,692            63
+slew violations                  0                79
+router markers                   0                1
+signal wire on M7 (um)           16,430           793
+===============================  ===============  ===============
+
+The worst setup paths of E6 are the clamp state crossing to the south strip
+(``clamp_open_reg`` to ``open_south_q``, -286 ps) and the south reset
+synchronizers' scan inputs, the same class as in E3. The routed database of
+U4 was better on setup than any final database so far, and the stage that
+keeps its wires is still missing.
+
+Why so many hold buffers
+------------------------
+
+The inputs into the partitions are budgeted against the register that
+``at_mean_arrival`` picks when the SDC is read. The routing and final stages
+read it straight after their database, on placement estimates (f39204d), and
+the pick there is an error-log snapshot register behind the log's clock gate
+and 13 delay cells. On U4's extraction that register is clocked at 532 ps at
+FF, where ``make check-insertion`` on E6 puts the mean of the top's registers
+at 610.9 ps, so every input into a partition was checked for hold against a
+clock about 79 ps early, and the ECO answered with 8,714 buffers. Sign-off
+reads the SDC with its own parasitics and picks again. Reading the SDC once
+more after the SPEF, before the ECO, is the fix to try first.

@@ -36,16 +36,16 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M4 (9700f07) |
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,259 synthesized, 85,257 routed | P15, R7 (816eaa8) |
-| top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,754 synthesized, 29,252 placed | T8 (7fab8d6) |
-| partition setup at SS, 0.938 ns | 0 ps | -74.8 ps (190 endpoints) after the final stage, extracted; -72.5 ps routed before it; -68.0 ps after the clock tree, on wire values fitted to extraction. Earlier flow: -105.7 ps after E1's ECO | E5, R7, K8 (816eaa8), E1 (5b0f7c8) |
+| top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
+| partition setup at SS, 0.938 ns | 0 ps | -74.8 ps (190 endpoints) after the final stage, extracted; -72.5 ps routed before it; -68.0 ps after the clock tree, on wire values fitted to extraction. With the engines' step decodes from flops: -2.6 ps after placement, +20.3 ps after the clock tree, +0.4 ps at global route, not yet routed in detail | E5, R7, K8 (816eaa8); P17, K9, R8 (bb9e64e) |
 | partition hold at FF | 0 ps | +7.2 ps after the final stage, extracted; -18.1 ps (22 endpoints, ring inputs) routed before it; +8.8 ps after the clock tree | E5, R7, K8 |
 | top setup at SS, hold at FF | 0 ps | -300.8 ps setup (211 endpoints), -175.6 ps at outputs, -33.0 ps hold (3 endpoints) in sign-off, all on south-strip registers; +0.6 ps after placement | V3 (ed56d7b), P12 (7bd782b) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 27 detailed-routing markers after fifteen iterations of R7 and 29 after E5's full route. Earlier flow: none after E1's full route | R7, E5, E1 |
 | partition utilization | 46% | 48.4% after placement, 49.6% after the final stage, where the floorplan check allows 3 points (fails on E5); core fixed at 245.808 x 153.360 um | P15, E5 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
-| SLVT share | at most 25% of cells per level | 4.96% partition final, 4.19% top final (`make check-slvt` script) | E1, E4 |
-| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E4 (ed56d7b) |
+| SLVT share | at most 25% of cells per level | 5.37% partition final, 1.40% top final (`make check-slvt` script) | E5, E6 |
+| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E6 (26c74f1) |
 | static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.444% VDD and 0.449% VSS against 0.4%; DRC, equivalence and gate-level simulation pass, the connectivity trace finds 2 shorts (V5, 816eaa8). Top: LVS and gate-level simulation pass, equivalence passes on E4, 136,607 V6 spacing markers, IR not yet computed. The kit has no antenna rules | V1 (13e78e9), V3 (ed56d7b), V4 |
 
 ## Status
