@@ -95,20 +95,22 @@ module codec_engine #(
   logic [7:0]  divide_numerator;
   logic [7:0]  divide_denominator;
 
-  // phases
+  // phase and step decodes, registered
   logic        bm_phase;
+  logic        refill_step;
+  logic        omega_upper_step;
+  logic        omega_lower_step;
   logic        forney_phase;
-  logic        searching;
-  logic [4:0]  chunk;
-
-  assign bm_phase = busy && step < 5'(OMEGA_STEP);
-  assign forney_phase = step > 5'(OMEGA_STEP + 1);
-  assign searching = busy && step >= 5'(OMEGA_STEP) && step < 5'(SEARCH_END);
-  assign chunk = step - 5'(OMEGA_STEP);
+  logic        pick_phase;
+  logic        search_over;
+  logic [CHUNKS-1:0] chunk_select;
+  logic        lengthen_allowed;
 
   // shared multipliers
   // In BM, discrepancy_term(i) = Lambda(i) S(r-i) and scaled_term(i) = gamma Lambda(i). While the
   // evaluator is formed, and in Forney, the window and the upper auxiliary registers feed them instead.
+  // The late operand of each product goes second to gf_mul, whose second operand only selects
+  // multiples of the first. The multiples of the register operand are then formed off the BM path.
   logic [7:0] discrepancy_term [5];
   logic [7:0] scaled_term [5];
   logic [7:0] shifted_term [1:4];
@@ -127,12 +129,12 @@ module codec_engine #(
       if (!bm_phase) begin
         scalar = (index < 4) ? window[index + 1] : 8'h00;
       end
-      discrepancy_term[index] = gf_mul(operand, window[index]);
-      scaled_term[index] = gf_mul(scalar, locator[index]);
+      discrepancy_term[index] = gf_mul(window[index], operand);
+      scaled_term[index] = gf_mul(locator[index], scalar);
       discrepancy = discrepancy ^ discrepancy_term[index];
     end
     for (int index = 1; index < 5; index++) begin
-      shifted_term[index] = gf_mul(discrepancy, auxiliary[index - 1]);
+      shifted_term[index] = gf_mul(auxiliary[index - 1], discrepancy);
     end
   end
 
@@ -145,7 +147,7 @@ module codec_engine #(
     for (int index = 1; index < 5; index++) begin
       locator_next[index] = scaled_term[index] ^ shifted_term[index];
     end
-    lengthen = (discrepancy != 8'h00) && ({degree, 1'b0} <= step);
+    lengthen = (discrepancy != 8'h00) && lengthen_allowed;
   end
 
   // Chien search over one chunk
@@ -158,7 +160,7 @@ module codec_engine #(
       for (int term = 1; term < 5; term++) begin
         sum = sum ^ gf_mul(chien[term], NEGATIVE_POWER[8 * ((term * lane) % 255) +: 8]);
       end
-      lane_root[lane] = searching && sum == 8'h00 && (int'(chunk) * SEARCH_WIDTH + lane < SYMBOLS);
+      lane_root[lane] = sum == 8'h00;
     end
   end
 
@@ -167,7 +169,7 @@ module codec_engine #(
 
   always_comb begin
     for (int bit_index = 0; bit_index < SYMBOLS; bit_index++) begin
-      found_map[bit_index] = (int'(chunk) == bit_index / SEARCH_WIDTH) && lane_root[bit_index % SEARCH_WIDTH];
+      found_map[bit_index] = chunk_select[bit_index / SEARCH_WIDTH] && lane_root[bit_index % SEARCH_WIDTH];
     end
   end
 
@@ -184,7 +186,7 @@ module codec_engine #(
       lower_marked = lower_marked | (lower_marked << shift);
     end
     pick_select = root_map & ~lower_marked;
-    pick = busy && step > 5'(OMEGA_STEP) && root_map != '0;
+    pick = pick_phase && root_map != '0;
   end
 
   for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : gen_pick_index
@@ -216,18 +218,37 @@ module codec_engine #(
   always_comb begin
     finish = 1'b0;
     finish_fail = 1'b0;
-    if (busy && step == 5'(OMEGA_STEP) && degree > 4'd4) begin
+    if (omega_upper_step && degree > 4'd4) begin
       finish = 1'b1;
       finish_fail = 1'b1;
-    end else if (busy && step >= 5'(SEARCH_END) && 4'(written_next) == degree) begin
+    end else if (search_over && 4'(written_next) == degree) begin
       finish = 1'b1;
-    end else if (busy && step >= 5'(SEARCH_END) && root_map == '0 && !pick_valid && !divide_valid) begin
+    end else if (search_over && root_map == '0 && !pick_valid && !divide_valid) begin
       finish = 1'b1;
       finish_fail = 1'b1;
     end
   end
 
+  // next step
+  logic       busy_next;
+  logic [4:0] step_next;
+
+  always_comb begin
+    busy_next = busy;
+    step_next = step;
+    if (start && !busy) begin
+      busy_next = syndrome != 64'd0;
+      step_next = 5'd1;
+    end else if (finish) begin
+      busy_next = 1'b0;
+    end else if (busy && step != 5'(LAST_STEP)) begin
+      step_next = step + 5'd1;
+    end
+  end
+
   // control registers
+  // Every phase and step decode that the datapath reads is loaded here from the next step, so that
+  // the selects of the BM, search and Forney registers start at a flop rather than a compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -237,32 +258,57 @@ module codec_engine #(
       step <= 5'd0;
       pick_valid <= 1'b0;
       divide_valid <= 1'b0;
+      bm_phase <= 1'b0;
+      refill_step <= 1'b0;
+      omega_upper_step <= 1'b0;
+      omega_lower_step <= 1'b0;
+      forney_phase <= 1'b0;
+      pick_phase <= 1'b0;
+      search_over <= 1'b0;
+      chunk_select <= '0;
+      lengthen_allowed <= 1'b0;
     end else begin
+      busy <= busy_next;
+      step <= step_next;
       done <= 1'b0;
       if (start && !busy) begin
         if (syndrome == 64'd0) begin
           done <= 1'b1;
           fail <= 1'b0;
           count <= 3'd0;
-        end else begin
-          busy <= 1'b1;
         end
-        step <= 5'd1;
         pick_valid <= 1'b0;
         divide_valid <= 1'b0;
       end else if (finish) begin
-        busy <= 1'b0;
         done <= 1'b1;
         fail <= finish_fail;
         count <= finish_fail ? 3'd0 : degree[2:0];
         pick_valid <= 1'b0;
         divide_valid <= 1'b0;
       end else if (busy) begin
-        if (step != 5'(LAST_STEP)) begin
-          step <= step + 5'd1;
-        end
         pick_valid <= pick;
         divide_valid <= pick_valid;
+      end
+
+      // decodes of the next step
+      bm_phase <= busy_next && step_next < 5'(OMEGA_STEP);
+      refill_step <= step_next == 5'(OMEGA_STEP - 1);
+      omega_upper_step <= busy_next && step_next == 5'(OMEGA_STEP);
+      omega_lower_step <= busy_next && step_next == 5'(OMEGA_STEP + 1);
+      forney_phase <= step_next > 5'(OMEGA_STEP + 1);
+      pick_phase <= busy_next && step_next > 5'(OMEGA_STEP);
+      search_over <= busy_next && step_next >= 5'(SEARCH_END);
+      for (int index = 0; index < CHUNKS; index++) begin
+        chunk_select[index] <= busy_next && step_next == 5'(OMEGA_STEP + index);
+      end
+
+      // 2L <= r for the next BM step
+      // The load gives r = 1 with L = 0 or 1. A step that lengthens Lambda from 2L <= r to
+      // L' = r + 1 - L leaves 2L' above r + 1, so only a step that keeps L can allow the next one.
+      if (start && !busy) begin
+        lengthen_allowed <= syndrome[7:0] == 8'h00;
+      end else if (bm_phase) begin
+        lengthen_allowed <= !lengthen && ({degree, 1'b0} <= step + 5'd1);
       end
     end
   end
@@ -307,7 +353,7 @@ module codec_engine #(
       end
 
       // syndrome window S(r) .. S(r-4), refilled with S3 .. S0 for the evaluator
-      if (step == 5'(OMEGA_STEP - 1)) begin
+      if (refill_step) begin
         window[0] <= window[4];
         window[1] <= pending[5];
         window[2] <= pending[4];
@@ -323,7 +369,7 @@ module codec_engine #(
         end
         pending[5] <= window[4];
       end
-    end else if (busy && step == 5'(OMEGA_STEP)) begin
+    end else if (omega_upper_step) begin
       // Omega3 and Omega2 go into the auxiliary registers
       auxiliary[3] <= discrepancy;
       auxiliary[2] <= scaled_term[0] ^ scaled_term[1] ^ scaled_term[2];
@@ -332,7 +378,7 @@ module codec_engine #(
       for (int index = 2; index < 5; index++) begin
         window[index] <= 8'h00;
       end
-    end else if (busy && step == 5'(OMEGA_STEP + 1)) begin
+    end else if (omega_lower_step) begin
       auxiliary[1] <= discrepancy;
       auxiliary[0] <= scaled_term[0];
     end
