@@ -93,6 +93,7 @@ V5     menard_codec  816eaa8    sign-off, whole    -74.8     -5,359       +5.2  
 T17    menard_top    0632425    placement          -0.5      -0.5         not run   not routed  not run   -            `t16_top_south_tap.rst`
 T17    menard_top    0632425    clock tree         -40.7     -907.2       +8.1      -           not run   -            `t16_top_south_tap.rst`
 T17    menard_top    0632425    global route       -359.7    -16,092.0    -1.2      0           not run   -            `t16_top_south_tap.rst`
+M5     menard_codec  4270fb5    mutants, coverage  -         -            -         -           -         -            `m5_engine_survivors.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

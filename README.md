@@ -32,7 +32,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | read latency, uncontended | at most 9 cycles | 8 | M3, M4 |
 | write latency, issue to first DFI codeword | at most 8 cycles | 6 | M3, M4 |
 | reads held per device-fault line | about 16 cycles at `SEARCH_WIDTH` 10 (plan) | 23 at `SEARCH_WIDTH` 5 | bench `device`, 23afa5f |
-| partition mutants | at least 85% caught | 27 of 30 (90%), control 20 of 20 | M3 (8e68705) |
+| partition mutants | at least 85% caught | 28 of 30 (93%), control 20 of 20 | M5 (4270fb5) |
 | top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M4 (9700f07) |
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,259 synthesized, 85,257 routed | P15, R7 (816eaa8) |
@@ -194,6 +194,10 @@ Open:
   (`runs/m4_top_mutants.rst`): a partition's codeword toggle, which differs
   only when the drain ends inside a line of unrequested read data, and an
   issue valid during the one cycle of clamp step 0.
+- Two partition mutants survive that no input at the partition's ports shows
+  (`runs/m5_engine_survivors.rst`): an engine result entry applied for a count
+  of one, which no multiple-error codeword gives, and a refill of engine 0's
+  `window[3]` in cycles that never read it, proved equal by induction.
 
 ## Building and testing
 
