@@ -50,36 +50,47 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The top's figures come from commit ed56d7b
-and runs P12 to V4 (`runs/p10_top_rerun.rst`, `runs/v3_top_signoff.rst`).
-The partition's sign-off figures come from commits 5b0f7c8 and 13e78e9 (E1,
-V1), and its layout and sign-off figures from the rebuild at 816eaa8 (P15,
-K8, R7, the final stage E5 and sign-off V5, `runs/r7_codec_rebuild.rst`,
-`runs/v5_codec_signoff.rst`). RTL freeze is declared at commit b54a06e. Three changes have been made
-since, each with a report as its reason: the partition's assertions wait for
-the first reset (5d1f3a5, run V2, both netlists unchanged byte for byte), the
-partition's status mirror skips its first copy after a ring reset (1772a49,
-X1), and the top keeps the sequencer's registers apart from partition 7's
-copies and each ring segment's settle counter under its own name (5fd8d05,
-X1). The top has not been laid out with the last change, nor with the south
-taps and grid cut pitch of `runs/t16_top_south_tap.rst`.
+The design is not signed off. The figures here come from commit 9aa8aa0
+and earlier. The partition's layout and sign-off figures come from the
+rebuild at 816eaa8 (P15, K8, R7, the final stage E5, sign-off V5 and V6,
+`runs/r7_codec_rebuild.rst`, `runs/v5_codec_signoff.rst`), and the top's
+from the pass on E5's views (P16 to E6 and sign-off V7,
+`runs/u4_top_full_pass.rst`). RTL freeze is declared at commit b54a06e.
+Four changes have been made since, each with a report as its reason: the
+partition's assertions wait for the first reset (5d1f3a5, run V2, both
+netlists unchanged byte for byte), the partition's status mirror skips its
+first copy after a ring reset (1772a49, X1), the top keeps the sequencer's
+registers apart from partition 7's copies and each ring segment's settle
+counter under its own name (5fd8d05, X1), and the engines load their phase
+and step decodes from flops (bb9e64e, V5's and V6's setup miss in the BM
+step, proved equivalent at the engine's ports in X2,
+`runs/x2_engine_retime.rst`). The partition has not been laid out in detail
+with the last change: it reaches -2.6 ps at placement, +20.3 ps after the
+clock tree and +0.4 ps at global route (P17, K9, R8), against -83.1, -68.0
+and -95.7 ps before.
 
-Both levels have had a routed database, a GDS and a whole `signoff run`. The
-partition's (V1) is SIGNOFF FAIL on setup slack (-105.7 ps), slew and
-capacitance, and static IR drop. The rebuild R7, with wire values fitted to
-extraction and a denser grid, is SIGNOFF FAIL in V5 with 23 checks passed,
-DRC, gate-level simulation and equivalence among them: setup -74.8 ps at 190
-endpoints, 11 slew pins, static IR 0.444% and 0.449% against 0.4%, and 29
-router markers, two of them shorts that the connectivity trace finds. The top's (V3, on E3) is SIGNOFF
-FAIL with 21 checks passed, LVS, the gate-level runs and crossings among
-them. Its timing misses (setup -300.8 ps, hold -33.0 ps, port skew and clock
-slew) all sit on registers in the south strip, whose clock crosses the
-partition row from the north taps. The grid check failed on 814 clock tree
-cells without a supply, which the final stage connects since ed56d7b (E4).
-On E4, grid, LVS and equivalence pass (V4, a partial run), and the project's
-scan shift through all nine chains, clamp, floorplan and SLVT checks pass.
-DRC found 136,607 V6 spacing markers in the top grid's via stacks.
-Every miss is in `signoff/pending` with its figure.
+Both levels have a routed database, a GDS and a whole `signoff run`. The
+partition's V6 (E5) has every failure on the pending list: setup -74.8 ps at
+190 endpoints in the engines' BM step, 11 slew pins, static IR 0.444% and
+0.449% against 0.4% at one tree buffer, and 29 router markers, two of them
+shorts that the connectivity trace finds. The top was routed on CUGR (U4),
+which takes the nets across the partition row over the partitions on M7, and
+reached -51.5 ps setup and -47.9 ps hold with no router marker. Its final
+stage E6 repairs on the extracted values and then routes the whole top with
+FastRoute, because CUGR left a net of the repaired netlist unrouted. FastRoute
+takes the crossing nets through the channels again, and E6 ends at -295.3 ps
+setup (1,563 endpoints, the clamp state and resets crossing to the south
+strip) and -19.1 ps hold with one router marker. Its 8,714 hold buffers come
+from a port-budget reference picked on placement estimates, about 79 ps early
+at FF. Sign-off V7 on E6 passes rtl (the row is stale), equiv, structure,
+design, bench, gate-level simulation, coverage, placement, LVS, power and
+crossings; its mutants check ended in an error when its compiler was stopped
+by hand to free memory, and the remaining checks had not finished when these
+figures were written. On E6 the project's top floorplan, SLVT and clamp checks
+pass, and the clock insertion check fails (partitions 61 to 132 ps ahead of
+the top's registers at SS). The top's scan shift and four-state simulations
+and flat timing were not run on E6. Every miss of V6 is in `signoff/pending`
+with its figure; the top's rows there still carry V3's figures.
 
 Closed:
 
@@ -133,38 +144,26 @@ Open:
   (`runs/c1_codec_closure_study.rst`). M5
   straps at 2.7 um (estimated 0.23% and 0.28%) doubled the M2 to M5 stacks,
   and detailed routing R6 stalled on their M3 pads (`runs/r7_codec_rebuild.rst`).
-- Partition setup: -72.5 ps at 316 endpoints on R7's extraction, all but a
-  few in the locator engines' BM step. Each step decodes the phase from the
-  step counter and takes two GF(2^8) multiplications in series; registering
-  the phase decodes, or two cycles per BM step, is the next RTL change to
-  try. The final stage E5 (an ECO on a global route of every net and a full
-  reroute, since 1772a49) met hold and left 11 slew pins, but its route left
-  29 markers on the denser grid. The top's final stage keeps
-  the incremental ECO and its EST-0027 fault.
-- Top clocking of the south strip. Since 3b9f225 those registers have a tap
-  of their own, and since cdea733 the feed to it runs between buffers at the
-  ends of the nearest channel (T16, `runs/t16_top_south_tap.rst`). On early
-  partition views at global route that gives -378.0 ps setup and -12.7 ps
-  hold, where the taps alone gave -163.0 and -36.0 and U3 -398.8 and -201.7.
-  The tree stage balances the south branch on the mean of SS and FF, which
-  leaves it 76 to 119 ps early at SS. FastRoute keeps M7 closed over a
-  partition wherever its abstract has M6, so no route crosses the row north
-  to south; `global_route -use_cugr` does cross on M7 (T16c) but is not in the
-  flow. On R7's routed views the whole merged flow reaches -359.7 ps setup
-  and -1.2 ps hold at global route (T17), where the worst paths are the clamp
-  state's data crossing to the south strip through the same channel detour.
-  On the same tree the first estimate reads -82.9 ps with CUGR against
-  -627.9 ps with FastRoute, so the routing stage on CUGR throughout is the
-  next trial. Not yet routed in detail.
+- Partition setup: -74.8 ps at 190 endpoints in V6, all but a few in the
+  locator engines' BM step. The engines' decodes now come from flops
+  (bb9e64e), and the partition meets setup up to global route with it (R8).
+  The rebuild from bb9e64e through detailed routing, the final stage and
+  sign-off is the next partition run. The final stage E5 left 29 markers on
+  the denser grid.
+- Top routing across the partition row. The routing stage runs on CUGR in
+  two sessions (029e585), since CUGR keeps its graph between calls and its
+  incremental mode reroutes through the channels; U4 has 16,430 um on M7 and
+  -51.5 ps setup. The final stage cannot yet keep those wires: on the wired
+  top, repair failed on the CUGR guides (RSZ-0074) or crashed, and CUGR left
+  a hold buffer's net unrouted after the ECO (GRT-0076). Its FastRoute route
+  gives -295.3 ps (E6). The port budgets' reference register is picked on
+  placement estimates in the routing and final stages, 79 ps early at FF,
+  which cost 8,714 hold buffers: the SDC must be read again after the SPEF.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
-  pitch, and every V6 cut of the floorplan is at least 0.046 um from its
-  neighbour against the rule's 0.045 um. Not yet confirmed by sign-off's DRC.
-- Top `rtl` check: since 5fd8d05 the sequencer's `part_reset` and
-  `clocks_on` stay apart from partition 7's copies and each ring segment has
-  its own `settle` counter (X1, `runs/x1_top_rtl_check.rst`). The synthesized
-  top keeps the RTL's register names and passes bench, coverage and mutants
-  (27 of 30, control 17 of 20). The top has to be laid out again before the
-  check and IR can run on it.
+  pitch; V7's DRC on E6 had not finished when these figures were written.
+- Top `rtl` check: passes in V7 on E6, since the sequencer's registers and
+  each ring segment's settle counter keep their RTL names (5fd8d05); the
+  pending row `menard_top:rtl` is stale and goes with V7's record.
 - Partition routing: E5's full reroute on the denser grid left 29 markers,
   two of them shorts at the first read SRAM's data pins (V5). On E5 the scan
   shift through all nine chains passes, and the final floorplan check fails
