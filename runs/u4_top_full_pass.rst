@@ -135,3 +135,28 @@ at 610.9 ps, so every input into a partition was checked for hold against a
 clock about 79 ps early, and the ECO answered with 8,714 buffers. Sign-off
 reads the SDC with its own parasitics and picks again. Reading the SDC once
 more after the SPEF, before the ECO, is the fix to try first.
+
+V7: sign-off on E6
+------------------
+
+V7 is ``make signoff-top`` (``signoff run signoff/menard_top.toml -j 8
+--record``) on E6 and its GDS, with E5's partition views and GDS, at commit
+26c74f1. The checks that had ended when this record was written::
+
+  PASS  lock, rebuilt, size, equiv (6 of 6), structure, design, bench (16 of 16), gatesim (24 of 24),
+        coverage, placement, lvs (7 of 7), power, crossings (9 of 9), grid (9 of 9), macros
+  N/A   frozen, antenna
+  FAIL  rtl          fail pending/*: nothing fails under the pending row menard_top:rtl: remove the row
+  ERROR mutants      c++: fatal error: Terminated signal terminated program cc1plus
+
+The rtl check itself passes: its one failure is the stale pending row, since
+the synthesized top keeps the RTL's register names (5fd8d05). The mutants
+check ended in an error because its compiler was stopped by hand while memory
+ran out beside the top's scan shift simulation; the top's mutants were not
+judged in V7. The sign-off read of E6's DEF, with about six million filler
+cells, took 35 GB. Slack, electrical, clocks, IR, DRC and routing had not
+ended, and the own checks of E6 that ran are the top floorplan, SLVT and
+clamp checks (all pass) and the clock insertion check, which fails with the
+partitions 61 to 132 ps ahead of the top's registers at SS and 60 to 94 ps
+at FF against 46.9 ps. The scan shift and four-state simulations and flat
+timing were not run on E6.

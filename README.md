@@ -83,8 +83,8 @@ setup (1,563 endpoints, the clamp state and resets crossing to the south
 strip) and -19.1 ps hold with one router marker. Its 8,714 hold buffers come
 from a port-budget reference picked on placement estimates, about 79 ps early
 at FF. Sign-off V7 on E6 passes rtl (the row is stale), equiv, structure,
-design, bench, gate-level simulation, coverage, placement, LVS, power and
-crossings; its mutants check ended in an error when its compiler was stopped
+design, bench, gate-level simulation, coverage, placement, LVS, power,
+crossings, grid (every cell supplied, first on the top since E4) and macros; its mutants check ended in an error when its compiler was stopped
 by hand to free memory, and the remaining checks had not finished when these
 figures were written. On E6 the project's top floorplan, SLVT and clamp checks
 pass, and the clock insertion check fails (partitions 61 to 132 ps ahead of
