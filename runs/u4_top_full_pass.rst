@@ -160,3 +160,13 @@ clamp checks (all pass) and the clock insertion check, which fails with the
 partitions 61 to 132 ps ahead of the top's registers at SS and 60 to 94 ps
 at FF against 46.9 ps. The scan shift and four-state simulations and flat
 timing were not run on E6.
+
+DRC ended later in the run. The V6 spacing markers of V3 are gone, since the
+grid's stacks have a 0.078 um cut pitch, and two other rules fail::
+
+  fail rule/M4.W.3: 6165 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (1577.47, 45.41) ...
+  fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (2041.02, 111.15) ...
+
+The first M4 markers lie just inside the south-west corner of u_codec6
+(placed at 1575.12, 43.20 um), and the M5 ones on the east edges of
+u_codec5 and u_codec7 at y = 111 um. Their cause has not been looked into.

@@ -160,7 +160,9 @@ Open:
   placement estimates in the routing and final stages, 79 ps early at FF,
   which cost 8,714 hold buffers: the SDC must be read again after the SPEF.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
-  pitch; V7's DRC on E6 had not finished when these figures were written.
+  pitch, and V7 finds none of V3's 136,607 V6 spacing markers. It finds
+  6,165 M4.W.3 width markers inside the south-west corner of u_codec6 and 4
+  M5.S.2 spacing markers on partition edges, not yet looked into.
 - Top `rtl` check: passes in V7 on E6, since the sequencer's registers and
   each ring segment's settle counter keep their RTL names (5fd8d05); the
   pending row `menard_top:rtl` is stale and goes with V7's record.
