@@ -170,3 +170,13 @@ grid's stacks have a 0.078 um cut pitch, and two other rules fail::
 The first M4 markers lie just inside the south-west corner of u_codec6
 (placed at 1575.12, 43.20 um), and the M5 ones on the east edges of
 u_codec5 and u_codec7 at y = 111 um. Their cause has not been looked into.
+
+Timing and electrical rules, later in the run, read E6's figures::
+
+  fail setup/func/SS: -0.29534 ns, g_control[1].u_control.open_north_q[0]_reg/QN to
+       g_control[1].u_control.u_south_reset_sync.stage1_reg/SI; 1204 of 11018 endpoints miss
+  fail hold/func/FF: -0.019065 ns, core_rst_n_reg/QN to u_error_log.report_valid[3]_reg/D; 63 of 11049 endpoints miss
+  fail setup/scan_shift/SS: -0.17927 ns, rst_n to g_control[0].u_control.u_south_reset_sync.stage1_reg/D; 4 endpoints
+  fail slew/func/SS: 79 pins over; worst wire15926/A 1.508 ns (at most 0.32)
+
+V3 on E3 had -300.8 ps setup at 211 endpoints and -33.0 ps hold.
