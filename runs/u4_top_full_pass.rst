@@ -180,3 +180,14 @@ Timing and electrical rules, later in the run, read E6's figures::
   fail slew/func/SS: 79 pins over; worst wire15926/A 1.508 ns (at most 0.32)
 
 V3 on E3 had -300.8 ps setup at 211 endpoints and -33.0 ps hold.
+
+The top's static IR drop was computed for the first time, with the supplies
+fed at the bumps. VDD passes, and the two rails that feed the partitions
+fail::
+
+  fail drop/VDD_MC: 4.9649 % (at most 2), 34.8 mV at u_codec0 (139.656, 122.224)
+  fail drop/VSS: 4.5316 % (at most 2), 31.7 mV at u_codec1 (399.744, 121.84)
+
+Both worst points lie inside a partition, in the middle of its height, so the
+drop is the partitions' current through the top's M7 straps and the
+partition grid under them. It has not been split into the two levels' shares.

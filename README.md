@@ -159,6 +159,10 @@ Open:
   gives -295.3 ps (E6). The port budgets' reference register is picked on
   placement estimates in the routing and final stages, 79 ps early at FF,
   which cost 8,714 hold buffers: the SDC must be read again after the SPEF.
+- Top IR drop, computed for the first time in V7: VDD passes, VDD_MC reads
+  4.96% and VSS 4.53% against 2%, worst inside u_codec0 and u_codec1 at mid
+  height. The top's M7 straps over the partitions and the partition grid
+  under them have not yet been sized for the partitions' current.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
   pitch, and V7 finds none of V3's 136,607 V6 spacing markers. It finds
   6,165 M4.W.3 width markers inside the south-west corner of u_codec6 and 4
