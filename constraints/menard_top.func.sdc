@@ -24,9 +24,11 @@ set_load 10 [all_outputs]
 # before any wire has parasitics, and a register picked then can lie far off
 # the mean once its wires count (a south-strip register, 194 ps late at
 # global route in T14). A flow session with the tree built and nothing
-# estimated yet therefore estimates the wires from placement first.
+# estimated yet therefore estimates the wires from placement first, unless it
+# has read the extracted parasitics (flow_read_sdc_extracted).
 if {[info exists ::clock_tree_built] && $::clock_tree_built && [info commands kit_wire_rc] ne ""
-    && [info exists ::clock_wire_layer] && ![est::have_estimated_parasitics]} {
+    && [info exists ::clock_wire_layer] && ![est::have_estimated_parasitics]
+    && ![info exists ::flow_spef_read]} {
   kit_wire_rc
   estimate_parasitics -placement
 }

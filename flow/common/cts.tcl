@@ -142,6 +142,42 @@ foreach gate $sram_gates sram_pin $sram_clock_pins {
     [$chosen getName] $sram_arrival $sram_target]
 }
 
+# Trunk buffers off the middle of the reserved M6 bands, where a level sets
+# clock_band_keepout (the middle share of each band's height). The grid has
+# no M6 strap over a band, so rows there are fed along the M5 straps from
+# the band's edges. Partition sign-off V5 measured its worst static drop,
+# 0.444% against 0.4%, at five nodes under one BUFx24 of the tree, 0.9 um
+# from a band's centre; the next worst node read 0.371%.
+if {[info exists clock_band_keepout]} {
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    lappend bands [list [$box yMin] [$box yMax]]
+  }
+  set bands [lsort -unique $bands]
+  if {[llength $bands] == 0} {
+    error "cts: clock_band_keepout is set, but the block has no M6 band"
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_root_buffer} continue
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    set centre [expr {$y + $height / 2}]
+    foreach band $bands {
+      lassign $band low high
+      set middle [expr {($low + $high) / 2.0}]
+      set half [expr {($high - $low) * $clock_band_keepout / 2.0}]
+      if {abs($centre - $middle) >= $half} continue
+      set target [expr {$centre < $middle ? $middle - $half - $height : $middle + $half}]
+      $inst setLocation $x [expr {round($target)}]
+      incr moved
+    }
+  }
+  puts "cts: $moved tree buffers moved off the middle of the M6 bands"
+}
+
 # Legal places for the tree's buffers
 detailed_placement
 estimate_parasitics -placement

@@ -55,6 +55,7 @@ proc extracted_timing {spef {extract 1}} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
+  flow_read_sdc_extracted
   return [list [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::endpoint_violation_count max] [sta::worst_slack -min] \
     [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]

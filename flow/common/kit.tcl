@@ -67,3 +67,18 @@ proc kit_wire_rc {} {
 # The platform's layer resistance in kohm/um, as setRC.tcl gives it
 set kit_layer_resistance {M1 7.04175E-02 M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02
   M5 1.93005E-02 M6 1.18619E-02 M7 1.25311E-02}
+
+# The level's SDC read again, once the extracted parasitics are in. Its port
+# budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), and a register picked before the wires counted can lie
+# far off the mean once they do: in the top's final run E6 the pick was 79 ps
+# early at FF against the extracted mean, and repair added 8,714 hold
+# buffers for it. Sign-off reads the SDC with the SPEF.
+proc flow_read_sdc_extracted {} {
+  set ::flow_spef_read 1
+  uplevel #0 {
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_propagated_clock [all_clocks]
+  }
+}

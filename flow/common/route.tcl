@@ -66,8 +66,13 @@ puts "route: global route overflow 0"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# Hold is repaired here too, with the level's margin: on the partition's E5
+# routing, hold read -11.8 ps at global route and -18.1 ps extracted, and
+# only the final stage's full reroute (two hours) mended it. Hold repair on
+# global-route parasitics takes minutes, where setup repair did not (K1).
 if {$phase eq "global"} {
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin_ps
   detailed_placement
   write_db $build_dir/5_repair.odb
   puts [format "route: repaired on global-route parasitics, setup %.1f ps, hold %.1f ps" \
@@ -75,6 +80,7 @@ if {$phase eq "global"} {
   exit
 } elseif {$phase eq "all"} {
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin_ps
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/5_congestion_repair.rpt
@@ -121,6 +127,7 @@ write_spef $build_dir/5_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+flow_read_sdc_extracted
 
 # Report
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

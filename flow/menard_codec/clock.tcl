@@ -5,6 +5,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
+# Trunk buffers (the root buffer's size) stay out of the middle two thirds
+# of each reserved M6 band's height, where the grid feeds the rows only
+# along M5 (see the clock tree stage)
+set clock_band_keepout 0.67
 
 # The platform estimates clock wires at 51 ohm/um, but the tree routes on M4
 # to M6, and M5 (19 ohm/um) is the closer model.
