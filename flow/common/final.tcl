@@ -73,7 +73,8 @@ puts [format "final: routed setup %.1f ps (%.1f, %d endpoints), hold %.1f ps (%.
 # ECO round: repair on the extracted parasitics, then reroute the nets whose
 # pins changed or moved
 lassign $routed setup_slack - - hold_slack
-if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps)} {
+set clock_eco [info exists clock_eco_script]
+if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps || $clock_eco)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -127,13 +128,42 @@ if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps)}
   if {$phase ne "eco"} {
     global_route -start_incremental
   }
+  # Changed nets are estimated from the global route, and the others keep
+  # the extracted values
+  if {$phase eq "all" && !$eco_reroute_all} {
+    est::set_parasitics_src global_routing
+  }
+  if {$clock_eco} {
+    source $clock_eco_script
+    set setup_slack [sta::worst_slack -max]
+    puts [format "final: after the clock balance, setup %.1f ps, hold %.1f ps" $setup_slack \
+      [sta::worst_slack -min]]
+  }
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp \
       -max_passes $eco_max_passes {*}$repair_timing_options
   }
   repair_timing -hold -hold_margin $hold_margin_ps {*}$repair_timing_options
+
+  # Only new and resized cells move, so that the wires around them stay
+  if {!$eco_reroute_all} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+          && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
   detailed_placement
+  if {!$eco_reroute_all} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
 
   set touched {}
   foreach inst [$block getInsts] {
@@ -199,7 +229,36 @@ if {$eco_cells} {
     set end_iter $detailed_route_end_iter
     puts "final: whole block routed again"
   }
-  detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1 -droute_end_iter $end_iter
+  # An ECO route can stop on a pin of an untouched net that lost its access
+  # point beside a new cell (DRT-1231 in R5). That net's wire goes too, and
+  # the route runs again along the net's guides from this session.
+  set attempt 0
+  while {[catch {tee -variable route_log [list detailed_route -output_drc $build_dir/6_route_drc.rpt \
+      -verbose 1 -droute_end_iter $end_iter]} message]} {
+    incr attempt
+    set lost {}
+    foreach line [split $route_log \n] {
+      if {[string match "*DRT-1231*" $line]} {
+        foreach word [split $line] {
+          set word [string trim $word "()'\".,"]
+          set iterm [$block findITerm $word]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set lost [[$iterm getNet] getName] [$iterm getNet]
+          }
+        }
+      }
+    }
+    if {$eco_reroute_all || $attempt > 3 || [dict size $lost] == 0} {
+      error "final: detailed route stopped: $message"
+    }
+    dict for {name net} $lost {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "final: $name loses its wire after DRT-1231"
+    }
+  }
   set fillers {}
   foreach flavour {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour

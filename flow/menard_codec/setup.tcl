@@ -59,9 +59,11 @@ set global_route_adjustments {M2 0.25 M3 0.12 M4 0.15 M5 0.0 M6 0.10}
 # rest as markers in 5_route_drc.rpt; the final stage's ECO route gets eight.
 set detailed_route_end_iter 15
 set eco_route_end_iter 8
-# An ECO route of the touched nets alone stopped in R5 with DRT-1231, so the
-# final stage routes the whole partition again after its ECO
-set eco_reroute_all 1
+# The ECO route takes the touched nets alone, with unchanged cells held in
+# place. In R5 such a route stopped with DRT-1231 on an untouched net beside
+# a moved cell; the final stage now reroutes that net too. Routing the whole
+# partition again took two hours in E5 and gained no setup.
+set eco_reroute_all 0
 
 # Wire parasitics of the estimates, fitted to the extraction of final run E1
 # (study C2, runs/c1_codec_closure_study.rst): per-layer capacitance in fF/um
