@@ -69,7 +69,8 @@ TOP_CTS_INPUTS := flow/$(TOP)/cts.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl 
 TOP_ROUTE_INPUTS := flow/common/route.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl \
   $(TOP_SDC) $(CODEC_VIEWS) $(TOP_DIR)/4_cts.odb
 TOP_FINAL_INPUTS := flow/common/final.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl \
-  $(TOP_SDC) $(CODEC_VIEWS) $(TOP_DIR)/5_route.odb
+  flow/$(TOP)/clock_eco.tcl $(TOP_SDC) $(CODEC_VIEWS) $(HANDOFF_DIR)/$(CODEC)_clock_SS.tcl \
+  $(HANDOFF_DIR)/$(CODEC)_clock_FF.tcl $(TOP_DIR)/5_route.odb
 TOP_GDS_INPUTS := flow/common/gds.py $(KIT_LEFS) $(HANDOFF_DIR)/$(CODEC).lef $(CODEC_DIR)/6_final.gds \
   $(TOP_DIR)/6_final.def
 
@@ -96,8 +97,8 @@ cts-top: place-top
 	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
 	  -log $(TOP_DIR)/logs/4_cts.log flow/$(TOP)/cts.tcl > /dev/null)
 
-# The top's global router runs once a session, so routing and the final
-# stage each take two sessions (flow/menard_top/setup.tcl)
+# The top's global router runs once a session, so routing takes two sessions
+# (flow/menard_top/setup.tcl)
 route-top: cts-top
 	$(call top_stage,$(TOP_DIR),5_route,$(TOP_DIR)/5_route.odb,$(TOP_ROUTE_INPUTS), \
 	  $(TOP_ENV) ROUTE_PHASE=global $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
@@ -107,9 +108,7 @@ route-top: cts-top
 
 final-top: route-top
 	$(call top_stage,$(TOP_DIR),6_final,$(TOP_DIR)/6_final.odb,$(TOP_FINAL_INPUTS), \
-	  $(TOP_ENV) FINAL_PHASE=eco $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
-	  -log $(TOP_DIR)/logs/6_final_eco.log flow/common/final.tcl > /dev/null && \
-	  $(TOP_ENV) FINAL_PHASE=route $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
+	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
 	  -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl > /dev/null && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png 2100 \
 	  > $(TOP_DIR)/logs/6_final_picture.log 2>&1)

@@ -191,3 +191,28 @@ fail::
 Both worst points lie inside a partition, in the middle of its height, so the
 drop is the partitions' current through the top's M7 straps and the
 partition grid under them. It has not been split into the two levels' shares.
+
+The clocks check passed 11 of its 16 items. The port registers of the south
+strip, ``g_control*.open_south_q`` among them, arrive at 0.79 to 0.84 ns at SS
+against a mean of 0.942 ns, so the port skew reads 155 ps at SS, 98 ps at TT
+and 73 ps at FF against 46.9 ps. The clock slew at TT reaches 106.5 ps
+against 60 ps at 26 pins on one leaf, ``clknet_1_1__leaf_clk_tap_net_u_codec2``,
+whose wire is 151 um long. The south taps' early arrival comes from the
+tree stage's wire estimate. It takes the platform's M5 values, 0.17 fF/um,
+and the extracted nets across the partition row have 0.07 to 0.16 fF/um, so
+the tree stage had them 40 ps early and the routed top has them 100 to
+150 ps early.
+
+The mutants check ran again on its own (``--only mutants``, commit 26c74f1)
+and passed 2 of 2 items, with seven mutants alive (4, 8, 26, 94, 96, 97 and
+109). Each of them needs a better test.
+
+Fixes for the next top pass, not yet laid out:
+
+- a clock balance on the routed and extracted top ahead of the final stage's
+  repair (``flow/menard_top/clock_eco.tcl``), which puts delay cells ahead of
+  each early tap and each partition clock gate that leads by too much;
+- a partition lead of 20 ps in place of 60 ps, inside the 46.9 ps that the
+  clocks check and the insertion check allow;
+- leaves of 25 um in place of 40 um for the clock slew at TT;
+- the grid of I1 (``runs/i1_top_grid.rst``) for the VDD_MC and VSS drop.

@@ -4,7 +4,9 @@
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
-set clock_cluster_diameter 40
+# Leaves of 25 um: at 40 um a leaf of 151 um wire gave 106.5 ps of clock
+# slew at TT (V7) against the limit of 60 ps
+set clock_cluster_diameter 25
 set clock_wire_layer M5
 
 # Across the 2 mm row the tree's wires are buffered every 80 um: at 19 ohm/um
@@ -30,12 +32,12 @@ set clock_delay_limit 40
 
 # The partitions' registers lead the top's by this much (the mean of SS and
 # FF). A port into a partition is budgeted against the top registers' mean
-# but checked against the partition's own clock, and with 5% variation on
-# both clock paths a hold check at FF loses about 50 ps on a 20 ps path. A
-# larger lead takes setup from the same ports at SS. In T11's tree, 60 ps
-# left 2,418 port hold misses, nearly all with 50 ps of setup slack for hold
-# repair, and 936 setup misses; 75 ps left 1,232 and 1,178.
-set partition_lead_ps 60
+# but checked against the partition's own clock, so a lead buys hold at FF
+# and costs setup at SS. In T11's tree, 60 ps left 2,418 port hold misses
+# for repair. The lead must stay well inside the 46.9 ps that sign-off's
+# clocks check and make check-insertion allow between a port's registers and
+# the mean, which 60 ps broke in O3.
+set partition_lead_ps 20
 
 # Modules with a feed of their own, whose registers talk mostly to one
 # another: the error log spans partitions 3 and 4
@@ -55,3 +57,7 @@ set hold_buffer_percent 20
 set eco_setup_margin_ps 5
 set eco_max_passes 10
 set eco_hold_floor_ps 0
+
+# Clock balance again on the routed and extracted top, ahead of the final
+# stage's repair
+set clock_eco_script flow/menard_top/clock_eco.tcl

@@ -47,17 +47,17 @@ set global_route_adjustments {M2 0.25 M3 0.10 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 # first estimate). CUGR keeps its routing graph from one call to the next, so
 # a second route in one session overflowed, and its incremental mode sent the
 # repaired nets back through the channels (-621.9 ps). Each CUGR route
-# therefore runs in a session of its own, and the final stage's ECO and its
-# route run in two (flow/common/final.tcl).
+# therefore runs in a session of its own. The final stage's ECO routes only
+# the nets that it touched, with FastRoute's incremental mode, because CUGR
+# gave no guides for 8,717 of them in a fresh session (GRT-0076 in E6).
 set global_route_flags {-use_cugr}
 
 # Detailed routing's last iteration in the routing stage and in the final
 # stage's ECO route; past them the remaining violations stay as markers
 set detailed_route_end_iter 20
 set eco_route_end_iter 8
-# The final stage repairs on the extracted values and routes the whole top
-# again in a second session (flow/common/final.tcl), in place of the
-# partition's repair on a fresh global route
+# The final stage repairs on the extracted values and reroutes only the nets
+# that its ECO touched
 set eco_reroute_all 0
 
 # Setup repair neither clones a gate nor swaps its pins. The partition output

@@ -1,0 +1,129 @@
+# Clock balance of the routed top, on extracted parasitics
+
+# The tree stage balances on estimated clock wires (M5, 0.17 fF/um). The
+# routed wires across the partition row came out at 0.07 to 0.16 fF/um, so
+# the south taps' registers arrived 100 to 150 ps ahead of the mean (V7,
+# port skew 155 ps at SS). Delay cells ahead of each early tap, and ahead of
+# a partition's clock gate where the partition leads by too much, bring them
+# back. A delay chain is measured across itself, from the arrival at its
+# first cell to that at the tap, because its new short wires have only an
+# estimate while the rest of the tree keeps its extracted values.
+
+set handoff_dir $::env(HANDOFF_DIR)
+foreach corner {FF SS} {
+  source $handoff_dir/${partition_master}_clock_$corner.tcl
+  foreach clock {clk ring_clk} {
+    set eco_insertion($corner,$clock) $partition_insertion_ps($clock)
+  }
+}
+
+proc eco_mid {pin} {
+  set pin [get_pins $pin]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+# Register clock pins below a tree net, through buffers and inverters
+proc eco_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      lappend sinks {*}[eco_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[$iterm isClocked]} {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+proc eco_group_mid {sinks} {
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [eco_mid $pin]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+# Delay cells ahead of $inst/$pin until the chain's own delay covers
+# $early ps, to within the balance
+proc eco_delay {name inst pin early} {
+  global clock_delay_cell clock_balance_ps clock_delay_limit block
+  set net [[$inst findITerm $pin] getNet]
+  $net setDoNotTouch 0
+  set target [$inst findITerm $pin]
+  set location [$inst getLocation]
+  set first ""
+  set chain 0.0
+  set step 0
+  while {$early - $chain > $clock_balance_ps && $step < $clock_delay_limit} {
+    incr step
+    set cell ${name}_$step
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [$inst getName]/$pin] \
+      -buffer_name $cell -net_name ${cell}_net
+    set delay [$block findInst $cell]
+    if {$delay eq "NULL"} {
+      error "clock_eco: $cell not inserted"
+    }
+    $delay setLocation {*}$location
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    [[$delay findITerm Y] getNet] setDoNotTouch 1
+    if {$first eq ""} {
+      set first $delay
+    }
+    set chain [expr {[eco_mid [$inst getName]/$pin] - [eco_mid [$first getName]/A]}]
+  }
+  $net setDoNotTouch 1
+  if {$early - $chain > $clock_balance_ps} {
+    error [format "clock_eco: %s still %.1f ps early after %d delay cells" $name [expr {$early - $chain}] $step]
+  }
+  return [list $step $chain]
+}
+
+set eco_delay_cells 0
+foreach clock {clk ring_clk} {
+  # Each partition's registers: its clock pin plus the views' insertion
+  set partition_mids {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst getName]/$clock
+    set mid [expr {[eco_mid $pin] + ($eco_insertion(SS,$clock) + $eco_insertion(FF,$clock)) / 2}]
+    dict set partition_mids [$inst getName] $mid
+  }
+  set partition_mean [expr {[tcl::mathop::+ {*}[dict values $partition_mids]] / [dict size $partition_mids]}]
+  set target [expr {$partition_mean + $partition_lead_ps}]
+
+  # Taps whose registers arrive early
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${clock}_tap_* $name]} continue
+    set sinks [eco_sinks [[$inst findITerm Y] getNet]]
+    if {![llength $sinks]} continue
+    set early [expr {$target - [eco_group_mid $sinks]}]
+    if {$early <= $clock_balance_ps} {
+      puts [format "clock_eco: %s %d registers %.1f ps early, left" $name [llength $sinks] $early]
+      continue
+    }
+    lassign [eco_delay ${name}_eco $inst A $early] step chain
+    incr eco_delay_cells $step
+    puts [format "clock_eco: %s %d registers %.1f ps early, %d delay cells of %.1f ps" \
+      $name [llength $sinks] $early $step $chain]
+  }
+
+  # Partitions that lead the target by more than the lead
+  dict for {partition mid} $partition_mids {
+    set early [expr {$partition_mean - $mid}]
+    set gate [[[[$block findInst $partition] findITerm $clock] getNet] getFirstOutput]
+    if {$early <= $clock_balance_ps || $gate eq "NULL"} {
+      puts [format "clock_eco: %s %s %.1f ps ahead of the partitions' mean, left" $clock $partition $early]
+      continue
+    }
+    lassign [eco_delay ${clock}_eco_gate_$partition [$gate getInst] CLK $early] step chain
+    incr eco_delay_cells $step
+    puts [format "clock_eco: %s %s %.1f ps ahead of the partitions' mean, %d delay cells of %.1f ps" \
+      $clock $partition $early $step $chain]
+  }
+}
+puts "clock_eco: $eco_delay_cells delay cells"
