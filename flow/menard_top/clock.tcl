@@ -30,14 +30,15 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_balance_ps 10
 set clock_delay_limit 40
 
-# The partitions' registers lead the top's by this much (the mean of SS and
-# FF). A port into a partition is budgeted against the top registers' mean
-# but checked against the partition's own clock, so a lead buys hold at FF
-# and costs setup at SS. In T11's tree, 60 ps left 2,418 port hold misses
-# for repair. The lead must stay well inside the 46.9 ps that sign-off's
-# clocks check and make check-insertion allow between a port's registers and
-# the mean, which 60 ps broke in O3.
-set partition_lead_ps 20
+# The partitions' registers lead the top's by this much, on the mean of SS
+# and FF. The top's branch behind a feed slows more from FF to SS than the
+# partition's own tree, so at a lead of 20 ps the partitions led by 44 to
+# 59 ps at SS and lagged by up to 13 ps at FF (tree trial on the partition's
+# tree-stage views). Sign-off's clocks check and make check-insertion allow
+# 46.9 ps at each corner, so the two corners are centred instead, about
+# 30 ps either way. The hold misses that this leaves at the partitions'
+# inputs at FF go to hold repair.
+set partition_lead_ps 0
 
 # Modules with a feed of their own, whose registers talk mostly to one
 # another: the error log spans partitions 3 and 4

@@ -5,9 +5,8 @@
 # the south taps' registers arrived 100 to 150 ps ahead of the mean (V7,
 # port skew 155 ps at SS). Delay cells ahead of each early tap, and ahead of
 # a partition's clock gate where the partition leads by too much, bring them
-# back. A delay chain is measured across itself, from the arrival at its
-# first cell to that at the tap, because its new short wires have only an
-# estimate while the rest of the tree keeps its extracted values.
+# back. Only the nets that a delay cell touches lose their extracted values,
+# and the global route estimates them.
 
 set handoff_dir $::env(HANDOFF_DIR)
 foreach corner {FF SS} {
@@ -25,11 +24,14 @@ proc eco_mid {pin} {
 # Register clock pins below a tree net, through buffers and inverters
 proc eco_sinks {net} {
   set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
       lappend sinks {*}[eco_sinks [[$inst findITerm Y] getNet]]
     } elseif {[$iterm isClocked]} {
       lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
@@ -46,40 +48,38 @@ proc eco_group_mid {sinks} {
   return [expr {$total / [llength $sinks]}]
 }
 
-# Delay cells ahead of $inst/$pin until the chain's own delay covers
-# $early ps, to within the balance
-proc eco_delay {name inst pin early} {
-  global clock_delay_cell clock_balance_ps clock_delay_limit block
+# Delay cells ahead of $inst/$pin, one at a time, while $measure (a command)
+# gives more than the balance
+proc eco_delay {name inst pin measure} {
+  global clock_delay_cell clock_balance_ps clock_delay_limit
+  # insert_buffer refuses a kept net or load
   set net [[$inst findITerm $pin] getNet]
+  set kept [$inst isDoNotTouch]
   $net setDoNotTouch 0
-  set target [$inst findITerm $pin]
+  $inst setDoNotTouch 0
   set location [$inst getLocation]
-  set first ""
-  set chain 0.0
-  set step 0
-  while {$early - $chain > $clock_balance_ps && $step < $clock_delay_limit} {
-    incr step
-    set cell ${name}_$step
+  set added {}
+  set early [{*}$measure]
+  while {$early > $clock_balance_ps && [llength $added] < $clock_delay_limit} {
+    set cell ${name}_[expr {[llength $added] + 1}]
     insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [$inst getName]/$pin] \
       -buffer_name $cell -net_name ${cell}_net
-    set delay [$block findInst $cell]
-    if {$delay eq "NULL"} {
-      error "clock_eco: $cell not inserted"
-    }
+    set delay [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
     $delay setLocation {*}$location
     $delay setPlacementStatus PLACED
-    $delay setDoNotTouch 1
-    [[$delay findITerm Y] getNet] setDoNotTouch 1
-    if {$first eq ""} {
-      set first $delay
-    }
-    set chain [expr {[eco_mid [$inst getName]/$pin] - [eco_mid [$first getName]/A]}]
+    lappend added $delay
+    set early [{*}$measure]
   }
   $net setDoNotTouch 1
-  if {$early - $chain > $clock_balance_ps} {
-    error [format "clock_eco: %s still %.1f ps early after %d delay cells" $name [expr {$early - $chain}] $step]
+  $inst setDoNotTouch $kept
+  foreach delay $added {
+    $delay setDoNotTouch 1
+    [[$delay findITerm Y] getNet] setDoNotTouch 1
   }
-  return [list $step $chain]
+  if {$early > $clock_balance_ps} {
+    error [format "clock_eco: %s still %.1f ps early after %d delay cells" $name $early [llength $added]]
+  }
+  return [list [llength $added] $early]
 }
 
 set eco_delay_cells 0
@@ -95,10 +95,19 @@ foreach clock {clk ring_clk} {
   set partition_mean [expr {[tcl::mathop::+ {*}[dict values $partition_mids]] / [dict size $partition_mids]}]
   set target [expr {$partition_mean + $partition_lead_ps}]
 
-  # Taps whose registers arrive early
+  # Taps whose registers arrive early. insert_buffer appended a number to
+  # each tap's name in the tree stage.
+  set taps {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_tap_buffer} continue
+    foreach group [concat [dict keys $partition_mids] $clock_module_feeds] {
+      if {[regexp "^${clock}_tap_(south_)?${group}\[0-9\]*\$" [$inst getName]]} {
+        lappend taps $inst
+      }
+    }
+  }
+  foreach inst $taps {
     set name [$inst getName]
-    if {![string match ${clock}_tap_* $name]} continue
     set sinks [eco_sinks [[$inst findITerm Y] getNet]]
     if {![llength $sinks]} continue
     set early [expr {$target - [eco_group_mid $sinks]}]
@@ -106,10 +115,11 @@ foreach clock {clk ring_clk} {
       puts [format "clock_eco: %s %d registers %.1f ps early, left" $name [llength $sinks] $early]
       continue
     }
-    lassign [eco_delay ${name}_eco $inst A $early] step chain
+    lassign [eco_delay ${name}_eco $inst A \
+      [list apply {{sinks target} {expr {$target - [eco_group_mid $sinks]}}} $sinks $target]] step left
     incr eco_delay_cells $step
-    puts [format "clock_eco: %s %d registers %.1f ps early, %d delay cells of %.1f ps" \
-      $name [llength $sinks] $early $step $chain]
+    puts [format "clock_eco: %s %d registers %.1f ps early, %.1f ps after %d delay cells" \
+      $name [llength $sinks] $early $left $step]
   }
 
   # Partitions that lead the target by more than the lead
@@ -120,10 +130,13 @@ foreach clock {clk ring_clk} {
       puts [format "clock_eco: %s %s %.1f ps ahead of the partitions' mean, left" $clock $partition $early]
       continue
     }
-    lassign [eco_delay ${clock}_eco_gate_$partition [$gate getInst] CLK $early] step chain
+    lassign [eco_delay ${clock}_eco_gate_$partition [$gate getInst] CLK \
+      [list apply {{pin insertion mean} {expr {$mean - [eco_mid $pin] - $insertion}}} \
+        $partition/$clock [expr {($eco_insertion(SS,$clock) + $eco_insertion(FF,$clock)) / 2}] \
+        $partition_mean]] step left
     incr eco_delay_cells $step
-    puts [format "clock_eco: %s %s %.1f ps ahead of the partitions' mean, %d delay cells of %.1f ps" \
-      $clock $partition $early $step $chain]
+    puts [format "clock_eco: %s %s %.1f ps ahead of the partitions' mean, %.1f ps after %d delay cells" \
+      $clock $partition $early $left $step]
   }
 }
 puts "clock_eco: $eco_delay_cells delay cells"
