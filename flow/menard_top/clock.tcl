@@ -31,14 +31,16 @@ set clock_balance_ps 10
 set clock_delay_limit 40
 
 # The partitions' registers lead the top's by this much, on the mean of SS
-# and FF. The top's branch behind a feed slows more from FF to SS than the
-# partition's own tree, so at a lead of 20 ps the partitions led by 44 to
-# 59 ps at SS and lagged by up to 13 ps at FF (tree trial on the partition's
-# tree-stage views). Sign-off's clocks check and make check-insertion allow
-# 46.9 ps at each corner, so the two corners are centred instead, about
-# 30 ps either way. The hold misses that this leaves at the partitions'
-# inputs at FF go to hold repair.
-set partition_lead_ps 0
+# and FF. A port into a partition is budgeted against the top registers'
+# mean but checked against the partition's own clock, so a lead buys hold at
+# FF and costs setup at SS. The top's branch behind a feed slows more from FF
+# to SS than the partition's own tree, so the lead reads about 30 ps larger
+# at SS and 30 ps smaller at FF. In tree trials on the partition's tree-stage
+# views (T18), a lead of 0 ps kept both corners inside the 46.9 ps of make
+# check-insertion, but hold repair stopped at its buffer limit with 6,414
+# endpoints failing; 20 ps took 7,138 hold buffers and left 20 endpoints,
+# with the partitions 44 to 59 ps ahead at SS.
+set partition_lead_ps 20
 
 # Modules with a feed of their own, whose registers talk mostly to one
 # another: the error log spans partitions 3 and 4
