@@ -106,6 +106,7 @@ M5     menard_codec  4270fb5    mutants, coverage  -         -            -     
 V7     menard_top    26c74f1    sign-off, partial  -         -            -         -           not run   -            `u4_top_full_pass.rst`
 I1     menard_top    727cacd    floorplan, IR      -         -            -         -           -         -            `i1_top_grid.rst`
 T18a   menard_top    be5906c    clock tree         +2.1      0.0          -38.3     -           not run   -            `t18_top_lead.rst`
+T18a   menard_top    be5906c    global route       -34.2     -            -6.4      0           not run   -            `t18_top_lead.rst`
 T18b   menard_top    e4fe659    clock tree         -18.4     -461.9       -52.5     -           not run   -            `t18_top_lead.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 

@@ -33,8 +33,13 @@ T18b   0      -18.4 (46)  -52.5 (6,414)  8,821         -18 to -36      +14 to +2
 
 The tree keeps a 20 ps lead. At that lead the partitions stand up to 12 ps
 outside check-insertion's 46.9 ps at SS on these views, which stays a listed
-miss. Closing both needs a top branch whose delay scales with the corner as
-the partition's tree does, which has not been tried. T18 was not routed.
+miss. T18a's global route (CUGR, in a session of its own) ended with no
+overflow, and its hold repair took 140 buffers::
+
+  route: global route overflow 0
+  route: repaired on global-route parasitics, setup -34.2 ps, hold -6.4 ps
+ Closing both needs a top branch whose delay scales with the corner as
+the partition's tree does, which has not been tried. T18 was not routed in detail.
 The post-route clock balance (``flow/menard_top/clock_eco.tcl``) ran on
 T18a's database with a 40 ps lead in place of 20, to drive it. It put 24
 delay cells ahead of 23 taps and left every tap within 8.1 ps of its
