@@ -649,11 +649,14 @@ device      isolated reads with a dead device in a device-mode region, printing
             ``device_hold_cycles``, then a stream in which seven subchannels stall their line side in
             six patterns, codewords of four, three and two symbols in turn, errors the engines give up
             on, and a full result queue that must hold off the next read while the line side stalls
-regions     region modes and priority, one error in codeword 0 with three in codeword 1, a commit in
-            mid-traffic
-ring        ring access to every node and to every staged register of one partition, ignored
-            commands, a write during a handshake, ``STATUS.UNPAIRED`` clear before any read data, and
-            a ring reset alone in mid-traffic with an access in the first ring cycle after it
+regions     region modes and priority, a region with an odd base and an even limit with reads in
+            the units on both sides of each, one error in codeword 0 with three in codeword 1, a
+            commit in mid-traffic
+ring        ring access to every node and to every staged register of one partition, every region
+            BASE of every partition read back after the swap and CTRL writes of the configuration,
+            ignored commands, a write during a handshake, ``STATUS.UNPAIRED`` clear before any
+            read data, and a ring reset alone in mid-traffic with an access in the first ring cycle
+            after it
 resets      a core reset alone in mid-traffic with the cut writes written again, read data with no
             request (``UNPAIRED`` in that partition only), requests presented from the first cycle
             after a reset, and three resets that cut a stream of read data on every subchannel, each

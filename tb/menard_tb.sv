@@ -2272,6 +2272,7 @@ module menard_tb;
     old_set[1] = '{base: 16'h0010, limit: 16'h001F, mode: 8'h01};
     old_set[2] = '{base: 16'h0002, limit: 16'h0011, mode: 8'h03};
     old_set[3] = '{base: 16'h0020, limit: 16'h002F, mode: 8'h02};
+    old_set[4] = '{base: 16'h0035, limit: 16'h0036, mode: 8'h03};
     new_set = '0;
     new_set[0] = '{base: 16'h0030, limit: 16'h0033, mode: 8'h03};
     new_set[1] = '{base: 16'h0000, limit: 16'h0003, mode: 8'h01};
@@ -2291,6 +2292,11 @@ module menard_tb;
         error = '0;
         error[8 * 5 +: 8] = 8'h21;
         plan_read(k, address_in_unit($urandom_range(3)), error, error_symbols(3));
+      end
+
+      // units on both sides of an odd base and an even limit
+      for (int unit = 16'h34; unit < 16'h38 + loop_offset; unit++) begin
+        plan_read(k, address_in_unit(unit), error_symbols(2), error_symbols(2));
       end
     end
     wait_reads_idle(8000, "region modes");
@@ -2342,6 +2348,8 @@ module menard_tb;
     int id;
     int first_id;
     int busy_id;
+    int channel;
+    int region;
     longint lines_before;
     configure(8'hFF, 1'b1, "ring");
 
@@ -2390,6 +2398,22 @@ module menard_tb;
       ring_expect(batch_ids[14 + 9 * k], 1'b0, 8'h00, $sformatf("partition %0d unused address after a write", k));
       ring_expect(batch_ids[15 + 9 * k], 1'b0, 8'hC0, $sformatf("partition %0d ID after a write", k));
       ring_expect(batch_ids[16 + 9 * k], 1'b0, 8'h00, $sformatf("partition %0d CTRL read", k));
+    end
+    batch_ids.delete();
+
+    // region bases after the swap and CTRL writes of the configuration
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int r = 0; r < 8 + loop_offset; r++) begin
+        ring_post(k + 1, 1'b0, 8'(8'h20 + 8 * r), 8'h00);
+        ring_post(k + 1, 1'b0, 8'(8'h21 + 8 * r), 8'h00);
+      end
+    end
+    ring_batch_wait();
+    foreach (batch_ids[i]) begin
+      channel = i / 16;
+      region = (i % 16) / 2;
+      value = (i % 2) ? region_staged[channel][region].base[15:8] : region_staged[channel][region].base[7:0];
+      ring_expect(batch_ids[i], 1'b0, value, $sformatf("partition %0d REGION%0d BASE byte %0d", channel, region, i % 2));
     end
     batch_ids.delete();
 
