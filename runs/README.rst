@@ -104,6 +104,7 @@ R8     menard_codec  bb9e64e    global route       +0.4      0.0          +3.9  
 X2     menard_codec  4270fb5    engine proof       -         -            -         -           -         -            `x2_engine_retime.rst`
 M5     menard_codec  4270fb5    mutants, coverage  -         -            -         -           -         -            `m5_engine_survivors.rst`
 V7     menard_top    26c74f1    sign-off, partial  -         -            -         -           not run   -            `u4_top_full_pass.rst`
+M6     menard_top    7175a64    mutants            -         -            -         -           -         -            `m6_top_survivors.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -33,7 +33,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | write latency, issue to first DFI codeword | at most 8 cycles | 6 | M3, M4 |
 | reads held per device-fault line | about 16 cycles at `SEARCH_WIDTH` 10 (plan) | 23 at `SEARCH_WIDTH` 5 | bench `device`, 23afa5f |
 | partition mutants | at least 85% caught | 28 of 30 (93%), control 20 of 20 | M5 (4270fb5) |
-| top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M4 (9700f07) |
+| top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M6 (7175a64) |
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,259 synthesized, 85,257 routed | P15, R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
@@ -50,20 +50,20 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit 9aa8aa0
-and earlier. The partition's layout and sign-off figures come from the
-rebuild at 816eaa8 (P15, K8, R7, the final stage E5, sign-off V5 and V6,
-`runs/r7_codec_rebuild.rst`, `runs/v5_codec_signoff.rst`), and the top's
-from the pass on E5's views (P16 to E6 and sign-off V7,
-`runs/u4_top_full_pass.rst`). RTL freeze is declared at commit b54a06e.
-Four changes have been made since, each with a report as its reason: the
-partition's assertions wait for the first reset (5d1f3a5, run V2, both
-netlists unchanged byte for byte), the partition's status mirror skips its
-first copy after a ring reset (1772a49, X1), the top keeps the sequencer's
-registers apart from partition 7's copies and each ring segment's settle
-counter under its own name (5fd8d05, X1), and the engines load their phase
-and step decodes from flops (bb9e64e, V5's and V6's setup miss in the BM
-step, proved equivalent at the engine's ports in X2,
+The design is not signed off. The figures here come from commit 9aa8aa0 and
+earlier, apart from the top's mutants (M6 on 7175a64). The partition's
+layout and sign-off figures come from the rebuild at 816eaa8 (P15, K8, R7,
+the final stage E5, sign-off V5 and V6, `runs/r7_codec_rebuild.rst`,
+`runs/v5_codec_signoff.rst`), and the top's from the pass on E5's views (P16
+to E6 and sign-off V7, `runs/u4_top_full_pass.rst`). RTL freeze is declared
+at commit b54a06e. Four changes have been made since, each with a report as
+its reason: the partition's assertions wait for the first reset (5d1f3a5,
+run V2, both netlists unchanged byte for byte), the partition's status
+mirror skips its first copy after a ring reset (1772a49, X1), the top keeps
+the sequencer's registers apart from partition 7's copies and each ring
+segment's settle counter under its own name (5fd8d05, X1), and the engines
+load their phase and step decodes from flops (bb9e64e, V5's and V6's setup
+miss in the BM step, proved equivalent at the engine's ports in X2,
 `runs/x2_engine_retime.rst`). The partition has not been laid out in detail
 with the last change: it reaches -2.6 ps at placement, +20.3 ps after the
 clock tree and +0.4 ps at global route (P17, K9, R8), against -83.1, -68.0
@@ -195,10 +195,25 @@ Open:
   200 um, so the top is 2,100 um wide rather than 1,670 um. `SEARCH_WIDTH` is
   5, the nearest setting to the planned size, for more cycles per
   device-fault line.
-- Two top mutants survive that no legal input at the top's ports shows
-  (`runs/m4_top_mutants.rst`): a partition's codeword toggle, which differs
-  only when the drain ends inside a line of unrequested read data, and an
-  issue valid during the one cycle of clamp step 0.
+- Five top mutants survive M6 (`runs/m6_top_survivors.rst`). No legal input
+  at the top's ports shows two of them: a partition's codeword toggle, which
+  differs only when the drain ends inside a line of unrequested read data
+  (on which the RTL itself fails, see the next item), and an issue valid
+  during the one cycle of clamp step 0. Two are equivalent by our analysis: a
+  BIST finish without its march term, proved by induction on a miter of the
+  BIST block, and a write of engine 0's `window[3]` in cycles that never read
+  it, equal in 2.95 million decodes of a scratch engine bench, where the
+  proof did not finish. The fifth, a lost ring reset of a partition's
+  status-mirror primed flag, shows a status from before a park only to a read
+  that reaches the partition within a few `ring_clk` cycles of its switch-in
+  on wake, which a host cannot aim at.
+- A weakness of the partition's read front, found by a scratch simulation in
+  M6 and not fixed: when read data that the controller sent with no request
+  straddles the end of the drain after a reset, the codeword toggle stays
+  high, and every later line is paired from the halves of two lines until the
+  next core reset (96 errors over all subchannels). A controller that keeps
+  the interface's rules never sends such data, and the interface does not say
+  whether the partition must recover from it.
 - Two partition mutants survive that no input at the partition's ports shows
   (`runs/m5_engine_survivors.rst`): an engine result entry applied for a count
   of one, which no multiple-error codeword gives, and a refill of engine 0's
