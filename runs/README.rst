@@ -108,6 +108,7 @@ I1     menard_top    727cacd    floorplan, IR      -         -            -     
 T18a   menard_top    be5906c    clock tree         +2.1      0.0          -38.3     -           not run   -            `t18_top_lead.rst`
 T18a   menard_top    be5906c    global route       -34.2     -            -6.4      0           not run   -            `t18_top_lead.rst`
 T18b   menard_top    e4fe659    clock tree         -18.4     -461.9       -52.5     -           not run   -            `t18_top_lead.rst`
+M6     menard_top    7175a64    mutants            -         -            -         -           -         -            `m6_top_survivors.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
