@@ -39,14 +39,14 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
 | partition setup at SS, 0.938 ns | 0 ps | -74.8 ps (190 endpoints) after the final stage, extracted; -72.5 ps routed before it; -68.0 ps after the clock tree, on wire values fitted to extraction. With the engines' step decodes from flops: -2.6 ps after placement, +20.3 ps after the clock tree, +0.4 ps at global route, not yet routed in detail | E5, R7, K8 (816eaa8); P17, K9, R8 (bb9e64e) |
 | partition hold at FF | 0 ps | +7.2 ps after the final stage, extracted; -18.1 ps (22 endpoints, ring inputs) routed before it; +8.8 ps after the clock tree | E5, R7, K8 |
-| top setup at SS, hold at FF | 0 ps | -300.8 ps setup (211 endpoints), -175.6 ps at outputs, -33.0 ps hold (3 endpoints) in sign-off, all on south-strip registers; +0.6 ps after placement | V3 (ed56d7b), P12 (7bd782b) |
+| top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off; -51.5 ps and -47.9 ps routed before the final stage | V7 on E6, U4 (26c74f1) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 27 detailed-routing markers after fifteen iterations of R7 and 29 after E5's full route. Earlier flow: none after E1's full route | R7, E5, E1 |
 | partition utilization | 46% | 48.4% after placement, 49.6% after the final stage, where the floorplan check allows 3 points (fails on E5); core fixed at 245.808 x 153.360 um | P15, E5 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 5.37% partition final, 1.40% top final (`make check-slvt` script) | E5, E6 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E6 (26c74f1) |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.444% VDD and 0.449% VSS against 0.4%; DRC, equivalence and gate-level simulation pass, the connectivity trace finds 2 shorts (V5, 816eaa8). Top: LVS and gate-level simulation pass, equivalence passes on E4, 136,607 V6 spacing markers, IR not yet computed. The kit has no antenna rules | V1 (13e78e9), V3 (ed56d7b), V4 |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.444% VDD and 0.449% VSS against 0.4%; DRC, equivalence and gate-level simulation pass, the connectivity trace finds 2 shorts (V5, 816eaa8). Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V1 (13e78e9), V5, V7 (26c74f1) |
 
 ## Status
 
@@ -76,21 +76,28 @@ partition's V6 (E5) has every failure on the pending list: setup -74.8 ps at
 shorts that the connectivity trace finds. The top was routed on CUGR (U4),
 which takes the nets across the partition row over the partitions on M7, and
 reached -51.5 ps setup and -47.9 ps hold with no router marker. Its final
-stage E6 repairs on the extracted values and then routes the whole top with
-FastRoute, because CUGR left a net of the repaired netlist unrouted. FastRoute
-takes the crossing nets through the channels again, and E6 ends at -295.3 ps
-setup (1,563 endpoints, the clamp state and resets crossing to the south
-strip) and -19.1 ps hold with one router marker. Its 8,714 hold buffers come
-from a port-budget reference picked on placement estimates, about 79 ps early
-at FF. Sign-off V7 on E6 passes rtl (the row is stale), equiv, structure,
-design, bench, gate-level simulation, coverage, placement, LVS, power,
-crossings, grid (every cell supplied, first on the top since E4) and macros; its mutants check ended in an error when its compiler was stopped
-by hand to free memory, and the remaining checks had not finished when these
-figures were written. On E6 the project's top floorplan, SLVT and clamp checks
-pass, and the clock insertion check fails (partitions 61 to 132 ps ahead of
-the top's registers at SS). The top's scan shift and four-state simulations
-and flat timing were not run on E6. Every miss of V6 is in `signoff/pending`
-with its figure; the top's rows there still carry V3's figures.
+stage E6 repaired on the extracted values and then routed the whole top with
+FastRoute, which takes the crossing nets through the channels again, and
+ended at -295.3 ps setup and -19.1 ps hold. Sign-off V7 on E6 fails on
+setup (-295.3 ps at 1,204 endpoints, south-strip registers clocked across the
+partition row), hold (-19.1 ps at 63 endpoints in the error log), 79 slew
+pins, port skew (155 ps at SS against 46.9 ps, the south taps' registers
+arriving 100 to 150 ps early), clock slew at TT (106.5 ps against 60 ps on
+one 151 um leaf), static IR (VDD_MC 4.96% and VSS 4.53% against 2%) and DRC
+(6,165 M4.W.3 width markers along the partitions' lower core edge and 4
+M5.S.2 markers), and passes every other check. Every one of these misses is
+in `signoff/pending` with its figure (`runs/u4_top_full_pass.rst`).
+
+The fixes for the top's next pass are in the flow but not yet laid out. A
+clock balance on the routed and extracted top puts delay cells ahead of each
+early tap before the final stage's repair, and that stage now routes only the
+nets that its ECO touched (`flow/menard_top/clock_eco.tcl`, tried on T18's
+tree). The tree keeps a 20 ps partition lead with 25 um leaves (T18,
+`runs/t18_top_lead.rst`): T18a reached -34.2 ps setup and -6.4 ps hold at
+global route on the partition's tree-stage views. The grid has M7 straps at
+3.6 um, 2.0 um M8 and M9 straps and each bump fed on every strap of its net
+under the pad, which takes VDD_MC's drop on the floorplan from 4.96% to 1.77%
+(I1, `runs/i1_top_grid.rst`).
 
 Closed:
 
@@ -153,31 +160,35 @@ Open:
 - Top routing across the partition row. The routing stage runs on CUGR in
   two sessions (029e585), since CUGR keeps its graph between calls and its
   incremental mode reroutes through the channels; U4 has 16,430 um on M7 and
-  -51.5 ps setup. The final stage cannot yet keep those wires: on the wired
-  top, repair failed on the CUGR guides (RSZ-0074) or crashed, and CUGR left
-  a hold buffer's net unrouted after the ECO (GRT-0076). Its FastRoute route
-  gives -295.3 ps (E6). The port budgets' reference register is picked on
-  placement estimates in the routing and final stages, 79 ps early at FF,
-  which cost 8,714 hold buffers: the SDC must be read again after the SPEF.
-- Top IR drop, computed for the first time in V7: VDD passes, VDD_MC reads
-  4.96% and VSS 4.53% against 2%, worst inside u_codec0 and u_codec1 at mid
-  height. The top's M7 straps over the partitions and the partition grid
-  under them have not yet been sized for the partitions' current.
+  -51.5 ps setup. E6's final stage routed the whole top again with FastRoute
+  (-295.3 ps). The final stage now reroutes only the nets that its ECO
+  touched, with the SDC read again once the SPEF is in, and has not yet run
+  on the top.
+- Top IR drop: VDD passes in V7, and VDD_MC reads 4.96% and VSS 4.53%
+  against 2%, worst inside u_codec0 and u_codec1 at mid height. The grid of
+  I1 reads 1.77% on VDD_MC on the floorplan with sign-off's solver, VSS was
+  not solved there, and the partition's own drop comes on top.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
   pitch, and V7 finds none of V3's 136,607 V6 spacing markers. It finds
-  6,165 M4.W.3 width markers inside the south-west corner of u_codec6 and 4
-  M5.S.2 spacing markers on partition edges, not yet looked into.
-- Top `rtl` check: passes in V7 on E6, since the sequencer's registers and
-  each ring segment's settle counter keep their RTL names (5fd8d05); the
-  pending row `menard_top:rtl` is stale and goes with V7's record.
+  6,165 M4.W.3 width markers along the partitions' lower core edge (the
+  first inside the south-west corner of u_codec6) and 4 M5.S.2 spacing
+  markers on partition edges. The partition's own DRC has no M4.W.3 marker,
+  so the cause lies where the two levels' layouts meet, and has not been
+  found.
+- Top clocks: V7's port skew (155 ps at SS) and clock slew at TT (106.5 ps)
+  are taken up by the clock balance after routing and the 25 um leaves, not
+  yet laid out.
 - Partition routing: E5's full reroute on the denser grid left 29 markers,
   two of them shorts at the first read SRAM's data pins (V5). On E5 the scan
   shift through all nine chains passes, and the final floorplan check fails
   on utilization, 49.6% against 46% and its 3 points.
-- The partitions' registers lead the top's by 50 to 108 ps at SS, where the
-  project's insertion check allows 46.9 ps (`make check-insertion` fails by
-  design until the lead is taken out of the tree, see
-  `runs/p10_top_rerun.rst`).
+- The partitions' registers lead the top's by 61 to 132 ps at SS on E6,
+  where the project's insertion check allows 46.9 ps. The tree now keeps a
+  20 ps lead on the mean of SS and FF, which T18a reads as 44 to 59 ps at SS
+  and 1 to 13 ps the other way at FF. A lead of 0 ps passes the check at both
+  corners but left 6,414 hold misses when hold repair stopped at its limit
+  (T18b), so `make check-insertion` is expected to fail at SS by up to about
+  12 ps (`runs/t18_top_lead.rst`).
 - In func mode the partition's port budgets leave the top no room for on-chip
   variation over its clock insertion of about 1 ns. Flat timing (F2) misses
   hold by up to 47.2 ps at 1,682 input ports straight into the partitions,
