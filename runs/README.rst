@@ -109,6 +109,9 @@ T18a   menard_top    be5906c    clock tree         +2.1      0.0          -38.3 
 T18a   menard_top    be5906c    global route       -34.2     -            -6.4      0           not run   -            `t18_top_lead.rst`
 T18b   menard_top    e4fe659    clock tree         -18.4     -461.9       -52.5     -           not run   -            `t18_top_lead.rst`
 M6     menard_top    7175a64    mutants            -         -            -         -           -         -            `m6_top_survivors.rst`
+P18    menard_codec  6964d9b    placement          -2.6      -7.1         not run   not routed  not run   11,788       `r9_codec_route.rst`
+K10    menard_codec  6964d9b    clock tree         +22.2     0.0          +5.6      -           not run   -            `r9_codec_route.rst`
+R9     menard_codec  6964d9b    detailed route     -24.2     -557.4       -2.9      0           32        -            `r9_codec_route.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -122,16 +122,15 @@ if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
     puts [format "final: ECO on global-route parasitics, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
       [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] \
       [sta::max_slew_violation_count]]
-  } elseif {$phase ne "eco"} {
-    global_route -congestion_iterations 50
-  }
-  if {$phase ne "eco"} {
     global_route -start_incremental
   }
-  # Changed nets are estimated from the global route, and the others keep
-  # the extracted values
+  # Changed nets are estimated from placement, and the others keep the
+  # extracted values. The global router holds no routes of the wired
+  # partition, so repair stopped on a route to 1 of net2375's 31 pins
+  # (RSZ-0074 in E7), and in incremental mode on its first changed pin
+  # (GRT-0703). The changed nets are routed globally after repair.
   if {$phase eq "all" && !$eco_reroute_all} {
-    est::set_parasitics_src global_routing
+    est::set_parasitics_src placement
   }
   if {$clock_eco} {
     source $clock_eco_script
@@ -186,8 +185,12 @@ if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
     incr eco_nets
   }
   puts "final: ECO moved or changed $eco_cells cells, $eco_nets nets rerouted"
-  if {$phase ne "eco"} {
+  if {$eco_reroute_all} {
     global_route -end_incremental -congestion_report_file $build_dir/6_congestion_eco.rpt
+  } elseif {$phase ne "eco"} {
+    # Nets that keep their wires count as routed, so this routes the ones
+    # that the ECO left without
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion_eco.rpt
   }
 }
 if {$phase eq "eco"} {

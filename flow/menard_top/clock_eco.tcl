@@ -6,7 +6,7 @@
 # port skew 155 ps at SS). Delay cells ahead of each early tap, and ahead of
 # a partition's clock gate where the partition leads by too much, bring them
 # back. Only the nets that a delay cell touches lose their extracted values,
-# and the global route estimates them.
+# and placement estimates them.
 
 set handoff_dir $::env(HANDOFF_DIR)
 foreach corner {FF SS} {

@@ -1,0 +1,39 @@
+R9: the partition with the engines' decodes from flops, routed
+==============================================================
+
+The partition was rebuilt at 6964d9b from the RTL of bb9e64e, whose engines
+load their step decodes from flops (X2), with the flow changes since R8: the
+SDC is read again once the SPEF is in, hold is repaired at global route, and
+the tree's trunk buffers stay off the middle two thirds of the reserved M6
+bands. Placement (P18) repeats P17 exactly, and the tree (K10) gains 1.9 ps
+of setup over K9::
+
+  P18: worst setup slack (ps)  -2.6   total negative slack (ps)  -7.1
+  K10: worst setup slack (ps)  22.2   worst hold slack (ps)  5.6   hold buffers  700
+  R9:  global route: overflow 0, worst setup 0.4 ps, total 0.0 ps, worst hold -8.2 ps
+
+Detailed routing took 6,088 s at eight threads and 35 GB, and ended after
+fifteen iterations with 32 markers. Extracted, the engines' BM step no
+longer shows. What is left is the reset inputs, which fan out across the
+partition::
+
+  worst setup paths: slack (ps), startpoint, endpoint
+     -24.2  rst_n  u_write_path.slot_valid[20]_reg/D
+     -23.7  rst_n  u_write_path.slot_valid[16]_reg/D
+  worst hold paths: slack (ps), startpoint, endpoint
+      -2.9  ring_rst_n  u_ring_node.access_data[0]_reg/D
+
+=====  ==========  ==========  =================  ========  ==============
+run    setup (ps)  TNS (ps)    hold (ps)          slew      router markers
+=====  ==========  ==========  =================  ========  ==============
+R7     -72.5       -           -18.1 (22)         -         27
+R9     -24.2 (45)  -557.4      -2.9 (6)           24 pins   32
+=====  ==========  ==========  =================  ========  ==============
+
+Nine of the 32 markers are shorts, all at the first read SRAM's data pins
+(``rdata_read1``, around x = 46 um, y = 66 to 69 um), where E5's two shorts
+were too. The rest are 19 metal spacing and 4 end-of-line markers.
+
+Twice the run was killed by the kernel's out-of-memory handler while other
+work shared the machine, so it was started three times; the database is the
+third start's.
