@@ -37,3 +37,34 @@ were too. The rest are 19 metal spacing and 4 end-of-line markers.
 Twice the run was killed by the kernel's out-of-memory handler while other
 work shared the machine, so it was started three times; the database is the
 third start's.
+
+E7: the final stage on R9
+-------------------------
+
+The final stage now repairs the routed partition in place. Its first two
+starts stopped in repair: on a global route of the wired partition, which
+left ``net2375`` with a route to 1 of its 31 pins (RSZ-0074), and with the
+global router in incremental mode on the first changed pin (GRT-0703). The
+third repairs with placement estimates for the nets that it changes, keeps
+the extracted values of the rest, and routes the changed nets once repair
+is done::
+
+  final: routed setup -24.2 ps (-557.4, 45 endpoints), hold -2.9 ps (-10.7, 6 endpoints)
+  final: ECO moved or changed 230 cells, 439 nets rerouted
+  [ERROR DRT-1231] Pin u_read_back.line_data\[503\]_reg/SE does not have access point
+  final: net2030 loses its wire after DRT-1231
+  final: setup -3.8 ps (total -7.6, 3 endpoints), hold 8.9 ps (total 0.0, 0 endpoints)
+  router violations  1187
+
+Two scan-enable nets lost their pin access beside new cells and were routed
+again. Timing is within 3.8 ps of closure, with no slew or capacitance
+violation, but the ECO route's eight iterations left 1,187 markers (651
+shorts, 297 end-of-line keep-outs, 154 metal spacing), falling from 1,210 to
+1,187 over the last three. The new cells sit on the wires of their
+neighbours, and the global route gave every net a guide, so the router
+reworks far more than the 439 changed nets. E7's database is not used.
+
+The final stage's ECO route now gets fifteen iterations, as the routing
+stage does, where R9's iterations nine to fifteen took it from 245 to 32
+markers. That run (E7b) was started at the time of this record and has not
+finished.
