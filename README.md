@@ -37,8 +37,8 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,259 synthesized, 85,257 routed | P15, R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
-| partition setup at SS, 0.938 ns | 0 ps | -74.8 ps (190 endpoints) after the final stage, extracted; -72.5 ps routed before it; -68.0 ps after the clock tree, on wire values fitted to extraction. With the engines' step decodes from flops: -2.6 ps after placement, +20.3 ps after the clock tree, +0.4 ps at global route, not yet routed in detail | E5, R7, K8 (816eaa8); P17, K9, R8 (bb9e64e) |
-| partition hold at FF | 0 ps | +7.2 ps after the final stage, extracted; -18.1 ps (22 endpoints, ring inputs) routed before it; +8.8 ps after the clock tree | E5, R7, K8 |
+| partition setup at SS, 0.938 ns | 0 ps | -3.8 ps (3 endpoints) after the final stage E7 and -24.2 ps (45 endpoints, reset inputs) routed in R9, extracted, with the engines' step decodes from flops; E7 left 1,187 router markers. Last signed off: -74.8 ps (190 endpoints) in V6 on E5 | E7, R9 (6964d9b, bcd6b11); V6, E5 (816eaa8) |
+| partition hold at FF | 0 ps | +8.9 ps after the final stage E7; -2.9 ps (6 endpoints, ring reset input) routed in R9; +5.6 ps after the clock tree (K10) | E7, R9, K10 |
 | top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off; -51.5 ps and -47.9 ps routed before the final stage | V7 on E6, U4 (26c74f1) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 27 detailed-routing markers after fifteen iterations of R7 and 29 after E5's full route. Earlier flow: none after E1's full route | R7, E5, E1 |
@@ -50,9 +50,9 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit 9aa8aa0 and
-earlier, apart from the top's mutants (M6 on 7175a64). The partition's
-layout and sign-off figures come from the rebuild at 816eaa8 (P15, K8, R7,
+The design is not signed off. The figures here come from commit cf09330 and
+earlier, each with its run. The partition's last sign-off figures come from
+the rebuild at 816eaa8 (P15, K8, R7,
 the final stage E5, sign-off V5 and V6, `runs/r7_codec_rebuild.rst`,
 `runs/v5_codec_signoff.rst`), and the top's from the pass on E5's views (P16
 to E6 and sign-off V7, `runs/u4_top_full_pass.rst`). RTL freeze is declared
@@ -64,10 +64,12 @@ the sequencer's registers apart from partition 7's copies and each ring
 segment's settle counter under its own name (5fd8d05, X1), and the engines
 load their phase and step decodes from flops (bb9e64e, V5's and V6's setup
 miss in the BM step, proved equivalent at the engine's ports in X2,
-`runs/x2_engine_retime.rst`). The partition has not been laid out in detail
-with the last change: it reaches -2.6 ps at placement, +20.3 ps after the
-clock tree and +0.4 ps at global route (P17, K9, R8), against -83.1, -68.0
-and -95.7 ps before.
+`runs/x2_engine_retime.rst`). The partition has been laid out again with the last change (P18 to E7,
+`runs/r9_codec_route.rst`) but not yet signed off: routed, it reads -24.2 ps
+setup and -2.9 ps hold (R9, against -72.5 and -18.1 ps in R7), all on the
+reset inputs, and its final stage E7 reaches -3.8 ps and +8.9 ps with no
+slew violation but leaves 1,187 router markers after eight ECO route
+iterations. The rerun with fifteen (E7b) had not finished at commit cf09330.
 
 Both levels have a routed database, a GDS and a whole `signoff run`. The
 partition's V6 (E5) has every failure on the pending list: setup -74.8 ps at
@@ -151,12 +153,10 @@ Open:
   (`runs/c1_codec_closure_study.rst`). M5
   straps at 2.7 um (estimated 0.23% and 0.28%) doubled the M2 to M5 stacks,
   and detailed routing R6 stalled on their M3 pads (`runs/r7_codec_rebuild.rst`).
-- Partition setup: -74.8 ps at 190 endpoints in V6, all but a few in the
-  locator engines' BM step. The engines' decodes now come from flops
-  (bb9e64e), and the partition meets setup up to global route with it (R8).
-  The rebuild from bb9e64e through detailed routing, the final stage and
-  sign-off is the next partition run. The final stage E5 left 29 markers on
-  the denser grid.
+- Partition setup: -74.8 ps at 190 endpoints in V6, in the locator engines'
+  BM step. With the engines' decodes from flops (bb9e64e) the rebuilt
+  partition reads -24.2 ps routed (R9) and -3.8 ps after the final stage
+  (E7), whose ECO route left 1,187 markers; it has not been signed off.
 - Top routing across the partition row. The routing stage runs on CUGR in
   two sessions (029e585), since CUGR keeps its graph between calls and its
   incremental mode reroutes through the channels; U4 has 16,430 um on M7 and
@@ -178,10 +178,11 @@ Open:
 - Top clocks: V7's port skew (155 ps at SS) and clock slew at TT (106.5 ps)
   are taken up by the clock balance after routing and the 25 um leaves, not
   yet laid out.
-- Partition routing: E5's full reroute on the denser grid left 29 markers,
-  two of them shorts at the first read SRAM's data pins (V5). On E5 the scan
-  shift through all nine chains passes, and the final floorplan check fails
-  on utilization, 49.6% against 46% and its 3 points.
+- Partition routing: R9 ends with 32 markers, nine of them shorts at the
+  first read SRAM's data pins (`rdata_read1`), where E5's two shorts were
+  too; E7's ECO route left 1,187. On E5 the scan shift through all nine
+  chains passes, and the final floorplan check fails on utilization, 49.6%
+  against 46% and its 3 points. Neither has been run on R9 or E7.
 - The partitions' registers lead the top's by 61 to 132 ps at SS on E6,
   where the project's insertion check allows 46.9 ps. The tree now keeps a
   20 ps lead on the mean of SS and FF, which T18a reads as 44 to 59 ps at SS
