@@ -174,7 +174,11 @@ Open:
   first inside the south-west corner of u_codec6) and 4 M5.S.2 spacing
   markers on partition edges. The partition's own DRC has no M4.W.3 marker,
   so the cause lies where the two levels' layouts meet, and has not been
-  found.
+  found. E7's GDS has one candidate shape class at the partition's lower
+  core edge: the M4 pad of each M4-M5 via under an M5 strap's end at the M6
+  edge rail, 0.216 um wide and 0.096 um tall (four times M4's minimum width),
+  with no M4 wire under it. That pad is in the partition's own GDS as well,
+  and it has not been tied to the top's markers.
 - Top clocks: V7's port skew (155 ps at SS) and clock slew at TT (106.5 ps)
   are taken up by the clock balance after routing and the 25 um leaves, not
   yet laid out.
