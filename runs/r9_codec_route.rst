@@ -64,6 +64,13 @@ shorts, 297 end-of-line keep-outs, 154 metal spacing), falling from 1,210 to
 neighbours, and the global route gave every net a guide, so the router
 reworks far more than the 439 changed nets. E7's database is not used.
 
+The project's own checks ran on E7's database. The scan shift simulation
+passes through all nine chains (1,341 or 1,342 flops each on ``clk``, 404 on
+``ring_clk``), and the final floorplan check passes everything but
+utilization::
+
+  FAIL  utilization 49.1% against 46% +-3
+
 The final stage's ECO route now gets fifteen iterations, as the routing
 stage does, where R9's iterations nine to fifteen took it from 245 to 32
 markers. That run (E7b) was started at the time of this record and has not

@@ -184,9 +184,9 @@ Open:
   yet laid out.
 - Partition routing: R9 ends with 32 markers, nine of them shorts at the
   first read SRAM's data pins (`rdata_read1`), where E5's two shorts were
-  too; E7's ECO route left 1,187. On E5 the scan shift through all nine
-  chains passes, and the final floorplan check fails on utilization, 49.6%
-  against 46% and its 3 points. Neither has been run on R9 or E7.
+  too; E7's ECO route left 1,187. On E7 the scan shift through all nine
+  chains passes, and the final floorplan check fails on utilization, 49.1%
+  against 46% and its 3 points (49.6% on E5).
 - The partitions' registers lead the top's by 61 to 132 ps at SS on E6,
   where the project's insertion check allows 46.9 ps. The tree now keeps a
   20 ps lead on the mean of SS and FF, which T18a reads as 44 to 59 ps at SS
