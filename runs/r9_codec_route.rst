@@ -73,5 +73,12 @@ utilization::
 
 The final stage's ECO route now gets fifteen iterations, as the routing
 stage does, where R9's iterations nine to fifteen took it from 245 to 32
-markers. That run (E7b) was started at the time of this record and has not
-finished.
+markers. That run, E7b, gave the same timing and still ended with 1,179
+markers, falling from 1,187 to 1,179 over iterations nine to fifteen::
+
+  final: setup -3.8 ps (total -7.6, 3 endpoints), hold 8.9 ps (total 0.0, 0 endpoints)
+  router violations  1179
+
+More iterations do not take these markers out, so their cause lies in how
+the ECO route starts (the new cells over old wires, and a guide for every
+net), which has not been looked into.

@@ -69,7 +69,7 @@ miss in the BM step, proved equivalent at the engine's ports in X2,
 setup and -2.9 ps hold (R9, against -72.5 and -18.1 ps in R7), all on the
 reset inputs, and its final stage E7 reaches -3.8 ps and +8.9 ps with no
 slew violation but leaves 1,187 router markers after eight ECO route
-iterations. The rerun with fifteen (E7b) had not finished at commit cf09330.
+iterations, and 1,179 after fifteen (E7b).
 
 Both levels have a routed database, a GDS and a whole `signoff run`. The
 partition's V6 (E5) has every failure on the pending list: setup -74.8 ps at
