@@ -108,7 +108,7 @@ CODEC_CTS_INPUTS := flow/common/cts.tcl flow/common/kit.tcl flow/$(CODEC)/setup.
   flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/3_place.odb
 CODEC_ROUTE_INPUTS := flow/common/route.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
   flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/4_cts.odb
-CODEC_FINAL_INPUTS := flow/common/final.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
+CODEC_FINAL_INPUTS := flow/common/final.tcl scripts/run_final.sh flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
   flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/5_route.odb
 CODEC_GDS_INPUTS := flow/common/gds.py $(KIT_LEFS) $(CODEC_DIR)/6_final.def
 
@@ -126,8 +126,7 @@ route-codec: cts-codec
 
 final-codec: route-codec
 	$(call stage,6_final,$(CODEC_DIR)/6_final.odb,$(CODEC_FINAL_INPUTS), \
-	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) \
-	  flow/common/final.tcl > $(CODEC_DIR)/logs/6_final.log 2>&1 && \
+	  $(CODEC_ENV) OPENROAD=$(OPENROAD) scripts/run_final.sh $(CODEC_DIR)/logs/6_final.log $(LAYOUT_THREADS) && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(CODEC_DIR)/6_final.odb $(CODEC_DIR)/6_final.png 1000 \
 	  > $(CODEC_DIR)/logs/6_final_picture.log 2>&1)
 

@@ -68,7 +68,7 @@ TOP_CTS_INPUTS := flow/$(TOP)/cts.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl 
   $(TOP_DIR)/3_place.odb
 TOP_ROUTE_INPUTS := flow/common/route.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl \
   $(TOP_SDC) $(CODEC_VIEWS) $(TOP_DIR)/4_cts.odb
-TOP_FINAL_INPUTS := flow/common/final.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl \
+TOP_FINAL_INPUTS := flow/common/final.tcl scripts/run_final.sh flow/common/kit.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl \
   flow/$(TOP)/clock_eco.tcl $(TOP_SDC) $(CODEC_VIEWS) $(HANDOFF_DIR)/$(CODEC)_clock_SS.tcl \
   $(HANDOFF_DIR)/$(CODEC)_clock_FF.tcl $(TOP_DIR)/5_route.odb
 TOP_GDS_INPUTS := flow/common/gds.py $(KIT_LEFS) $(HANDOFF_DIR)/$(CODEC).lef $(CODEC_DIR)/6_final.gds \
@@ -108,8 +108,7 @@ route-top: cts-top
 
 final-top: route-top
 	$(call top_stage,$(TOP_DIR),6_final,$(TOP_DIR)/6_final.odb,$(TOP_FINAL_INPUTS), \
-	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
-	  -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl > /dev/null && \
+	  $(TOP_ENV) OPENROAD=$(OPENROAD) scripts/run_final.sh $(TOP_DIR)/logs/6_final.log $(TOP_LAYOUT_THREADS) && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png 2100 \
 	  > $(TOP_DIR)/logs/6_final_picture.log 2>&1)
 

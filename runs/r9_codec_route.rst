@@ -82,3 +82,40 @@ markers, falling from 1,187 to 1,179 over iterations nine to fifteen::
 More iterations do not take these markers out, so their cause lies in how
 the ECO route starts (the new cells over old wires, and a guide for every
 net), which has not been looked into.
+
+E8: the ECO route again in a fresh session
+------------------------------------------
+
+E7's route ran three times in one session, and each new start began with
+the markers of the last (1,177 at the first progress line of the third), so
+the final stage now writes ``6_retry.odb`` where the router stops on a pin
+without an access point (DRT-1231), and ``scripts/run_final.sh`` routes again
+in a fresh session. E8 ran so from R9. Its ECO was E7's to the cell, and the
+router stopped on the same two scan-enable nets, each in its first
+iteration::
+
+  final: ECO moved or changed 230 cells, 439 nets rerouted
+  [ERROR DRT-1231] Pin u_read_back.line_data\[503\]_reg/SE does not have access point
+  run_final: routing again in a fresh session, attempt 1
+  [ERROR DRT-1231] Pin u_read_back.u_syndrome_queue.entries\[4\]\[125\]_reg/SE does not have access point
+  run_final: routing again in a fresh session, attempt 2
+      Completing 30% with 1177 violations.
+      Completing 60% with 2064 violations.
+
+The third session found E7's 1,177 markers again at the same point, with
+nothing carried over, so they are the route's own and not the session's.
+E8 was stopped there, in its first iteration. A comparison of E7b's DEF with
+R9's names the 230 cells: 206 new (118 BUFx2 hold buffers, 81 BUFx6f and 7
+others from slew repair) and 24 resized. Half of E7b's markers lie within
+4.4 um of one of them and nine in ten within 11 um. The new nets take long
+detours through the crowded middle of the partition: ``net22629``, from a
+slew repair buffer to one scan input, spans 17 by 37 um on M2 to M6, and
+runs on M3 between the power grid's via stacks at x = 105.1 and 105.4 um
+for 10 of its markers, the pattern of R9's own M3 spacing markers at
+x = 51.1 and 51.4 um.
+
+The final stage now routes the whole partition again after its ECO
+(``eco_reroute_wires`` in ``flow/menard_codec/setup.tcl``): every signal
+wire goes, the global route starts from scratch as in the routing stage, and
+detailed routing gets twenty iterations, five more than R9, whose markers
+were still falling at its fifteenth.

@@ -1,12 +1,15 @@
 # Final stage: 5_route.odb to 6_final.odb, extracted, with an ECO round of
 # timing repair on the routed database where timing fails
 source flow/common/kit.tcl
+set build_dir $::env(BUILD_DIR)
 source flow/$::env(DESIGN)/setup.tcl
 if {![info exists repair_timing_options]} {
   set repair_timing_options {}
 }
+if {![info exists eco_reroute_wires]} {
+  set eco_reroute_wires 0
+}
 source flow/$::env(DESIGN)/clock.tcl
-set build_dir $::env(BUILD_DIR)
 
 define_corners SS FF
 foreach corner {SS FF} {
@@ -17,12 +20,15 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-# With a router that runs once a session, the stage runs twice:
-# FINAL_PHASE=eco repairs and writes 6_eco.odb, and FINAL_PHASE=route routes
-# the nets that the ECO left without wires in a fresh session
+# An aborted detailed route leaves its markers in the router of the session,
+# and a second route in the same session kept them as violations that it
+# could not clear (1,177 of E7b's 1,179 markers). So where the router stops on
+# a pin without an access point (DRT-1231), the stage writes 6_retry.odb with
+# that net's wire removed and exits with code 3, and scripts/run_final.sh
+# routes again in a fresh session with FINAL_PHASE=retry.
 set phase [expr {[info exists ::env(FINAL_PHASE)] ? $::env(FINAL_PHASE) : "all"}]
-if {$phase eq "route"} {
-  read_db $build_dir/6_eco.odb
+if {$phase eq "retry"} {
+  read_db $build_dir/6_retry.odb
 } else {
   read_db $build_dir/5_route.odb
 }
@@ -63,8 +69,8 @@ proc extracted_timing {spef {extract 1}} {
 
 set eco_cells 0
 set eco_nets 0
-if {$phase eq "route"} {
-  source $build_dir/6_eco_summary.tcl
+if {$phase eq "retry"} {
+  source $build_dir/6_retry_summary.tcl
 } else {
   set routed [extracted_timing $build_dir/5_route.spef 0]
 }
@@ -74,37 +80,15 @@ puts [format "final: routed setup %.1f ps (%.1f, %d endpoints), hold %.1f ps (%.
 # pins changed or moved
 lassign $routed setup_slack - - hold_slack
 set clock_eco [info exists clock_eco_script]
-if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps || $clock_eco)} {
+if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps || $clock_eco)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # Repair estimates each net that it changes from global routes. A fresh
-  # session has only the routing stage's guides, which missed pins of nets
-  # that the routing stage's own repair had changed (RSZ-0074 in run R5), so
-  # every net is routed globally again first. Unchanged nets keep the SPEF.
+  # Fillers go first, so that repair and legalization have the free sites
   remove_fillers
 
-  # In two sessions every signal wire goes, and the second session routes the
-  # whole block again. Repair then keeps the extracted values of the nets
-  # that it does not touch and estimates the rest from placement. On the
-  # wired database repair estimates changed nets from global routes, and the
-  # routing stage's CUGR guides reached too few pins of some nets for that
-  # (RSZ-0074 in E6). The fresh estimate also clears the one that the top's
-  # SDC makes before the fillers go, which repair refuses once they have
-  # gone (EST-0104 in E6).
-  if {$phase eq "eco"} {
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {![$net isSpecial] && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    estimate_parasitics -placement
-    extracted_timing $build_dir/5_route.spef 0
-    est::set_parasitics_src placement
-  }
   if {$eco_reroute_all} {
     # Where the whole block is routed again anyway, every signal wire goes
     # first, so that global routing routes every net and repair has an
@@ -129,7 +113,7 @@ if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
   # partition, so repair stopped on a route to 1 of net2375's 31 pins
   # (RSZ-0074 in E7), and in incremental mode on its first changed pin
   # (GRT-0703). The changed nets are routed globally after repair.
-  if {$phase eq "all" && !$eco_reroute_all} {
+  if {!$eco_reroute_all} {
     est::set_parasitics_src placement
   }
   if {$clock_eco} {
@@ -187,32 +171,40 @@ if {$phase ne "route" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
   puts "final: ECO moved or changed $eco_cells cells, $eco_nets nets rerouted"
   if {$eco_reroute_all} {
     global_route -end_incremental -congestion_report_file $build_dir/6_congestion_eco.rpt
-  } elseif {$phase ne "eco"} {
+  } elseif {$eco_reroute_wires} {
+    # Every signal wire goes after the ECO, and the block is routed again
+    # from scratch, globally and in detail, as in the routing stage. Routed
+    # around the kept wires, the touched nets of E7 ended with 1,177 router
+    # markers within a few um of the new cells, which fifteen iterations did
+    # not clear (E7b), and a fresh session met them again (E8).
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    grt::clear_route_guides
+    set command [list global_route -congestion_iterations 50 \
+      -congestion_report_file $build_dir/6_congestion_full.rpt -verbose]
+    set failed [catch {tee -variable global_log $command} message]
+    set overflow -1
+    foreach line [split $global_log \n] {
+      if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+        set overflow $total
+      }
+    }
+    if {$failed || $overflow != 0} {
+      error "final: global route after the ECO ended with overflow $overflow: $message"
+    }
+    estimate_parasitics -global_routing
+    puts [format "final: after the ECO and a global route of every net, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
+      [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] \
+      [sta::max_slew_violation_count]]
+  } else {
     # Nets that keep their wires count as routed, so this routes the ones
     # that the ECO left without
     global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion_eco.rpt
   }
-}
-if {$phase eq "eco"} {
-  write_db $build_dir/6_eco.odb
-  set summary [open $build_dir/6_eco_summary.tcl w]
-  puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets"
-  close $summary
-  exit
-}
-if {$phase eq "route" && $eco_cells} {
-  # CUGR left a short net of the repaired top without a route, whose pins lie
-  # in two of the global router's cells (GRT-0076 in E6, also with the routing
-  # stage's guides cleared), so this route is FastRoute's. It takes the nets
-  # across the partition row through the channels again (E6: -632.4 ps setup
-  # here, against -51.5 ps on the routing stage's CUGR wires).
-  grt::clear_route_guides
-  global_route -congestion_iterations 50 \
-    -congestion_report_file $build_dir/6_congestion_full.rpt
-  estimate_parasitics -global_routing
-  puts [format "final: after the ECO and a global route, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
-    [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] \
-    [sta::max_slew_violation_count]]
 }
 if {$eco_cells} {
   # Where eco_reroute_all is set, the whole block is routed again, globally
@@ -221,9 +213,7 @@ if {$eco_cells} {
   # incremental global route gave 797 nets detours of two to ten times their
   # length in E1, which the full detailed route followed (study C2).
   set end_iter $eco_route_end_iter
-  if {$phase eq "route"} {
-    set end_iter $detailed_route_end_iter
-  } elseif {$eco_reroute_all} {
+  if {$phase ne "retry" && $eco_reroute_all} {
     global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion_full.rpt
     estimate_parasitics -global_routing
     puts [format "final: after the ECO and a second global route, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
@@ -234,11 +224,9 @@ if {$eco_cells} {
   }
   # An ECO route can stop on a pin of an untouched net that lost its access
   # point beside a new cell (DRT-1231 in R5). That net's wire goes too, and
-  # the route runs again along the net's guides from this session.
-  set attempt 0
-  while {[catch {tee -variable route_log [list detailed_route -output_drc $build_dir/6_route_drc.rpt \
+  # the route runs again in a fresh session along the guides of this one.
+  if {[catch {tee -variable route_log [list detailed_route -output_drc $build_dir/6_route_drc.rpt \
       -verbose 1 -droute_end_iter $end_iter]} message]} {
-    incr attempt
     set lost {}
     foreach line [split $route_log \n] {
       if {[string match "*DRT-1231*" $line]} {
@@ -251,7 +239,7 @@ if {$eco_cells} {
         }
       }
     }
-    if {$eco_reroute_all || $attempt > 3 || [dict size $lost] == 0} {
+    if {$eco_reroute_all || [dict size $lost] == 0} {
       error "final: detailed route stopped: $message"
     }
     dict for {name net} $lost {
@@ -261,6 +249,12 @@ if {$eco_cells} {
       }
       puts "final: $name loses its wire after DRT-1231"
     }
+    write_db $build_dir/6_retry.odb
+    set summary [open $build_dir/6_retry_summary.tcl w]
+    puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets"
+    close $summary
+    puts "final: routing again in a fresh session"
+    exit 3
   }
   set fillers {}
   foreach flavour {L R SL} {

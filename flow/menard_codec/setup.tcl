@@ -56,16 +56,17 @@ set global_route_adjustments {M2 0.25 M3 0.12 M4 0.15 M5 0.0 M6 0.10}
 # Detailed routing's last iteration. R3 was at 2,543 violations after
 # fourteen iterations and two and a half hours, still falling by a tenth an
 # iteration, so the routing stage stops after the fifteenth and leaves the
-# rest as markers in 5_route_drc.rpt. The final stage's ECO route gets as
-# many, because after eight E7 still had 1,187 markers (651 shorts where new
-# cells sat on old wires), falling by under 2% an iteration, where the
-# routing stage's later iterations took R9 from 245 to 32.
+# rest as markers in 5_route_drc.rpt. R9's later iterations took it from 245
+# to 32 markers, still falling, so the final stage's route gets five more.
 set detailed_route_end_iter 15
-set eco_route_end_iter 15
-# The ECO route takes the touched nets alone, with unchanged cells held in
-# place. In R5 such a route stopped with DRT-1231 on an untouched net beside
-# a moved cell; the final stage now reroutes that net too. Routing the whole
-# partition again took two hours in E5 and gained no setup.
+set eco_route_end_iter 20
+# After its ECO the final stage routes the whole partition again, from a new
+# global route, with the repaired cells in place. Routed around the kept
+# wires, the nets that E7's ECO touched ended with 1,177 markers within a few
+# um of its 206 new cells (651 shorts). Fifteen iterations did not clear
+# them (E7b), and the same route in a fresh session met them again in its
+# first iteration (E8). E5's full reroute took two hours.
+set eco_reroute_wires 1
 set eco_reroute_all 0
 
 # Wire parasitics of the estimates, fitted to the extraction of final run E1

@@ -1,0 +1,25 @@
+#!/bin/sh
+# Run the final stage (flow/common/final.tcl) and, while it stops with code 3
+# because the router found a pin without an access point, route again in a
+# fresh session from the database that it wrote (FINAL_PHASE=retry).
+# Usage: scripts/run_final.sh LOG THREADS   (DESIGN, BUILD_DIR, SDC_FILE set)
+log=$1
+threads=$2
+openroad=${OPENROAD:-openroad}
+attempt=0
+phase=all
+: > "$log"
+while :; do
+  FINAL_PHASE=$phase $openroad -exit -no_init -threads "$threads" flow/common/final.tcl >> "$log" 2>&1
+  rc=$?
+  if [ $rc -ne 3 ]; then
+    exit $rc
+  fi
+  attempt=$((attempt + 1))
+  if [ $attempt -gt 4 ]; then
+    echo "run_final: the router stopped on a pin without access point $attempt times" >> "$log"
+    exit 1
+  fi
+  echo "run_final: routing again in a fresh session, attempt $attempt" >> "$log"
+  phase=retry
+done
