@@ -114,7 +114,7 @@ K10    menard_codec  6964d9b    clock tree         +22.2     0.0          +5.6  
 R9     menard_codec  6964d9b    detailed route     -24.2     -557.4       -2.9      0           32        -            `r9_codec_route.rst`
 E7     menard_codec  bcd6b11    final, ECO         -3.8      -7.6         +8.9      0           1,187     -            `r9_codec_route.rst`
 E7b    menard_codec  cf09330    final, ECO         -3.8      -7.6         +8.9      0           1,179     -            `r9_codec_route.rst`
-E8
+E8     menard_codec  (tree)     final, ECO route   -         -            -         0           stopped   -            `r9_codec_route.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
