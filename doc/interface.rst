@@ -513,6 +513,31 @@ ring that is never idle delays park and wake until it is.
 In test mode `vreg_mc_en` is high, all clamps pass data and all clock gates are
 open, whatever the sequencer's state.
 
+Loss of VDD_MC outside a park
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing in the top watches `vreg_mc_good` outside POWER_OFF and POWER_ON.
+Where the rail is lost in RUN, the clamps stay open, the partitions' outputs
+are undefined, and every top output and every top register that they reach
+is undefined until the host resets the top. The host must then:
+
+1. stop presenting requests and treat every line in flight as lost: reads
+   not returned are not returned, and writes are undefined in DRAM as for a
+   core reset (see "Resets");
+2. assert `rst_n` and `ring_rst_n` together, for at least as long as the
+   simulation below holds them (64 ns, eight cycles of its 8 ns `ring_clk`),
+   either while the rail is still down or once it has returned. The sequencer then enters POWER_ON and waits for `vreg_mc_good`
+   to be seen low and then high before it wakes the partitions, and the ring
+   bypasses every segment and switches it in again;
+3. configure every partition again over the ring once `vreg_mc_good` is high
+   and the segments are switched in, as after power-up.
+
+The four-state power-cycle simulation (``make sim-power``) runs this
+sequence in both orders with traffic on all eight subchannels. A core reset
+alone (`rst_n` without `ring_rst_n`) after such a loss is not simulated, and
+the ring registers of a partition that lost its rail are then undefined, so
+it is not a supported recovery.
+
 Resets
 ------
 

@@ -205,8 +205,10 @@ Open:
   request taken before the reset from one that arrived during it. The first
   STATUS or BIST read after power-up could return power-up values rather
   than the documented 0x00 (X1); the RTL is fixed in 1772a49, and the bench
-  and coverage pass on it. The interface document does not say what the host
-  must do when VDD_MC is lost outside a park.
+  and coverage pass on it. The interface document's "Loss of VDD_MC outside
+  a park" gives the host's recovery that the four-state simulation runs (both
+  resets, then configuration); a core reset alone after such a loss is not
+  simulated and not supported.
 - The partition is 2.6 times the planned cell count and 250 um wide rather than
   200 um, so the top is 2,100 um wide rather than 1,670 um. `SEARCH_WIDTH` is
   5, the nearest setting to the planned size, for more cycles per
