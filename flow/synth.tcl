@@ -17,8 +17,12 @@ foreach lib $all_libs {
 read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Generic synthesis, flattened, no adder cells
-synth -top $design -flatten -noabc
+# Generic synthesis, flattened, no adder cells. A level's synth_args add to
+# it (flow/DESIGN/setup.tcl).
+if {![info exists synth_args]} {
+  set synth_args {}
+}
+synth -top $design -flatten -noabc {*}$synth_args
 opt -purge
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 

@@ -115,6 +115,8 @@ R9     menard_codec  6964d9b    detailed route     -24.2     -557.4       -2.9  
 E7     menard_codec  bcd6b11    final, ECO         -3.8      -7.6         +8.9      0           1,187     -            `r9_codec_route.rst`
 E7b    menard_codec  cf09330    final, ECO         -3.8      -7.6         +8.9      0           1,179     -            `r9_codec_route.rst`
 E8     menard_codec  (tree)     final, ECO route   -         -            -         0           stopped   -            `r9_codec_route.rst`
+E9     menard_codec  b40ef38    final, full route  -36.5     -130.8       +2.7      0           3         -            `r9_codec_route.rst`
+V8     menard_codec  b40ef38    sign-off           -36.3     -128.1       +3.0      -           3         12,199       `v8_codec_signoff.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -119,3 +119,35 @@ The final stage now routes the whole partition again after its ECO
 wire goes, the global route starts from scratch as in the routing stage, and
 detailed routing gets twenty iterations, five more than R9, whose markers
 were still falling at its fifteenth.
+
+E9: the ECO on R9, then the whole partition routed again
+--------------------------------------------------------
+
+E9 is the final stage with ``eco_reroute_wires`` set (commit b40ef38). Its
+ECO is E7's (230 cells, 206 of them new); then every signal wire goes, the
+global route starts from scratch with no overflow, and detailed routing runs
+twenty iterations, which took 1 hour 44 minutes at a peak of 36.5 GB::
+
+  final: routed setup -24.2 ps (-557.4, 45 endpoints), hold -2.9 ps (-10.7, 6 endpoints)
+  final: ECO moved or changed 230 cells, 439 nets rerouted
+  final: after the ECO and a global route of every net, setup -22.0 ps (8 endpoints), hold 4.3 ps, 0 slew violations
+  final: setup -36.5 ps (total -130.8, 16 endpoints), hold 2.7 ps (total 0.0, 0 endpoints)
+  slew and capacitance violations  4 0
+  router violations  3
+
+The markers went from 39,661 after the first iteration to 15 after the
+thirteenth and 3 after the nineteenth: two shorts and one M3 spacing marker
+to VDD, all beside the first read SRAM's data pins (x = 49 to 52 um,
+y = 67.6 to 68.5 um), where R9's nine shorts were. Every failing setup path
+starts at ``rst_n``; the worst crosses a 135 ps wire (``wire2480``, a BUFx16f
+into 15.8 fF) and a BUFx5 with 21 loads (122 ps) to
+``u_read_back.u_engine0.search_over_reg``. The full route lost 14.5 ps on
+the global route's estimate, where the ECO had repaired to -3.8 ps on the
+extracted values (E7). The four slew pins are scan inputs (worst 330.6 ps
+against 320 ps). E9's layout picture is ``runs/menard_codec_final.png``.
+
+The partition's final stage is now two stages (``make reroute-codec``, then
+``make final-codec``): E9's, writing ``6_reroute``, and an ECO on its
+extracted values that routes only the nets that it touches, repairing only
+what fails (no slew, capacitance or hold margin), so that the few rst_n
+paths cost a few cells. That second stage has not yet run.

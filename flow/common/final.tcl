@@ -1,7 +1,13 @@
-# Final stage: 5_route.odb to 6_final.odb, extracted, with an ECO round of
+# Final stage: a routed database to an extracted one, with an ECO round of
 # timing repair on the routed database where timing fails
 source flow/common/kit.tcl
 set build_dir $::env(BUILD_DIR)
+# The stage reads FINAL_INPUT.odb and its SPEF and writes FINAL_OUTPUT.*, so
+# that a level can run it twice: the partition's 6_reroute takes 5_route
+# through an ECO and a full reroute, and its 6_final takes 6_reroute through
+# an ECO whose touched nets alone are routed again (FINAL_ECO_ROUTE=touched).
+set input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_route"}]
+set output [expr {[info exists ::env(FINAL_OUTPUT)] ? $::env(FINAL_OUTPUT) : "6_final"}]
 source flow/$::env(DESIGN)/setup.tcl
 if {![info exists repair_timing_options]} {
   set repair_timing_options {}
@@ -10,6 +16,19 @@ if {![info exists eco_reroute_wires]} {
   set eco_reroute_wires 0
 }
 source flow/$::env(DESIGN)/clock.tcl
+# Repair margins of the ECO. Where only the touched nets are routed again,
+# every new cell costs router markers beside it (E7), so that ECO repairs
+# only what fails, with no slew, capacitance or hold margin.
+set eco_design_margin 10
+set eco_hold_margin_ps $hold_margin_ps
+if {[info exists ::env(FINAL_ECO_ROUTE)] && $::env(FINAL_ECO_ROUTE) eq "touched"} {
+  set eco_reroute_wires 0
+  set eco_reroute_all 0
+  set eco_design_margin 0
+  set eco_hold_margin_ps 0
+}
+set route_drc [expr {$output eq "6_final" ? "6_route_drc.rpt" : "${output}_drc.rpt"}]
+set input_drc [expr {$input eq "5_route" ? "5_route_drc.rpt" : "${input}_drc.rpt"}]
 
 define_corners SS FF
 foreach corner {SS FF} {
@@ -20,17 +39,18 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-# An aborted detailed route leaves its markers in the router of the session,
-# and a second route in the same session kept them as violations that it
-# could not clear (1,177 of E7b's 1,179 markers). So where the router stops on
-# a pin without an access point (DRT-1231), the stage writes 6_retry.odb with
-# that net's wire removed and exits with code 3, and scripts/run_final.sh
-# routes again in a fresh session with FINAL_PHASE=retry.
+# A detailed route that stopped leaves its markers in the router of the
+# session: in E7 a second route in the same session began with the first
+# one's 1,177 markers and counted them twice. So where the router stops on a
+# pin without an access point (DRT-1231), the stage writes a retry database
+# with that net's wire removed and exits with code 3, and
+# scripts/run_final.sh routes again in a fresh session with
+# FINAL_PHASE=retry.
 set phase [expr {[info exists ::env(FINAL_PHASE)] ? $::env(FINAL_PHASE) : "all"}]
 if {$phase eq "retry"} {
-  read_db $build_dir/6_retry.odb
+  read_db $build_dir/${output}_retry.odb
 } else {
-  read_db $build_dir/5_route.odb
+  read_db $build_dir/$input.odb
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -70,9 +90,9 @@ proc extracted_timing {spef {extract 1}} {
 set eco_cells 0
 set eco_nets 0
 if {$phase eq "retry"} {
-  source $build_dir/6_retry_summary.tcl
+  source $build_dir/${output}_retry_summary.tcl
 } else {
-  set routed [extracted_timing $build_dir/5_route.spef 0]
+  set routed [extracted_timing $build_dir/$input.spef 0]
 }
 puts [format "final: routed setup %.1f ps (%.1f, %d endpoints), hold %.1f ps (%.1f, %d endpoints)" {*}$routed]
 
@@ -122,12 +142,12 @@ if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
     puts [format "final: after the clock balance, setup %.1f ps, hold %.1f ps" $setup_slack \
       [sta::worst_slack -min]]
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp \
       -max_passes $eco_max_passes {*}$repair_timing_options
   }
-  repair_timing -hold -hold_margin $hold_margin_ps {*}$repair_timing_options
+  repair_timing -hold -hold_margin $eco_hold_margin_ps {*}$repair_timing_options
 
   # Only new and resized cells move, so that the wires around them stay
   if {!$eco_reroute_all} {
@@ -170,7 +190,7 @@ if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
   }
   puts "final: ECO moved or changed $eco_cells cells, $eco_nets nets rerouted"
   if {$eco_reroute_all} {
-    global_route -end_incremental -congestion_report_file $build_dir/6_congestion_eco.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/${output}_congestion_eco.rpt
   } elseif {$eco_reroute_wires} {
     # Every signal wire goes after the ECO, and the block is routed again
     # from scratch, globally and in detail, as in the routing stage. Routed
@@ -185,7 +205,7 @@ if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
     }
     grt::clear_route_guides
     set command [list global_route -congestion_iterations 50 \
-      -congestion_report_file $build_dir/6_congestion_full.rpt -verbose]
+      -congestion_report_file $build_dir/${output}_congestion_full.rpt -verbose]
     set failed [catch {tee -variable global_log $command} message]
     set overflow -1
     foreach line [split $global_log \n] {
@@ -203,7 +223,7 @@ if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
   } else {
     # Nets that keep their wires count as routed, so this routes the ones
     # that the ECO left without
-    global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion_eco.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/${output}_congestion_eco.rpt
   }
 }
 if {$eco_cells} {
@@ -214,7 +234,7 @@ if {$eco_cells} {
   # length in E1, which the full detailed route followed (study C2).
   set end_iter $eco_route_end_iter
   if {$phase ne "retry" && $eco_reroute_all} {
-    global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion_full.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/${output}_congestion_full.rpt
     estimate_parasitics -global_routing
     puts [format "final: after the ECO and a second global route, setup %.1f ps (%d endpoints), hold %.1f ps, %d slew violations" \
       [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] \
@@ -225,7 +245,7 @@ if {$eco_cells} {
   # An ECO route can stop on a pin of an untouched net that lost its access
   # point beside a new cell (DRT-1231 in R5). That net's wire goes too, and
   # the route runs again in a fresh session along the guides of this one.
-  if {[catch {tee -variable route_log [list detailed_route -output_drc $build_dir/6_route_drc.rpt \
+  if {[catch {tee -variable route_log [list detailed_route -output_drc $build_dir/$route_drc \
       -verbose 1 -droute_end_iter $end_iter]} message]} {
     set lost {}
     foreach line [split $route_log \n] {
@@ -249,8 +269,8 @@ if {$eco_cells} {
       }
       puts "final: $name loses its wire after DRT-1231"
     }
-    write_db $build_dir/6_retry.odb
-    set summary [open $build_dir/6_retry_summary.tcl w]
+    write_db $build_dir/${output}_retry.odb
+    set summary [open $build_dir/${output}_retry_summary.tcl w]
     puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets"
     close $summary
     puts "final: routing again in a fresh session"
@@ -292,14 +312,14 @@ if {$unsupplied} {
 
 # Sign-off reads the database and the DEF as routed, so both are written
 # before extraction
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-set final [extracted_timing $build_dir/6_final.spef]
+write_db $build_dir/$output.odb
+write_def $build_dir/$output.def
+write_verilog $build_dir/$output.v
+set final [extracted_timing $build_dir/$output.spef]
 
 # Router markers of the last detailed route
 set violations 0
-set drc_path [expr {$eco_cells ? "$build_dir/6_route_drc.rpt" : "$build_dir/5_route_drc.rpt"}]
+set drc_path [expr {$eco_cells ? "$build_dir/$route_drc" : "$build_dir/$input_drc"}]
 set drc_report [open $drc_path]
 foreach line [split [read $drc_report] \n] {
   if {[string match "violation type:*" [string trim $line]]} {
@@ -308,7 +328,7 @@ foreach line [split [read $drc_report] \n] {
 }
 close $drc_report
 
-set report [open $build_dir/6_final_report.txt w]
+set report [open $build_dir/${output}_report.txt w]
 puts $report [format "routed: setup %.1f ps (total %.1f, %d endpoints), hold %.1f ps (total %.1f, %d endpoints)" {*}$routed]
 puts $report "ECO: $eco_cells cells changed or moved, $eco_nets nets rerouted"
 puts $report [format "final: setup %.1f ps (total %.1f, %d endpoints), hold %.1f ps (total %.1f, %d endpoints)" {*}$final]
@@ -328,7 +348,7 @@ foreach {side title} {max setup min hold} {
   }
 }
 close $report
-puts [read [open $build_dir/6_final_report.txt]]
+puts [read [open $build_dir/${output}_report.txt]]
 
 report_clock_skew -setup
 report_clock_skew -hold

@@ -53,6 +53,13 @@ proc macro_liberty {corner} {
 # by 0.12 had no overflow and moved a tenth of M3's demand to M5.
 set global_route_adjustments {M2 0.25 M3 0.12 M4 0.15 M5 0.0 M6 0.10}
 
+# Synthesis keeps every RTL register as a flop of its own. By default it
+# merges a register that addresses a constant table into the table's read
+# port, and the flops that it makes for it lose the register's name: the
+# engines' divide_denominator then had no partner in sign-off's rtl check,
+# and 84 registers behind it failed (V8).
+set synth_args {-nordff}
+
 # Detailed routing's last iteration. R3 was at 2,543 violations after
 # fourteen iterations and two and a half hours, still falling by a tenth an
 # iteration, so the routing stage stops after the fifteenth and leaves the

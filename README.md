@@ -12,7 +12,7 @@ register ring.
 
 ![menard_codec routed, coloured by unit](runs/menard_codec_final.png)
 
-The routed partition (run E5, commit 816eaa8): read front in orange near the
+The routed partition (run E9, commit b40ef38): read front in orange near the
 DFI read pins, read back end in blue under the line-side read pins, engines
 in red and pink, write path in green, ring node in yellow, SRAMs in dark grey
 with their 8.64 um halo, and the reserved M6 bands as blue stripes. Cells
@@ -35,47 +35,49 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition mutants | at least 85% caught | 28 of 30 (93%), control 20 of 20 | M5 (4270fb5) |
 | top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M6 (7175a64) |
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
-| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,259 synthesized, 85,257 routed | P15, R7 (816eaa8) |
+| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,476 synthesized (V8); 85,257 routed in R7 | V8 (b40ef38), R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
-| partition setup at SS, 0.938 ns | 0 ps | -3.8 ps (3 endpoints) after the final stage E7 and -24.2 ps (45 endpoints, reset inputs) routed in R9, extracted, with the engines' step decodes from flops; E7 left 1,187 router markers. Last signed off: -74.8 ps (190 endpoints) in V6 on E5 | E7, R9 (6964d9b, bcd6b11); V6, E5 (816eaa8) |
-| partition hold at FF | 0 ps | +8.9 ps after the final stage E7; -2.9 ps (6 endpoints, ring reset input) routed in R9; +5.6 ps after the clock tree (K10) | E7, R9, K10 |
+| partition setup at SS, 0.938 ns | 0 ps | -36.3 ps (15 endpoints, all from `rst_n`) in sign-off V8 on E9, the ECO on R9 followed by a full reroute; -24.2 ps (45 endpoints) routed in R9 | V8, E9 (b40ef38), R9 (6964d9b) |
+| partition hold at FF | 0 ps | +3.0 ps in V8 on E9; -2.9 ps (6 endpoints, ring reset input) routed in R9 | V8, E9, R9 |
 | top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off; -51.5 ps and -47.9 ps routed before the final stage | V7 on E6, U4 (26c74f1) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 27 detailed-routing markers after fifteen iterations of R7 and 29 after E5's full route. Earlier flow: none after E1's full route | R7, E5, E1 |
-| partition utilization | 46% | 48.4% after placement, 49.6% after the final stage, where the floorplan check allows 3 points (fails on E5); core fixed at 245.808 x 153.360 um | P15, E5 |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 3 router markers after E9's twenty iterations (two shorts beside the first read SRAM's data pins), 32 after R9's fifteen; E7's ECO route around the kept wires left 1,187 | E9, R9, E7 |
+| partition utilization | 46% | 49.1% after the final stage, where the floorplan check allows 3 points (fails on E7 and E9); core fixed at 245.808 x 153.360 um | E7, E9 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 5.37% partition final, 1.40% top final (`make check-slvt` script) | E5, E6 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E6 (26c74f1) |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.444% VDD and 0.449% VSS against 0.4%; DRC, equivalence and gate-level simulation pass, the connectivity trace finds 2 shorts (V5, 816eaa8). Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V1 (13e78e9), V5, V7 (26c74f1) |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.406% on VSS against 0.4% (VDD passes); DRC, equivalence and gate-level simulation pass, the connectivity trace finds 2 shorts, and the rtl check finds 84 registers behind 16 that synthesis renamed (V8 on E9, b40ef38). Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V1 (13e78e9), V8, V7 (26c74f1) |
 
 ## Status
 
-The design is not signed off. The figures here come from commit cf09330 and
-earlier, each with its run. The partition's last sign-off figures come from
-the rebuild at 816eaa8 (P15, K8, R7,
-the final stage E5, sign-off V5 and V6, `runs/r7_codec_rebuild.rst`,
-`runs/v5_codec_signoff.rst`), and the top's from the pass on E5's views (P16
-to E6 and sign-off V7, `runs/u4_top_full_pass.rst`). RTL freeze is declared
-at commit b54a06e. Four changes have been made since, each with a report as
-its reason: the partition's assertions wait for the first reset (5d1f3a5,
-run V2, both netlists unchanged byte for byte), the partition's status
-mirror skips its first copy after a ring reset (1772a49, X1), the top keeps
-the sequencer's registers apart from partition 7's copies and each ring
-segment's settle counter under its own name (5fd8d05, X1), and the engines
-load their phase and step decodes from flops (bb9e64e, V5's and V6's setup
-miss in the BM step, proved equivalent at the engine's ports in X2,
-`runs/x2_engine_retime.rst`). The partition has been laid out again with the last change (P18 to E7,
-`runs/r9_codec_route.rst`) but not yet signed off: routed, it reads -24.2 ps
-setup and -2.9 ps hold (R9, against -72.5 and -18.1 ps in R7), all on the
-reset inputs, and its final stage E7 reaches -3.8 ps and +8.9 ps with no
-slew violation but leaves 1,187 router markers after eight ECO route
-iterations, and 1,179 after fifteen (E7b).
+The design is not signed off. The figures here come from commit b40ef38 and
+earlier, each with its run. The partition's last sign-off is V8 on E9
+(`runs/v8_codec_signoff.rst`), laid out from bb9e64e's RTL (P18 to R9 and
+the final stage E9, `runs/r9_codec_route.rst`), and the top's is V7 on the
+pass over E5's views (P16 to E6, `runs/u4_top_full_pass.rst`). RTL freeze is
+declared at commit b54a06e. Four changes have been made since, each with a
+report as its reason: the partition's assertions wait for the first reset
+(5d1f3a5, run V2, both netlists unchanged byte for byte), the partition's
+status mirror skips its first copy after a ring reset (1772a49, X1), the top
+keeps the sequencer's registers apart from partition 7's copies and each
+ring segment's settle counter under its own name (5fd8d05, X1), and the
+engines load their phase and step decodes from flops (bb9e64e, V5's and V6's
+setup miss in the BM step, proved equivalent at the engine's ports in X2,
+`runs/x2_engine_retime.rst`).
 
 Both levels have a routed database, a GDS and a whole `signoff run`. The
-partition's V6 (E5) has every failure on the pending list: setup -74.8 ps at
-190 endpoints in the engines' BM step, 11 slew pins, static IR 0.444% and
-0.449% against 0.4% at one tree buffer, and 29 router markers, two of them
-shorts that the connectivity trace finds. The top was routed on CUGR (U4),
+partition's V8 (E9) fails the rtl check, since synthesis merged the engines'
+16 `divide_denominator` flops into a constant table's read port under new
+names; the partition's synthesis now keeps them (`-nordff`), and the
+partition has not yet been laid out with it. V8's open items are setup
+(-36.3 ps at 15 endpoints, all from `rst_n`), 4 scan-input slew pins, VSS
+drop 0.406% against 0.4%, and 3 router markers beside the first read SRAM's
+data pins, two of them shorts that the connectivity trace finds. E9 is the
+final stage's ECO on R9 followed by a full reroute, since an ECO route
+around the kept wires left 1,187 markers (E7, E8). The partition's final
+stage is now two stages: that one, then an ECO that routes only the nets
+that it touches, for the few paths that the full reroute leaves; the second
+has not yet run. The top was routed on CUGR (U4),
 which takes the nets across the partition row over the partitions on M7, and
 reached -51.5 ps setup and -47.9 ps hold with no router marker. Its final
 stage E6 repaired on the extracted values and then routed the whole top with
@@ -182,11 +184,13 @@ Open:
 - Top clocks: V7's port skew (155 ps at SS) and clock slew at TT (106.5 ps)
   are taken up by the clock balance after routing and the 25 um leaves, not
   yet laid out.
-- Partition routing: R9 ends with 32 markers, nine of them shorts at the
-  first read SRAM's data pins (`rdata_read1`), where E5's two shorts were
-  too; E7's ECO route left 1,187. On E7 the scan shift through all nine
-  chains passes, and the final floorplan check fails on utilization, 49.1%
-  against 46% and its 3 points (49.6% on E5).
+- Partition routing: E9 ends with 3 markers after twenty iterations, two
+  M3 shorts and one M3 spacing marker beside the first read SRAM's data pins
+  (`rdata_read1`), where R9's nine shorts and E5's two were too; the M3
+  tracks between the grid's VDD and VSS via stacks there are the ones that
+  the router fills last. On E9 the final floorplan check fails on
+  utilization, 49.1% against 46% and its 3 points; the scan shift was last
+  run on E7, where all nine chains pass.
 - The partitions' registers lead the top's by 61 to 132 ps at SS on E6,
   where the project's insertion check allows 46.9 ps. The tree now keeps a
   20 ps lead on the mean of SS and FF, which T18a reads as 44 to 59 ps at SS
@@ -261,7 +265,8 @@ a rerun gives the same database):
     make check-codec     partition floorplan and scan check
     make cts-codec       partition clock tree, setup and hold repair
     make route-codec     partition global and detailed routing, fill, extraction
-    make final-codec     ECO round of timing repair on the routed partition
+    make reroute-codec   ECO round of timing repair on the routed partition, then a full reroute
+    make final-codec     ECO round on the rerouted partition, routing only the nets that it touched
     make gds-codec       partition GDS
     make check-top       top: partition views, synthesis, floorplan, power grid, placement, check
     make gds-top         top clock tree, routing, ECO round and GDS
