@@ -117,6 +117,8 @@ E7b    menard_codec  cf09330    final, ECO         -3.8      -7.6         +8.9  
 E8     menard_codec  (tree)     final, ECO route   -         -            -         0           stopped   -            `r9_codec_route.rst`
 E9     menard_codec  b40ef38    final, full route  -36.5     -130.8       +2.7      0           3         -            `r9_codec_route.rst`
 V8     menard_codec  b40ef38    sign-off           -36.3     -128.1       +3.0      -           3         12,199       `v8_codec_signoff.rst`
+T19    menard_top    ffc36e0    clock tree         -15.0     -319.5       +7.5      -           not run   -            `t19_top_e9_views.rst`
+T19    menard_top    ffc36e0    global route       -30.8     -            +8.6      0           not run   -            `t19_top_e9_views.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
@@ -127,5 +129,6 @@ eight partitions, so its TNS counts each partition's failing paths eight times. 
 the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_place.png`` is drawn from P7's database and
+README's table. ``menard_codec_final.png`` is drawn from E9's database,
+``menard_codec_place.png`` from P7's and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

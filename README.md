@@ -98,7 +98,9 @@ early tap before the final stage's repair, and that stage now routes only the
 nets that its ECO touched (`flow/menard_top/clock_eco.tcl`, tried on T18's
 tree). The tree keeps a 20 ps partition lead with 25 um leaves (T18,
 `runs/t18_top_lead.rst`): T18a reached -34.2 ps setup and -6.4 ps hold at
-global route on the partition's tree-stage views. The grid has M7 straps at
+global route on the partition's tree-stage views, and T19 -30.8 ps and
++8.6 ps on E9's routed views, with no overflow (`runs/t19_top_e9_views.rst`;
+not routed in detail, since the partition's views change again). The grid has M7 straps at
 3.6 um, 2.0 um M8 and M9 straps and each bump fed on every strap of its net
 under the pad, which takes VDD_MC's drop on the floorplan from 4.96% to 1.77%
 (I1, `runs/i1_top_grid.rst`).
