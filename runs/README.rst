@@ -119,6 +119,7 @@ E9     menard_codec  b40ef38    final, full route  -36.5     -130.8       +2.7  
 V8     menard_codec  b40ef38    sign-off           -36.3     -128.1       +3.0      -           3         12,199       `v8_codec_signoff.rst`
 T19    menard_top    ffc36e0    clock tree         -15.0     -319.5       +7.5      -           not run   -            `t19_top_e9_views.rst`
 T19    menard_top    ffc36e0    global route       -30.8     -            +8.6      0           not run   -            `t19_top_e9_views.rst`
+D1     menard_codec  (tree)     GDS probe          -         -            -         -           -         -            `d1_m4_width_probe.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

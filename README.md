@@ -174,15 +174,16 @@ Open:
   not solved there, and the partition's own drop comes on top.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
   pitch, and V7 finds none of V3's 136,607 V6 spacing markers. It finds
-  6,165 M4.W.3 width markers along the partitions' lower core edge (the
-  first inside the south-west corner of u_codec6) and 4 M5.S.2 spacing
-  markers on partition edges. The partition's own DRC has no M4.W.3 marker,
-  so the cause lies where the two levels' layouts meet, and has not been
-  found. E7's GDS has one candidate shape class at the partition's lower
-  core edge: the M4 pad of each M4-M5 via under an M5 strap's end at the M6
-  edge rail, 0.216 um wide and 0.096 um tall (four times M4's minimum width),
-  with no M4 wire under it. That pad is in the partition's own GDS as well,
-  and it has not been tied to the top's markers.
+  6,165 M4.W.3 width markers, the first inside the south-west corner of
+  u_codec6, and 4 M5.S.2 spacing markers on partition edges. The partition's
+  own DRC has no M4.W.3 marker. A probe of E9's GDS (D1,
+  `runs/d1_m4_width_probe.rst`) finds 3,172 M4 pads that the rule's
+  selection flags, all of them over the SRAMs: the macro grid's M4-M5 via
+  pads on the SRAMs' M4 supply pins, whose M4 lies in an SRAM layout that
+  the kit does not ship. V7's first marker is one of them. The partition's
+  sign-off reads the SRAMs as their LEF pins; whether the top's sign-off
+  does not, for SRAMs inside a partition, waits for the next top DRC's
+  marker list.
 - Top clocks: V7's port skew (155 ps at SS) and clock slew at TT (106.5 ps)
   are taken up by the clock balance after routing and the 25 um leaves, not
   yet laid out.
