@@ -154,9 +154,9 @@ paths cost a few cells. That second stage has not yet run.
 
 The second stage's ECO was tried on E9's database and SPEF in a scratch
 folder, and stopped before its route to leave the memory to the partition's
-rebuild. Repairing only what fails, it changes 11 cells (4 slew buffers, 3
-buffers and 8 resized cells for setup, one pin swap) and 21 nets, and ends
-at +6.1 ps on its estimates::
+rebuild. Repairing only what fails, it inserts 7 buffers (4 for slew, 3 for setup),
+resizes 8 cells and swaps one cell's pins, 11 cells new or changed in all,
+touching 21 nets, and ends at +6.1 ps on its estimates::
 
   final: routed setup -36.5 ps (-130.8, 16 endpoints), hold 2.7 ps (0.0, 0 endpoints)
   [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
