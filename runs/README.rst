@@ -120,6 +120,9 @@ V8     menard_codec  b40ef38    sign-off           -36.3     -128.1       +3.0  
 T19    menard_top    ffc36e0    clock tree         -15.0     -319.5       +7.5      -           not run   -            `t19_top_e9_views.rst`
 T19    menard_top    ffc36e0    global route       -30.8     -            +8.6      0           not run   -            `t19_top_e9_views.rst`
 D1     menard_codec  (tree)     GDS probe          -         -            -         -           -         -            `d1_m4_width_probe.rst`
+P19    menard_codec  ffc36e0    placement          -1.2      -4.0         not run   not routed  not run   -            `r10_codec_nordff.rst`
+K11    menard_codec  ffc36e0    clock tree         +19.7     0            +5.9      -           not run   -            `r10_codec_nordff.rst`
+R10    menard_codec  ffc36e0    detailed route     -7.7      -44.0        +5.0      0           0         -            `r10_codec_nordff.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
