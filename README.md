@@ -50,7 +50,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit b40ef38 and
+The design is not signed off. The figures here come from commit ffc36e0 and
 earlier, each with its run. The partition's last sign-off is V8 on E9
 (`runs/v8_codec_signoff.rst`), laid out from bb9e64e's RTL (P18 to R9 and
 the final stage E9, `runs/r9_codec_route.rst`), and the top's is V7 on the
