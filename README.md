@@ -37,8 +37,8 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,476 synthesized (V8); 85,257 routed in R7 | V8 (b40ef38), R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
-| partition setup at SS, 0.938 ns | 0 ps | -36.3 ps (15 endpoints, all from `rst_n`) in sign-off V8 on E9, the ECO on R9 followed by a full reroute; -24.2 ps (45 endpoints) routed in R9 | V8, E9 (b40ef38), R9 (6964d9b) |
-| partition hold at FF | 0 ps | +3.0 ps in V8 on E9; -2.9 ps (6 endpoints, ring reset input) routed in R9 | V8, E9, R9 |
+| partition setup at SS, 0.938 ns | 0 ps | -36.3 ps (15 endpoints, all from `rst_n`) in sign-off V8 on E9, the ECO on R9 followed by a full reroute; -7.7 ps (11 endpoints) routed in R10, the rebuild with `-nordff` | V8, E9 (b40ef38), R10 (ffc36e0) |
+| partition hold at FF | 0 ps | +3.0 ps in V8 on E9; +5.0 ps routed in R10 | V8, E9, R10 |
 | top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off; -51.5 ps and -47.9 ps routed before the final stage | V7 on E6, U4 (26c74f1) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; no router marker after R10's thirteen iterations (rebuilt with `-nordff`); 3 after E9's full reroute, 32 after R9's fifteen iterations; E7's ECO route around the kept wires left 1,187 | R10 (ffc36e0), E9, R9, E7 |
