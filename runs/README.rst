@@ -123,6 +123,7 @@ D1     menard_codec  (tree)     GDS probe          -         -            -     
 P19    menard_codec  ffc36e0    placement          -1.2      -4.0         not run   not routed  not run   -            `r10_codec_nordff.rst`
 K11    menard_codec  ffc36e0    clock tree         +19.7     0            +5.9      -           not run   -            `r10_codec_nordff.rst`
 R10    menard_codec  ffc36e0    detailed route     -7.7      -44.0        +5.0      0           0         -            `r10_codec_nordff.rst`
+E10    menard_codec  ffc36e0    final, full route  -18.3     -399.3       -7.9      0           1         -            `r10_codec_nordff.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

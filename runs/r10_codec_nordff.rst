@@ -30,3 +30,25 @@ values.
 The final stages run next: ``make reroute-codec`` (the ECO, then the whole
 partition routed again, as E9) and ``make final-codec`` (an ECO that routes
 only the nets that it touches).
+
+E10: the ECO on R10, then the whole partition routed again
+----------------------------------------------------------
+
+``make reroute-codec`` (the final stage with ``eco_reroute_wires``, as E9)
+took 92 minutes on R10::
+
+  final: routed setup -7.7 ps (-44.0, 11 endpoints), hold 5.0 ps (0.0, 0 endpoints)
+  final: ECO moved or changed 154 cells, 277 nets rerouted
+  final: after the ECO and a global route of every net, setup -8.9 ps (28 endpoints), hold -2.1 ps, 0 slew violations
+  final: setup -18.3 ps (total -399.3, 49 endpoints), hold -7.9 ps (total -83.4, 46 endpoints)
+  slew and capacitance violations  4 0
+  router violations  1
+
+The full reroute ends with one router marker but loses timing against the
+routed R10 it started from: setup now fails from ``bist_active_reg`` to the
+second read SRAM's write data pins, and hold at 46 scan inputs. On R10 the
+ECO repaired with the routing stage's extracted values and its margins
+(10% slew and capacitance, 10 ps hold), and the new route moved the wires
+under it. R10 itself, at 0 markers and -7.7 ps, was the better start for an
+ECO that routes only its touched nets; the stage order is to be revisited
+with the result of ``make final-codec`` on E10, which was started.
