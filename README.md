@@ -70,8 +70,10 @@ partition's V8 (E9) fails the rtl check, since synthesis merged the engines'
 16 `divide_denominator` flops into a constant table's read port under new
 names; the partition's synthesis now keeps them (`-nordff`). Rebuilt with
 it, the partition routes with no router marker at -7.7 ps setup and +5.0 ps
-hold (R10, `runs/r10_codec_nordff.rst`); its final stages and sign-off have
-not yet run on it. V8's open items are setup
+hold (R10, `runs/r10_codec_nordff.rst`). The ECO and full reroute on it
+(E10) end with one router marker at -18.3 ps setup and -7.9 ps hold, worse
+than R10 itself, so R10 is the better start for the ECO that routes only its
+touched nets; that ECO on E10 and the sign-off have not yet finished. V8's open items are setup
 (-36.3 ps at 15 endpoints, all from `rst_n`), 4 scan-input slew pins, VSS
 drop 0.406% against 0.4%, and 3 router markers beside the first read SRAM's
 data pins, two of them shorts that the connectivity trace finds. E9 is the
