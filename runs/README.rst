@@ -124,6 +124,7 @@ P19    menard_codec  ffc36e0    placement          -1.2      -4.0         not ru
 K11    menard_codec  ffc36e0    clock tree         +19.7     0            +5.9      -           not run   -            `r10_codec_nordff.rst`
 R10    menard_codec  ffc36e0    detailed route     -7.7      -44.0        +5.0      0           0         -            `r10_codec_nordff.rst`
 E10    menard_codec  ffc36e0    final, full route  -18.3     -399.3       -7.9      0           1         -            `r10_codec_nordff.rst`
+E11    menard_codec  a8ec103    final, ECO route   -5.8      -29.3        -0.1      0           0         -            `r10_codec_nordff.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
@@ -134,6 +135,6 @@ eight partitions, so its TNS counts each partition's failing paths eight times. 
 the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_final.png`` is drawn from E9's database,
+README's table. ``menard_codec_final.png`` is drawn from E11's database,
 ``menard_codec_place.png`` from P7's and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

@@ -52,3 +52,27 @@ ECO repaired with the routing stage's extracted values and its margins
 under it. R10 itself, at 0 markers and -7.7 ps, was the better start for an
 ECO that routes only its touched nets; the stage order is to be revisited
 with the result of ``make final-codec`` on E10, which was started.
+
+E11: the touched-nets ECO on E10
+--------------------------------
+
+``make final-codec`` ran the ECO that routes only the nets that it touches
+on E10 (repairing only what fails, no margin). The router stopped once on a
+scan-enable pin without an access point (DRT-1231, ``net2034``), and the
+stage routed again in a fresh session, as ``scripts/run_final.sh`` now
+does. The markers fell from 1,198 after the first iteration to none after
+the sixth, where E7's ECO route, with four times the new cells and a guide
+for every changed net, had stayed near 1,180::
+
+  final: routed setup -18.3 ps (-399.3, 49 endpoints), hold -7.9 ps (-83.4, 46 endpoints)
+  final: ECO moved or changed 58 cells, 120 nets rerouted
+  final: setup -5.8 ps (total -29.3, 19 endpoints), hold -0.1 ps (total -0.1, 1 endpoints)
+  slew and capacitance violations  0 0
+  router violations  0
+
+E11 has no router marker and no slew or capacitance violation, and misses
+setup by 5.8 ps at 19 endpoints (``bist_active_reg`` to the second read
+SRAM's write data, and engine 0's count from the syndrome queue's read
+pointer) and hold by 0.1 ps at one scan input. Its GDS and its views for
+the top were written (``make gds-codec views-codec``). Sign-off on E11 was
+started at the end of the session and its result is not in this record.

@@ -144,7 +144,7 @@ into 15.8 fF) and a BUFx5 with 21 loads (122 ps) to
 ``u_read_back.u_engine0.search_over_reg``. The full route lost 14.5 ps on
 the global route's estimate, where the ECO had repaired to -3.8 ps on the
 extracted values (E7). The four slew pins are scan inputs (worst 330.6 ps
-against 320 ps). E9's layout picture is ``runs/menard_codec_final.png``.
+against 320 ps).
 
 The partition's final stage is now two stages (``make reroute-codec``, then
 ``make final-codec``): E9's, writing ``6_reroute``, and an ECO on its

@@ -12,7 +12,7 @@ register ring.
 
 ![menard_codec routed, coloured by unit](runs/menard_codec_final.png)
 
-The routed partition (run E9, commit b40ef38): read front in orange near the
+The routed partition (run E11, commit a8ec103): read front in orange near the
 DFI read pins, read back end in blue under the line-side read pins, engines
 in red and pink, write path in green, ring node in yellow, SRAMs in dark grey
 with their 8.64 um halo, and the reserved M6 bands as blue stripes. Cells
@@ -41,7 +41,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition hold at FF | 0 ps | +3.0 ps in V8 on E9; +5.0 ps routed in R10 | V8, E9, R10 |
 | top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off; -51.5 ps and -47.9 ps routed before the final stage | V7 on E6, U4 (26c74f1) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; no router marker after R10's thirteen iterations (rebuilt with `-nordff`); 3 after E9's full reroute, 32 after R9's fifteen iterations; E7's ECO route around the kept wires left 1,187 | R10 (ffc36e0), E9, R9, E7 |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; no router marker after E11's final ECO route or R10's thirteen iterations (rebuilt with `-nordff`); 3 after E9's full reroute, 32 after R9's fifteen iterations; E7's ECO route around the kept wires left 1,187 | E11, R10 (ffc36e0), E9, R9, E7 |
 | partition utilization | 46% | 49.1% after the final stage, where the floorplan check allows 3 points (fails on E7 and E9); core fixed at 245.808 x 153.360 um | E7, E9 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 5.37% partition final, 1.40% top final (`make check-slvt` script) | E5, E6 |
@@ -73,7 +73,10 @@ it, the partition routes with no router marker at -7.7 ps setup and +5.0 ps
 hold (R10, `runs/r10_codec_nordff.rst`). The ECO and full reroute on it
 (E10) end with one router marker at -18.3 ps setup and -7.9 ps hold, worse
 than R10 itself, so R10 is the better start for the ECO that routes only its
-touched nets; that ECO on E10 and the sign-off have not yet finished. V8's open items are setup
+touched nets. That ECO on E10 (E11) routes its 58 changed cells with no
+router marker and ends at -5.8 ps setup (19 endpoints) and -0.1 ps hold
+(one scan input), with no slew violation; E11's sign-off has not yet been
+recorded. V8's open items are setup
 (-36.3 ps at 15 endpoints, all from `rst_n`), 4 scan-input slew pins, VSS
 drop 0.406% against 0.4%, and 3 router markers beside the first read SRAM's
 data pins, two of them shorts that the connectivity trace finds. E9 is the
