@@ -75,8 +75,10 @@ hold (R10, `runs/r10_codec_nordff.rst`). The ECO and full reroute on it
 than R10 itself, so R10 is the better start for the ECO that routes only its
 touched nets. That ECO on E10 (E11) routes its 58 changed cells with no
 router marker and ends at -5.8 ps setup (19 endpoints) and -0.1 ps hold
-(one scan input), with no slew violation; E11's sign-off has not yet been
-recorded. V8's open items are setup
+(one scan input), with no slew violation. Its sign-off V9 had not ended
+at this commit: LVS and electrical pass, and the rtl check still finds 20
+registers that differ from the RTL (84 in V8), whose cause has not been
+looked into. V8's open items are setup
 (-36.3 ps at 15 endpoints, all from `rst_n`), 4 scan-input slew pins, VSS
 drop 0.406% against 0.4%, and 3 router markers beside the first read SRAM's
 data pins, two of them shorts that the connectivity trace finds. E9 is the
