@@ -108,10 +108,8 @@ CODEC_CTS_INPUTS := flow/common/cts.tcl flow/common/kit.tcl flow/$(CODEC)/setup.
   flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/3_place.odb
 CODEC_ROUTE_INPUTS := flow/common/route.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
   flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/4_cts.odb
-CODEC_REROUTE_INPUTS := flow/common/final.tcl scripts/run_final.sh flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
-  flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/5_route.odb
 CODEC_FINAL_INPUTS := flow/common/final.tcl scripts/run_final.sh flow/common/kit.tcl flow/$(CODEC)/setup.tcl \
-  flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/6_reroute.odb $(CODEC_DIR)/6_reroute.spef
+  flow/$(CODEC)/clock.tcl $(CODEC_SDC) $(CODEC_DIR)/5_route.odb $(CODEC_DIR)/5_route.spef
 CODEC_GDS_INPUTS := flow/common/gds.py $(KIT_LEFS) $(CODEC_DIR)/6_final.def
 
 cts-codec: place-codec
@@ -126,16 +124,11 @@ route-codec: cts-codec
 	  $(CODEC_ENV) $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) \
 	  flow/common/route.tcl > $(CODEC_DIR)/logs/5_route.log 2>&1)
 
-# The final stage runs twice: an ECO and a full reroute (6_reroute), then an
-# ECO whose touched nets alone are routed again (6_final)
-reroute-codec: route-codec
-	$(call stage,6_reroute,$(CODEC_DIR)/6_reroute.odb,$(CODEC_REROUTE_INPUTS), \
-	  $(CODEC_ENV) FINAL_INPUT=5_route FINAL_OUTPUT=6_reroute OPENROAD=$(OPENROAD) \
-	  scripts/run_final.sh $(CODEC_DIR)/logs/6_reroute.log $(LAYOUT_THREADS))
-
-final-codec: reroute-codec
+# The final stage's ECO routes only the nets that it touched, with no repair
+# margin (flow/menard_codec/setup.tcl)
+final-codec: route-codec
 	$(call stage,6_final,$(CODEC_DIR)/6_final.odb,$(CODEC_FINAL_INPUTS), \
-	  $(CODEC_ENV) FINAL_INPUT=6_reroute FINAL_OUTPUT=6_final FINAL_ECO_ROUTE=touched OPENROAD=$(OPENROAD) \
+	  $(CODEC_ENV) FINAL_INPUT=5_route FINAL_OUTPUT=6_final FINAL_ECO_ROUTE=touched OPENROAD=$(OPENROAD) \
 	  scripts/run_final.sh $(CODEC_DIR)/logs/6_final.log $(LAYOUT_THREADS) && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(CODEC_DIR)/6_final.odb $(CODEC_DIR)/6_final.png 1000 \
 	  > $(CODEC_DIR)/logs/6_final_picture.log 2>&1)
@@ -145,7 +138,7 @@ gds-codec: final-codec
 	  $(LAYOUT_PYTHON) flow/common/gds.py $(CODEC_DIR)/6_final.def $(CODEC_DIR)/6_final.gds $(CODEC) \
 	  > $(CODEC_DIR)/logs/6_gds.log 2>&1)
 
-.PHONY: cts-codec route-codec reroute-codec final-codec gds-codec
+.PHONY: cts-codec route-codec final-codec gds-codec
 
 # Global placement alone; a constraint that matches nothing fails it too
 CODEC_GLOBAL_INPUTS := flow/common/global_place.tcl flow/common/kit.tcl flow/$(CODEC)/setup.tcl \

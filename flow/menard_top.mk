@@ -5,9 +5,10 @@
 # make check-top       hold the placed top to its floorplan targets
 
 TOP := menard_top
-# The top's clock tree, routing and ECO stages are pinned at four threads, so
-# that they can run beside the partition's routing and still repeat exactly
-TOP_LAYOUT_THREADS := 4
+# The top's clock tree, routing and ECO stages are pinned at eight threads, so
+# that a rerun gives the same database. The top starts from the final
+# partition's views, so it never routes beside the partition.
+TOP_LAYOUT_THREADS := 8
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_SDC ?= constraints/$(TOP).func.sdc
 TOP_JSON := designs/$(TOP).json

@@ -98,8 +98,8 @@ module codec_engine #(
   // phase and step decodes, registered
   logic        bm_phase;
   logic        refill_step;
-  logic        omega_upper_step;
-  logic        omega_lower_step;
+  logic        omega_upper_step;  // chunk_select[0]
+  logic        omega_lower_step;  // chunk_select[1]
   logic        forney_phase;
   logic        pick_phase;
   logic        search_over;
@@ -260,8 +260,6 @@ module codec_engine #(
       divide_valid <= 1'b0;
       bm_phase <= 1'b0;
       refill_step <= 1'b0;
-      omega_upper_step <= 1'b0;
-      omega_lower_step <= 1'b0;
       forney_phase <= 1'b0;
       pick_phase <= 1'b0;
       search_over <= 1'b0;
@@ -293,11 +291,10 @@ module codec_engine #(
       // decodes of the next step
       bm_phase <= busy_next && step_next < 5'(OMEGA_STEP);
       refill_step <= step_next == 5'(OMEGA_STEP - 1);
-      omega_upper_step <= busy_next && step_next == 5'(OMEGA_STEP);
-      omega_lower_step <= busy_next && step_next == 5'(OMEGA_STEP + 1);
       forney_phase <= step_next > 5'(OMEGA_STEP + 1);
       pick_phase <= busy_next && step_next > 5'(OMEGA_STEP);
       search_over <= busy_next && step_next >= 5'(SEARCH_END);
+      // chunk 0 is searched in the first evaluator step and chunk 1 in the second
       for (int index = 0; index < CHUNKS; index++) begin
         chunk_select[index] <= busy_next && step_next == 5'(OMEGA_STEP + index);
       end
@@ -314,6 +311,11 @@ module codec_engine #(
   end
 
   assign ready = !busy;
+
+  // The evaluator's two steps are the first two search chunks: one register each, not two equal
+  // ones that synthesis would merge
+  assign omega_upper_step = chunk_select[0];
+  assign omega_lower_step = chunk_select[1];
 
   // load, BM steps and evaluator
   always_ff @(posedge clk) begin

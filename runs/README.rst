@@ -125,6 +125,8 @@ K11    menard_codec  ffc36e0    clock tree         +19.7     0            +5.9  
 R10    menard_codec  ffc36e0    detailed route     -7.7      -44.0        +5.0      0           0         -            `r10_codec_nordff.rst`
 E10    menard_codec  ffc36e0    final, full route  -18.3     -399.3       -7.9      0           1         -            `r10_codec_nordff.rst`
 E11    menard_codec  a8ec103    final, ECO route   -5.8      -29.3        -0.1      0           0         -            `r10_codec_nordff.rst`
+V9     menard_codec  a8ec103    sign-off           -5.8      -29.3        -0.1      -           pass      12,202       `v9_codec_signoff.rst`
+X3     menard_codec  (tree)     rtl check          -         -            -         -           -         -            `v9_codec_signoff.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

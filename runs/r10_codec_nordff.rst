@@ -77,9 +77,4 @@ pointer) and hold by 0.1 ps at one scan input. Its GDS and its views for
 the top were written (``make gds-codec views-codec``). Sign-off on E11 was
 started at the end of the session and its result is not in this record.
 
-V9, sign-off on E11, was still running when this was written. Its first
-checks: LVS and electrical pass (the pending rows are removed), setup
-misses by 5.8 ps at 19 endpoints and hold by 0.06 ps at one scan input, and
-the rtl check finds 20 registers that differ from the RTL (84 in V8), engine
-0's ``lower_marked`` and ``root_map`` among them, whose cause has not been
-looked into. IR, DRC and routing had not reported.
+V9, sign-off on E11, is recorded in ``runs/v9_codec_signoff.rst``.

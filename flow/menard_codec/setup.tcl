@@ -67,13 +67,13 @@ set synth_args {-nordff}
 # to 32 markers, still falling, so the final stage's route gets five more.
 set detailed_route_end_iter 15
 set eco_route_end_iter 20
-# After its ECO the final stage routes the whole partition again, from a new
-# global route, with the repaired cells in place. Routed around the kept
-# wires, the nets that E7's ECO touched ended with 1,177 markers within a few
-# um of its 206 new cells (651 shorts). Fifteen iterations did not clear
-# them (E7b), and the same route in a fresh session met them again in its
-# first iteration (E8). E5's full reroute took two hours.
-set eco_reroute_wires 1
+# After its ECO the final stage routes again only the nets that the ECO
+# touched (FINAL_ECO_ROUTE=touched, no repair margin). Routed around the kept
+# wires with margins, E7's 206 new cells on R9 ended with 1,177 markers, and
+# a full reroute after the ECO (E10 on R10) lost 10.6 ps of setup and 12.9 ps
+# of hold against the routed R10. Without margins, E11 on E10 routed its 58
+# changed cells with no marker, so the stage now goes straight from 5_route.
+set eco_reroute_wires 0
 set eco_reroute_all 0
 
 # Wire parasitics of the estimates, fitted to the extraction of final run E1

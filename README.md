@@ -63,7 +63,11 @@ keeps the sequencer's registers apart from partition 7's copies and each
 ring segment's settle counter under its own name (5fd8d05, X1), and the
 engines load their phase and step decodes from flops (bb9e64e, V5's and V6's
 setup miss in the BM step, proved equivalent at the engine's ports in X2,
-`runs/x2_engine_retime.rst`).
+`runs/x2_engine_retime.rst`). A fifth since, in this commit's RTL: each
+engine keeps one register for `chunk_select[0]` and `omega_upper_step`, and
+one for `chunk_select[1]` and `omega_lower_step`, which synthesis merged
+(V9's rtl check, 20 registers; X3 passes it on a trial floorplan,
+`runs/v9_codec_signoff.rst`).
 
 Both levels have a routed database, a GDS and a whole `signoff run`. The
 partition's V8 (E9) fails the rtl check, since synthesis merged the engines'
@@ -277,8 +281,7 @@ a rerun gives the same database):
     make check-codec     partition floorplan and scan check
     make cts-codec       partition clock tree, setup and hold repair
     make route-codec     partition global and detailed routing, fill, extraction
-    make reroute-codec   ECO round of timing repair on the routed partition, then a full reroute
-    make final-codec     ECO round on the rerouted partition, routing only the nets that it touched
+    make final-codec     ECO round of timing repair on the routed partition, routing only the nets that it touched
     make gds-codec       partition GDS
     make check-top       top: partition views, synthesis, floorplan, power grid, placement, check
     make gds-top         top clock tree, routing, ECO round and GDS
