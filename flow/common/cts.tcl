@@ -57,6 +57,80 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
+
+# Tree nets of a clock, from the port down through the tree's buffers (dummy
+# loads drive nothing)
+set clock_cells [concat $clock_root_buffer $clock_buffers]
+proc clock_tree_nets {port} {
+  global block clock_cells
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_cells} continue
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Registers on an upper tree net. The tree builder can leave a register on a
+# net that also drives the next level's buffers: in R10 two ring_clk
+# registers hung on the 76 um net of clkbuf_1_1__f_ring_clk, with up to 122 ps
+# of clock slew at TT against sign-off's 60 ps (V9). Each such register moves
+# to the leaf net whose driver is nearest, and is clocked like its neighbours.
+set moved_registers 0
+foreach port {clk ring_clk} {
+  set leaves {}
+  set upper {}
+  foreach net [clock_tree_nets $port] {
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] in $clock_cells} {
+        # a dummy load, which drives nothing, leaves a leaf a leaf
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          incr buffers
+        }
+      } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers == 0} {
+      lappend leaves $net
+    } else {
+      lappend upper {*}$registers
+    }
+  }
+  if {[llength $upper] > 0 && [llength $leaves] == 0} {
+    error "cts: $port has registers on upper tree nets and no leaf net"
+  }
+  foreach iterm $upper {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach net $leaves {
+      lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set target $net
+      }
+    }
+    puts [format "cts: %s from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] \
+      [[$iterm getNet] getName] [$target getName] [expr {$best / double($dbu)}]]
+    $iterm disconnect
+    $iterm connect $target
+    incr moved_registers
+  }
+}
+puts "cts: $moved_registers registers moved from upper tree nets to leaves"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -82,20 +156,8 @@ foreach gate $sram_gates pin $sram_clock_pins {
   lappend skip [$gate getName] [file dirname $pin]
 }
 
-# Tree nets of clk, from the port down through the tree's buffers (dummy
-# loads drive nothing)
-set clock_cells [concat $clock_root_buffer $clock_buffers]
-set tree_nets [list [[$block findBTerm clk] getNet]]
-for {set index 0} {$index < [llength $tree_nets]} {incr index} {
-  foreach iterm [[lindex $tree_nets $index] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_cells} continue
-    set output [$inst getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend tree_nets [$output getNet]
-    }
-  }
-}
+# Tree nets of clk
+set tree_nets [clock_tree_nets clk]
 
 # Hang each SRAM gate on the tree net that best meets the lead. The gate and
 # wire delay is guessed first and then measured on the first choice.
@@ -255,6 +317,7 @@ puts $report [format "slew and capacitance violations  %d %d" [sta::max_slew_vio
   [sta::max_capacitance_violation_count]]
 puts $report "hold buffers  $hold_buffers"
 puts $report "useful-skew buffers  $skew_buffers"
+puts $report "registers moved from upper tree nets to leaves  $moved_registers"
 
 puts $report "\nregister clock arrival (ps): clock, corner, pins, least, mean, largest, spread"
 foreach clock {clk ring_clk} {
