@@ -52,7 +52,12 @@ if {$phase eq "retry"} {
 } else {
   read_db $build_dir/$input.odb
 }
+# The stage times only on extracted parasitics, so a level's SDC must not
+# estimate wires from placement when it is first read here: the top's did,
+# and removing the fillers then left their supplies invalid, which stopped
+# the first resizer command of the top's ECO with EST-0104 (E12).
 set ::clock_tree_built 1
+set ::flow_spef_read 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]

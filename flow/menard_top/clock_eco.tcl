@@ -32,7 +32,10 @@ proc eco_sinks {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
-      lappend sinks {*}[eco_sinks [[$inst findITerm Y] getNet]]
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[eco_sinks [$output getNet]]
+      }
     } elseif {[$iterm isClocked]} {
       lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
     }
@@ -125,12 +128,19 @@ foreach clock {clk ring_clk} {
   # Partitions that lead the target by more than the lead
   dict for {partition mid} $partition_mids {
     set early [expr {$partition_mean - $mid}]
-    set gate [[[[$block findInst $partition] findITerm $clock] getNet] getFirstOutput]
+    set gate NULL
+    set pin_net [[[$block findInst $partition] findITerm $clock] getNet]
+    if {$pin_net ne "NULL"} {
+      set gate [$pin_net getFirstOutput]
+    }
     if {$early <= $clock_balance_ps || $gate eq "NULL"} {
       puts [format "clock_eco: %s %s %.1f ps ahead of the partitions' mean, left" $clock $partition $early]
       continue
     }
-    lassign [eco_delay ${clock}_eco_gate_$partition [$gate getInst] CLK \
+    # The partition's clock gate, or a buffer that repair put after it
+    set gate_inst [$gate getInst]
+    set gate_pin [expr {[$gate_inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    lassign [eco_delay ${clock}_eco_gate_$partition $gate_inst $gate_pin \
       [list apply {{pin insertion mean} {expr {$mean - [eco_mid $pin] - $insertion}}} \
         $partition/$clock [expr {($eco_insertion(SS,$clock) + $eco_insertion(FF,$clock)) / 2}] \
         $partition_mean]] step left
