@@ -1,0 +1,41 @@
+T20, U5 and E12: the top on E11's views
+=======================================
+
+T20 is ``make gds-top`` at commit 9d55a40's top flow (the top's layout
+stages at eight threads) on the views of E11, the partition routed from
+ffc36e0's RTL and finished by the touched-nets ECO
+(``runs/r10_codec_nordff.rst``). It ran through the floorplan, placement,
+the clock tree and routing (U5), and its final stage stopped at the start of
+the ECO (E12's first attempt, below).
+
+==================  ====================  ===================  ===============================
+stage               setup at SS (ps)      hold at FF (ps)      notes
+==================  ====================  ===================  ===============================
+placement           -0.5 (1 endpoint)     not run              3 slew pins, 54,440 cells after the tree
+clock tree          -15.1 (44)            +8.0                 10,361 hold buffers, 331 clock delay cells
+global route        -42.4 (repaired)      +6.4                 no overflow (CUGR)
+detailed route U5   -28.9 (35)            -16.1 (773)          4 router markers after 20 iterations, 46 minutes
+==================  ====================  ===================  ===============================
+
+The tree keeps the partitions ahead of the top's registers on ``clk`` by
+40.3 to 58.3 ps at SS and 1.0 to 9.8 ps at FF (``cts: clk u_codecN
+registers ... lag``), as in T19. On ``ring_clk``, u_codec0 and u_codec7
+still have no tap of their own and lead by 94.9 and 82.8 ps at SS. The
+routed top misses setup on ``core_rst_n_reg`` to the error log's counters
+(-28.9 ps) and hold at 773 endpoints, the worst a south-strip clock gate's
+scan input (-16.1 ps) and then input ports straight into u_codec4
+(-13.1 ps). Detailed routing fell from 8,718 violations to 4 in twenty
+iterations, at 24 GB, and left four M3 spacing markers to VSS, three at
+x 1,013 to 1,024 um and one at (189.0, 41.6) um.
+
+E12's first attempt stopped on the first delay cell of the clock balance
+with EST-0104 (inconsistent parasitics state): the top's SDC, read once
+before the SPEF, estimated every wire from placement, and removing the
+fillers then left their supplies invalid. A trial to the end of the balance
+with the fixes of de56a43 puts 39 delay cells: 31 ahead of the south taps
+on ``clk`` of all eight partitions, which the extracted wires leave 54.7 to
+101.0 ps early (two to six cells each), one ahead of u_codec0's north tap,
+one ahead of each of the clock gates of u_codec0 and u_codec1, one ahead of
+u_codec2's ``ring_clk`` tap, and three and one ahead of the ``ring_clk``
+feeds of u_codec0 and u_codec2 (54.2 and 15.7 ps ahead of the partitions'
+mean).
