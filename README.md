@@ -12,7 +12,7 @@ register ring.
 
 ![menard_codec routed, coloured by unit](runs/menard_codec_final.png)
 
-The routed partition (run E11, commit a8ec103): read front in orange near the
+The routed partition (run E13, commit de56a43): read front in orange near the
 DFI read pins, read back end in blue under the line-side read pins, engines
 in red and pink, write path in green, ring node in yellow, SRAMs in dark grey
 with their 8.64 um halo, and the reserved M6 bands as blue stripes. Cells
@@ -35,88 +35,65 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition mutants | at least 85% caught | 28 of 30 (93%), control 20 of 20 | M5 (4270fb5) |
 | top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M6 (7175a64) |
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
-| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,476 synthesized (V8); 85,257 routed in R7 | V8 (b40ef38), R7 (816eaa8) |
+| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,262 synthesized (V10); 85,257 routed in R7 | V10 (de56a43), R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
-| partition setup at SS, 0.938 ns | 0 ps | -36.3 ps (15 endpoints, all from `rst_n`) in sign-off V8 on E9, the ECO on R9 followed by a full reroute; -7.7 ps (11 endpoints) routed in R10, the rebuild with `-nordff` | V8, E9 (b40ef38), R10 (ffc36e0) |
-| partition hold at FF | 0 ps | +3.0 ps in V8 on E9; +5.0 ps routed in R10 | V8, E9, R10 |
-| top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off; -51.5 ps and -47.9 ps routed before the final stage | V7 on E6, U4 (26c74f1) |
+| partition setup at SS, 0.938 ns | 0 ps | +1.4 ps in sign-off V10 on E13 (both modes); -10.7 ps (22 endpoints) routed in R11 before the final stage's ECO | V10, E13, R11 (de56a43) |
+| partition hold at FF | 0 ps | +5.6 ps in V10 on E13 | V10, E13 |
+| top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off V7 on E6; -28.9 ps and -16.1 ps (773 endpoints) routed in U5 on E11's views, before the final stage | V7 on E6 (26c74f1), U5 (9d55a40) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; no router marker after E11's final ECO route or R10's thirteen iterations (rebuilt with `-nordff`); 3 after E9's full reroute, 32 after R9's fifteen iterations; E7's ECO route around the kept wires left 1,187 | E11, R10 (ffc36e0), E9, R9, E7 |
-| partition utilization | 46% | 49.1% after the final stage, where the floorplan check allows 3 points (fails on E7 and E9); core fixed at 245.808 x 153.360 um | E7, E9 |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 2 M3 spacing markers beside the first read SRAM's data pins after E13's ECO route, 4 after R11's sixteen iterations | V10, E13, R11 |
+| partition utilization | 46% | 49.4% after the final stage E13 (48.2% placed), where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E13, P20 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 5.37% partition final, 1.40% top final (`make check-slvt` script) | E5, E6 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E6 (26c74f1) |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.406% on VSS against 0.4% (VDD passes); DRC, equivalence and gate-level simulation pass, the connectivity trace finds 2 shorts, and the rtl check finds 84 registers behind 16 that synthesis renamed (V8 on E9, b40ef38). Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V1 (13e78e9), V8, V7 (26c74f1) |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.455% on VSS and 0.407% on VDD against 0.4%; DRC, the connectivity trace for LVS, equivalence, the rtl check and gate-level simulation pass (V10 on E13, de56a43). Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V10, V7 (26c74f1) |
 
 ## Status
 
-The design is not signed off. The figures here come from commit ffc36e0 and
-earlier, each with its run. The partition's last sign-off is V8 on E9
-(`runs/v8_codec_signoff.rst`), laid out from bb9e64e's RTL (P18 to R9 and
-the final stage E9, `runs/r9_codec_route.rst`), and the top's is V7 on the
-pass over E5's views (P16 to E6, `runs/u4_top_full_pass.rst`). RTL freeze is
-declared at commit b54a06e. Four changes have been made since, each with a
-report as its reason: the partition's assertions wait for the first reset
-(5d1f3a5, run V2, both netlists unchanged byte for byte), the partition's
-status mirror skips its first copy after a ring reset (1772a49, X1), the top
-keeps the sequencer's registers apart from partition 7's copies and each
-ring segment's settle counter under its own name (5fd8d05, X1), and the
-engines load their phase and step decodes from flops (bb9e64e, V5's and V6's
-setup miss in the BM step, proved equivalent at the engine's ports in X2,
-`runs/x2_engine_retime.rst`). A fifth since, in this commit's RTL: each
-engine keeps one register for `chunk_select[0]` and `omega_upper_step`, and
-one for `chunk_select[1]` and `omega_lower_step`, which synthesis merged
-(V9's rtl check, 20 registers; X3 passes it on a trial floorplan,
-`runs/v9_codec_signoff.rst`).
+The design is not signed off. The figures here come from commit 49c654d and
+earlier, each with its run and commit.
 
-Both levels have a routed database, a GDS and a whole `signoff run`. The
-partition's V8 (E9) fails the rtl check, since synthesis merged the engines'
-16 `divide_denominator` flops into a constant table's read port under new
-names; the partition's synthesis now keeps them (`-nordff`). Rebuilt with
-it, the partition routes with no router marker at -7.7 ps setup and +5.0 ps
-hold (R10, `runs/r10_codec_nordff.rst`). The ECO and full reroute on it
-(E10) end with one router marker at -18.3 ps setup and -7.9 ps hold, worse
-than R10 itself, so R10 is the better start for the ECO that routes only its
-touched nets. That ECO on E10 (E11) routes its 58 changed cells with no
-router marker and ends at -5.8 ps setup (19 endpoints) and -0.1 ps hold
-(one scan input), with no slew violation. Its sign-off V9 had not ended
-at this commit: LVS and electrical pass, and the rtl check still finds 20
-registers that differ from the RTL (84 in V8), whose cause has not been
-looked into. V8's open items are setup
-(-36.3 ps at 15 endpoints, all from `rst_n`), 4 scan-input slew pins, VSS
-drop 0.406% against 0.4%, and 3 router markers beside the first read SRAM's
-data pins, two of them shorts that the connectivity trace finds. E9 is the
-final stage's ECO on R9 followed by a full reroute, since an ECO route
-around the kept wires left 1,187 markers (E7, E8). The partition's final
-stage is now two stages: that one, then an ECO that routes only the nets
-that it touches, for the few paths that the full reroute leaves; the second
-has not yet run. The top was routed on CUGR (U4),
-which takes the nets across the partition row over the partitions on M7, and
-reached -51.5 ps setup and -47.9 ps hold with no router marker. Its final
-stage E6 repaired on the extracted values and then routed the whole top with
-FastRoute, which takes the crossing nets through the channels again, and
-ended at -295.3 ps setup and -19.1 ps hold. Sign-off V7 on E6 fails on
-setup (-295.3 ps at 1,204 endpoints, south-strip registers clocked across the
-partition row), hold (-19.1 ps at 63 endpoints in the error log), 79 slew
-pins, port skew (155 ps at SS against 46.9 ps, the south taps' registers
-arriving 100 to 150 ps early), clock slew at TT (106.5 ps against 60 ps on
-one 151 um leaf), static IR (VDD_MC 4.96% and VSS 4.53% against 2%) and DRC
-(6,165 M4.W.3 width markers along the partitions' lower core edge and 4
-M5.S.2 markers), and passes every other check. Every one of these misses is
-in `signoff/pending` with its figure (`runs/u4_top_full_pass.rst`).
+**Partition.** V10 (`runs/r11_codec_one_register.rst`), the whole
+`signoff run` on E13, passes every check but two: routing, with 2 M3
+spacing markers beside the first read SRAM's data pins, and static IR, with
+0.455% drop on VSS and 0.407% on VDD against 0.4% inside a reserved M6
+band. Setup (+1.4 ps at SS) and hold (+5.6 ps at FF) pass in both modes at
+every corner, and so do the rtl check, clock slew, LVS (the connectivity
+trace), DRC, equivalence, gate-level simulation, electrical rules and
+mutants. E13 is the partition laid out again (P20, K12, R11) from the RTL in
+which each engine keeps one register for each pair of equal step decodes:
+V9 on E11 (`runs/v9_codec_signoff.rst`) had found 20 registers that differ
+from the RTL, the search chunks that the merged pair enables, and a trial
+floorplan of the new RTL passed the check (X3). The final stage now runs
+the touched-nets ECO straight on the routed database, which E10 had shown
+to be better than a full reroute. The partition's floorplan check passes all
+but utilization (49.4% against 46% and its 3 points), and the scan shift
+passes through all nine chains on E13.
 
-The fixes for the top's next pass are in the flow but not yet laid out. A
-clock balance on the routed and extracted top puts delay cells ahead of each
-early tap before the final stage's repair, and that stage now routes only the
-nets that its ECO touched (`flow/menard_top/clock_eco.tcl`, tried on T18's
-tree). The tree keeps a 20 ps partition lead with 25 um leaves (T18,
-`runs/t18_top_lead.rst`): T18a reached -34.2 ps setup and -6.4 ps hold at
-global route on the partition's tree-stage views, and T19 -30.8 ps and
-+8.6 ps on E9's routed views, with no overflow (`runs/t19_top_e9_views.rst`;
-not routed in detail, since the partition's views change again). The grid has M7 straps at
-3.6 um, 2.0 um M8 and M9 straps and each bump fed on every strap of its net
-under the pad, which takes VDD_MC's drop on the floorplan from 4.96% to 1.77%
-(I1, `runs/i1_top_grid.rst`).
+**Top.** The top's last sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`),
+laid out on E5's views, whose open items are in `signoff/pending`. T20 laid
+the top out on E11's views to detailed routing (U5: -28.9 ps setup, -16.1 ps
+hold at 773 endpoints, 4 router markers, `runs/t20_top_e11_views.rst`). Its
+final stage first stopped on EST-0104 at the clock balance; with de56a43's
+fixes the balance puts 39 delay cells ahead of the early taps, and the final
+stage E12 on E11's views was still running at this commit. The top has not
+been laid out on E13's views.
+
+**RTL.** RTL freeze is declared at commit b54a06e. Five changes have been
+made since, each with a report as its reason: the partition's assertions
+wait for the first reset (5d1f3a5, run V2, both netlists unchanged byte for
+byte), the partition's status mirror skips its first copy after a ring
+reset (1772a49, X1), the top keeps the sequencer's registers apart from
+partition 7's copies and each ring segment's settle counter under its own
+name (5fd8d05, X1), the engines load their phase and step decodes from flops
+(bb9e64e, V5's and V6's setup miss in the BM step, proved equivalent at the
+engine's ports in X2, `runs/x2_engine_retime.rst`), and each engine keeps one
+register for `chunk_select[0]` and `omega_upper_step` and one for
+`chunk_select[1]` and `omega_lower_step` (9d55a40, V9's rtl check).
+
+The next runs: the partition's IR drop in the bands and the router markers at
+the read SRAM's pins, then the top on the partition's final views, its
+final stage with the clock balance, and the top's sign-off.
 
 Closed:
 
@@ -129,12 +106,12 @@ Closed:
 - Constraints for `func` and `scan_shift` at both levels. In func mode the
   core scan chains are cut for setup at the partition boundary and keep their
   hold checks (A1, `runs/a1_scan_func.rst`).
-- Partition sign-off V1 apart from the three pending items: bench, coverage,
-  mutants, gate-level simulation, equivalence, structure, crossings (995, all
-  listed with their schemes), hold at every corner, DRC, the connectivity
-  trace that stands in for LVS, routing, grid and power. The partition's
-  floorplan check (`make check-final-codec`) and scan shift through its nine
-  chains (`make sim-scan`) pass on the final database.
+- Partition timing, clocks and logic in sign-off V10 on E13: setup and hold
+  in both modes at every corner, clock slew and skew, the rtl check against
+  the RTL, equivalence with the synthesized netlist, gate-level simulation,
+  structure, crossings, electrical rules, power, grid, macros, DRC on its
+  windows, and the connectivity trace that stands in for LVS. Scan shift
+  through the nine chains (`make sim-scan`) passes on E13.
 - Top sign-off V3 and V4 apart from the pending items: bench, coverage,
   mutants, gate-level simulation on both netlists, structure, crossings (with
   the top's own entries), placement, routing, power, macros, LVS, and on E4
@@ -145,12 +122,10 @@ Closed:
   row with 9.96 um channels and the mirrored copies on track: placement P12
   meets setup, clock tree T13, routing U3 and the final stage E3 to no router
   marker.
-- Partition flow from RTL to GDS: placement P9 (-35.4 ps), clock tree K6
-  (-2.0 ps setup, +9.0 ps hold), routing R5 with no global-route overflow and
-  one detailed-routing marker, and the final stage E1 with an ECO round,
-  a full detailed route to no marker, fill and extraction
-  (`runs/r5_codec_route.rst`). The core is fixed at 245.808 x 153.360 um.
-  The rebuild at 816eaa8 has run through the final stage (E5) and GDS.
+- Partition flow from RTL to GDS (`make gds-codec`): synthesis, floorplan
+  with scan, placement, clock tree, routing with no global-route overflow,
+  the final stage's ECO with fill and extraction, GDS, and the views for the
+  top, one session a corner. The core is fixed at 245.808 x 153.360 um.
 - The project's own checks, each seen to fail on its bad inputs in
   `make check-selftest` (O1, `runs/o1_own_checks.rst`): the partition and top
   floorplan checks (utilization, channels, the reserved M6 share, scan enable
@@ -162,25 +137,28 @@ Closed:
 
 Open:
 
-- Partition IR drop: 0.444% on VDD and 0.449% on VSS against the 0.4% share
-  in V5 (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`,
-  drawn from V5 by `make ir-maps`), where V1 had 0.92% and 0.96%. Since
-  816eaa8 the M6 straps sit at an eighth of the reserved bands' period beside
-  every band and the M5 straps are 0.216 um wide, as C2 estimated
-  (`runs/c1_codec_closure_study.rst`). M5
-  straps at 2.7 um (estimated 0.23% and 0.28%) doubled the M2 to M5 stacks,
-  and detailed routing R6 stalled on their M3 pads (`runs/r7_codec_rebuild.rst`).
-- Partition setup: -74.8 ps at 190 endpoints in V6, in the locator engines'
-  BM step. With the engines' decodes from flops (bb9e64e) the rebuilt
-  partition reads -24.2 ps routed (R9) and -3.8 ps after the final stage
-  (E7), whose ECO route left 1,187 markers; it has not been signed off.
+- Partition IR drop: 0.455% on VSS and 0.407% on VDD against 0.4% in V10
+  (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`,
+  drawn from V10 by `scripts/ir_map.py`). The drop lies in stripes over the
+  four reserved M6 bands, where the rows are fed along the M5 straps only,
+  worst over the read front in the second band at a clock tree buffer. M5
+  straps at 2.7 um across the whole partition (estimated 0.23% and 0.28%)
+  doubled the M2 to M5 stacks, and detailed routing R6 stalled on their M3
+  pads (`runs/r7_codec_rebuild.rst`).
+- Partition routing: E13 ends with 2 M3 spacing markers to VDD and VSS
+  beside the first read SRAM's data pins (`rdata_read1`), at x 61.9 to
+  62.2 um, y 68.9 to 69.7 um, where R9, E9 and R11 had theirs; the M3 tracks
+  between the grid's VDD and VSS via stacks there are the ones that the
+  router fills last.
+- Partition utilization: 49.4% on E13 against 46% and the floorplan check's
+  3 points; placement is at 48.2% and the tree, repair and ECO add the rest.
 - Top routing across the partition row. The routing stage runs on CUGR in
   two sessions (029e585), since CUGR keeps its graph between calls and its
   incremental mode reroutes through the channels; U4 has 16,430 um on M7 and
   -51.5 ps setup. E6's final stage routed the whole top again with FastRoute
   (-295.3 ps). The final stage now reroutes only the nets that its ECO
-  touched, with the SDC read again once the SPEF is in, and has not yet run
-  on the top.
+  touched, with the SDC read again once the SPEF is in; on the top it first
+  ran as E12, on E11's views (`runs/t20_top_e11_views.rst`).
 - Top IR drop: VDD passes in V7, and VDD_MC reads 4.96% and VSS 4.53%
   against 2%, worst inside u_codec0 and u_codec1 at mid height. The grid of
   I1 reads 1.77% on VDD_MC on the floorplan with sign-off's solver, VSS was
@@ -198,15 +176,9 @@ Open:
   does not, for SRAMs inside a partition, waits for the next top DRC's
   marker list.
 - Top clocks: V7's port skew (155 ps at SS) and clock slew at TT (106.5 ps)
-  are taken up by the clock balance after routing and the 25 um leaves, not
-  yet laid out.
-- Partition routing: E9 ends with 3 markers after twenty iterations, two
-  M3 shorts and one M3 spacing marker beside the first read SRAM's data pins
-  (`rdata_read1`), where R9's nine shorts and E5's two were too; the M3
-  tracks between the grid's VDD and VSS via stacks there are the ones that
-  the router fills last. On E9 the final floorplan check fails on
-  utilization, 49.1% against 46% and its 3 points; the scan shift was last
-  run on E7, where all nine chains pass.
+  are what the clock balance after routing and the 25 um leaves are for; the
+  balance has run only in E12, on E11's views, and the top's clocks have not
+  been signed off since V7.
 - The partitions' registers lead the top's by 61 to 132 ps at SS on E6,
   where the project's insertion check allows 46.9 ps. The tree now keeps a
   20 ps lead on the mean of SS and FF, which T18a reads as 44 to 59 ps at SS
