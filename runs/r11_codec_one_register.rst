@@ -82,3 +82,12 @@ tree buffer; V8 on E9 had 0.406% on VSS at the same buffer. Everything else
 passes: LVS (the connectivity trace), DRC on 84 of 416 windows,
 equivalence, gate-level simulation, electrical rules, crossings, power
 (58.1 mW), and mutants with survivors 7 and 24.
+
+Averaged over 5 um strips of the die's height, V10's VSS node drop is 0.9
+to 1.1 mV in the strips of the first two bands (y 15 to 25 and 55 to
+65 um), 0.4 to 0.6 mV in the other two, and 0.15 to 0.4 mV between the
+bands, against the limit of 2.8 mV at the worst node. The bands carry the
+top's east-west buses on M6 and must stay free of the partition's shapes,
+so the fix to try next is more supply below M6 in the bands alone (M5
+straps at a finer pitch inside them), since R6's finer M5 pitch over the
+whole partition had stalled detailed routing. It has not been tried.
