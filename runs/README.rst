@@ -131,6 +131,7 @@ T20    menard_top    9d55a40    placement          -0.5      -0.5         not ru
 T20    menard_top    9d55a40    clock tree         -15.1     -323.7       +8.0      -           not run   -            `t20_top_e11_views.rst`
 T20    menard_top    9d55a40    global route       -42.4     -1,302.4     +6.4      0           not run   -            `t20_top_e11_views.rst`
 U5     menard_top    9d55a40    detailed route     -28.9     -590.8       -16.1     0           4         4,100        `t20_top_e11_views.rst`
+E12    menard_top    de56a43    final, ECO route   +3.0      0            +5.9      0           1         -            `t20_top_e11_views.rst`
 P20    menard_codec  9d55a40    placement          -2.1      -8.2         not run   not routed  not run   11,873       `r11_codec_one_register.rst`
 K12    menard_codec  1682a02    clock tree         +17.5     0            +9.0      -           not run   12,235       `r11_codec_one_register.rst`
 R11    menard_codec  1682a02    detailed route     -10.7     -65.8        +5.6      0           4         -            `r11_codec_one_register.rst`
@@ -147,5 +148,6 @@ the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
 README's table. ``menard_codec_final.png`` is drawn from E13's database,
+``menard_top_final.png`` from E12's,
 ``menard_codec_place.png`` from P7's and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

@@ -39,3 +39,40 @@ one ahead of each of the clock gates of u_codec0 and u_codec1, one ahead of
 u_codec2's ``ring_clk`` tap, and three and one ahead of the ``ring_clk``
 feeds of u_codec0 and u_codec2 (54.2 and 15.7 ps ahead of the partitions'
 mean).
+
+E12: the final stage on E11's views
+-----------------------------------
+
+E12 is the final stage with those fixes on U5, run by hand with
+``HANDOFF_DIR`` on a copy of E11's views (``scripts/run_final.sh`` with the
+top's settings, de56a43), since the partition build folder by then held
+E13. ``make gds-top`` would instead lay the top out again on E13's views.
+The clock balance put its 39 delay cells, and the ECO then repaired setup
+and hold on the extracted wires and routed the nets that it touched::
+
+  final: after the clock balance, setup -28.9 ps, hold -13.1 ps
+  final: ECO moved or changed 1963 cells, 3900 nets rerouted
+  final: setup 3.0 ps (total 0.0, 0 endpoints), hold 5.9 ps (total 0.0, 0 endpoints)
+
+The stage took 44 minutes at up to 24 GB, and the ECO route left one
+marker, U5's M3 spacing to VSS at (189.0, 41.6) um. The stage's setup and
+hold come from its own extraction and repair, not from sign-off. The GDS
+(``flow/common/gds.py`` with E11's LEF and GDS) was written, with the SRAMs
+empty since the kit has no layout for them. ``runs/menard_top_final.png``
+is drawn from E12.
+
+The project's own checks on E12, run by hand on E12 and E11's copies:
+
+- ``check_top_floorplan.py --routed``: pass (one row, mirrored copies on
+  track, 9.96 um channels, the reserved M6 bands free, 7,008 clamps within
+  18.7 um of their pins, scan enable and chain hops).
+- ``check_clamps.py``: pass.
+- ``check_slvt.py`` on E13 and E12: pass, 0.52% of the partition's cells and
+  1.21% of the top's.
+- ``check_clock_insertion.sh`` with E11's views: fails at SS on two
+  partitions, u_codec6 and u_codec7, whose registers lead the top's mean by
+  48.9 and 47.7 ps against 46.9 ps; the other six pass at SS (9.9 to
+  44.9 ps) and all eight at FF (within 39.8 ps). On E6 the partitions led
+  by 61 to 132 ps.
+- The top's scan shift simulation was not run: it reads the partition's
+  chain list beside its database, and E11's list was replaced by E13's.

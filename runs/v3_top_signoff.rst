@@ -100,7 +100,7 @@ partitions, seen only flat: the partitions' registers lead the top's clock
 by 50 to 108 ps at SS, and the ports' budgets count from the top registers'
 mean. The worst boundary path out of a partition has 3.7 ps of setup slack.
 
-``menard_top_final.png`` is drawn from E3's database by
-``flow/common/picture.py``: the control copies and clamps in the strips above
+V3's ``menard_top_final.png`` was drawn from E3's database by
+``flow/common/picture.py`` (the file now holds E12's, ``runs/t20_top_e11_views.rst``): the control copies and clamps in the strips above
 and below the partition row, and the dense cluster at the middle of the north
 strip, where the sequencer stands.
