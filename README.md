@@ -44,7 +44,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 2 M3 spacing markers beside the first read SRAM's data pins after E13's ECO route, 4 after R11's sixteen iterations | V10, E13, R11 |
 | partition utilization | 46% | 49.4% after the final stage E13 (48.2% placed), where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E13, P20 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
-| SLVT share | at most 25% of cells per level | 5.37% partition final, 1.40% top final (`make check-slvt` script) | E5, E6 |
+| SLVT share | at most 25% of cells per level | 0.52% partition final, 1.21% top final (`scripts/check_slvt.py`) | E13, E12 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E6 (26c74f1) |
 | static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.455% on VSS and 0.407% on VDD against 0.4%; DRC, the connectivity trace for LVS, equivalence, the rtl check and gate-level simulation pass (V10 on E13, de56a43). Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V10, V7 (26c74f1) |
 
@@ -75,9 +75,12 @@ laid out on E5's views, whose open items are in `signoff/pending`. T20 laid
 the top out on E11's views to detailed routing (U5: -28.9 ps setup, -16.1 ps
 hold at 773 endpoints, 4 router markers, `runs/t20_top_e11_views.rst`). Its
 final stage first stopped on EST-0104 at the clock balance; with de56a43's
-fixes the balance puts 39 delay cells ahead of the early taps, and the final
-stage E12 on E11's views was still running at this commit. The top has not
-been laid out on E13's views.
+fixes, E12 on E11's views put 39 delay cells ahead of the early taps, and
+its ECO ends at +3.0 ps setup and +5.9 ps hold in the flow with one router
+marker. On E12 the top's floorplan, clamp and SLVT checks pass, and the
+clock insertion check misses by 2.0 and 0.8 ps at SS on u_codec6 and
+u_codec7 (61 to 132 ps on E6). The top has not been laid out on E13's
+views, and has not been signed off since V7.
 
 **RTL.** RTL freeze is declared at commit b54a06e. Five changes have been
 made since, each with a report as its reason: the partition's assertions
@@ -179,13 +182,12 @@ Open:
   are what the clock balance after routing and the 25 um leaves are for; the
   balance has run only in E12, on E11's views, and the top's clocks have not
   been signed off since V7.
-- The partitions' registers lead the top's by 61 to 132 ps at SS on E6,
-  where the project's insertion check allows 46.9 ps. The tree now keeps a
-  20 ps lead on the mean of SS and FF, which T18a reads as 44 to 59 ps at SS
-  and 1 to 13 ps the other way at FF. A lead of 0 ps passes the check at both
-  corners but left 6,414 hold misses when hold repair stopped at its limit
-  (T18b), so `make check-insertion` is expected to fail at SS by up to about
-  12 ps (`runs/t18_top_lead.rst`).
+- The partitions' registers lead the top's by up to 48.9 ps at SS on E12
+  (u_codec6 and u_codec7 over the 46.9 ps that `make check-insertion`
+  allows, the other six within it, all eight within 39.8 ps at FF), after
+  61 to 132 ps on E6. The tree keeps a 20 ps lead on the mean of SS and FF,
+  and the final stage's clock balance brings early taps and partitions back
+  (`runs/t20_top_e11_views.rst`).
 - In func mode the partition's port budgets leave the top no room for on-chip
   variation over its clock insertion of about 1 ns. Flat timing (F2) misses
   hold by up to 47.2 ps at 1,682 input ports straight into the partitions,
