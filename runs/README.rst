@@ -137,6 +137,7 @@ K12    menard_codec  1682a02    clock tree         +17.5     0            +9.0  
 R11    menard_codec  1682a02    detailed route     -10.7     -65.8        +5.6      0           4         -            `r11_codec_one_register.rst`
 E13    menard_codec  de56a43    final, ECO route   +1.4      0            +5.6      0           2         -            `r11_codec_one_register.rst`
 V10    menard_codec  de56a43    sign-off           +1.4      0            +5.6      -           2         12,291       `r11_codec_one_register.rst`
+I2     menard_codec  (tree)     IR trials          -         -            -         -           -         -            `i2_codec_band_drop.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -5,10 +5,13 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
-# Trunk buffers (the root buffer's size) stay out of the middle two thirds
-# of each reserved M6 band's height, where the grid feeds the rows only
-# along M5 (see the clock tree stage)
-set clock_band_keepout 0.67
+# Trunk buffers (the root buffer's size) stay out of the reserved M6 bands,
+# where the grid feeds the rows only along M5 (see the clock tree stage).
+# With the middle two thirds kept out, V10's worst drop (0.455% on VSS) lay
+# 2 um inside a band at a BUFx24 beside four leaf buffers; the solver of
+# V10 on E13 with the band's 31 BUFx24 moved just outside their bands and
+# wider M5 straps read 0.336% (trial I2, runs/i2_codec_band_drop.rst).
+set clock_band_keepout 1.0
 
 # The platform estimates clock wires at 51 ohm/um, but the tree routes on M4
 # to M6, and M5 (19 ohm/um) is the closer model.

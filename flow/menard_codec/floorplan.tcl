@@ -209,7 +209,13 @@ add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offse
 # current across each band. They stay at 5.4 um, because at 2.7 um their
 # stacks down to M2 were 1.7 times as many and detailed routing of R6 stalled
 # on the stacks' M3 pads (25,521 violations after three iterations, 7,482 of
-# them M3 spacing). The stacks are held to two cuts.
+# them M3 spacing). The stacks are held to two cuts. The straps are 0.408 um
+# wide: at 0.216 um V10 read 0.455% of drop on VSS in a band, and the
+# sign-off solver on E13 with straps twice as wide in the bands and the
+# trunk buffers outside them read 0.336% (trial I2). A width is an odd
+# multiple of M5's 24 nm minimum (M5.W.3), and pdngen takes 0.408 but not
+# 0.456, so a strap keeps one width over its whole length rather than
+# widening in the bands alone.
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_band_clearance 0.464
@@ -229,7 +235,7 @@ set pairs_between [expr {int(floor(($band_period - ($band_ends(0) - $band_starts
   - 2 * $m6_band_clearance - $m6_pair) / $m6_pitch_grid + 1e-6)) + 1}]
 puts [format "pdn: M6 pitch %.3f um, %d pairs between bands, %.3f um from each band edge" \
   $m6_pitch_grid $pairs_between $m6_band_clearance]
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_pitch_grid -offset $m6_offset_grid
 add_pdn_connect -grid core -layers {M1 M2}

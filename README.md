@@ -94,9 +94,11 @@ engine's ports in X2, `runs/x2_engine_retime.rst`), and each engine keeps one
 register for `chunk_select[0]` and `omega_upper_step` and one for
 `chunk_select[1]` and `omega_lower_step` (9d55a40, V9's rtl check).
 
-The next runs: the partition's IR drop in the bands and the router markers at
-the read SRAM's pins, then the top on the partition's final views, its
-final stage with the clock balance, and the top's sign-off.
+The next runs: the partition with the wider M5 straps and the trunk buffers
+out of the bands (I2), with the router markers at the read SRAM's pins to
+look at, then the top on the partition's final views, and the top's
+sign-off. At this commit `make gds-top` was laying the top out on E13's
+views.
 
 Closed:
 
@@ -147,7 +149,11 @@ Open:
   worst over the read front in the second band at a clock tree buffer. M5
   straps at 2.7 um across the whole partition (estimated 0.23% and 0.28%)
   doubled the M2 to M5 stacks, and detailed routing R6 stalled on their M3
-  pads (`runs/r7_codec_rebuild.rst`).
+  pads (`runs/r7_codec_rebuild.rst`). Trials with V10's solver on edited
+  copies of E13 (I2, `runs/i2_codec_band_drop.rst`) read 0.336% on VSS with
+  wider M5 straps and the trunk buffers out of the bands; the flow now draws
+  0.408 um M5 straps and keeps the BUFx24 out of the bands, which no layout
+  has yet been made with.
 - Partition routing: E13 ends with 2 M3 spacing markers to VDD and VSS
   beside the first read SRAM's data pins (`rdata_read1`), at x 61.9 to
   62.2 um, y 68.9 to 69.7 um, where R9, E9 and R11 had theirs; the M3 tracks
