@@ -50,7 +50,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit 49c654d and
+The design is not signed off. The figures here come from commit f6356b8 and
 earlier, each with its run and commit.
 
 **Partition.** V10 (`runs/r11_codec_one_register.rst`), the whole
