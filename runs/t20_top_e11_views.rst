@@ -76,3 +76,10 @@ The project's own checks on E12, run by hand on E12 and E11's copies:
   by 61 to 132 ps.
 - The top's scan shift simulation was not run: it reads the partition's
   chain list beside its database, and E11's list was replaced by E13's.
+
+A sign-off run of the checks ir, slack, clocks, electrical and routing on
+E12 (``signoff run signoff/menard_top.toml --only ...`` with its own
+``--out``, the partition's files then being E13's) was stopped by the
+kernel's out-of-memory killer after 50 minutes, at 34.8 GB, when the top's
+next routing stage started beside it; it reported no check. The top's
+sign-off needs the machine to itself.
