@@ -74,6 +74,9 @@ The project's own checks on E12, run by hand on E12 and E11's copies:
   48.9 and 47.7 ps against 46.9 ps; the other six pass at SS (9.9 to
   44.9 ps) and all eight at FF (within 39.8 ps). On E6 the partitions led
   by 61 to 132 ps.
+- ``sim_power_cycle.sh`` on E12's netlist with E11's partition netlist:
+  pass, VDD_MC dropped mid-traffic with the partitions' 17 outputs forced
+  unknown and restored, every check of the run passing.
 - The top's scan shift simulation was not run: it reads the partition's
   chain list beside its database, and E11's list was replaced by E13's.
 

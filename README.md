@@ -77,7 +77,8 @@ hold at 773 endpoints, 4 router markers, `runs/t20_top_e11_views.rst`). Its
 final stage first stopped on EST-0104 at the clock balance; with de56a43's
 fixes, E12 on E11's views put 39 delay cells ahead of the early taps, and
 its ECO ends at +3.0 ps setup and +5.9 ps hold in the flow with one router
-marker. On E12 the top's floorplan, clamp and SLVT checks pass, and the
+marker. On E12 the top's floorplan, clamp and SLVT checks and the
+four-state power-cycle simulation pass, and the
 clock insertion check misses by 2.0 and 0.8 ps at SS on u_codec6 and
 u_codec7 (61 to 132 ps on E6). The top has not been laid out on E13's
 views, and has not been signed off since V7.
