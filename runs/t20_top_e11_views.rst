@@ -86,3 +86,16 @@ E12 (``signoff run signoff/menard_top.toml --only ...`` with its own
 kernel's out-of-memory killer after 50 minutes, at 34.8 GB, when the top's
 next routing stage started beside it; it reported no check. The top's
 sign-off needs the machine to itself.
+
+T21 and U6: the top on E13's views
+----------------------------------
+
+T21 is ``make gds-top`` at f6356b8 on E13's views, started once E12's own
+checks had run. Its tree puts 11,128 hold buffers and 338 clock delay cells,
+and leaves the partitions' registers lagging the top's on ``clk`` by -32.0
+to -49.2 ps at SS, and on ``ring_clk`` by -37.6 to -51.5 ps, with u_codec0
+and u_codec7 (no tap of their own) at -93.3 and -81.7 ps. After the tree,
+setup misses by 17.2 ps at 47 endpoints and hold passes (+8.4 ps). Routing
+U6 (69 minutes in all) ends with no global-route overflow, +20.4 ps setup,
+-16.2 ps hold at 23 endpoints and 10 router markers after twenty
+iterations. Its final stage was running when this was written.
