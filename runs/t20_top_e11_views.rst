@@ -90,7 +90,7 @@ sign-off needs the machine to itself.
 T21 and U6: the top on E13's views
 ----------------------------------
 
-T21 is ``make gds-top`` at f6356b8 on E13's views, started once E12's own
+T21 is ``make gds-top`` with de56a43's top flow on E13's views, started once E12's own
 checks had run. Its tree puts 11,128 hold buffers and 338 clock delay cells,
 and leaves the partitions' registers lagging the top's on ``clk`` by -32.0
 to -49.2 ps at SS, and on ``ring_clk`` by -37.6 to -51.5 ps, with u_codec0
