@@ -1,7 +1,8 @@
 #!/bin/sh
 # Run the final stage (flow/common/final.tcl) and, while it stops with code 3
-# because the router found a pin without an access point, route again in a
-# fresh session from the database that it wrote (FINAL_PHASE=retry).
+# because the router found a pin without an access point or left markers to
+# clear, route again in a fresh session from the database that it wrote
+# (FINAL_PHASE=retry).
 # Usage: scripts/run_final.sh LOG THREADS   (DESIGN, BUILD_DIR, SDC_FILE set)
 log=$1
 threads=$2
@@ -17,7 +18,7 @@ while :; do
   fi
   attempt=$((attempt + 1))
   if [ $attempt -gt 4 ]; then
-    echo "run_final: the router stopped on a pin without access point $attempt times" >> "$log"
+    echo "run_final: the final stage asked for a fresh route $attempt times" >> "$log"
     exit 1
   fi
   echo "run_final: routing again in a fresh session, attempt $attempt" >> "$log"

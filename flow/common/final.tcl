@@ -15,6 +15,14 @@ if {![info exists repair_timing_options]} {
 if {![info exists eco_reroute_wires]} {
   set eco_reroute_wires 0
 }
+# Router markers left after the final stage's route are cleared by routing
+# the nets around them again, at most this many rounds and only while there
+# are this many markers or fewer (below)
+foreach {name value} {marker_reroute_limit 50 marker_reroute_rounds 2 marker_window_um 1.0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 source flow/$::env(DESIGN)/clock.tcl
 # Repair margins of the ECO. Where only the touched nets are routed again,
 # every new cell costs router markers beside it (E7), so that ECO repairs
@@ -77,6 +85,75 @@ set block [ord::get_db_block]
 # Extraction drops the router's patches from the database in memory, so it
 # runs only after the database is written. The routed timing comes from the
 # routing stage's SPEF.
+# Router markers in a detailed route report, as {layer x_low y_low x_high
+# y_high nets}; a marker without a readable box stops the stage
+proc route_markers {path} {
+  set markers {}
+  set count 0
+  set nets {}
+  set report [open $path]
+  foreach line [split [read $report] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr count
+      set nets {}
+    } elseif {[string match "srcs:*" $line]} {
+      foreach word [lrange [split $line] 1 end] {
+        if {[string match "net:*" $word]} {
+          lappend nets [string range $word 4 end]
+        }
+      }
+    } elseif {[regexp {^bbox\s*=\s*\(\s*([-0-9.eE]+)\s*,\s*([-0-9.eE]+)\s*\)\s*-\s*\(\s*([-0-9.eE]+)\s*,\s*([-0-9.eE]+)\s*\)\s*on\s+Layer\s+(\S+)} \
+        $line -> x_low y_low x_high y_high layer]} {
+      lappend markers [list $layer $x_low $y_low $x_high $y_high $nets]
+    }
+  }
+  close $report
+  if {[llength $markers] != $count} {
+    error "final: $count markers in $path, [llength $markers] with a readable box"
+  }
+  return $markers
+}
+
+# Signal nets to route again around markers: each signal net named in one,
+# and each other signal net, clock nets aside, whose global-route guide comes
+# within window um of one
+proc marker_nets {block markers window} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  set nets {}
+  foreach marker $markers {
+    lassign $marker layer x_low y_low x_high y_high names
+    lappend boxes [list [expr {round(($x_low - $window) * $dbu)}] [expr {round(($y_low - $window) * $dbu)}] \
+      [expr {round(($x_high + $window) * $dbu)}] [expr {round(($y_high + $window) * $dbu)}]]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set near 0
+      foreach box $boxes {
+        lassign $box x_low y_low x_high y_high
+        if {[$rect xMax] >= $x_low && [$rect xMin] <= $x_high && [$rect yMax] >= $y_low && [$rect yMin] <= $y_high} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 proc extracted_timing {spef {extract 1}} {
   global kit_dir
   if {$extract} {
@@ -92,8 +169,19 @@ proc extracted_timing {spef {extract 1}} {
     [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
 }
 
+# Writes the database to route again in a fresh session, and exits with 3
+proc write_retry {build_dir output routed eco_cells eco_nets marker_round} {
+  write_db $build_dir/${output}_retry.odb
+  set summary [open $build_dir/${output}_retry_summary.tcl w]
+  puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets\nset marker_round $marker_round"
+  close $summary
+  puts "final: routing again in a fresh session"
+  exit 3
+}
+
 set eco_cells 0
 set eco_nets 0
+set marker_round 0
 if {$phase eq "retry"} {
   source $build_dir/${output}_retry_summary.tcl
 } else {
@@ -274,12 +362,27 @@ if {$eco_cells} {
       }
       puts "final: $name loses its wire after DRT-1231"
     }
-    write_db $build_dir/${output}_retry.odb
-    set summary [open $build_dir/${output}_retry_summary.tcl w]
-    puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets"
-    close $summary
-    puts "final: routing again in a fresh session"
-    exit 3
+    write_retry $build_dir $output $routed $eco_cells $eco_nets $marker_round
+  }
+  # Markers that the route left: their signal nets, and the signal nets whose
+  # guides pass beside them, lose their wires, and the route runs again in a
+  # fresh session along the kept guides. R11 and E13 ended twenty iterations
+  # on two to four M3 spacing markers between data wires of the first read
+  # SRAM and the via stacks of the first power strap pair east of it, with
+  # the wires around them fixed since the early iterations.
+  set markers [route_markers $build_dir/$route_drc]
+  if {[llength $markers] > 0 && [llength $markers] <= $marker_reroute_limit
+      && $marker_round < $marker_reroute_rounds} {
+    set cleared [marker_nets $block $markers $marker_window_um]
+    dict for {name net} $cleared {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    incr marker_round
+    puts "final: [llength $markers] router markers, [dict size $cleared] nets lose their wires (round $marker_round)"
+    write_retry $build_dir $output $routed $eco_cells $eco_nets $marker_round
   }
   set fillers {}
   foreach flavour {L R SL} {
