@@ -16,9 +16,10 @@ if {![info exists eco_reroute_wires]} {
   set eco_reroute_wires 0
 }
 # Router markers left after the final stage's route are cleared by routing
-# the nets around them again, at most this many rounds and only while there
-# are this many markers or fewer (below)
-foreach {name value} {marker_reroute_limit 50 marker_reroute_rounds 2 marker_window_um 1.0} {
+# the nets around them again, once, and only where there are this many
+# markers or fewer (below). In E15 one such round took the 456 nets around 3
+# markers through a whole ECO route again, over an hour at eight threads.
+foreach {name value} {marker_reroute_limit 50 marker_reroute_rounds 1 marker_window_um 1.0} {
   if {![info exists $name]} {
     set $name $value
   }
