@@ -141,6 +141,9 @@ I2     menard_codec  (tree)     IR trials          -         -            -     
 M7     menard_top    f6356b8    mutants, coverage  -         -            -         -           -         -            `m7_top_function.rst`
 T21    menard_top    de56a43    clock tree         -17.2     -413.6       +8.4      -           not run   -            `t20_top_e11_views.rst`
 U6     menard_top    de56a43    detailed route     +20.4     0            -16.2     0           10        -            `t20_top_e11_views.rst`
+P21    menard_codec  f6356b8    placement          -9.0      -36.4        not run   not routed  not run   11,863       `r12_codec_wide_straps.rst`
+K13    menard_codec  f6356b8    clock tree         +17.7     0            +8.9      -           not run   -            `r12_codec_wide_straps.rst`
+R12    menard_codec  f6356b8    detailed route     -33.2     -430.6       +3.8      0           46        -            `r12_codec_wide_straps.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

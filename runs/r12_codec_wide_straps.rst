@@ -1,0 +1,63 @@
+P21, K13, R12 and E15: the partition with 0.408 um M5 straps
+==============================================================
+
+The partition is laid out again from 9d55a40's RTL with f6356b8's floorplan
+and clock tree (I2, ``runs/i2_codec_band_drop.rst``): every M5 strap is
+0.408 um wide (0.216 before), and the clock tree stage moves every BUFx24
+whose centre lies in a reserved M6 band to just outside it. The final stage
+is 3f10b00's, which clears the router markers that its route leaves by
+routing the nets around them again, once. All stages ran with ``make
+gds-codec`` on an empty build folder, at the Makefile's pinned thread counts.
+
+=================  ====================  =================  =========================================
+stage              setup at SS (ps)      hold at FF (ps)    notes
+=================  ====================  =================  =========================================
+synthesis          -                     -                  71,266 cells, as for P20
+placement P21      -9.0 (9 endpoints)    not run            48.2% utilization, 8 slew pins, 18 minutes
+clock tree K13     +17.7                 +8.9               752 hold buffers, 29 tree buffers moved
+                                                            off the middle of the bands
+global route       -13.1                 +5.1               no overflow
+detailed route     -33.2 (41)            +3.8               80 slew pins, 46 router markers
+=================  ====================  =================  =========================================
+
+Against P20, K12 and R11 (``runs/r11_codec_one_register.rst``), placement
+took 18 minutes (11), and detailed routing 95 minutes at eight threads and
+35.9 GB (85). Its violations fell 43,338, 12,980, 11,758, 2,710, 1,253,
+783, 635, then more slowly to 46 over fifteen iterations (R11: 39,619 to 4
+over sixteen). 36 of the 46 markers are M3 spacing between signal wires and
+the M3 pads of the power via stacks, which stand at every rail under each
+M5 strap; the rest are 5 M5 markers and a V5 marker at one strap
+(x 55 um, y 70 um), 4 end-of-line keep-outs, 2 end-of-line spacings, 3
+shorts and a cut spacing. All lie between the second and the third
+reserved M6 band (y 64 to 85 um), from x 51 to 148 um, over the read back
+end and the engines.
+
+The cause is read from the straps: a 0.408 um strap covers nine M5 tracks
+(48 nm pitch) where a 0.216 um strap covered five, so each strap pair
+every 5.4 um takes eight more of the 112 vertical M5 tracks, about 7% of
+M5. Vertical wires that no longer fit on M5 go down to M3, where every
+strap pair's via stacks already block the tracks beside them; R9, R11 and
+E13 had their few markers at the first strap pair east of the read SRAMs,
+in the same region, for the same reason.
+
+E15: the final stage
+--------------------
+
+The ECO resized or added 40 cells for the 80 slew pins and the 41 setup
+misses and rerouted their 85 nets. The router stopped on a pin without an
+access point (DRT-1231 on ``net2001``, an untouched net), and the route in
+a fresh session fell from 3,380 violations to 72 in eight iterations, then
+through the router's slow last iterations (one took 35 minutes) to 3 at
+the twentieth::
+
+  final: ECO moved or changed 40 cells, 85 nets rerouted
+  final: net2001 loses its wire after DRT-1231
+  final: 3 router markers, 456 nets lose their wires (round 1)
+
+The three are M3 spacing to the power via stacks at (94.31, 76.66),
+(61.91, 69.64) and (56.99, 68.29) um. The clean-up round took the 456
+signal nets whose global-route guides pass within 1 um of them, and routed
+them again in a fresh session: 5,282 violations after the first pass and
+1,357 after the second, when the router stopped again on a pin without an
+access point (``u_read_front.st2_partial[492]_reg/D``), and the stage
+routed once more in a fresh session.
