@@ -50,7 +50,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit f6356b8 and
+The design is not signed off. The figures here come from commit fd5934d and
 earlier, each with its run and commit.
 
 **Partition.** V10 (`runs/r11_codec_one_register.rst`), the whole
@@ -95,11 +95,17 @@ engine's ports in X2, `runs/x2_engine_retime.rst`), and each engine keeps one
 register for `chunk_select[0]` and `omega_upper_step` and one for
 `chunk_select[1]` and `omega_lower_step` (9d55a40, V9's rtl check).
 
-The next runs: the partition with the wider M5 straps and the trunk buffers
-out of the bands (I2), with the router markers at the read SRAM's pins to
-look at, then the top on the partition's final views, and the top's
-sign-off. At this commit `make gds-top` was laying the top out on E13's
-views.
+The partition has been laid out again with the wider M5 straps and the
+trunk buffers out of the bands (I2): placement P21, clock tree K13 and
+routing R12 (`runs/r12_codec_wide_straps.rst`, f6356b8) reach -33.2 ps setup
+and +3.8 ps hold with no global-route overflow, but detailed routing leaves
+46 markers where R11 left 4, since the wider straps take about 7% of the
+M5 tracks and the wires that move down to M3 meet the straps' via stacks.
+Its final stage E15 (3f10b00, which clears the markers that its route
+leaves by routing the nets around them again) was running at fd5934d. The
+next runs: E15's sign-off V11, the top on E15's views, and the top's
+sign-off. The straps' next form is narrower straps again with more supply
+in the bands alone, since the drop is there.
 
 Closed:
 
