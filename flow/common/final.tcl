@@ -17,9 +17,13 @@ if {![info exists eco_reroute_wires]} {
 }
 # Router markers left after the final stage's route are cleared by routing
 # the nets around them again, once, and only where there are this many
-# markers or fewer (below). In E15 one such round took the 456 nets around 3
-# markers through a whole ECO route again, over an hour at eight threads.
-foreach {name value} {marker_reroute_limit 50 marker_reroute_rounds 1 marker_window_um 1.0} {
+# markers or fewer (below). In E15 such a round took the 456 nets whose
+# guides on any layer came within 1 um of 3 markers, and their route took
+# over an hour at eight threads; the round now takes the nets whose guides
+# on the marker's own layer come within 0.5 um, and keeps the database from
+# before it where it leaves more markers than it found. On R12's guides the
+# narrower choice takes 134 nets around E15's 3 markers.
+foreach {name value} {marker_reroute_limit 50 marker_reroute_rounds 1 marker_window_um 0.5} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -56,9 +60,16 @@ foreach corner {SS FF} {
 # scripts/run_final.sh routes again in a fresh session with
 # FINAL_PHASE=retry.
 set phase [expr {[info exists ::env(FINAL_PHASE)] ? $::env(FINAL_PHASE) : "all"}]
-if {$phase eq "retry"} {
+# A marker round that left more markers than it found asks for the database
+# from before it (restore file, below)
+set restored 0
+if {$phase eq "retry" && [file exists $build_dir/${output}_restore]} {
+  read_db $build_dir/${output}_before_markers.odb
+  set restored 1
+} elseif {$phase eq "retry"} {
   read_db $build_dir/${output}_retry.odb
 } else {
+  file delete -force $build_dir/${output}_restore
   read_db $build_dir/$input.odb
 }
 # The stage times only on extracted parasitics, so a level's SDC must not
@@ -117,15 +128,19 @@ proc route_markers {path} {
 }
 
 # Signal nets to route again around markers: each signal net named in one,
-# and each other signal net, clock nets aside, whose global-route guide comes
-# within window um of one
+# and each other signal net, clock nets aside, whose global-route guide on
+# the marker's layer comes within window um of one (on any layer for a cut
+# marker)
 proc marker_nets {block markers window} {
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
   set nets {}
   foreach marker $markers {
     lassign $marker layer x_low y_low x_high y_high names
-    lappend boxes [list [expr {round(($x_low - $window) * $dbu)}] [expr {round(($y_low - $window) * $dbu)}] \
+    set tech_layer [[$block getTech] findLayer $layer]
+    set routing [expr {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"}]
+    lappend boxes [list [expr {$routing ? $layer : ""}] \
+      [expr {round(($x_low - $window) * $dbu)}] [expr {round(($y_low - $window) * $dbu)}] \
       [expr {round(($x_high + $window) * $dbu)}] [expr {round(($y_high + $window) * $dbu)}]]
     foreach name $names {
       set net [$block findNet $name]
@@ -138,9 +153,11 @@ proc marker_nets {block markers window} {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} continue
     foreach guide [$net getGuides] {
       set rect [$guide getBox]
+      set guide_layer [[$guide getLayer] getName]
       set near 0
       foreach box $boxes {
-        lassign $box x_low y_low x_high y_high
+        lassign $box layer x_low y_low x_high y_high
+        if {$layer ne "" && $layer ne $guide_layer} continue
         if {[$rect xMax] >= $x_low && [$rect xMin] <= $x_high && [$rect yMax] >= $y_low && [$rect yMin] <= $y_high} {
           set near 1
           break
@@ -171,10 +188,10 @@ proc extracted_timing {spef {extract 1}} {
 }
 
 # Writes the database to route again in a fresh session, and exits with 3
-proc write_retry {build_dir output routed eco_cells eco_nets marker_round} {
+proc write_retry {build_dir output routed eco_cells eco_nets marker_round markers_before} {
   write_db $build_dir/${output}_retry.odb
   set summary [open $build_dir/${output}_retry_summary.tcl w]
-  puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets\nset marker_round $marker_round"
+  puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets\nset marker_round $marker_round\nset markers_before $markers_before"
   close $summary
   puts "final: routing again in a fresh session"
   exit 3
@@ -183,6 +200,7 @@ proc write_retry {build_dir output routed eco_cells eco_nets marker_round} {
 set eco_cells 0
 set eco_nets 0
 set marker_round 0
+set markers_before -1
 if {$phase eq "retry"} {
   source $build_dir/${output}_retry_summary.tcl
 } else {
@@ -339,7 +357,7 @@ if {$eco_cells} {
   # An ECO route can stop on a pin of an untouched net that lost its access
   # point beside a new cell (DRT-1231 in R5). That net's wire goes too, and
   # the route runs again in a fresh session along the guides of this one.
-  if {[catch {tee -variable route_log [list detailed_route -output_drc $build_dir/$route_drc \
+  if {!$restored && [catch {tee -variable route_log [list detailed_route -output_drc $build_dir/$route_drc \
       -verbose 1 -droute_end_iter $end_iter]} message]} {
     set lost {}
     foreach line [split $route_log \n] {
@@ -363,7 +381,7 @@ if {$eco_cells} {
       }
       puts "final: $name loses its wire after DRT-1231"
     }
-    write_retry $build_dir $output $routed $eco_cells $eco_nets $marker_round
+    write_retry $build_dir $output $routed $eco_cells $eco_nets $marker_round $markers_before
   }
   # Markers that the route left: their signal nets, and the signal nets whose
   # guides pass beside them, lose their wires, and the route runs again in a
@@ -371,9 +389,20 @@ if {$eco_cells} {
   # on two to four M3 spacing markers between data wires of the first read
   # SRAM and the via stacks of the first power strap pair east of it, with
   # the wires around them fixed since the early iterations.
+  if {$restored} {
+    file copy -force $build_dir/${output}_before_markers_drc.rpt $build_dir/$route_drc
+  }
   set markers [route_markers $build_dir/$route_drc]
-  if {[llength $markers] > 0 && [llength $markers] <= $marker_reroute_limit
+  if {!$restored && $marker_round > 0 && [llength $markers] > $markers_before} {
+    puts "final: the marker round left [llength $markers] markers where it found $markers_before, so the database from before it stands"
+    close [open $build_dir/${output}_restore w]
+    exit 3
+  }
+  if {!$restored && [llength $markers] > 0 && [llength $markers] <= $marker_reroute_limit
       && $marker_round < $marker_reroute_rounds} {
+    write_db $build_dir/${output}_before_markers.odb
+    file copy -force $build_dir/$route_drc $build_dir/${output}_before_markers_drc.rpt
+    set markers_before [llength $markers]
     set cleared [marker_nets $block $markers $marker_window_um]
     dict for {name net} $cleared {
       set wire [$net getWire]
@@ -383,7 +412,7 @@ if {$eco_cells} {
     }
     incr marker_round
     puts "final: [llength $markers] router markers, [dict size $cleared] nets lose their wires (round $marker_round)"
-    write_retry $build_dir $output $routed $eco_cells $eco_nets $marker_round
+    write_retry $build_dir $output $routed $eco_cells $eco_nets $marker_round $markers_before
   }
   set fillers {}
   foreach flavour {L R SL} {
