@@ -61,3 +61,30 @@ them again in a fresh session: 5,282 violations after the first pass and
 1,357 after the second, when the router stopped again on a pin without an
 access point (``u_read_front.st2_partial[492]_reg/D``), and the stage
 routed once more in a fresh session.
+
+That route passed the place of the second stop and fell from 5,280 through
+1,360, 977, 300, 55 and 5 to one marker at its twentieth iteration, so the
+round cleared two of the three markers, in about 85 minutes. E15 had begun
+under 98e93b1's final stage, which allowed two rounds, so it wrote a second
+round around the last marker (188 nets) and routed again in a fresh
+session; that route was still running when the session's time ran out, and
+it was stopped, so E15 wrote no final database, no GDS and no views, and
+V11 did not run. The partition's sign-off figures stay those of V10 on E13.
+
+What E15 showed about the clean-up, and what c15b341 changed for its next
+run (which has not happened):
+
+- Choosing the nets by their global-route guides on any layer within 1 um
+  took 456 nets for 3 markers, and routing them again cost a whole ECO
+  route (5,282 violations after the first pass). The round now takes the
+  guides on the marker's own layer within 0.5 um: 134 nets on R12's guides
+  around the same three markers.
+- The round had no way back. It now writes the database from before it and
+  returns to it where it leaves more markers than it found.
+- One round only (3f10b00).
+
+What R12 showed about the straps: the wider straps cost routing more than
+they gave in drop, so their next form is the 0.216 um straps again with
+supply added inside the bands alone, where I2 found the drop, for example
+extra M5 straps that begin and end at the band edges (a strap cannot widen
+inside a band, since M5.W.3 forbids the step).
