@@ -67,9 +67,9 @@ That route passed the place of the second stop and fell from 5,280 through
 round cleared two of the three markers, in about 85 minutes. E15 had begun
 under 98e93b1's final stage, which allowed two rounds, so it wrote a second
 round around the last marker (188 nets) and routed again in a fresh
-session; that route was still running when the session's time ran out, and
-it was stopped, so E15 wrote no final database, no GDS and no views, and
-V11 did not run. The partition's sign-off figures stay those of V10 on E13.
+session; that route was still running when this record was written, so
+E15 has no final database, GDS or views, and V11 has not run. The
+partition's sign-off figures stay those of V10 on E13.
 
 What E15 showed about the clean-up, and what c15b341 changed for its next
 run (which has not happened):
