@@ -5,8 +5,8 @@ The partition is laid out again from 9d55a40's RTL with f6356b8's floorplan
 and clock tree (I2, ``runs/i2_codec_band_drop.rst``): every M5 strap is
 0.408 um wide (0.216 before), and the clock tree stage moves every BUFx24
 whose centre lies in a reserved M6 band to just outside it. The final stage
-is 3f10b00's, which clears the router markers that its route leaves by
-routing the nets around them again, once. All stages ran with ``make
+E15 began under 98e93b1's, which clears the router markers that its route
+leaves by routing the nets around them again, in up to two rounds. All stages ran with ``make
 gds-codec`` on an empty build folder, at the Makefile's pinned thread counts.
 
 =================  ====================  =================  =========================================

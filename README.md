@@ -50,7 +50,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit fd5934d and
+The design is not signed off. The figures here come from commit 2d48d80 and
 earlier, each with its run and commit.
 
 **Partition.** V10 (`runs/r11_codec_one_register.rst`), the whole
@@ -101,11 +101,15 @@ routing R12 (`runs/r12_codec_wide_straps.rst`, f6356b8) reach -33.2 ps setup
 and +3.8 ps hold with no global-route overflow, but detailed routing leaves
 46 markers where R11 left 4, since the wider straps take about 7% of the
 M5 tracks and the wires that move down to M3 meet the straps' via stacks.
-Its final stage E15 (3f10b00, which clears the markers that its route
-leaves by routing the nets around them again) was running at fd5934d. The
-next runs: E15's sign-off V11, the top on E15's views, and the top's
-sign-off. The straps' next form is narrower straps again with more supply
-in the bands alone, since the drop is there.
+Its final stage E15 (98e93b1's, which clears the markers that its route
+leaves by routing the nets around them again) brought them to 3 after its
+ECO route and to 1 after a first clean-up round of about 85 minutes, and
+was in a second round at 2d48d80, with no final database, GDS or views yet.
+c15b341 narrows the clean-up's choice of nets (134 for E15's three markers,
+not 456), allows one round, and goes back to the database from before it
+when it makes things worse; that form has not run. The next runs: the
+partition with 0.216 um straps again and supply added inside the reserved
+M6 bands alone, its sign-off, the top on its views, and the top's sign-off.
 
 Closed:
 
