@@ -162,14 +162,19 @@ Open:
   doubled the M2 to M5 stacks, and detailed routing R6 stalled on their M3
   pads (`runs/r7_codec_rebuild.rst`). Trials with V10's solver on edited
   copies of E13 (I2, `runs/i2_codec_band_drop.rst`) read 0.336% on VSS with
-  wider M5 straps and the trunk buffers out of the bands; the flow now draws
-  0.408 um M5 straps and keeps the BUFx24 out of the bands, which no layout
-  has yet been made with.
+  wider M5 straps and the trunk buffers out of the bands. The flow draws
+  those 0.408 um straps since f6356b8, and R12 routed with them to 46
+  markers where R11 had 4 (`runs/r12_codec_wide_straps.rst`), since they
+  take about 7% of the vertical M5 tracks; no layout with them has been
+  signed off, so their drop has not been measured.
 - Partition routing: E13 ends with 2 M3 spacing markers to VDD and VSS
   beside the first read SRAM's data pins (`rdata_read1`), at x 61.9 to
   62.2 um, y 68.9 to 69.7 um, where R9, E9 and R11 had theirs; the M3 tracks
   between the grid's VDD and VSS via stacks there are the ones that the
-  router fills last.
+  router fills last. The final stage's marker clean-up (98e93b1, narrowed in
+  c15b341) took E15 from 3 markers to 1 in one round of about 85 minutes;
+  its narrowed form, and its return to the database from before it, have
+  not run.
 - Partition utilization: 49.4% on E13 against 46% and the floorplan check's
   3 points; placement is at 48.2% and the tree, repair and ECO add the rest.
 - Top routing across the partition row. The routing stage runs on CUGR in
