@@ -172,6 +172,23 @@ proc marker_nets {block markers window} {
   return $nets
 }
 
+# Pins of every signal net, as sorted inst/pin and port names
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 proc extracted_timing {spef {extract 1}} {
   global kit_dir
   if {$extract} {
@@ -217,6 +234,7 @@ if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  set pins_before [net_pins $block]
 
   # Fillers go first, so that repair and legalization have the free sites
   remove_fillers
@@ -291,6 +309,15 @@ if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  # A buffer that repair removes hands its loads to its input net, whose
+  # cells neither move nor change, and a pin swap changes no cell either.
+  # So every net whose pins changed is routed again too: in E15 the input
+  # net of a removed buffer kept its old wire and left 1 of its 33 pins open.
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
     }
   }
   dict for {name net} $touched {
