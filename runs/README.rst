@@ -144,7 +144,8 @@ U6     menard_top    de56a43    detailed route     +20.4     0            -16.2 
 P21    menard_codec  f6356b8    placement          -9.0      -36.4        not run   not routed  not run   11,863       `r12_codec_wide_straps.rst`
 K13    menard_codec  f6356b8    clock tree         +17.7     0            +8.9      -           not run   -            `r12_codec_wide_straps.rst`
 R12    menard_codec  f6356b8    detailed route     -33.2     -430.6       +3.8      0           46        -            `r12_codec_wide_straps.rst`
-E15    menard_codec  98e93b1    final, running     -         -            -         0           1         -            `r12_codec_wide_straps.rst`
+E15    menard_codec  c15b341    final, ECO route   -78.6     -262.1       +3.8      0           3         -            `r12_codec_wide_straps.rst`
+V11    menard_codec  21b18bb    sign-off           -78.1     -260.2       +3.8      -           3         12,309       `r12_codec_wide_straps.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -67,12 +67,11 @@ That route passed the place of the second stop and fell from 5,280 through
 round cleared two of the three markers, in about 85 minutes. E15 had begun
 under 98e93b1's final stage, which allowed two rounds, so it wrote a second
 round around the last marker (188 nets) and routed again in a fresh
-session; that route was still running when this record was written, so
-E15 has no final database, GDS or views, and V11 has not run. The
-partition's sign-off figures stay those of V10 on E13.
+session. That route was stopped with the session, and E15 was finished
+from its database later (below).
 
 What E15 showed about the clean-up, and what c15b341 changed for its next
-run (which has not happened):
+run:
 
 - Choosing the nets by their global-route guides on any layer within 1 um
   took 456 nets for 3 markers, and routing them again cost a whole ECO
@@ -83,8 +82,60 @@ run (which has not happened):
   returns to it where it leaves more markers than it found.
 - One round only (3f10b00).
 
-What R12 showed about the straps: the wider straps cost routing more than
-they gave in drop, so their next form is the 0.216 um straps again with
-supply added inside the bands alone, where I2 found the drop, for example
-extra M5 straps that begin and end at the band edges (a strap cannot widen
-inside a band, since M5.W.3 forbids the step).
+E15 resumed, and V11
+--------------------
+
+The second round's database (``6_final_retry.odb``, with the wires of the
+188 nets removed) was still in the build folder, and E15 was finished from
+it in a fresh session under c15b341's final stage, from a one-off script
+outside ``make``, with ``markers_before`` set to 50 in the retry summary: 98e93b1 had kept no
+database from before the round, so the round's result had to stand whatever
+it was. A first attempt was stopped by the kernel's out-of-memory killer
+after 25 minutes, beside a bench run. The second took 57 minutes, and its
+route fell from 2,582 violations to 3 in twenty iterations::
+
+  routed: setup -33.2 ps (total -430.6, 41 endpoints), hold 3.8 ps (total 0.0, 0 endpoints)
+  ECO: 40 cells changed or moved, 85 nets rerouted
+  final: setup -78.6 ps (total -262.1, 5 endpoints), hold 3.8 ps (total 0.0, 0 endpoints)
+  slew and capacitance violations  20 0
+  router violations  3
+
+So the second round left three markers where the first had left one, and
+the stage's own extraction misses setup by 78.6 ps, where the ECO had
+reached +5.4 ps on its estimates before any route. The GDS and the views
+for the top were written from this database, and its 6_final stamp was
+written outside ``make``.
+
+V11 is ``make signoff-codec`` on E15, at commit 21b18bb's configuration:
+
+======================  ==================================  ==================================
+check                   V10 on E13                          V11 on E15
+======================  ==================================  ==================================
+ir, VDD                 0.407% (fail)                       0.318% at (64.48, 59.13) um (pass)
+ir, VSS                 0.455% (fail)                       0.325% at place9970 (pass)
+routing                 2 M3 markers                        3 M3 markers to VSS, 1 open net
+lvs, parasitics         pass                                fail, net10553 open
+slack                   +1.4 ps setup, +5.6 ps hold         -78.1 ps setup at 5 endpoints, +3.8 ps hold
+electrical              pass                                20 slew pins at SS, 4 at TT
+drc, rtl, equiv,        pass                                pass
+gatesim, clocks
+======================  ==================================  ==================================
+
+The wider straps and the trunk buffers moved out of the bands bring both
+rails under the 0.4% limit, close to I2's estimate of 0.336%, with the worst
+node now a placement buffer at (64.5, 58.9) um, 6.4 um below the second
+band. So the straps stay at 0.408 um, and their cost is the markers.
+
+The open net is a fault of the final stage, not of the router. The ECO's
+repair removed buffer ``place10552`` and gave its 11 loads to its input
+net ``net10553`` (23 pins in R12, 33 in E15). None of those cells moved
+or changed, so the stage, which rerouted the nets of moved and changed
+cells, kept net10553's old wire, and ``place10551/A`` was left unconnected
+with no router marker. 1b2e273 also routes every net whose pins the ECO
+changed (a test script that removes one buffer from P21's database finds its
+input net changed, in 2.5 s for 82,530 nets). The setup misses and slew pins were not compared net by
+net with the ECO's estimates, so whether the clean-up rounds' detours
+caused them has not been read.
+
+Not run on E15: a stage-by-stage rerun with c15b341's and 1b2e273's final
+stage, which is what ``make`` now does from R12.

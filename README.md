@@ -12,10 +12,11 @@ register ring.
 
 ![menard_codec routed, coloured by unit](runs/menard_codec_final.png)
 
-The routed partition (run E13, commit de56a43): read front in orange near the
+The routed partition (run E15, commit c15b341): read front in orange near the
 DFI read pins, read back end in blue under the line-side read pins, engines
 in red and pink, write path in green, ring node in yellow, SRAMs in dark grey
-with their 8.64 um halo, and the reserved M6 bands as blue stripes. Cells
+with their 8.64 um halo, and the reserved M6 bands as blue stripes. The M5
+straps are 0.408 um wide since f6356b8. Cells
 that synthesis renamed are light grey.
 
 ## Targets and results
@@ -37,38 +38,41 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,262 synthesized (V10); 85,257 routed in R7 | V10 (de56a43), R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
-| partition setup at SS, 0.938 ns | 0 ps | +1.4 ps in sign-off V10 on E13 (both modes); -10.7 ps (22 endpoints) routed in R11 before the final stage's ECO | V10, E13, R11 (de56a43) |
-| partition hold at FF | 0 ps | +5.6 ps in V10 on E13 | V10, E13 |
+| partition setup at SS, 0.938 ns | 0 ps | -78.1 ps (5 endpoints, rst_n to `bist_fail_mask[2]_reg`) in sign-off V11 on E15; +1.4 ps in V10 on E13 (both modes) | V11 (21b18bb), V10 (de56a43) |
+| partition hold at FF | 0 ps | +3.8 ps in V11 on E15, +5.6 ps in V10 on E13 | V11, V10 |
 | top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off V7 on E6; -28.9 ps and -16.1 ps (773 endpoints) routed in U5 on E11's views, before the final stage | V7 on E6 (26c74f1), U5 (9d55a40) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 2 M3 spacing markers beside the first read SRAM's data pins after E13's ECO route, 4 after R11's sixteen iterations | V10, E13, R11 |
-| partition utilization | 46% | 49.4% after the final stage E13 (48.2% placed), where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E13, P20 |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 3 M3 spacing markers to VSS and one open net (`net10553`, the final stage's fault) in V11 on E15; 2 markers in V10 on E13 | V11, V10 |
+| partition utilization | 46% | 49.4% after the final stage E15 and E13 (48.2% placed), where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E15, E13, P21 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 0.52% partition final, 1.21% top final (`scripts/check_slvt.py`) | E13, E12 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E6 (26c74f1) |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.455% on VSS and 0.407% on VDD against 0.4%; DRC, the connectivity trace for LVS, equivalence, the rtl check and gate-level simulation pass (V10 on E13, de56a43). Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V10, V7 (26c74f1) |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.325% on VSS and 0.318% on VDD against 0.4%, DRC, equivalence, the rtl check and gate-level simulation pass, and the connectivity trace for LVS finds one open net (V11 on E15, 21b18bb); V10 on E13 read 0.455% and 0.407%. Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V11, V10, V7 (26c74f1) |
 
 ## Status
 
 The design is not signed off. The figures here come from commit 2d48d80 and
 earlier, each with its run and commit.
 
-**Partition.** V10 (`runs/r11_codec_one_register.rst`), the whole
-`signoff run` on E13, passes every check but two: routing, with 2 M3
-spacing markers beside the first read SRAM's data pins, and static IR, with
-0.455% drop on VSS and 0.407% on VDD against 0.4% inside a reserved M6
-band. Setup (+1.4 ps at SS) and hold (+5.6 ps at FF) pass in both modes at
-every corner, and so do the rtl check, clock slew, LVS (the connectivity
-trace), DRC, equivalence, gate-level simulation, electrical rules and
-mutants. E13 is the partition laid out again (P20, K12, R11) from the RTL in
-which each engine keeps one register for each pair of equal step decodes:
-V9 on E11 (`runs/v9_codec_signoff.rst`) had found 20 registers that differ
-from the RTL, the search chunks that the merged pair enables, and a trial
-floorplan of the new RTL passed the check (X3). The final stage now runs
-the touched-nets ECO straight on the routed database, which E10 had shown
-to be better than a full reroute. The partition's floorplan check passes all
+**Partition.** V11 (`runs/r12_codec_wide_straps.rst`), the whole
+`signoff run` on E15, is the partition's latest sign-off. E15 is the
+partition laid out with 0.408 um M5 straps and the clock tree's trunk
+buffers kept out of the reserved M6 bands (I2, f6356b8). Static IR now
+passes on both rails (0.325% on VSS, 0.318% on VDD against 0.4%), and DRC,
+equivalence, the rtl check, gate-level simulation, clocks and mutants pass.
+V11 fails on one open net, which the final stage made and which fails lvs,
+parasitics and routing, on 3 M3 spacing markers to VSS beside the read
+SRAMs, on setup at SS (-78.1 ps at 5 endpoints) and on 20 slew pins. The
+open net is a buffer that the ECO's repair removed, whose loads joined its
+input net while that net kept its old wire. The final stage now routes
+every net whose pins changed (1b2e273), and E15 predates that. The setup
+misses and slew pins appeared after E15's two marker clean-up rounds, since
+its ECO had reached +5.4 ps on its estimates. E15 was finished from the
+second round's database outside `make` (the record gives how), so `make`
+from a clean checkout does not yet give E15. The floorplan check passes all
 but utilization (49.4% against 46% and its 3 points), and the scan shift
-passes through all nine chains on E13.
+passes through all nine chains on E15. V10 on E13 (0.216 um straps) had
+passed timing and lvs and failed IR and 2 router markers.
 
 **Top.** The top's last sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`),
 laid out on E5's views, whose open items are in `signoff/pending`. T20 laid
@@ -95,21 +99,12 @@ engine's ports in X2, `runs/x2_engine_retime.rst`), and each engine keeps one
 register for `chunk_select[0]` and `omega_upper_step` and one for
 `chunk_select[1]` and `omega_lower_step` (9d55a40, V9's rtl check).
 
-The partition has been laid out again with the wider M5 straps and the
-trunk buffers out of the bands (I2): placement P21, clock tree K13 and
-routing R12 (`runs/r12_codec_wide_straps.rst`, f6356b8) reach -33.2 ps setup
-and +3.8 ps hold with no global-route overflow, but detailed routing leaves
-46 markers where R11 left 4, since the wider straps take about 7% of the
-M5 tracks and the wires that move down to M3 meet the straps' via stacks.
-Its final stage E15 (98e93b1's, which clears the markers that its route
-leaves by routing the nets around them again) brought them to 3 after its
-ECO route and to 1 after a first clean-up round of about 85 minutes, and
-was in a second round at 2d48d80, with no final database, GDS or views yet.
-c15b341 narrows the clean-up's choice of nets (134 for E15's three markers,
-not 456), allows one round, and goes back to the database from before it
-when it makes things worse; that form has not run. The next runs: the
-partition with 0.216 um straps again and supply added inside the reserved
-M6 bands alone, its sign-off, the top on its views, and the top's sign-off.
+The partition's next layout, from R12 with c15b341's and 1b2e273's final
+stage, is what `make` now runs. Its open questions are the markers that
+the wider straps cost (R12 routed to 46 where R11 had 4, since the straps
+take about 7% of the vertical M5 tracks and the wires that move down to M3
+meet the straps' via stacks) and whether one clean-up round clears them
+without the timing loss of E15's second round.
 
 Closed:
 
@@ -153,29 +148,17 @@ Closed:
 
 Open:
 
-- Partition IR drop: 0.455% on VSS and 0.407% on VDD against 0.4% in V10
-  (maps `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`,
-  drawn from V10 by `scripts/ir_map.py`). The drop lies in stripes over the
-  four reserved M6 bands, where the rows are fed along the M5 straps only,
-  worst over the read front in the second band at a clock tree buffer. M5
-  straps at 2.7 um across the whole partition (estimated 0.23% and 0.28%)
-  doubled the M2 to M5 stacks, and detailed routing R6 stalled on their M3
-  pads (`runs/r7_codec_rebuild.rst`). Trials with V10's solver on edited
-  copies of E13 (I2, `runs/i2_codec_band_drop.rst`) read 0.336% on VSS with
-  wider M5 straps and the trunk buffers out of the bands. The flow draws
-  those 0.408 um straps since f6356b8, and R12 routed with them to 46
-  markers where R11 had 4 (`runs/r12_codec_wide_straps.rst`), since they
-  take about 7% of the vertical M5 tracks; no layout with them has been
-  signed off, so their drop has not been measured.
-- Partition routing: E13 ends with 2 M3 spacing markers to VDD and VSS
-  beside the first read SRAM's data pins (`rdata_read1`), at x 61.9 to
-  62.2 um, y 68.9 to 69.7 um, where R9, E9 and R11 had theirs; the M3 tracks
-  between the grid's VDD and VSS via stacks there are the ones that the
-  router fills last. The final stage's marker clean-up (98e93b1, narrowed in
-  c15b341) took E15 from 3 markers to 1 in one round of about 85 minutes;
-  its narrowed form, and its return to the database from before it, have
-  not run.
-- Partition utilization: 49.4% on E13 against 46% and the floorplan check's
+- Partition sign-off V11 on E15: one open net (`net10553`), made by the
+  final stage's ECO before 1b2e273 (lvs, parasitics, routing); setup at SS
+  -78.1 ps at 5 endpoints, `rst_n` to `bist_fail_mask[2]_reg/D`; 20 slew
+  pins at SS and 4 at TT; 3 M3 spacing markers to VSS, two of them beside
+  the first read SRAM's data pins (`rdata_read1`) at x 61.9 um, y 69.1 to
+  70.2 um, where R9, E9, R11 and E13 had theirs. E15's first marker
+  clean-up round cleared two of its three markers, and its second left
+  three. The IR maps (`runs/menard_codec_ir_vdd.png` and
+  `runs/menard_codec_ir_vss.png`, drawn from V11 by `scripts/ir_map.py`)
+  show the drop under 0.33% on both rails.
+- Partition utilization: 49.4% on E15 and E13 against 46% and the floorplan check's
   3 points; placement is at 48.2% and the tree, repair and ECO add the rest.
 - Top routing across the partition row. The routing stage runs on CUGR in
   two sessions (029e585), since CUGR keeps its graph between calls and its
