@@ -2,7 +2,8 @@
 # Run the final stage (flow/common/final.tcl) and, while it stops with code 3
 # because the router found a pin without an access point or left markers to
 # clear, route again in a fresh session from the database that it wrote
-# (FINAL_PHASE=retry).
+# (FINAL_PHASE=retry). Code 4 asks first for the timing of the database from
+# before a marker round (FINAL_PHASE=measure).
 # Usage: scripts/run_final.sh LOG THREADS   (DESIGN, BUILD_DIR, SDC_FILE set)
 log=$1
 threads=$2
@@ -13,6 +14,11 @@ phase=all
 while :; do
   FINAL_PHASE=$phase $openroad -exit -no_init -threads "$threads" flow/common/final.tcl >> "$log" 2>&1
   rc=$?
+  if [ $rc -eq 4 ]; then
+    echo "run_final: timing the database from before the marker round" >> "$log"
+    FINAL_PHASE=measure $openroad -exit -no_init -threads "$threads" flow/common/final.tcl >> "$log" 2>&1 || exit 1
+    rc=3
+  fi
   if [ $rc -ne 3 ]; then
     exit $rc
   fi

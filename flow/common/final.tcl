@@ -66,6 +66,8 @@ set restored 0
 if {$phase eq "retry" && [file exists $build_dir/${output}_restore]} {
   read_db $build_dir/${output}_before_markers.odb
   set restored 1
+} elseif {$phase eq "measure"} {
+  read_db $build_dir/${output}_before_markers.odb
 } elseif {$phase eq "retry"} {
   read_db $build_dir/${output}_retry.odb
 } else {
@@ -204,14 +206,27 @@ proc extracted_timing {spef {extract 1}} {
     [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
 }
 
-# Writes the database to route again in a fresh session, and exits with 3
-proc write_retry {build_dir output routed eco_cells eco_nets marker_round markers_before} {
+# The timing of the database from before a marker round, measured in a
+# session of its own (FINAL_PHASE=measure), since extraction drops the
+# router's patches from the database in memory
+if {$phase eq "measure"} {
+  set timing [extracted_timing $build_dir/${output}_before_markers.spef]
+  set summary [open $build_dir/${output}_before_markers_timing.tcl w]
+  puts $summary "set timing_before {$timing}"
+  close $summary
+  puts [format "final: before the marker round, setup %.1f ps (%.1f, %d endpoints), hold %.1f ps (%.1f, %d endpoints)" {*}$timing]
+  exit 0
+}
+
+# Writes the database to route again in a fresh session, and exits with 3,
+# or with 4 where the database from before a marker round is to be timed first
+proc write_retry {build_dir output routed eco_cells eco_nets marker_round markers_before {code 3}} {
   write_db $build_dir/${output}_retry.odb
   set summary [open $build_dir/${output}_retry_summary.tcl w]
   puts $summary "set routed {$routed}\nset eco_cells $eco_cells\nset eco_nets $eco_nets\nset marker_round $marker_round\nset markers_before $markers_before"
   close $summary
   puts "final: routing again in a fresh session"
-  exit 3
+  exit $code
 }
 
 set eco_cells 0
@@ -439,7 +454,8 @@ if {$eco_cells} {
     }
     incr marker_round
     puts "final: [llength $markers] router markers, [dict size $cleared] nets lose their wires (round $marker_round)"
-    write_retry $build_dir $output $routed $eco_cells $eco_nets $marker_round $markers_before
+    file delete -force $build_dir/${output}_before_markers_timing.tcl
+    write_retry $build_dir $output $routed $eco_cells $eco_nets $marker_round $markers_before 4
   }
   set fillers {}
   foreach flavour {L R SL} {
@@ -481,6 +497,22 @@ write_db $build_dir/$output.odb
 write_def $build_dir/$output.def
 write_verilog $build_dir/$output.v
 set final [extracted_timing $build_dir/$output.spef]
+
+# A marker round that loses timing gives way to the database from before it.
+# In E15 the stage's ECO reached +5.4 ps on its estimates, and after two
+# rounds setup missed by 78.6 ps at 5 endpoints with 20 slew pins.
+if {!$restored && $marker_round > 0} {
+  source $build_dir/${output}_before_markers_timing.tcl
+  lassign $final setup_now - - hold_now
+  lassign $timing_before setup_before - - hold_before
+  puts [format "final: after the marker round, setup %.1f ps and hold %.1f ps, before it %.1f ps and %.1f ps" \
+    $setup_now $hold_now $setup_before $hold_before]
+  if {($setup_now < 0 && $setup_now < $setup_before) || ($hold_now < 0 && $hold_now < $hold_before)} {
+    puts "final: the marker round lost timing, so the database from before it stands"
+    close [open $build_dir/${output}_restore w]
+    exit 3
+  }
+}
 
 # Router markers of the last detailed route
 set violations 0
