@@ -146,6 +146,10 @@ K13    menard_codec  f6356b8    clock tree         +17.7     0            +8.9  
 R12    menard_codec  f6356b8    detailed route     -33.2     -430.6       +3.8      0           46        -            `r12_codec_wide_straps.rst`
 E15    menard_codec  c15b341    final, ECO route   -78.6     -262.1       +3.8      0           3         -            `r12_codec_wide_straps.rst`
 V11    menard_codec  21b18bb    sign-off           -78.1     -260.2       +3.8      -           3         12,309       `r12_codec_wide_straps.rst`
+T22    menard_top    bff8518    placement          -0.5      -0.5         not run   not routed  not run   -            `t22_top_e15_views.rst`
+T22    menard_top    bff8518    clock tree         -14.5     -295.9       +7.5      -           not run   -            `t22_top_e15_views.rst`
+U7     menard_top    bff8518    detailed route     -23.5     -656.4       -16.2     0           6         -            `t22_top_e15_views.rst`
+E16    menard_top    bff8518    final, ECO route   +7.0      0            +6.4      0           3         -            `t22_top_e15_views.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
@@ -156,7 +160,7 @@ eight partitions, so its TNS counts each partition's failing paths eight times. 
 the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_final.png`` is drawn from E13's database,
-``menard_top_final.png`` from E12's,
+README's table. ``menard_codec_final.png`` is drawn from E15's database,
+``menard_top_final.png`` from E16's,
 ``menard_codec_place.png`` from P7's and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

@@ -1,0 +1,45 @@
+T22, U7, E16 and V12: the top on E15's views
+============================================
+
+T22 is ``make -o final-codec gds-top`` at commit bff8518's top flow on the
+views of E15 (``runs/r12_codec_wide_straps.rst``), written once E15's final
+stage had ended. ``-o final-codec`` keeps make from running the partition's
+final stage again, whose inputs 1b2e273 and bff8518 changed after E15 was
+made. The top's final stage E16 is the first run of both changes: it routes
+every net whose pins its ECO changed, and it measures the database from
+before a marker round so that a round that loses timing gives way to it.
+Every stage ran at the Makefile's pinned thread counts.
+
+==================  ====================  ===================  ===============================
+stage               setup at SS (ps)      hold at FF (ps)      notes
+==================  ====================  ===================  ===============================
+placement T22       -0.5 (2 endpoints)    not run              3 slew pins, 29,280 cells, 62.0% of the core
+clock tree T22      -14.5 (44)            +7.5                 12,568 hold buffers, 341 clock delay cells
+global route        -35.9 (repaired)      +4.9                 no overflow
+detailed route U7   -23.5 (48)            -16.2 (820)          6 router markers after 20 iterations, 55 minutes
+final E16           +7.0                  +6.4                 3 router markers, no slew pin
+==================  ====================  ===================  ===============================
+
+After the tree, the partitions' registers lag the top's on ``clk`` by -32.0
+to -50.7 ps at SS and -9.5 to +4.9 ps at FF, and on ``ring_clk`` by -41.4 to
+-87.1 ps at SS, u_codec0 and u_codec7 (no tap of their own) the furthest.
+The final stage's clock balance put 38 delay cells ahead of early taps,
+most of them on the partitions' south taps (two to six cells each, which
+the extracted wires left 51.8 to 113.0 ps early). Its ECO then changed 1,936
+cells and routed 3,847 nets again, and the route ended at 4 markers::
+
+  final: ECO moved or changed 1936 cells, 3847 nets rerouted
+  final: 4 router markers, 112 nets lose their wires (round 1)
+  run_final: timing the database from before the marker round
+  final: before the marker round, setup 7.0 ps (0.0, 0 endpoints), hold 6.4 ps (0.0, 0 endpoints)
+  final: after the marker round, setup 7.0 ps and hold 6.4 ps, before it 7.0 ps and 6.4 ps
+  final: setup 7.0 ps (total 0.0, 0 endpoints), hold 6.4 ps (total 0.0, 0 endpoints)
+
+The marker round took the 112 nets around the 4 markers and left 3, with
+no change in timing, so its result stands. The three are M3 spacing to VSS
+at (1020.42, 222.45), (1092.38, 204.68) and (188.71, 41.60) um; the last is
+where U5 and E12 had theirs. The stage took 86 minutes, of which the round
+and its measure took about 40. The worst setup path is ``core_rst_n_reg`` to
+the error log's counters (+7.0 ps), and the worst hold paths are input
+ports straight into u_codec4 (+6.4 ps). These figures come from the stage's
+own extraction and repair, not from sign-off.
