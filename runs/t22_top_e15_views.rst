@@ -43,3 +43,18 @@ and its measure took about 40. The worst setup path is ``core_rst_n_reg`` to
 the error log's counters (+7.0 ps), and the worst hold paths are input
 ports straight into u_codec4 (+6.4 ps). These figures come from the stage's
 own extraction and repair, not from sign-off.
+
+The project's own checks on E16 (``make -o final-codec`` with each check's
+target):
+
+- ``check_top_floorplan.py --routed``: pass (one row, 9.96 um channels,
+  the reserved M6 bands free, 7,008 clamps within 18.7 um of their pins,
+  scan enable and chain hops).
+- ``check_clamps.py``: pass.
+- ``check_slvt.py`` on E15 and E16: pass, 0.50% of the partition's cells
+  and 1.39% of the top's.
+- ``check_clock_insertion.sh``: pass at SS and FF on all eight partitions,
+  u_codec0 the closest at SS (-46.6 ps against 46.9 ps). On E12 u_codec6
+  and u_codec7 had missed by 2.0 and 0.8 ps.
+- The top's scan shift simulation was stopped while Verilator compiled the
+  flat netlist, to give the machine to the top's sign-off, and runs after it.

@@ -45,8 +45,8 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 3 M3 spacing markers to VSS and one open net (`net10553`, the final stage's fault) in V11 on E15; 2 markers in V10 on E13 | V11, V10 |
 | partition utilization | 46% | 49.4% after the final stage E15 and E13 (48.2% placed), where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E15, E13, P21 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
-| SLVT share | at most 25% of cells per level | 0.52% partition final, 1.21% top final (`scripts/check_slvt.py`) | E13, E12 |
-| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E6 (26c74f1) |
+| SLVT share | at most 25% of cells per level | 0.50% partition final, 1.39% top final (`scripts/check_slvt.py`) | E15, E16 |
+| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E16 (bff8518) |
 | static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.325% on VSS and 0.318% on VDD against 0.4%, DRC, equivalence, the rtl check and gate-level simulation pass, and the connectivity trace for LVS finds one open net (V11 on E15, 21b18bb); V10 on E13 read 0.455% and 0.407%. Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V11, V10, V7 (26c74f1) |
 
 ## Status
@@ -74,18 +74,16 @@ but utilization (49.4% against 46% and its 3 points), and the scan shift
 passes through all nine chains on E15. V10 on E13 (0.216 um straps) had
 passed timing and lvs and failed IR and 2 router markers.
 
-**Top.** The top's last sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`),
-laid out on E5's views, whose open items are in `signoff/pending`. T20 laid
-the top out on E11's views to detailed routing (U5: -28.9 ps setup, -16.1 ps
-hold at 773 endpoints, 4 router markers, `runs/t20_top_e11_views.rst`). Its
-final stage first stopped on EST-0104 at the clock balance; with de56a43's
-fixes, E12 on E11's views put 39 delay cells ahead of the early taps, and
-its ECO ends at +3.0 ps setup and +5.9 ps hold in the flow with one router
-marker. On E12 the top's floorplan, clamp and SLVT checks and the
-four-state power-cycle simulation pass, and the
-clock insertion check misses by 2.0 and 0.8 ps at SS on u_codec6 and
-u_codec7 (61 to 132 ps on E6). The top has not been laid out on E13's
-views, and has not been signed off since V7.
+**Top.** The top is laid out on E15's views (T22, U7, E16,
+`runs/t22_top_e15_views.rst`). Routing U7 ends at -23.5 ps setup and
+-16.2 ps hold with 6 router markers, and the final stage E16 (38 clock delay
+cells, an ECO of 1,936 cells and one marker round) ends at +7.0 ps setup and
++6.4 ps hold in the flow with 3 router markers, M3 spacing to VSS. On E16 the
+top's floorplan, clamp, SLVT and clock insertion checks pass, the last with
+every partition within 46.9 ps of the top's registers at SS and FF (u_codec0
+the closest to the limit at -46.6 ps). Top sign-off V12 on E16 was running
+at this commit; the top's last complete sign-off is V7 on E6
+(`runs/u4_top_full_pass.rst`), whose open items are in `signoff/pending`.
 
 **RTL.** RTL freeze is declared at commit b54a06e. Five changes have been
 made since, each with a report as its reason: the partition's assertions
@@ -187,12 +185,11 @@ Open:
   are what the clock balance after routing and the 25 um leaves are for; the
   balance has run only in E12, on E11's views, and the top's clocks have not
   been signed off since V7.
-- The partitions' registers lead the top's by up to 48.9 ps at SS on E12
-  (u_codec6 and u_codec7 over the 46.9 ps that `make check-insertion`
-  allows, the other six within it, all eight within 39.8 ps at FF), after
-  61 to 132 ps on E6. The tree keeps a 20 ps lead on the mean of SS and FF,
-  and the final stage's clock balance brings early taps and partitions back
-  (`runs/t20_top_e11_views.rst`).
+- Clock insertion passes on E16 with little room: u_codec0's registers lead
+  the top's by 46.6 ps at SS against the 46.9 ps that `make check-insertion`
+  allows (48.9 ps on u_codec6 in E12, 61 to 132 ps on E6). The tree keeps a
+  20 ps lead on the mean of SS and FF, and the final stage's clock balance
+  brings early taps and partitions back (`runs/t22_top_e15_views.rst`).
 - In func mode the partition's port budgets leave the top no room for on-chip
   variation over its clock insertion of about 1 ns. Flat timing (F2) misses
   hold by up to 47.2 ps at 1,682 input ports straight into the partitions,
