@@ -436,10 +436,11 @@ BIST_START        If the partition is unconfigured and idle: runs the march test
                   write slot empty. Otherwise sets REFUSED and changes nothing else.
 ================  ==========================================================================
 
-CONFIGURED is cleared by a core reset. The readies rise only when CONFIGURED is
-set, no BIST runs and the drain time has ended. A ring reset during a CONFIGURE or
-COMMIT handshake may leave the command applied or not, so the host reads
-``STATUS`` and repeats the command where needed.
+CONFIGURED is cleared by a core reset. A command taken before a core reset is not
+run again after it, and one sent during a core reset is taken once the reset ends.
+The readies rise only when CONFIGURED is set, no BIST runs and the drain time has
+ended. A ring reset during a CONFIGURE or COMMIT handshake may leave the command
+applied or not, so the host reads ``STATUS`` and repeats the command where needed.
 
 Top node registers
 ~~~~~~~~~~~~~~~~~~

@@ -603,8 +603,9 @@ run         what it covers
 workload    three uncontended reads (clean, one error in codeword 0, one in codeword 1), 600 cycles of
             fills and issues at full rate, then reads with one symbol error in every codeword at full
             rate through the power window, printing both latencies and both throughputs
-bist        a start refused during traffic, in the drain after a core reset and while configured, and
-            a full run that ignores a CONFIGURE and leaves every write slot empty
+bist        a start refused during traffic, in the drain after a core reset and while configured, a
+            CONFIGURE taken just before a core reset that must not run again after it, and a full run
+            that ignores a CONFIGURE and leaves every write slot empty
 bist_fail   a full run with bit 17 of word 5 stuck in every macro, which must read ``0xF2``
 resets      a core reset at each of 14 phases of a read and of a write in flight, with the ready
             checked low through the drain and the partition configured again, then read data with no

@@ -161,19 +161,24 @@ module codec_ring_node (
   assign command_take = command_req_sync && !command_ack;
   assign configure_take = command_take && command[0] && !configured && !bist_running;
 
+  // The acknowledge keeps its state through a core reset, so that a command
+  // taken before the reset is not taken again after it. It has no reset of
+  // its own and settles to 0 once the ring reset has cleared the request.
+  always_ff @(posedge clk) begin
+    if (rst_n && command_take) begin
+      command_ack <= 1'b1;
+    end else if (!command_req_sync) begin
+      command_ack <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_ack <= 1'b0;
       configured <= 1'b0;
       bist_start <= 1'b0;
       bist_refused <= 1'b0;
     end else begin
       bist_start <= 1'b0;
-      if (command_take) begin
-        command_ack <= 1'b1;
-      end else if (!command_req_sync) begin
-        command_ack <= 1'b0;
-      end
       if (configure_take) begin
         configured <= 1'b1;
       end

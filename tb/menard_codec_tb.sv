@@ -1338,10 +1338,14 @@ module menard_codec_tb;
   endtask
 
   // A start is refused during traffic, while configured and in the drain after
-  // a core reset. A full run after reset ignores a CONFIGURE and leaves every
-  // write slot empty. With a stuck bit every macro fails.
+  // a core reset. A CONFIGURE taken just before a core reset is not run again
+  // after it. A full run after reset ignores a CONFIGURE and leaves every write
+  // slot empty. With a stuck bit every macro fails.
   task automatic test_bist(input bit stuck);
     logic [7:0] value;
+    logic [7:0] packet [2][3];
+    logic [7:0] back [2][3];
+    int waited;
     if (!stuck) begin
       for (int n = 0; n < 10 + loop_offset; n++) begin
         swap_word[8 * n +: 8] = random_swap();
@@ -1380,6 +1384,37 @@ module menard_codec_tb;
       rst_n = 1'b1;
       wait_not_busy("BIST in the drain");
       bist_expect(8'h08, "BIST in the drain");
+      wait_cycles(DRAIN_CYCLES);
+
+      // CONFIGURE taken, then a core reset inside its handshake
+      fork
+        begin
+          packet[0] = '{8'hC0, REG_CTRL, CTRL_CONFIGURE};
+          packet[1] = '{8'h80, REG_STATUS, 8'h00};
+          ring_packets(2, packet, back);
+        end
+        begin
+          waited = 0;
+          while (line_rd_req_ready !== 1'b1 && waited < 100) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (line_rd_req_ready !== 1'b1) begin
+            fail("CONFIGURE before a core reset: line_rd_req_ready never rose");
+          end
+          core_reset(2);
+        end
+      join
+      if (back[0][0] !== 8'hE0 || back[1][0] !== 8'hA0 || back[1][2][STATUS_BUSY] !== 1'b1) begin
+        fail($sformatf("CONFIGURE before a core reset: headers %02h and %02h, STATUS %02h after the reset, expected BUSY",
+                       back[0][0], back[1][0], back[1][2]));
+      end
+      wait_not_busy("CONFIGURE before a core reset");
+      repeat (8) @(negedge ring_clk);
+      ring_read(REG_STATUS, value);
+      if (value[STATUS_CONFIGURED] !== 1'b0) begin
+        fail($sformatf("STATUS %02h after a core reset, expected the CONFIGURE taken before it not to run again", value));
+      end
       wait_cycles(DRAIN_CYCLES);
     end
 

@@ -194,17 +194,19 @@ Open:
   variation over its clock insertion of about 1 ns. Flat timing (F2) misses
   hold by up to 47.2 ps at 1,682 input ports straight into the partitions,
   which neither level sees alone.
-- A weakness of the partition's ring node, found by simulation and not yet
-  fixed: a core reset while a CTRL request is pending runs the command again
-  after the reset. The partition bench's `bist` run sends BIST_START during a
-  core reset and expects it to be taken in the drain, so a fix has to tell a
-  request taken before the reset from one that arrived during it. The first
-  STATUS or BIST read after power-up could return power-up values rather
-  than the documented 0x00 (X1); the RTL is fixed in 1772a49, and the bench
-  and coverage pass on it. The interface document's "Loss of VDD_MC outside
-  a park" gives the host's recovery that the four-state simulation runs (both
-  resets, then configuration); a core reset alone after such a loss is not
-  simulated and not supported.
+- A weakness of the partition's ring node, found by simulation, is fixed: a
+  core reset while a CTRL request was pending ran the command again after the
+  reset. The ring node's `clk` side now keeps its acknowledge through a core
+  reset, so a command taken before the reset is not run again, while a
+  BIST_START sent during a reset is still taken in the drain. The partition
+  bench's `bist` run shows both: it resets the core inside a CONFIGURE
+  handshake and checks that CONFIGURED stays clear, which fails on the
+  previous RTL. The first STATUS or BIST read after power-up could return
+  power-up values rather than the documented 0x00 (X1); the RTL is fixed in
+  1772a49, and the bench and coverage pass on it. The interface document's
+  "Loss of VDD_MC outside a park" gives the host's recovery that the
+  four-state simulation runs (both resets, then configuration); a core reset
+  alone after such a loss is not simulated and not supported.
 - The partition is 2.6 times the planned cell count and 250 um wide rather than
   200 um, so the top is 2,100 um wide rather than 1,670 um. `SEARCH_WIDTH` is
   5, the nearest setting to the planned size, for more cycles per
