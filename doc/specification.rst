@@ -300,11 +300,14 @@ register below uses them synchronously (the ASAP7 scan flops have no
 asynchronous reset). A reset of one domain alone leaves the other domain
 running.
 
-* `rst_n` alone resets every `clk` register. The partitions then drop DFI read
-  data for ``DRAIN_CYCLES``, because reads issued before the reset still
-  return, and stay unconfigured until the ring configures them. The sequencer
-  enters POWER_ON, so that a reset while parked brings the partitions up in
-  order. The ring keeps running, and its staged registers keep their values.
+* `rst_n` alone resets the `clk` registers, apart from the two acknowledges of
+  each partition's ring node, which follow the ring's requests through a core
+  reset so that a command taken before it is not run again. The partitions
+  then drop DFI read data for ``DRAIN_CYCLES``, because reads issued before
+  the reset still return, and stay unconfigured until the ring configures
+  them. The sequencer enters POWER_ON, so that a reset while parked brings the
+  partitions up in order. The ring keeps running, and its staged registers
+  keep their values.
 * `ring_rst_n` alone resets every `ring_clk` register. Packets on the ring are
   lost, every segment is switched out and then back in by the handshake, and
   the registers in force in `clk` keep their values, so traffic continues. The
