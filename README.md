@@ -85,17 +85,22 @@ the closest to the limit at -46.6 ps). Top sign-off V12 on E16 was running
 at this commit; the top's last complete sign-off is V7 on E6
 (`runs/u4_top_full_pass.rst`), whose open items are in `signoff/pending`.
 
-**RTL.** RTL freeze is declared at commit b54a06e. Five changes have been
-made since, each with a report as its reason: the partition's assertions
-wait for the first reset (5d1f3a5, run V2, both netlists unchanged byte for
-byte), the partition's status mirror skips its first copy after a ring
-reset (1772a49, X1), the top keeps the sequencer's registers apart from
-partition 7's copies and each ring segment's settle counter under its own
-name (5fd8d05, X1), the engines load their phase and step decodes from flops
-(bb9e64e, V5's and V6's setup miss in the BM step, proved equivalent at the
-engine's ports in X2, `runs/x2_engine_retime.rst`), and each engine keeps one
-register for `chunk_select[0]` and `omega_upper_step` and one for
-`chunk_select[1]` and `omega_lower_step` (9d55a40, V9's rtl check).
+**RTL.** RTL freeze is declared at commit b54a06e. Six changes have been made
+since, each with a report as its reason: the partition's assertions wait for
+the first reset (5d1f3a5, run V2, both netlists unchanged byte for byte), the
+partition's status mirror skips its first copy after a ring reset (1772a49,
+X1), the top keeps the sequencer's registers apart from partition 7's copies
+and each ring segment's settle counter under its own name (5fd8d05, X1), the
+engines load their phase and step decodes from flops (bb9e64e, V5's and V6's
+setup miss in the BM step, proved equivalent at the engine's ports in X2,
+`runs/x2_engine_retime.rst`), and each engine keeps one register for
+`chunk_select[0]` and `omega_upper_step` and one for `chunk_select[1]` and
+`omega_lower_step` (9d55a40, V9's rtl check). The sixth keeps the ring node's
+command acknowledge through a core reset, so that a command taken before the
+reset is not run again after it (d8d038f). It was found by simulation, and the
+partition bench's `bist` run now fails on the previous RTL. E15 and E16 were
+laid out from the RTL before that last change, so the next partition layout
+takes it in.
 
 The partition's next layout, from R12 with c15b341's and 1b2e273's final
 stage, is what `make` now runs. Its open questions are the markers that
@@ -194,19 +199,10 @@ Open:
   variation over its clock insertion of about 1 ns. Flat timing (F2) misses
   hold by up to 47.2 ps at 1,682 input ports straight into the partitions,
   which neither level sees alone.
-- A weakness of the partition's ring node, found by simulation, is fixed: a
-  core reset while a CTRL request was pending ran the command again after the
-  reset. The ring node's `clk` side now keeps its acknowledge through a core
-  reset, so a command taken before the reset is not run again, while a
-  BIST_START sent during a reset is still taken in the drain. The partition
-  bench's `bist` run shows both: it resets the core inside a CONFIGURE
-  handshake and checks that CONFIGURED stays clear, which fails on the
-  previous RTL. The first STATUS or BIST read after power-up could return
-  power-up values rather than the documented 0x00 (X1); the RTL is fixed in
-  1772a49, and the bench and coverage pass on it. The interface document's
-  "Loss of VDD_MC outside a park" gives the host's recovery that the
-  four-state simulation runs (both resets, then configuration); a core reset
-  alone after such a loss is not simulated and not supported.
+- The interface document's "Loss of VDD_MC outside a park" gives the host's
+  recovery that the four-state simulation runs (both resets, then
+  configuration); a core reset alone after such a loss is not simulated and
+  not supported.
 - The partition is 2.6 times the planned cell count and 250 um wide rather than
   200 um, so the top is 2,100 um wide rather than 1,670 um. `SEARCH_WIDTH` is
   5, the nearest setting to the planned size, for more cycles per
