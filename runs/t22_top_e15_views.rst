@@ -58,3 +58,20 @@ target):
   and u_codec7 had missed by 2.0 and 0.8 ps.
 - The top's scan shift simulation was stopped while Verilator compiled the
   flat netlist, to give the machine to the top's sign-off, and runs after it.
+
+V12: the top's sign-off on E16
+------------------------------
+
+V12 is ``make -o final-codec signoff-top`` (``signoff run`` with
+``--record``) on E16 at commit bff8518's configuration. It was still running
+after 80 minutes, in its layout checks, when this was written. Its results
+so far:
+
+- pass: lock, size, equiv, design, structure, rtl, bench (16 of 16),
+  gatesim (24 of 24), coverage, crossings, placement, mutants and grid.
+- fail: rebuilt. The committed ``signoff/menard_top.bumps.toml`` was older
+  than the bump feed points that the floorplan now writes (727cacd feeds
+  each bump on all of its net's straps under the pad), so V12's IR check
+  reads the older, sparser feed points. 1d69905 commits the current file.
+
+Timing, electrical rules, IR, DRC, LVS and routing had not reported.

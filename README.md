@@ -51,7 +51,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit a6ffee4 and
+The design is not signed off. The figures here come from commit 1d69905 and
 earlier, each with its run and commit.
 
 **Partition.** V11 (`runs/r12_codec_wide_straps.rst`), the whole
