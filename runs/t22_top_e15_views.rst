@@ -64,14 +64,17 @@ V12: the top's sign-off on E16
 
 V12 is ``make -o final-codec signoff-top`` (``signoff run`` with
 ``--record``) on E16 at commit bff8518's configuration. It was still running
-after 80 minutes, in its layout checks, when this was written. Its results
+after 90 minutes, in its layout checks, when this was written. Its results
 so far:
 
 - pass: lock, size, equiv, design, structure, rtl, bench (16 of 16),
-  gatesim (24 of 24), coverage, crossings, placement, mutants and grid.
+  gatesim (24 of 24), coverage, crossings, placement, mutants, grid,
+  lvs (the top's metal traced to the partitions' pins, with
+  ``menard_codec`` not checked inside, so E15's open net is not seen here)
+  and macros.
 - fail: rebuilt. The committed ``signoff/menard_top.bumps.toml`` was older
   than the bump feed points that the floorplan now writes (727cacd feeds
   each bump on all of its net's straps under the pad), so V12's IR check
   reads the older, sparser feed points. 1d69905 commits the current file.
 
-Timing, electrical rules, IR, DRC, LVS and routing had not reported.
+Timing, electrical rules, IR, DRC and routing had not reported.
