@@ -71,10 +71,14 @@ so far:
   gatesim (24 of 24), coverage, crossings, placement, mutants, grid,
   lvs (the top's metal traced to the partitions' pins, with
   ``menard_codec`` not checked inside, so E15's open net is not seen here)
-  and macros.
+  and macros, power, parasitics and corners.
+- slack and electrical: every timing and slew item passes, setup and hold
+  in both modes at every corner with the partitions timed by their Liberty
+  views, and the checks fail only because their pending rows (from V7 on
+  E6) have nothing left under them. Those rows leave the pending list.
 - fail: rebuilt. The committed ``signoff/menard_top.bumps.toml`` was older
   than the bump feed points that the floorplan now writes (727cacd feeds
   each bump on all of its net's straps under the pad), so V12's IR check
   reads the older, sparser feed points. 1d69905 commits the current file.
 
-Timing, electrical rules, IR, DRC and routing had not reported.
+IR, DRC, clocks and routing had not reported.

@@ -82,7 +82,8 @@ cells, an ECO of 1,936 cells and one marker round) ends at +7.0 ps setup and
 top's floorplan, clamp, SLVT and clock insertion checks pass, the last with
 every partition within 46.9 ps of the top's registers at SS and FF (u_codec0
 the closest to the limit at -46.6 ps). Top sign-off V12 on E16 was running
-at this commit; the top's last complete sign-off is V7 on E6
+at this commit: setup, hold, slew, LVS, equivalence, gate-level simulation
+and the grid pass, and IR, DRC, clocks and routing had not reported; the top's last complete sign-off is V7 on E6
 (`runs/u4_top_full_pass.rst`), whose open items are in `signoff/pending`.
 
 **RTL.** RTL freeze is declared at commit b54a06e. Six changes have been made
