@@ -40,7 +40,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
 | partition setup at SS, 0.938 ns | 0 ps | -78.1 ps (5 endpoints, rst_n to `bist_fail_mask[2]_reg`) in sign-off V11 on E15; +1.4 ps in V10 on E13 (both modes) | V11 (21b18bb), V10 (de56a43) |
 | partition hold at FF | 0 ps | +3.8 ps in V11 on E15, +5.6 ps in V10 on E13 | V11, V10 |
-| top setup at SS, hold at FF | 0 ps | -295.3 ps setup (1,204 endpoints, south-strip registers clocked across the partition row), -19.1 ps hold (63 endpoints, error log) in sign-off V7 on E6; -28.9 ps and -16.1 ps (773 endpoints) routed in U5 on E11's views, before the final stage | V7 on E6 (26c74f1), U5 (9d55a40) |
+| top setup at SS, hold at FF | 0 ps | met in sign-off V12 on E16, both modes at every corner, with the partitions timed by their Liberty views; +7.0 ps setup and +6.4 ps hold in E16's own extraction; -295.3 ps and -19.1 ps in V7 on E6 | V12, E16 (bff8518), V7 (26c74f1) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow; 3 M3 spacing markers to VSS and one open net (`net10553`, the final stage's fault) in V11 on E15; 2 markers in V10 on E13 | V11, V10 |
 | partition utilization | 46% | 49.4% after the final stage E15 and E13 (48.2% placed), where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E15, E13, P21 |
@@ -51,7 +51,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit 1d69905 and
+The design is not signed off. The figures here come from commit 10c57be and
 earlier, each with its run and commit.
 
 **Partition.** V11 (`runs/r12_codec_wide_straps.rst`), the whole
