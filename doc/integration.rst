@@ -154,7 +154,7 @@ C3 22 FF             E0 22 FF   REGION0 LIMIT bits 7 to 0 (256 units of 1 MiB)
 C3 23 00             E0 23 00   REGION0 LIMIT bits 15 to 8
 C3 24 03             E0 24 03   REGION0 MODE: ENABLE and DEVICE
 C3 01 01             E0 01 01   CTRL: CONFIGURE
-83 02 00             A0 02 03   read STATUS after 8 `ring_clk` cycles: CONFIGURED and IDLE
+83 02 00             A0 02 03   read STATUS, sent eight idle bytes after the CTRL packet: CONFIGURED and IDLE
 ===================  =========  ===========================================================
 
 A write that comes back with NACK set (``F0``) was refused, for example because

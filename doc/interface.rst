@@ -8,6 +8,7 @@ choices are in the specification (``doc/specification.rst``).
 
 A cycle is one period of `clk` unless a `ring_clk` cycle is named. "Accepted"
 means that valid and ready were both high at a rising edge of the port's clock.
+The controller may lower a request, fill or issue valid before it is accepted.
 Numbers are decimal unless written as ``0x..``.
 
 Constants
@@ -78,7 +79,7 @@ port                           dir    width    description
 `line<k>_wr_issue_slot`        in     6        write slot to send to DRAM
 `ctl_park_req`                 in     1        controller asks to park; traffic has stopped
 `ctl_parked`                   out    1        partitions are off, VDD_MC is down
-`ctl_err_irq`                  out    1        a poisoned codeword or a lost log event since the last freeze
+`ctl_err_irq`                  out    1        a poisoned codeword or a lost log event since the last freeze or core reset
 `vreg_mc_en`                   out    1        VDD_MC regulator enable
 `vreg_mc_good`                 in     1        VDD_MC power good, asynchronous
 `ring_in`                      in     8        register ring input, on `ring_clk`
@@ -198,8 +199,14 @@ the DRAM read command only after the request has been accepted. Lines on DFI may
 back to back. `dfi_rddata_valid` is high for exactly two consecutive cycles per
 line; the partition pairs each line with the oldest request not yet paired.
 
-DFI read data that arrives with no request waiting is dropped, and sets the
-sticky ``STATUS.UNPAIRED`` bit.
+The partition counts every cycle with `dfi_rddata_valid` high, in reset and in
+the drain too. A valid cycle after an invalid one is codeword 0, and the valid
+cycle after a codeword 0 is codeword 1. Read data in the drain is dropped
+without setting ``STATUS.UNPAIRED``. After the drain, a codeword 0 with no
+request waiting and a codeword 1 whose codeword 0 was not paired are dropped
+with their line and set the sticky ``UNPAIRED`` bit. A line cut by the end of
+the drain therefore leaves only its codeword 1, which is dropped and sets
+``UNPAIRED``.
 
 Regions
 ~~~~~~~
@@ -251,8 +258,11 @@ valid from cycle *n* + 8. Uncontended means that the buffer is empty, the line
 side is ready and no earlier line is waiting for an engine.
 
 A line with a multiple error in device mode waits in the buffer for the
-engines, 17 to 22 cycles at a ``SEARCH_WIDTH`` of 5, and every later line waits
-behind it.
+engines, and every later line waits behind it. At a ``SEARCH_WIDTH`` of 5 its
+`line_rd_valid` rises 17 to 22 cycles after *n* + 8, and 23 cycles after for a
+fault of device 7 (positions 36 to 39) with later lines arriving back to back
+behind it. A line whose multiple-error codewords all have a Berlekamp-Massey
+register length L over four is poisoned after 9 cycles, without the search.
 
 Request ready
 ~~~~~~~~~~~~~
@@ -335,13 +345,16 @@ in the same cycle.
   round-robin order from the one after the last partition served.
 - The log holds ``LOG_ENTRIES`` (16) entries in a ring. When it is full the
   oldest entry is overwritten and ``LOG_OVERWRITTEN`` counts it.
-- `ctl_err_irq` rises with the first poisoned event or the first count of
-  ``LOG_DROPPED`` or ``LOG_OVERWRITTEN`` after a freeze, and falls at the next
-  freeze.
+- `ctl_err_irq` rises with the first poisoned event or lost log event (dropped
+  or overwritten, also with its counter saturated) after a freeze or a core
+  reset, and falls at the next freeze.
 
 A write of ``LOG_CTRL.FREEZE`` over the ring takes a snapshot of the counters,
-the log and its pointers. The ring reads the snapshot, never the live log, so a
-read is consistent however busy the partitions are. ``LOG_CTRL.READY`` is set
+the log and its pointers. The copy is made in `clk` after a handshake, at most
+seven `ring_clk` cycles after the write's data byte is sampled on `ring_in`. A
+snapshot's log can lack the events still in the pending entries at the copy,
+though its counters hold them. The ring reads the snapshot, never the live log,
+so a read is consistent however busy the partitions are. ``LOG_CTRL.READY`` is set
 once the snapshot is taken. Counting and logging go on during a snapshot. A
 core reset clears the counters, the log, the snapshot and `ctl_err_irq`. A
 ring reset alone clears ``LOG_CTRL.READY`` and nothing else: the counters and
@@ -373,12 +386,15 @@ bit 4    NACK: the target refused the packet or is bypassed
 3 to 0   HOP: node number, 0 for the top's node and 1 to 8 for partitions 0 to 7
 =======  =================================================================
 
-The host sends DONE and NACK low. Bytes that enter during a ring reset, or in
-the first `ring_clk` cycle after it, may be lost, but a packet is never split:
-it arrives whole or not at all. A node that sees a header with DONE low and
-HOP zero is the target: it sets DONE, performs the write or puts the register's
-value into the data byte of a read, and sets NACK if it refused. A node that sees
-DONE low and HOP nonzero decrements HOP. Packets with DONE set pass unchanged. A
+The host sends DONE and NACK low. Bytes that enter during a ring reset, or at
+the first three rising edges of `ring_clk` after `ring_rst_n` rises, may be lost
+(four edges when the synchronizer's first stage misses the release, five when
+`ring_rst_n` was low for less than four `ring_clk` cycles). A packet that loses
+a byte this way is lost whole. A packet is never split: it arrives whole or not
+at all. A node that sees a header with DONE low and HOP zero is the target: it
+sets DONE, performs the write or puts the register's value into the data byte of
+a read, and sets NACK if it refused. A node that sees DONE low and HOP nonzero
+decrements HOP. Packets with DONE set pass unchanged. A
 read of an address that no register uses returns ``0x00`` without NACK; a write to
 it or to a read-only register is ignored without NACK.
 
@@ -392,12 +408,14 @@ unchanged. Node numbers therefore never change. With no segment bypassed or all 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-The staged registers live in `ring_clk`. A write of ``CTRL`` starts a handshake
-into `clk`, which copies what the command needs. While it is in progress
-(``STATUS.BUSY``), every write to the partition is refused with NACK and has no
+The staged registers live in `ring_clk`. A command written to ``CTRL`` starts a
+handshake into `clk`, which copies what the command needs. While it is in
+progress (``STATUS.BUSY``), every write to the partition is refused with NACK and has no
 effect, so the copied values are stable. The decision is taken on the header
 byte, before the address is known. Reads are never refused. A handshake takes at
-most 8 `ring_clk` cycles. ``STATUS`` and ``BIST`` show the `clk` domain's state at
+most 8 `ring_clk` cycles. One started during a core reset completes only after
+the partition's reset ends, and every write to the partition is refused with
+NACK until then. ``STATUS`` and ``BIST`` show the `clk` domain's state at
 most 8 `ring_clk` cycles old.
 
 ==================  ======  ========  ===================================================================
@@ -419,10 +437,10 @@ address             access  reset     content
 ==================  ======  ========  ===================================================================
 
 Staged registers read back what the ring wrote, not what is in force. Bits that
-a register does not use (MODE bits 7 to 2) read zero. A CTRL write whose single
-set bit is not a command is ignored. CONFIGURE is accepted during the drain
-after a core reset and takes effect at once, but the readies still wait for the
-drain to end. The drain counts as not idle for BIST_START.
+a register does not use (MODE bits 7 to 2) read zero. A CTRL write that is not
+exactly one command bit is ignored and starts no handshake. CONFIGURE is
+accepted during the drain after a core reset and takes effect at once, but the
+readies still wait for the drain to end. The drain counts as not idle for BIST_START.
 
 ================  ==========================================================================
 command           effect in `clk`
@@ -438,6 +456,8 @@ BIST_START        If the partition is unconfigured and idle: runs the march test
 
 CONFIGURED is cleared by a core reset. A command taken before a core reset is not
 run again after it, and one sent during a core reset is taken once the reset ends.
+A command whose packet reaches the partition's node within two `ring_clk` cycles
+before `rst_n` falls is taken either before or after the reset.
 The readies rise only when CONFIGURED is set, no BIST runs and the drain time has
 ended. A ring reset during a CONFIGURE or COMMIT handshake may leave the command
 applied or not, so the host reads ``STATUS`` and repeats the command where needed.
@@ -551,17 +571,26 @@ reset             effect
                   issued write whose second codeword has not been driven on DFI is undefined in
                   DRAM: the controller must keep such lines and write them again. The error log
                   and its counters clear. The sequencer enters POWER_ON. Ring traffic goes on, and
-                  staged ring registers keep their values.
-`ring_rst_n`      Every `ring_clk` register resets: staged registers return to their reset values,
-alone             packets on the ring are lost, and all segments are bypassed and then switched in
-                  again by handshake. Registers in force in `clk` keep their values, so traffic
-                  continues.
+                  the staged registers of switched-in segments keep their values.
+`ring_rst_n`      Every `ring_clk` register resets except the framing of `ring_in` ahead of node 0,
+alone             which goes on through the reset. Staged registers return to their reset values,
+                  and all segments are bypassed and then switched in again by handshake. The reset
+                  clears every stage of the ring at once, but waits up to two `ring_clk` cycles
+                  until no packet is half way out of `ring_out`. A packet that has begun to leave
+                  `ring_out` leaves whole, and every other packet on the ring is lost whole.
+                  Registers in force in `clk` keep their values, so traffic continues.
 partition reset   The sequencer holds a partition's core reset during park and wake. Its ring
-                  registers are reset only while its segment is bypassed.
+                  registers are reset only while its segment is bypassed. A core reset while a
+                  partition's segment is switched out (from BYPASS of a park to SWITCH_IN of a
+                  wake) returns its staged registers to their reset values.
 ================  ==================================================================================
 
-Every ready is low while the logic behind it is in reset, and rises no earlier
-than the first cycle after reset in which the conditions above allow it.
+`rst_n` must stay low for at least four `clk` cycles. Every ready is low while
+the logic behind it is in reset, and rises no earlier than the first cycle after
+reset in which the conditions above allow it. A ready can still be high at the
+first three rising edges of `clk` after `rst_n` falls (four when the synchronizer
+resolves late). A transfer accepted then is cancelled or emptied by the reset
+like any other.
 
 Where requests meet
 -------------------

@@ -69,6 +69,10 @@ Read pipeline
 
 A line whose last DFI cycle is cycle *n* takes the stages below. Codeword 0 is
 one cycle ahead of codeword 1 in stages 1 to 4, and stage 5 joins the two.
+Stage 1 numbers the codewords from `dfi_rddata_valid` alone, in reset and in
+the drain too, so a cycle dropped there never shifts the pairing of later
+lines. A codeword 1 whose codeword 0 was not paired is dropped at stage 5 and
+sets ``UNPAIRED``.
 
 =====  ======  ===========================================================================
 stage  cycle   work
@@ -308,10 +312,16 @@ running.
   them. The sequencer enters POWER_ON, so that a reset while parked brings the
   partitions up in order. The ring keeps running, and its staged registers
   keep their values.
-* `ring_rst_n` alone resets every `ring_clk` register. Packets on the ring are
-  lost, every segment is switched out and then back in by the handshake, and
-  the registers in force in `clk` keep their values, so traffic continues. The
-  log snapshot's ready bit is cleared.
+* `ring_rst_n` alone resets every `ring_clk` register. Every segment is
+  switched out and then back in by the handshake, and the registers in force in
+  `clk` keep their values, so traffic continues. The log snapshot's ready bit
+  is cleared. The reset clears all ring stages in one cycle, so we start it only
+  when the last segment's stand-in holds no header or address. A packet that has
+  begun to leave `ring_out` then leaves whole, and the others on the ring are
+  lost whole. The framing of `ring_in` ahead of node 0 has no reset and goes on
+  through the ring reset, so the later bytes of a packet that node 0 missed in
+  reset enter as idle bytes. Two idle bytes in a row end any packet, which sets
+  that framing at power-up.
 * A partition's core reset is held by the sequencer through park and wake. Its
   ring reset is asserted while its segment is switched out and its core reset
   is held, and the segment is switched in only after the core reset has ended

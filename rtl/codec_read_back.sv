@@ -195,7 +195,9 @@ module codec_read_back
       end else if (st4_second) begin
         first_paired <= 1'b0;
       end
-      if (st4_first && !first_request) begin
+      // a codeword 0 with no request, or a codeword 1 whose codeword 0 was not
+      // paired (dropped in the drain, or itself without a request)
+      if ((st4_first && !first_request) || (st4_second && !first_paired)) begin
         unpaired <= 1'b1;
       end
     end

@@ -58,6 +58,10 @@ module codec_read_front
   endfunction
 
   // stage 1: capture at the pins
+  // A line is two consecutive valid cycles, so a valid cycle after an invalid one
+  // is codeword 0 and the one after a codeword 0 is codeword 1. The count sees
+  // every valid cycle, in reset and in the drain too, so dropped cycles never
+  // shift the pairing of later ones.
   logic [319:0] st1_data;
   logic         st1_valid;
   logic         st1_codeword;
@@ -65,16 +69,12 @@ module codec_read_front
 
   always_ff @(posedge clk) begin
     st1_data <= dfi_rddata;
+    st1_codeword <= codeword_toggle;
+    codeword_toggle <= dfi_rddata_valid & ~codeword_toggle;
     if (!rst_n) begin
       st1_valid <= 1'b0;
-      st1_codeword <= 1'b0;
-      codeword_toggle <= 1'b0;
     end else begin
       st1_valid <= dfi_rddata_valid & accept;
-      st1_codeword <= codeword_toggle;
-      if (dfi_rddata_valid && accept) begin
-        codeword_toggle <= ~codeword_toggle;
-      end
     end
   end
 

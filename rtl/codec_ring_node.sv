@@ -45,6 +45,7 @@ module codec_ring_node (
   logic [7:0]  read_value;
   logic        busy;
   logic        quiet_unused;
+  logic        packet_open_unused;
 
   ring_hop u_hop (
     .ring_clk       (ring_clk),
@@ -57,7 +58,8 @@ module codec_ring_node (
     .access_address (access_address),
     .access_data    (access_data),
     .read_data      (read_value),
-    .quiet          (quiet_unused)
+    .quiet          (quiet_unused),
+    .packet_open    (packet_open_unused)
   );
 
   // address decode

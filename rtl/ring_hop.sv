@@ -15,7 +15,8 @@ module ring_hop (
   output logic [7:0] access_address,
   output logic [7:0] access_data,
   input  logic [7:0] read_data,
-  output logic       quiet
+  output logic       quiet,
+  output logic       packet_open
 );
 
   import menard_pkg::*;
@@ -49,6 +50,10 @@ module ring_hop (
 
   // Both stages hold bytes outside any packet once the next edge has passed.
   assign quiet = (capture_role == ROLE_NONE) && (incoming_role == ROLE_NONE);
+
+  // The captured byte is a header or an address, so the byte that this node
+  // sends after it belongs to the same packet.
+  assign packet_open = (capture_role == ROLE_HEADER) || (capture_role == ROLE_ADDRESS);
 
   // register access
   assign access_write = (capture_role == ROLE_DATA) && taken && taken_write;
