@@ -4,7 +4,8 @@
 # make place-codec      placement, scan chains and timing repair at SS (3_place.odb)
 # make check-codec      hold the placed partition to its floorplan and scan targets
 # make ci               what CI runs: model tests, sign-off function and early checks, flow to global placement
-# make                  everything above, and the top's stages in flow/menard_top.mk
+# make                  everything above, the top's stages in flow/menard_top.mk and the hand-off
+#                       views in build/handoff
 # A stage runs again only when the content of its inputs changes.
 
 THREADS ?= 4
@@ -188,7 +189,7 @@ check-selftest: kit
 
 # Hand-off views of both levels, gathered in build/handoff
 HANDOFF := $(BUILD)/handoff
-handoff: gds-codec gds-top views-codec
+handoff: gds-codec gds-top views-codec views-top ir-maps
 	@mkdir -p $(HANDOFF)/$(CODEC) $(HANDOFF)/$(TOP)
 	cp $(CODEC_DIR)/6_final.gds $(HANDOFF)/$(CODEC)/$(CODEC).gds
 	cp $(CODEC_DIR)/6_final.v $(HANDOFF)/$(CODEC)/$(CODEC).v
@@ -198,7 +199,13 @@ handoff: gds-codec gds-top views-codec
 	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
 	cp $(TOP_DIR)/6_final.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	cp $(TOP_VIEWS) $(HANDOFF)/$(TOP)/
 	cp constraints/$(TOP).*.sdc upf/$(TOP).upf $(HANDOFF)/$(TOP)/
+	cp $(CODEC_DIR)/ir_maps/VDD.ir.png $(HANDOFF)/$(CODEC)/$(CODEC)_VDD.ir.png
+	cp $(CODEC_DIR)/ir_maps/VSS.ir.png $(HANDOFF)/$(CODEC)/$(CODEC)_VSS.ir.png
+	cp $(TOP_DIR)/ir_maps/VDD.ir.png $(HANDOFF)/$(TOP)/$(TOP)_VDD.ir.png
+	cp $(TOP_DIR)/ir_maps/VDD_MC.ir.png $(HANDOFF)/$(TOP)/$(TOP)_VDD_MC.ir.png
+	cp $(TOP_DIR)/ir_maps/VSS.ir.png $(HANDOFF)/$(TOP)/$(TOP)_VSS.ir.png
 
 # Sign-off of both levels, then the project's own checks
 signoff-codec: gds-codec
@@ -207,10 +214,18 @@ signoff-codec: gds-codec
 signoff-top: gds-top
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --record
 
-# IR maps from the last sign-off runs, full scale at each level's drop limit
-ir-maps:
-	$(LAYOUT_PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(CODEC)/ir $(CODEC_DIR)/ir_maps --scale-mv 2.8 VDD=0.7 VSS=0
-	$(LAYOUT_PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(TOP)/ir $(TOP_DIR)/ir_maps --scale-mv 14 VDD=0.7 VDD_MC=0.7 VSS=0
+# IR maps, full scale at each level's drop limit, from sign-off's ir check run
+# on the layout that this make built. The maps are drawn whether or not the
+# drop meets its limit, which the sign-off run judges, so only a run that
+# can't be read (exit 2) stops here. A missing voltage file stops ir_map.py.
+IR_RUN := $(BUILD)/ir_run
+ir-maps: gds-codec gds-top
+	$(SIGNOFF) run signoff/$(CODEC).toml --only ir -j $(LAYOUT_THREADS) --out $(IR_RUN)/$(CODEC); \
+	  status=$$?; [ $$status -le 1 ] || exit $$status
+	$(LAYOUT_PYTHON) scripts/ir_map.py $(IR_RUN)/$(CODEC)/ir $(CODEC_DIR)/ir_maps --scale-mv 2.8 VDD=0.7 VSS=0
+	$(SIGNOFF) run signoff/$(TOP).toml --only ir -j $(LAYOUT_THREADS) --out $(IR_RUN)/$(TOP); \
+	  status=$$?; [ $$status -le 1 ] || exit $$status
+	$(LAYOUT_PYTHON) scripts/ir_map.py $(IR_RUN)/$(TOP)/ir $(TOP_DIR)/ir_maps --scale-mv 14 VDD=0.7 VDD_MC=0.7 VSS=0
 
 # Flat timing of the top with its eight partitions, on sign-off's netlists and
 # parasitics, or as a development run on the placed databases

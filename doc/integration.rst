@@ -209,25 +209,61 @@ retention.
 Hand-off views
 --------------
 
-The Makefile is to build the hand-off views of both levels into
-``build/handoff/``. So far it builds the partition's LEF abstract and its
-Liberty views at SS, TT and FF (``make views-codec``, into
-``build/menard_codec/handoff/``), written from the placed partition; the rest
-follows routing.
+``make`` builds the hand-off views of both levels from their final databases
+and gathers them in ``build/handoff/menard_codec/`` and
+``build/handoff/menard_top/``.
 
 ===========  =================================================================
 view         content
 ===========  =================================================================
 GDS          `menard_top` with the partitions merged, and `menard_codec` alone
-LEF          abstracts of both levels, pins and blockages
-Liberty      timing views of both levels at the slow and fast corners
+LEF          abstracts of both levels: the pins, and every layer that the
+             level uses blocked over its whole area, apart from the
+             partition's reserved M6 bands
+Liberty      timing models of `menard_codec` at SS, TT and FF, and of
+             `menard_top` at SS and FF
 netlist      the final Verilog netlists of both levels, with the partitions as
              instances in the top's
-SPEF         extracted parasitics of both levels at each corner
+SPEF         the final stage's extraction of each level, one file for all
+             corners
 SDC          the constraints of each mode (functional and scan shift)
 UPF          the power intent above
-IR maps      static drop of VDD and VDD_MC at the peak workload
+IR maps      static drop of the partition's VDD and VSS, and of the top's VDD,
+             VDD_MC and VSS (PNG)
 ===========  =================================================================
+
+The partition's abstract and models are written by ``make views-codec`` into
+``build/menard_codec/handoff/``, and the top's by ``make views-top`` into
+``build/menard_top/handoff/``. Each model is written in an OpenROAD session
+of its own, because with several corners loaded the fast model would get the
+slow corner's clock-to-output delays.
+
+The top's model comes from the top's final database and its SPEF, with every
+partition timed by its own model at the same corner. The inputs have setup
+and hold checks against `clk` or `ring_clk`, and the outputs a
+clock-to-output delay over their load. Both are measured from the clock
+ports, so they contain the clock insertion of the top's tree and, through the
+partitions' models, that of the partitions' own trees. The clock ports also
+carry the earliest and the latest arrival of the top's tree at its registers
+and at the partitions' clock pins (``min_clock_tree_path`` and
+``max_clock_tree_path``). The asynchronous `rst_n`, `ring_rst_n` and
+`vreg_mc_good` have a setup check only, and bits 13 to 0 of every
+`line<k>_rd_req_addr`, which the partition does not read, have no arcs.
+
+The model is written in functional mode, with `scan_en` and `test_mode` at 0,
+so those two ports have no arcs. It is written from the functional
+constraints without ``set_driving_cell``, because the model writer would add
+the driver's delay to every arc. The setup cuts on the core scan chains are
+left out too, so that `scan_in[0]` to `scan_in[7]` keep their setup checks
+for the chip's scan shift. The chip's own functional constraints must cut
+them again, as in Port budgets. Port delays and the 5% on-chip variation
+derate are not in the model, and the chip applies its own.
+
+The IR maps are drawn by ``scripts/ir_map.py`` from the voltage files of
+sign-off's static IR check, which ``make ir-maps`` runs alone on each level's
+final layout, with the colour scale's full range at each level's drop limit.
+The maps are drawn whether or not the drop meets its limit. The whole
+sign-off run judges that.
 
 Bumps
 -----

@@ -1,4 +1,5 @@
 # make views-codec     menard_codec abstract and timing models for the top (build/menard_codec/handoff)
+# make views-top       menard_top abstract and timing models for the chip (build/menard_top/handoff)
 # make synth-top       synthesize menard_top, partitions as black boxes (build/menard_top/1_synth.v)
 # make floorplan-top   partitions, strips, pins, power grid and bump plan (2_floorplan.odb)
 # make place-top       port buffers, placement and timing at SS (3_place.odb)
@@ -56,6 +57,24 @@ views-codec-%: $(CODEC_VIEW_STAGE) kit $(KIT_TT_LIBS)
 	$(call top_stage,$(VIEWS_DIR),views_$*,$(HANDOFF_DIR)/$(CODEC)_$*.lib,$(VIEWS_INPUTS), \
 	  $(VIEWS_ENV) CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(VIEWS_DIR)/logs/views_$*.log flow/$(TOP)/partition_views.tcl > /dev/null)
+
+# Top views, from the final top with the partitions timed by their own views.
+# The chip closes setup at SS and hold at FF, so those are the corners.
+TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
+TOP_VIEW_CORNERS := SS FF
+TOP_VIEWS := $(TOP_HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF_DIR)/$(TOP)_$(corner).lib)
+TOP_VIEWS_INPUTS := flow/$(TOP)/top_views.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl \
+  constraints/$(TOP).func.sdc $(CODEC_VIEWS) $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef
+TOP_VIEWS_ENV := SOURCE_DB=$(TOP_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+  TOP_HANDOFF_DIR=$(TOP_HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR)
+
+views-top: $(foreach corner,$(TOP_VIEW_CORNERS),views-top-$(corner))
+
+# The SS session writes the abstract too
+views-top-%: final-top kit
+	$(call top_stage,$(VIEWS_DIR),top_views_$*,$(TOP_HANDOFF_DIR)/$(TOP)_$*.lib,$(TOP_VIEWS_INPUTS), \
+	  $(TOP_VIEWS_ENV) CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(VIEWS_DIR)/logs/top_views_$*.log flow/$(TOP)/top_views.tcl > /dev/null)
 
 # menard_top
 TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) HANDOFF_DIR=$(HANDOFF_DIR)
@@ -126,4 +145,4 @@ check-final-top: final-top
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_top_floorplan.py --routed \
 	  --odb $(TOP_DIR)/6_final.odb --setup flow/$(TOP)/setup.tcl
 
-.PHONY: views-codec synth-top floorplan-top place-top cts-top route-top final-top gds-top check-top check-final-top
+.PHONY: views-codec views-top synth-top floorplan-top place-top cts-top route-top final-top gds-top check-top check-final-top

@@ -261,7 +261,7 @@ a rerun gives the same database):
     make check-top       top: partition views, synthesis, floorplan, power grid, placement, check
     make gds-top         top clock tree, routing, ECO round and GDS
     make signoff         both levels to GDS, the whole sign-off run on each, and the own checks
-    make                 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff
+    make                 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, UPF, IR maps) in build/handoff
 
 `build/` holds every result; it may be a link to a cache folder.
 
