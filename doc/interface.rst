@@ -204,7 +204,9 @@ the drain too. A valid cycle after an invalid one is codeword 0, and the valid
 cycle after a codeword 0 is codeword 1. Read data in the drain is dropped
 without setting ``STATUS.UNPAIRED``. After the drain, a codeword 0 with no
 request waiting and a codeword 1 whose codeword 0 was not paired are dropped
-with their line and set the sticky ``UNPAIRED`` bit. A line cut by the end of
+with their line and set the sticky ``UNPAIRED`` bit. A line is paired four
+cycles after its first DFI cycle, so a request accepted up to three cycles
+after that cycle, against the rule above, still pairs with it. A line cut by the end of
 the drain therefore leaves only its codeword 1, which is dropped and sets
 ``UNPAIRED``.
 

@@ -622,7 +622,9 @@ bist        a start refused during traffic, in the drain after a core reset and 
 bist_fail   a full run with bit 17 of word 5 stuck in every macro, which must read ``0xF2``
 resets      a core reset at each of 14 phases of a read and of a write in flight, with the ready
             checked low through the drain and the partition configured again, then read data with no
-            request
+            request, and an unrequested line placed across the end of the drain and across the reset
+            release, each followed by reads with round trips of 2 to 48 cycles and a check of
+            ``UNPAIRED``
 buffer      the line side stalled until every buffer slot and the output register hold a line, so
             that exactly 65 reads are accepted, then the buffer drained
 registers   ID, unused addresses, CTRL values that are no command, a write behind a COMMIT, packets
@@ -670,11 +672,16 @@ ring        ring access to every node and to every staged register of one partit
             BASE of every partition read back after the swap and CTRL writes of the configuration,
             ignored commands, a write during a handshake, ``STATUS.UNPAIRED`` clear before any
             read data, and a ring reset alone in mid-traffic with an access in the first ring cycle
-            after it
+            after it. Then packets with headers at every edge from 18 before to 21 after a ring
+            reset's release, at power-up too, and ring resets that fall at every point of a read's
+            and a write's passage, where ``ring_out`` is checked byte by byte: each packet comes
+            back whole 18 cycles after it entered or not at all, and every packet after the loss
+            window is answered
 resets      a core reset alone in mid-traffic with the cut writes written again, read data with no
             request (``UNPAIRED`` in that partition only), requests presented from the first cycle
-            after a reset, and three resets that cut a stream of read data on every subchannel, each
-            followed by checked reads
+            after a reset, three resets that cut a stream of read data on every subchannel, each
+            followed by checked reads, and unrequested lines placed around the end of the drain on
+            every subchannel
 park        a line held by one partition at a time, which keeps its ``STATUS.IDLE`` low and park in
             WAIT_IDLE, then park and wake in mid-traffic and during ring traffic, a withdrawn
             request, an access before reconfiguration, a quick wake and a core reset while parked

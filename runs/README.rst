@@ -139,6 +139,7 @@ E13    menard_codec  de56a43    final, ECO route   +1.4      0            +5.6  
 V10    menard_codec  de56a43    sign-off           +1.4      0            +5.6      -           2         12,291       `r11_codec_one_register.rst`
 I2     menard_codec  (tree)     IR trials          -         -            -         -           -         -            `i2_codec_band_drop.rst`
 M7     menard_top    f6356b8    mutants, coverage  -         -            -         -           -         -            `m7_top_function.rst`
+M8     both          d5d8e68    mutants, coverage  -         -            -         -           -         -            `m8_ring_drain_tests.rst`
 T21    menard_top    de56a43    clock tree         -17.2     -413.6       +8.4      -           not run   -            `t20_top_e11_views.rst`
 U6     menard_top    de56a43    detailed route     +20.4     0            -16.2     0           10        -            `t20_top_e11_views.rst`
 P21    menard_codec  f6356b8    placement          -9.0      -36.4        not run   not routed  not run   11,863       `r12_codec_wide_straps.rst`

@@ -801,6 +801,71 @@ module menard_codec_tb;
     probe_request = 1'b0;
   endtask
 
+  // Core reset with CONFIGURE written while it is low, so that the readies rise
+  // as soon as the drain ends. With place set, an unrequested line starts offset
+  // cycles after the release.
+  task automatic configure_in_reset(input bit place, input longint offset, output longint release_cycle);
+    read_line_t line;
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_write(REG_CTRL, CTRL_CONFIGURE);
+    @(negedge clk);
+    release_cycle = cycle + 4;
+    if (place) begin
+      line = '0;
+      line.data = random_line();
+      dfi_queue.push_back('{line: line, due: release_cycle + offset, dropped: 1'b1});
+    end
+    wait_cycles(4);
+    rst_n = 1'b1;
+  endtask
+
+  // Read data with no request around the end of the drain and the reset release.
+  // A first reset finds the cycle in which the ready rises, and every later one
+  // places an unrequested line relative to it. Shift 0 starts the line in the
+  // last cycle of the drain, and shift -DRAIN_CYCLES across the reset release.
+  // Only a line that reaches past the drain sets UNPAIRED.
+  task automatic drain_end_data();
+    int shifts [7] = '{0, -1, -2, 1, -DRAIN_CYCLES, -DRAIN_CYCLES - 1, -DRAIN_CYCLES + 1};
+    longint release_cycle;
+    longint ready_offset;
+    logic [7:0] status;
+
+    configure_in_reset(1'b0, 0, release_cycle);
+    while (line_rd_req_ready !== 1'b1 && cycle - release_cycle < 200) begin
+      @(negedge clk);
+    end
+    ready_offset = cycle - release_cycle;
+    if (line_rd_req_ready !== 1'b1) begin
+      fail("line_rd_req_ready never rose after CONFIGURE during a core reset");
+      return;
+    end
+
+    read_delay_min = 0;
+    read_delay_max = 46;
+    foreach (shifts[n]) begin
+      configure_in_reset(1'b1, ready_offset - 1 + shifts[n], release_cycle);
+
+      // Requests start once stage 5 has passed the unrequested codeword 0, four
+      // cycles after its DFI cycle, since a request accepted before that would
+      // still be paired with it.
+      while (cycle <= release_cycle + ready_offset + shifts[n] + 4) begin
+        @(negedge clk);
+      end
+
+      // round trips of 2 to 48 cycles
+      for (int i = 0; i < 12 + loop_offset; i++) begin
+        plan_read(30'($urandom), error_symbols(i % 2), error_symbols((i / 3) % 2));
+      end
+      wait_reads_done(1000, $sformatf("reads after unrequested data %0d cycles from the end of the drain", shifts[n]));
+      ring_read(REG_STATUS, status);
+      if (status[STATUS_UNPAIRED] !== (shifts[n] >= 0)) begin
+        fail($sformatf("STATUS %02h after unrequested data %0d cycles from the end of the drain, expected UNPAIRED %0d",
+                       status, shifts[n], shifts[n] >= 0));
+      end
+    end
+  endtask
+
   // resets at every phase of a read and of a write in flight
   task automatic test_resets();
     logic [7:0] status;
@@ -841,6 +906,7 @@ module menard_codec_tb;
     end
     plan_read(30'($urandom), error_symbols(1), '0);
     wait_reads_done(400, "reads after unpaired data");
+    drain_end_data();
   endtask
 
   // A stalled line side fills the read-line buffer. The last slots are

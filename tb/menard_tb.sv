@@ -451,6 +451,15 @@ module menard_tb;
   int           ring_background_done;
   int           ring_background_nacks;
 
+  // ring bytes placed and seen by ring_clk cycle, around ring resets
+  bit           ring_direct;
+  logic [7:0]   direct_in [longint];
+  logic [7:0]   direct_out [longint];
+  packet_t      direct_packets [$];
+  longint       direct_cycles [$];
+  int           direct_data [$];
+  int           direct_rule [$];
+
   int           sequences_running;
   int           error_print_limit = 60;
   bit           same_cycle_seen [CHANNELS];
@@ -1132,6 +1141,10 @@ module menard_tb;
     longint sent;
     packet_t back;
     value = ring_out;
+    if (ring_direct) begin
+      direct_out[ring_cycle] = value;
+      return;
+    end
     if (!ring_checks_on) begin
       rx_state = 0;
       return;
@@ -1179,6 +1192,10 @@ module menard_tb;
   function automatic void ring_transmit();
     int id;
     int k;
+    if (ring_direct) begin
+      ring_in = direct_in.exists(ring_cycle) ? direct_in[ring_cycle] : 8'h00;
+      return;
+    end
     case (tx_state)
       1: begin
         ring_in = tx_packet.address;
@@ -2341,6 +2358,247 @@ module menard_tb;
     rx_state = 0;
   endtask
 
+  // Ring bytes placed by cycle. Edge n is the n-th rising edge of ring_clk after
+  // ring_rst_n rises, and its byte is placed at the falling edge before it. The
+  // bench releases the reset 1.9 ns ahead of an edge, which the synchronizer never
+  // misses, so bytes are lost at three edges at most, or five after a reset
+  // shorter than four cycles.
+  localparam int RING_LOSS_EDGES = 3;
+  localparam int RING_SHORT_LOSS_EDGES = 5;
+  localparam int RING_MUST_ARRIVE = 1;
+  localparam int RING_MAY_ARRIVE = 0;
+  localparam int RING_MUST_BE_LOST = -1;
+
+  task automatic wait_ring_cycle(input longint target);
+    while (ring_cycle < target) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // A partition's segment may still be bypassed after a ring reset, so its answer
+  // may carry NACK and the data byte unchanged. An answer below zero takes any value.
+  function automatic void direct_packet(input longint first, input logic [7:0] header, input logic [7:0] address,
+                                        input logic [7:0] data, input int answer, input int rule);
+    direct_in[first] = header;
+    direct_in[first + 1] = address;
+    direct_in[first + 2] = data;
+    direct_packets.push_back('{header: header, address: address, data: data});
+    direct_cycles.push_back(first);
+    direct_data.push_back(answer);
+    direct_rule.push_back(rule);
+  endfunction
+
+  // The reset takes effect two to six edges after ring_rst_n falls. A packet whose
+  // header left ring_out before the fall, or which enters after the loss window,
+  // must arrive. One that entered before the fall, with its header due at ring_out
+  // seven or more edges after it, must be lost.
+  function automatic int ring_rule(input longint first, input longint fall, input int low_cycles);
+    longint release_cycle;
+    release_cycle = fall + low_cycles;
+    if (first + RING_DELAY <= fall) begin
+      return RING_MUST_ARRIVE;
+    end
+    if (first + 1 - release_cycle > ((low_cycles < 4) ? RING_SHORT_LOSS_EDGES : RING_LOSS_EDGES)) begin
+      return RING_MUST_ARRIVE;
+    end
+    if (first <= fall && first + RING_DELAY >= fall + 7) begin
+      return RING_MUST_BE_LOST;
+    end
+    return RING_MAY_ARRIVE;
+  endfunction
+
+  function automatic bit direct_whole(input int i, input logic [7:0] header, input logic [7:0] address,
+                                      input logic [7:0] data);
+    packet_t sent;
+    sent = direct_packets[i];
+    if (header !== {1'b1, sent.header[6], 1'b1, header[4], 4'h0} || address !== sent.address) begin
+      return 1'b0;
+    end
+    if (header[4]) begin
+      return sent.header[3:0] != 4'd0 && data === sent.data;
+    end
+    if (sent.header[6]) begin
+      return data === sent.data;
+    end
+    if (direct_data[i] < 0) begin
+      return !$isunknown(data);
+    end
+    return data === 8'(direct_data[i]);
+  endfunction
+
+  function automatic logic [7:0] direct_byte(input longint at);
+    return direct_out.exists(at) ? direct_out[at] : 8'hxx;
+  endfunction
+
+  // Every placed packet leaves ring_out RING_DELAY cycles after it entered, whole
+  // or as three idle bytes, and every other byte from cycle first to last is idle.
+  function automatic void direct_check(input string what, input longint release_cycle, input longint first,
+                                       input longint last);
+    bit owned [longint];
+    logic [7:0] back [3];
+    longint at;
+    foreach (direct_packets[i]) begin
+      at = direct_cycles[i] + RING_DELAY;
+      for (int j = 0; j < 3 + loop_offset; j++) begin
+        back[j] = direct_byte(at + j);
+        owned[at + j] = 1'b1;
+      end
+      if (back[0] === 8'h00 && back[1] === 8'h00 && back[2] === 8'h00) begin
+        if (direct_rule[i] == RING_MUST_ARRIVE) begin
+          fail($sformatf("ring: %s: packet %02h %02h %02h at edge %0d from the release was lost", what,
+                         direct_packets[i].header, direct_packets[i].address, direct_packets[i].data,
+                         direct_cycles[i] + 1 - release_cycle));
+        end
+      end else if (!direct_whole(i, back[0], back[1], back[2])) begin
+        fail($sformatf("ring: %s: packet %02h %02h %02h at edge %0d from the release came back as %02h %02h %02h",
+                       what, direct_packets[i].header, direct_packets[i].address, direct_packets[i].data,
+                       direct_cycles[i] + 1 - release_cycle, back[0], back[1], back[2]));
+      end else if (direct_rule[i] == RING_MUST_BE_LOST) begin
+        fail($sformatf("ring: %s: packet %02h %02h %02h at edge %0d from the release was on the ring at the reset and came back",
+                       what, direct_packets[i].header, direct_packets[i].address, direct_packets[i].data,
+                       direct_cycles[i] + 1 - release_cycle));
+      end
+    end
+    for (longint t = first; t <= last; t++) begin
+      if (!owned.exists(t) && direct_byte(t) !== 8'h00) begin
+        fail($sformatf("ring: %s: byte %02h on ring_out at edge %0d from the release, outside any packet", what,
+                       direct_byte(t), t - release_cycle));
+      end
+    end
+    direct_in.delete();
+    direct_out.delete();
+    direct_packets.delete();
+    direct_cycles.delete();
+    direct_data.delete();
+    direct_rule.delete();
+  endfunction
+
+  // ring_rst_n falls 1.3 ns after the falling edge of cycle fall and rises 2.1 ns
+  // after that of cycle fall + low_cycles
+  task automatic direct_ring_reset(input longint fall, input int low_cycles);
+    wait_ring_cycle(fall);
+    #1.3;
+    ring_rst_n = 1'b0;
+    wait_ring_cycle(fall + low_cycles);
+    #2.1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic direct_mode(input bit on);
+    if (!on) begin
+      @(negedge ring_clk);
+      tx_state = 0;
+      tx_gap = 0;
+      rx_state = 0;
+    end
+    ring_direct = on;
+    @(negedge ring_clk);
+  endtask
+
+  // ring resets around packets
+  task automatic ring_reset_packets();
+    longint fall;
+    longint release_cycle;
+    longint first;
+    longint last;
+    logic [7:0] header;
+    logic [7:0] value;
+    logic [7:0] segments;
+    logic [7:0] swap_expected;
+    int hop;
+
+    wait_segments(8'hFF, "before ring resets around packets");
+    ring_drain();
+    direct_mode(1'b1);
+
+    // write entering at edge 2, then a read of the top ID
+    fall = ring_cycle + 4;
+    release_cycle = fall + 4;
+    direct_packet(fall + 1, 8'h80, TOP_ID, 8'h00, 8'h7A, ring_rule(fall + 1, fall, 4));
+    direct_packet(release_cycle + 1, 8'hC6, 8'h18, 8'hC4, -1, ring_rule(release_cycle + 1, fall, 4));
+    direct_packet(release_cycle + 5, 8'h80, TOP_ID, 8'h00, 8'h7A, ring_rule(release_cycle + 5, fall, 4));
+    first = ring_cycle;
+    direct_ring_reset(fall, 4);
+    wait_ring_cycle(release_cycle + 5 + RING_DELAY + 4);
+    swap_expected = (direct_byte(release_cycle + 1 + RING_DELAY) === 8'hE0) ? 8'hC4 : 8'hE4;
+    direct_check("write entering at edge 2", release_cycle, first, ring_cycle - 1);
+    direct_mode(1'b0);
+    reset_staged(8'hFF);
+    wait_segments(8'hFF, "after a write entering at edge 2");
+    ring_read(6, 8'h18, value);
+    if (value !== swap_expected) begin
+      fail($sformatf("partition 5 SWAP8 reads %02h after a write entering at edge 2, expected %02h", value,
+                     swap_expected));
+    end
+    swap_staged[5][8] = value;
+    direct_mode(1'b1);
+
+    // SWAP writes of 0xE4 one idle byte apart, with headers at every edge from
+    // before the reset's fall to well after its release, edge 1 among them
+    for (int phase = 0; phase < 4 + loop_offset; phase++) begin
+      first = ring_cycle + 1;
+      fall = first + 12 + phase;
+      release_cycle = fall + 4;
+      for (int i = 0; i < 10 + loop_offset; i++) begin
+        hop = i % 9;
+        header = 8'hC0 | 8'(hop);
+        last = first + 4 * i;
+        direct_packet(last, header, (hop == 0) ? TOP_ID : 8'(8'h10 + i % 10), 8'hE4, -1, ring_rule(last, fall, 4));
+      end
+      direct_ring_reset(fall, 4);
+      wait_ring_cycle(last + RING_DELAY + 4);
+      direct_check($sformatf("SWAP writes of E4, reset at phase %0d", phase), release_cycle, first, ring_cycle - 1);
+      repeat (8) @(negedge ring_clk);
+    end
+    direct_mode(1'b0);
+    wait_segments(8'hFF, "after ring resets in a stream of writes");
+    direct_mode(1'b1);
+
+    // A read of the top ID and a CTRL write four cycles behind it, with a reset of
+    // three cycles falling 10 to 28 cycles after the read entered, 6 to 24 after
+    // the write, so that it cuts each packet at every point of its passage.
+    for (int delay = 10; delay <= 28 + loop_offset; delay++) begin
+      first = ring_cycle + 1;
+      fall = first + delay;
+      release_cycle = fall + 3;
+      direct_packet(first, 8'h80, TOP_ID, 8'h00, 8'h7A, ring_rule(first, fall, 3));
+      direct_packet(first + 4, 8'hC2, PART_CTRL, CTRL_CONFIGURE, -1, ring_rule(first + 4, fall, 3));
+      direct_packet(release_cycle + 5, 8'h80, TOP_ID, 8'h00, 8'h7A, ring_rule(release_cycle + 5, fall, 3));
+      direct_packet(release_cycle + 9, 8'h80, TOP_SEGMENTS, 8'h00, -1, ring_rule(release_cycle + 9, fall, 3));
+      direct_ring_reset(fall, 3);
+      wait_ring_cycle(release_cycle + 9 + RING_DELAY + 4);
+      segments = direct_byte(release_cycle + 9 + RING_DELAY + 2);
+      direct_check($sformatf("read of the top ID and CTRL write, reset %0d cycles after the read entered", delay),
+                   release_cycle, first, ring_cycle - 1);
+
+      // the next case starts with every segment switched in
+      if (segments !== 8'hFF) begin
+        direct_mode(1'b0);
+        wait_segments(8'hFF, "after a ring reset during a packet");
+        direct_mode(1'b1);
+      end
+    end
+    direct_mode(1'b0);
+    reset_staged(8'hFF);
+
+    // later packets answered
+    wait_segments(8'hFF, "after ring resets around packets");
+    ring_post(0, 1'b0, TOP_ID, 8'h00);
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      ring_post(k + 1, 1'b0, PART_ID, 8'h00);
+      ring_post(k + 1, 1'b1, 8'(8'h10 + k), 8'hE4);
+      ring_post(k + 1, 1'b0, 8'(8'h10 + k), 8'h00);
+    end
+    ring_batch_wait();
+    ring_expect(batch_ids[0], 1'b0, 8'h7A, "top ID after ring resets around packets");
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      ring_expect(batch_ids[1 + 3 * k], 1'b0, 8'hC0, $sformatf("partition %0d ID after ring resets around packets", k));
+      ring_expect(batch_ids[2 + 3 * k], 1'b0, -1, $sformatf("partition %0d SWAP write after ring resets around packets", k));
+      ring_expect(batch_ids[3 + 3 * k], 1'b0, 8'hE4, $sformatf("partition %0d SWAP read after ring resets around packets", k));
+    end
+    batch_ids.delete();
+  endtask
+
   task automatic test_ring();
     logic [7:0] value;
     logic [7:0] staged [CHANNELS][2];
@@ -2604,6 +2862,107 @@ module menard_tb;
     wait_reads_idle(20000, "ring reset traffic");
     stop_writes(2000, "ring reset traffic");
     log_check("ring reset", 1'b1);
+    ring_reset_packets();
+  endtask
+
+  // Core reset with CONFIGURE sent to every partition while it is low, so that
+  // the readies rise as soon as the drain ends
+  task automatic core_reset_configure(output longint release_cycle);
+    @(negedge clk);
+    #(period_ns * 0.21);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      ring_post(k + 1, 1'b1, PART_CTRL, CTRL_CONFIGURE);
+    end
+    ring_batch_done("CONFIGURE during a core reset");
+    @(negedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic configured_in_reset();
+    wait_clamps_open("CONFIGURE during a core reset");
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      may_be_ready[k] = 1'b1;
+      swap_force[k] = staged_swap_word(k);
+      region_force[k] = region_staged[k];
+      commit_pending[k] = 1'b0;
+    end
+  endtask
+
+  // Read data with no request at the end of the drain. A first reset finds the
+  // cycle in which each ready rises, and a second one, released at the same phase
+  // of clk, places an unrequested line relative to it on every subchannel. Shift 0
+  // starts the line in the last cycle of the drain, and shift -DRAIN_CYCLES across
+  // the partition's reset release. Only a line that reaches past the drain sets
+  // UNPAIRED.
+  task automatic drain_end_data();
+    int shift [CHANNELS] = '{0, -1, 0, 1, 0, -2, -DRAIN_CYCLES, 0};
+    longint ready_offset [CHANNELS];
+    longint release_cycle;
+    longint last;
+    bit waiting;
+    logic [7:0] value;
+    read_line_t line;
+
+    core_reset_configure(release_cycle);
+    configured_in_reset();
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      ready_offset[k] = -1;
+    end
+    waiting = 1'b1;
+    while (waiting && cycle - release_cycle < 1000) begin
+      @(negedge clk);
+      waiting = 1'b0;
+      for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+        if (ready_offset[k] < 0 && line_rd_req_ready[k] === 1'b1) begin
+          ready_offset[k] = cycle - release_cycle;
+        end
+        waiting |= ready_offset[k] < 0;
+      end
+    end
+
+    core_reset_configure(release_cycle);
+    last = release_cycle;
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      if (ready_offset[k] < 0) begin
+        fail($sformatf("channel %0d: line_rd_req_ready never rose after CONFIGURE during a core reset", k));
+        continue;
+      end
+      line = '0;
+      line.data = random_line();
+      line.spurious = 1'b1;
+      schedule_read(k, line, int'(release_cycle + ready_offset[k] - 1 + shift[k] - cycle));
+      if (release_cycle + ready_offset[k] + shift[k] > last) begin
+        last = release_cycle + ready_offset[k] + shift[k];
+      end
+    end
+    configured_in_reset();
+
+    // Requests start once stage 5 has passed the last unrequested codeword 0,
+    // four cycles after its DFI cycle, since a request accepted before that
+    // would still be paired with it.
+    while (cycle <= last + 4) begin
+      @(negedge clk);
+    end
+
+    // requested lines with round trips up to ROUND_TRIP_MAX
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      for (int i = 0; i < 12 + loop_offset; i++) begin
+        plan_read(k, 30'($urandom), error_symbols(i % 2), error_symbols((i / 3) % 2));
+      end
+    end
+    set_reads(100, 1, 46, READY_ALWAYS, 100);
+    wait_reads_idle(4000, "reads after data at the end of the drain");
+    for (int k = 0; k < CHANNELS + loop_offset; k++) begin
+      ring_read(k + 1, PART_STATUS, value);
+      if (value[4] !== (shift[k] >= 0)) begin
+        fail($sformatf("STATUS %02h of partition %0d after unrequested data %0d cycles from the end of the drain, expected UNPAIRED %0d",
+                       value, k, shift[k], shift[k] >= 0));
+      end
+    end
   endtask
 
   task automatic test_resets();
@@ -2705,6 +3064,7 @@ module menard_tb;
       set_reads(100, 8, 16, READY_ALWAYS, 100);
       wait_reads_idle(4000, $sformatf("reads after reset %0d in a line", cut));
     end
+    drain_end_data();
   endtask
 
   task automatic park_request(input string what);
@@ -3200,11 +3560,22 @@ module menard_tb;
   endtask
 
   task automatic power_up();
+    longint release_cycle;
     wait (cycle >= 12);
     checks_on = 1'b1;
+    ring_direct = test_name == "ring";
     repeat (5) @(negedge ring_clk);
     #0.77;
     ring_rst_n = 1'b1;
+
+    // read of POWER whose header enters at edge 2 after both resets leave power-up
+    if (ring_direct) begin
+      release_cycle = ring_cycle;
+      direct_packet(release_cycle + 1, 8'h80, TOP_POWER, 8'h00, -1, RING_MAY_ARRIVE);
+      wait_ring_cycle(release_cycle + 1 + RING_DELAY + 4);
+      direct_check("read entering at edge 2 after power-up", release_cycle, release_cycle + 1, ring_cycle - 1);
+      direct_mode(1'b0);
+    end
     repeat (3) @(negedge ring_clk);
     ring_checks_on = 1'b1;
     wait (cycle >= 60);
@@ -3265,6 +3636,7 @@ module menard_tb;
     ring_background_running = 1'b0;
     ring_background_done = 0;
     ring_background_nacks = 0;
+    ring_direct = 1'b0;
     good_run = 0;
     en_fell = 1'b0;
     good_low_seen = 1'b0;

@@ -33,8 +33,8 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | read latency, uncontended | at most 9 cycles | 8 | M3, M4 |
 | write latency, issue to first DFI codeword | at most 8 cycles | 6 | M3, M4 |
 | reads held per device-fault line | about 16 cycles at `SEARCH_WIDTH` 10 (plan) | 23 at `SEARCH_WIDTH` 5 | bench `device`, 23afa5f |
-| partition mutants | at least 85% caught | 28 of 30 (93%), control 20 of 20 | M5 (4270fb5) |
-| top mutants | at least 85% caught | 28 of 30 (93%), control 17 of 20 | M6 (7175a64) |
+| partition mutants | at least 85% caught | 28 of 30 (93%), control 20 of 20 | M5 (4270fb5), M8 (d5d8e68) |
+| top mutants | at least 85% caught | 29 of 30 (97%), control 17 of 20 | M8 (d5d8e68) |
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 71,262 synthesized (V10); 85,257 routed in R7 | V10 (de56a43), R7 (816eaa8) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
@@ -86,7 +86,7 @@ at this commit: setup, hold, slew, LVS, equivalence, gate-level simulation
 and the grid pass, and IR, DRC, clocks and routing had not reported; the top's last complete sign-off is V7 on E6
 (`runs/u4_top_full_pass.rst`), whose open items are in `signoff/pending`.
 
-**RTL.** RTL freeze is declared at commit b54a06e. Six changes have been made
+**RTL.** RTL freeze is declared at commit b54a06e. Seven changes have been made
 since, each with a report as its reason: the partition's assertions wait for
 the first reset (5d1f3a5, run V2, both netlists unchanged byte for byte), the
 partition's status mirror skips its first copy after a ring reset (1772a49,
@@ -99,9 +99,16 @@ setup miss in the BM step, proved equivalent at the engine's ports in X2,
 `omega_lower_step` (9d55a40, V9's rtl check). The sixth keeps the ring node's
 command acknowledge through a core reset, so that a command taken before the
 reset is not run again after it (d8d038f). It was found by simulation, and the
-partition bench's `bist` run now fails on the previous RTL. E15 and E16 were
-laid out from the RTL before that last change, so the next partition layout
-takes it in.
+partition bench's `bist` run now fails on the previous RTL. Three faults
+were then mended together in d5d8e68: a packet whose header fell in the
+ring's loss window after a ring reset was split, and its data byte could
+become a false header; a ring reset that started while a packet was leaving
+`ring_out` cut it; and read data with no request across the end of the drain
+shifted the pairing of every later line. The ring reset now starts at a
+packet boundary of `ring_out`, a framing of `ring_in` that runs through the
+reset drops the rest of a packet that node 0 missed, and the read front
+numbers codewords from `dfi_rddata_valid` alone. E15 and E16 were laid out
+from the RTL before d8d038f and d5d8e68.
 
 The partition's next layout, from R12 with c15b341's and 1b2e273's final
 stage, is what `make` now runs. Its open questions are the markers that
@@ -208,25 +215,20 @@ Open:
   200 um, so the top is 2,100 um wide rather than 1,670 um. `SEARCH_WIDTH` is
   5, the nearest setting to the planned size, for more cycles per
   device-fault line.
-- Five top mutants survive M6 (`runs/m6_top_survivors.rst`). No legal input
-  at the top's ports shows two of them: a partition's codeword toggle, which
-  differs only when the drain ends inside a line of unrequested read data
-  (on which the RTL itself fails, see the next item), and an issue valid
-  during the one cycle of clamp step 0. Two are equivalent by our analysis: a
-  BIST finish without its march term, proved by induction on a miter of the
-  BIST block, and a write of engine 0's `window[3]` in cycles that never read
-  it, equal in 2.95 million decodes of a scratch engine bench, where the
-  proof did not finish. The fifth, a lost ring reset of a partition's
-  status-mirror primed flag, shows a status from before a park only to a read
-  that reaches the partition within a few `ring_clk` cycles of its switch-in
-  on wake, which a host cannot aim at.
-- A weakness of the partition's read front, found by a scratch simulation in
-  M6 and not fixed: when read data that the controller sent with no request
-  straddles the end of the drain after a reset, the codeword toggle stays
-  high, and every later line is paired from the halves of two lines until the
-  next core reset (96 errors over all subchannels). A controller that keeps
-  the interface's rules never sends such data, and the interface does not say
-  whether the partition must recover from it.
+- One top mutant survives M8 (`runs/m8_ring_drain_tests.rst`) that no
+  legal input at the top's ports shows: an issue valid during the one cycle
+  of clamp step 0 (M6, `runs/m6_top_survivors.rst`). Two are equivalent by
+  our analysis: a BIST finish without its march term, proved by induction on
+  a miter of the BIST block, and a write of engine 0's `window[3]` in cycles
+  that never read it, equal in 2.95 million decodes of a scratch engine
+  bench, where the proof did not finish. The fourth, a lost ring reset of a
+  partition's status-mirror primed flag, shows a status from before a park
+  only to a read that reaches the partition within a few `ring_clk` cycles
+  of its switch-in on wake, which a host cannot aim at. M6's fifth, a
+  partition's codeword toggle, is caught since d5d8e68's tests.
+- An unrequested codeword 0 that arrives after the drain is paired with a
+  request accepted up to three cycles after its first DFI cycle, which a
+  controller that keeps the interface's rules never does (M8).
 - Two partition mutants survive that no input at the partition's ports shows
   (`runs/m5_engine_survivors.rst`): an engine result entry applied for a count
   of one, which no multiple-error codeword gives, and a refill of engine 0's
