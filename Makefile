@@ -126,10 +126,15 @@ route-codec: cts-codec
 	  flow/common/route.tcl > $(CODEC_DIR)/logs/5_route.log 2>&1)
 
 # The final stage's ECO routes only the nets that it touched, with no repair
-# margin (flow/menard_codec/setup.tcl)
+# margin (flow/menard_codec/setup.tcl). It runs twice: the ECO judges the nets
+# that it changes on placement estimates, and in E17 one of them came back from
+# the router at three times its length, 350 ps slower, which only a second
+# pass on the extracted result could see.
 final-codec: route-codec
 	$(call stage,6_final,$(CODEC_DIR)/6_final.odb,$(CODEC_FINAL_INPUTS), \
-	  $(CODEC_ENV) FINAL_INPUT=5_route FINAL_OUTPUT=6_final FINAL_ECO_ROUTE=touched OPENROAD=$(OPENROAD) \
+	  $(CODEC_ENV) FINAL_INPUT=5_route FINAL_OUTPUT=6_first FINAL_ECO_ROUTE=touched OPENROAD=$(OPENROAD) \
+	  scripts/run_final.sh $(CODEC_DIR)/logs/6_first.log $(LAYOUT_THREADS) && \
+	  $(CODEC_ENV) FINAL_INPUT=6_first FINAL_OUTPUT=6_final FINAL_ECO_ROUTE=touched OPENROAD=$(OPENROAD) \
 	  scripts/run_final.sh $(CODEC_DIR)/logs/6_final.log $(LAYOUT_THREADS) && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(CODEC_DIR)/6_final.odb $(CODEC_DIR)/6_final.png 1000 \
 	  > $(CODEC_DIR)/logs/6_final_picture.log 2>&1)

@@ -151,6 +151,10 @@ T22    menard_top    bff8518    placement          -0.5      -0.5         not ru
 T22    menard_top    bff8518    clock tree         -14.5     -295.9       +7.5      -           not run   -            `t22_top_e15_views.rst`
 U7     menard_top    bff8518    detailed route     -23.5     -656.4       -16.2     0           6         -            `t22_top_e15_views.rst`
 E16    menard_top    bff8518    final, ECO route   +7.0      0            +6.4      0           3         -            `t22_top_e15_views.rst`
+P22    menard_codec  d5d8e68    placement          -13.5     -20.2        not run   not routed  not run   11,775       `r13_codec_ring_rtl.rst`
+K14    menard_codec  d5d8e68    clock tree         +20.4     0            +9.3      -           not run   12,141       `r13_codec_ring_rtl.rst`
+R13    menard_codec  d5d8e68    detailed route     -38.3     -1,816.4     +1.5      0           26        12,237       `r13_codec_ring_rtl.rst`
+E17a   menard_codec  d5d8e68    final, ECO route   -386.7    -31,725.0    +1.4      0           0         -            `r13_codec_ring_rtl.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -52,39 +52,42 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 ## Status
 
 The design is not signed off. The figures here come from commit 10c57be and
-earlier, each with its run and commit.
+earlier, each with its run and commit, unless a paragraph names another.
 
-**Partition.** V11 (`runs/r12_codec_wide_straps.rst`), the whole
-`signoff run` on E15, is the partition's latest sign-off. E15 is the
-partition laid out with 0.408 um M5 straps and the clock tree's trunk
-buffers kept out of the reserved M6 bands (I2, f6356b8). Static IR now
-passes on both rails (0.325% on VSS, 0.318% on VDD against 0.4%), and DRC,
-equivalence, the rtl check, gate-level simulation, clocks and mutants pass.
-V11 fails on one open net, which the final stage made and which fails lvs,
-parasitics and routing, on 3 M3 spacing markers to VSS beside the read
-SRAMs, on setup at SS (-78.1 ps at 5 endpoints) and on 20 slew pins. The
-open net is a buffer that the ECO's repair removed, whose loads joined its
-input net while that net kept its old wire. The final stage now routes
-every net whose pins changed (1b2e273), and E15 predates that. The setup
-misses and slew pins appeared after E15's two marker clean-up rounds, since
-its ECO had reached +5.4 ps on its estimates. E15 was finished from the
-second round's database outside `make` (the record gives how), so `make`
-from a clean checkout does not yet give E15. The floorplan check passes all
-but utilization (49.4% against 46% and its 3 points), and the scan shift
-passes through all nine chains on E15. V10 on E13 (0.216 um straps) had
-passed timing and lvs and failed IR and 2 router markers.
+**Partition.** The partition is being laid out again on d5d8e68's RTL (P22,
+K14, R13, E17, `runs/r13_codec_ring_rtl.rst`), because the RTL of both
+levels changed after E15 (d8d038f and d5d8e68). Placement, clock tree and
+routing end at -13.5, +20.4 and -38.3 ps of setup, and routing leaves 26
+router markers in the band between the second and third reserved M6 bands,
+where R12 left 46. The final stage's ECO (E17's first pass) routes to no
+marker but ends at -386.7 ps, because one net that it changed came back
+from the router at 519 um instead of 158. The final stage therefore runs its
+ECO a second time on the extracted result (this commit's Makefile); E17's
+second pass was running at this commit, outside `make`, on the first pass's
+database. E17 has no sign-off yet.
 
-**Top.** The top is laid out on E15's views (T22, U7, E16,
-`runs/t22_top_e15_views.rst`). Routing U7 ends at -23.5 ps setup and
--16.2 ps hold with 6 router markers, and the final stage E16 (38 clock delay
-cells, an ECO of 1,936 cells and one marker round) ends at +7.0 ps setup and
-+6.4 ps hold in the flow with 3 router markers, M3 spacing to VSS. On E16 the
-top's floorplan, clamp, SLVT and clock insertion checks pass, the last with
-every partition within 46.9 ps of the top's registers at SS and FF (u_codec0
-the closest to the limit at -46.6 ps). Top sign-off V12 on E16 was running
-at this commit: setup, hold, slew, LVS, equivalence, gate-level simulation
-and the grid pass, and IR, DRC, clocks and routing had not reported; the top's last complete sign-off is V7 on E6
+V11 (`runs/r12_codec_wide_straps.rst`), the whole `signoff run` on E15, is
+the partition's latest sign-off, on the RTL before d8d038f. Static IR passed
+on both rails (0.325% on VSS, 0.318% on VDD against 0.4%), with DRC,
+equivalence, the rtl check, gate-level simulation, clocks and mutants. V11
+failed on one open net, which the final stage made (mended in 1b2e273), on 3
+M3 spacing markers to VSS beside the read SRAMs, on setup at SS (-78.1 ps at
+5 endpoints) and on 20 slew pins. V10 on E13 (0.216 um straps) had passed
+timing and lvs and failed IR and 2 router markers.
+
+**Top.** The top's last layout, E16 on E15's views (T22, U7, E16,
+`runs/t22_top_e15_views.rst`), ended at +7.0 ps setup and +6.4 ps hold in
+the flow with 3 router markers, and its floorplan, clamp, SLVT and clock
+insertion checks passed. Its sign-off V12 passed setup, hold, slew, LVS,
+equivalence, gate-level simulation and the grid. IR, DRC, clocks and routing
+of V12 were never read: the build folder that held them was lost between
+sessions. The top's last complete sign-off is V7 on E6
 (`runs/u4_top_full_pass.rst`), whose open items are in `signoff/pending`.
+The top is to be laid out again on E17's views. Its RTL at d5d8e68
+synthesizes, and sign-off's early checks on that netlist (sdc, constrained,
+exceptions) pass. The hand-off now includes the top's LEF abstract and its
+Liberty models at SS and FF (`make views-top`, d768865) and the IR maps of
+both levels (`make ir-maps`), tested only on a stand-in top database.
 
 **RTL.** RTL freeze is declared at commit b54a06e. Seven changes have been made
 since, each with a report as its reason: the partition's assertions wait for
@@ -109,13 +112,6 @@ packet boundary of `ring_out`, a framing of `ring_in` that runs through the
 reset drops the rest of a packet that node 0 missed, and the read front
 numbers codewords from `dfi_rddata_valid` alone. E15 and E16 were laid out
 from the RTL before d8d038f and d5d8e68.
-
-The partition's next layout, from R12 with c15b341's and 1b2e273's final
-stage, is what `make` now runs. Its open questions are the markers that
-the wider straps cost (R12 routed to 46 where R11 had 4, since the straps
-take about 7% of the vertical M5 tracks and the wires that move down to M3
-meet the straps' via stacks) and whether one clean-up round clears them
-without the timing loss of E15's second round.
 
 Closed:
 
@@ -159,6 +155,10 @@ Closed:
 
 Open:
 
+- Both levels on d5d8e68's RTL: the partition's E17 was in its final
+  stage at this commit, and the top, its sign-off, its hand-off views
+  (`make views-top`) and the IR maps of both levels (`make ir-maps`) have
+  not been run on it.
 - Partition sign-off V11 on E15: one open net (`net10553`), made by the
   final stage's ECO before 1b2e273 (lvs, parasitics, routing); setup at SS
   -78.1 ps at 5 endpoints, `rst_n` to `bist_fail_mask[2]_reg/D`; 20 slew
