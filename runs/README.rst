@@ -155,6 +155,7 @@ P22    menard_codec  d5d8e68    placement          -13.5     -20.2        not ru
 K14    menard_codec  d5d8e68    clock tree         +20.4     0            +9.3      -           not run   12,141       `r13_codec_ring_rtl.rst`
 R13    menard_codec  d5d8e68    detailed route     -38.3     -1,816.4     +1.5      0           26        12,237       `r13_codec_ring_rtl.rst`
 E17a   menard_codec  d5d8e68    final, ECO route   -386.7    -31,725.0    +1.4      0           0         -            `r13_codec_ring_rtl.rst`
+E17    menard_codec  b470ad9    final, second ECO  -90.6     -2,515.2     +1.5      0           0         -            `r13_codec_ring_rtl.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
@@ -165,7 +166,7 @@ eight partitions, so its TNS counts each partition's failing paths eight times. 
 the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_final.png`` is drawn from E15's database,
+README's table. ``menard_codec_final.png`` is drawn from E17's database (second pass),
 ``menard_top_final.png`` from E16's,
 ``menard_codec_place.png`` from P7's and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

@@ -53,3 +53,37 @@ above, and its route grew from 158 um in R13 (M1 to M5) to 519 um in E17
 
 The ECO judges the nets that it changes on placement estimates, which know
 nothing of the detour, so its result is measured only after the route.
+
+E17's second pass
+-----------------
+
+The final stage was then run again on the first pass's extracted database,
+outside ``make`` (``FINAL_INPUT=6_first FINAL_OUTPUT=6_final
+FINAL_ECO_ROUTE=touched scripts/run_final.sh``, after the first pass's files
+were copied to ``6_first.*``), which is what b470ad9's Makefile now runs
+after the first pass. The ECO changed 48 cells and routed 133 nets, and the
+route fell from 2,561 violations to none in 57 minutes::
+
+  routed: setup -386.7 ps (total -31725.0, 205 endpoints), hold 1.4 ps (total 0.0, 0 endpoints)
+  ECO: 48 cells changed or moved, 133 nets rerouted
+  final: setup -90.6 ps (total -2515.2, 39 endpoints), hold 1.5 ps (total 0.0, 0 endpoints)
+  slew and capacitance violations  25 0
+
+The 39 misses still start at ``read_pointer[2]``, now through two BUFx16f
+wire buffers (``wire22223`` and ``wire23062``) and a BUFx2 with 18 loads
+(114 ps of slew), into engine 0's count and fail registers. Both passes
+routed without markers, so the 26 markers of R13 did not survive the ECO
+routes. The second pass recovered 296 ps of the first's loss and left
+52 ps more than R13 had.
+
+=================  =====================  =================  ================
+database           setup at SS (ps)       hold at FF (ps)    slew pins at SS
+=================  =====================  =================  ================
+R13                -38.3 (163)            +1.5               94
+E17, first pass    -386.7 (205)           +1.4               89
+E17, second pass   -90.6 (39)             +1.5               25
+=================  =====================  =================  ================
+
+Not run: a third pass, and a comparison of each ECO net's estimate with
+its routed length, which would show whether the estimates or the detours
+in the congested band make the loss.

@@ -12,7 +12,7 @@ register ring.
 
 ![menard_codec routed, coloured by unit](runs/menard_codec_final.png)
 
-The routed partition (run E15, commit c15b341): read front in orange near the
+The routed partition (run E17, second pass of the final stage, commit b470ad9): read front in orange near the
 DFI read pins, read back end in blue under the line-side read pins, engines
 in red and pink, write path in green, ring node in yellow, SRAMs in dark grey
 with their 8.64 um halo, and the reserved M6 bands as blue stripes. The M5
