@@ -63,8 +63,14 @@ where R12 left 46. The final stage's ECO (E17's first pass) routes to no
 marker but ends at -386.7 ps, because one net that it changed came back
 from the router at 519 um instead of 158. The final stage therefore runs its
 ECO a second time on the extracted result (this commit's Makefile); E17's
-second pass was running at this commit, outside `make`, on the first pass's
-database. E17 has no sign-off yet.
+second pass, run outside `make` on the first pass's database, ends at
+-90.6 ps setup (39 endpoints), +1.5 ps hold and no router marker.
+Sign-off V13 on E17 (the whole `signoff run`, b470ad9's configuration) was
+running at this commit: lvs and parasitics pass, so the final stage's open
+net of V11 is gone (1b2e273), and so do equivalence, gate-level simulation
+(with M8's new runs), crossings, structure, power, grid and macros. Slack
+fails at -90.6 ps (39 endpoints) and slew at 25 pins at SS, both pending.
+IR, DRC, routing and clocks had not reported.
 
 V11 (`runs/r12_codec_wide_straps.rst`), the whole `signoff run` on E15, is
 the partition's latest sign-off, on the RTL before d8d038f. Static IR passed
