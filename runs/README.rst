@@ -156,6 +156,7 @@ K14    menard_codec  d5d8e68    clock tree         +20.4     0            +9.3  
 R13    menard_codec  d5d8e68    detailed route     -38.3     -1,816.4     +1.5      0           26        12,237       `r13_codec_ring_rtl.rst`
 E17a   menard_codec  d5d8e68    final, ECO route   -386.7    -31,725.0    +1.4      0           0         -            `r13_codec_ring_rtl.rst`
 E17    menard_codec  b470ad9    final, second ECO  -90.6     -2,515.2     +1.5      0           0         -            `r13_codec_ring_rtl.rst`
+V13    menard_codec  b470ad9    sign-off           -90.6     -2,515.2     met       -           pass      12,246       `r13_codec_ring_rtl.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

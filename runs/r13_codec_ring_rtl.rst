@@ -87,3 +87,29 @@ E17, second pass   -90.6 (39)             +1.5               25
 Not run: a third pass, and a comparison of each ECO net's estimate with
 its routed length, which would show whether the estimates or the detours
 in the congested band make the loss.
+
+V13
+---
+
+V13 is ``make signoff-codec`` on E17 (the second pass), at b470ad9's
+configuration, the whole ``signoff run``:
+
+======================  ==================================  ==================================
+check                   V11 on E15                          V13 on E17
+======================  ==================================  ==================================
+ir, VDD                 0.318% (pass)                       0.278% at clkbuf_leaf_518_clk (pass)
+ir, VSS                 0.325% (pass)                       0.328% at clkbuf_6_6__f_clk (pass)
+lvs, parasitics         fail, net10553 open                 pass
+slack                   -78.1 ps setup (5), +3.8 ps hold    -90.6 ps setup (39), hold met
+electrical              20 slew pins at SS, 4 at TT         25 at SS, 5 at TT, 1 at FF
+drc, rtl, equiv,        pass                                pass
+gatesim, clocks,
+crossings, mutants
+======================  ==================================  ==================================
+
+The routing check, the connectivity trace that stands in for LVS and the
+parasitics check pass (their pending rows are removed),
+so the final stage's open net of E15 does not recur under 1b2e273's
+rerouting of every net whose pins changed. Gate-level simulation runs the
+partition bench with M8's new ``resets`` checks on the final netlist. The IR
+maps in ``runs/`` are drawn from V13's voltage files by ``scripts/ir_map.py``.
