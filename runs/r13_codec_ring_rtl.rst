@@ -84,9 +84,18 @@ E17, first pass    -386.7 (205)           +1.4               89
 E17, second pass   -90.6 (39)             +1.5               25
 =================  =====================  =================  ================
 
-Not run: a third pass, and a comparison of each ECO net's estimate with
-its routed length, which would show whether the estimates or the detours
-in the congested band make the loss.
+The wire lengths of R13 and both passes were compared net by net
+(``odb``, every signal net). 23 nets grew to more than twice their R13
+length and by more than 30 um in the first pass, ``net22212`` the most
+(158 to 519 um), then ``net11272`` (115 to 275 um, 26 pins) and a score of
+three-pin nets from about 30 to 120 um. The second pass, which changed
+their cells again, brought most of them back (``net22212`` to 101 um,
+``net11272`` to 13 um). The total wire hardly moves (1,213,249 um in R13,
+1,218,554 and 1,218,025 um after the passes), so the loss comes from a few
+detours of the nets that the ECO touched, which its placement estimates
+cannot foresee, and not from congestion everywhere.
+
+Not run: a third pass.
 
 V13
 ---

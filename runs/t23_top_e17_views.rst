@@ -1,0 +1,36 @@
+T23: the top on E17's views
+===========================
+
+The top is laid out again on d5d8e68's RTL, whose ring node starts a ring
+reset only at a packet boundary of ``ring_out`` and frames ``ring_in``
+through the reset, with E17's views (``runs/r13_codec_ring_rtl.rst``),
+written one corner a session by ``make views-codec``. ``make check-top``
+and ``make gds-top`` ran on an empty top build folder.
+
+=================  =====================  =====================  ==========================================
+stage              setup at SS (ps)       hold at FF (ps)        notes
+=================  =====================  =====================  ==========================================
+synthesis          -                      -                      19,852 cells, 32 s
+placement T23      -9.2 (2 endpoints)     not run                29,292 cells, 62.0% of the core, 4 slew
+                                                                 pins, 9 minutes
+clock tree T23     -63.4 (69)             -48.2 (820)            8,826 hold buffers, then RSZ-0060, 362
+                                                                 clock delay cells, 14 minutes
+=================  =====================  =====================  ==========================================
+
+The floorplan check passes on T23's placement, as on T22's. Sign-off's early
+checks on the synthesized netlist (sdc, constrained, exceptions) pass.
+
+Against T22 (-14.5 ps and +7.5 ps, 12,568 hold buffers), hold repair after
+the tree found 6,351 failing endpoints and stopped at its buffer limit
+(``-max_buffer_percent 20``, RSZ-0060) after 8,826 buffers, leaving 820
+endpoints, the worst on scan paths between the error log's registers and
+the partition controls' registers (-48.2 ps,
+``u_error_log.report_position[35]_reg`` to
+``g_control[4].u_control.err_valid_q_reg/SI``). The worst setup path is
+``u_codec7/idle`` into its control's ``idle_q`` register (-63.4 ps). Why
+the tree now needs more hold buffers than T22's has not been read: the
+top's own RTL changed only in the ring node, so the partition views' clock
+arrival and the taps' spread are the first things to compare.
+
+Not run at this record: routing U8 was running, and the final stage, the
+own checks, the top's views and its sign-off follow it.

@@ -43,7 +43,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top setup at SS, hold at FF | 0 ps | met in sign-off V12 on E16, both modes at every corner, with the partitions timed by their Liberty views; +7.0 ps setup and +6.4 ps hold in E16's own extraction; -295.3 ps and -19.1 ps in V7 on E6 | V12, E16 (bff8518), V7 (26c74f1) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow and no router marker, routing check passes in V13 on E17; V11 on E15 had 3 M3 spacing markers to VSS and one open net | V13 (b470ad9), V11 |
-| partition utilization | 46% | 49.4% after the final stage E15 and E13 (48.2% placed), where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E15, E13, P21 |
+| partition utilization | 46% | 49.2% after the final stage E17 (48.0% placed in P22), 49.4% on E15 and E13, where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E17, P22, E15 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 0.50% partition final, 1.39% top final (`scripts/check_slvt.py`) | E15, E16 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E16 (bff8518) |
@@ -177,8 +177,8 @@ Open:
   three. The IR maps (`runs/menard_codec_ir_vdd.png` and
   `runs/menard_codec_ir_vss.png`, now drawn from V13 on E17 by `scripts/ir_map.py`)
   show the drop under 0.33% on both rails.
-- Partition utilization: 49.4% on E15 and E13 against 46% and the floorplan check's
-  3 points; placement is at 48.2% and the tree, repair and ECO add the rest.
+- Partition utilization: 49.2% on E17 (49.4% on E15 and E13) against 46% and the
+  floorplan check's 3 points; placement is at 48.0% and the tree, repair and ECO add the rest.
 - Top routing across the partition row. The routing stage runs on CUGR in
   two sessions (029e585), since CUGR keeps its graph between calls and its
   incremental mode reroutes through the channels; U4 has 16,430 um on M7 and
