@@ -122,3 +122,10 @@ so the final stage's open net of E15 does not recur under 1b2e273's
 rerouting of every net whose pins changed. Gate-level simulation runs the
 partition bench with M8's new ``resets`` checks on the final netlist. The IR
 maps in ``runs/`` are drawn from V13's voltage files by ``scripts/ir_map.py``.
+
+Own checks on E17
+-----------------
+
+``make check-final-codec`` passes every item but utilization (49.2% against
+46% and its 3 points). ``make sim-scan`` shifts through all nine chains
+(``sim_scan_shift: PASS``, 404 to 1,340 flops a chain).

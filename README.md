@@ -137,7 +137,7 @@ Closed:
   the RTL, equivalence with the synthesized netlist, gate-level simulation,
   structure, crossings, electrical rules, power, grid, macros, DRC on its
   windows, and the connectivity trace that stands in for LVS. Scan shift
-  through the nine chains (`make sim-scan`) passes on E13.
+  through the nine chains (`make sim-scan`) passes on E17 (and on E13).
 - Top sign-off V3 and V4 apart from the pending items: bench, coverage,
   mutants, gate-level simulation on both netlists, structure, crossings (with
   the top's own entries), placement, routing, power, macros, LVS, and on E4
