@@ -159,6 +159,7 @@ E17    menard_codec  b470ad9    final, second ECO  -90.6     -2,515.2     +1.5  
 V13    menard_codec  b470ad9    sign-off           -90.6     -2,515.2     met       -           pass      12,246       `r13_codec_ring_rtl.rst`
 T23    menard_top    208a6ba    placement          -9.2      -14.6        not run   not routed  not run   3,146        `t23_top_e17_views.rst`
 T23    menard_top    208a6ba    clock tree         -63.4     -1,278.0     -48.2     -           not run   -            `t23_top_e17_views.rst`
+U8     menard_top    208a6ba    global route       -         -            -         1           not run   -            `t23_top_e17_views.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

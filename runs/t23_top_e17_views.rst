@@ -32,5 +32,20 @@ the tree now needs more hold buffers than T22's has not been read: the
 top's own RTL changed only in the ring node, so the partition views' clock
 arrival and the taps' spread are the first things to compare.
 
-Not run at this record: routing U8 was running, and the final stage, the
-own checks, the top's views and its sign-off follow it.
+Routing U8 stopped after its global route, which ended with one wire of
+overflow (the stage stops on any)::
+
+  Nets with overflow: 95.
+  Total wire overflow:   1
+  Bottleneck:            (3, 1816, 359)
+
+On the database's 0.57 um gcell grid that bottleneck lies at x 1035 um,
+y 205 um, on M4: in the north strip just above the east edge of u_codec3,
+at the mouth of the channel between u_codec3 and u_codec4, where the two
+mirrored partitions' pins face each other. T22's global route at the same
+floorplan had none. Not read yet: the congestion map around that point and
+where T23's hold buffers stand there.
+
+Not run: detailed routing, the final stage, the own checks, the top's views
+(``make views-top``), the IR maps and the top's sign-off on the new RTL.
+

@@ -91,7 +91,11 @@ equivalence, gate-level simulation and the grid. IR, DRC, clocks and routing
 of V12 were never read: the build folder that held them was lost between
 sessions. The top's last complete sign-off is V7 on E6
 (`runs/u4_top_full_pass.rst`), whose open items are in `signoff/pending`.
-The top is to be laid out again on E17's views. Its RTL at d5d8e68
+The top is being laid out again on E17's views (T23,
+`runs/t23_top_e17_views.rst`): placement -9.2 ps; after the tree, hold
+repair stops at its buffer limit with 820 endpoints at up to -48.2 ps, and
+the global route U8 ends with one wire of overflow on M4 at the mouth of the
+channel between u_codec3 and u_codec4, so routing stopped there. Its RTL at d5d8e68
 synthesizes, and sign-off's early checks on that netlist (sdc, constrained,
 exceptions) pass. The hand-off now includes the top's LEF abstract and its
 Liberty models at SS and FF (`make views-top`, d768865) and the IR maps of
