@@ -167,11 +167,15 @@ Closed:
 
 Open:
 
-- Both levels on d5d8e68's RTL: the partition's E17 was in its final
-  stage at this commit, and the top, its sign-off, its hand-off views
-  (`make views-top`) and the IR maps of both levels (`make ir-maps`) have
-  not been run on it.
-- Partition sign-off V11 on E15: one open net (`net10553`), made by the
+- Both levels on d5d8e68's RTL: the partition E17 misses setup by 90.6 ps
+  (39 endpoints) and has 25 slew pins in V13. The setup misses run through
+  nets that its ECO rerouted in the congested band between the second and
+  third reserved M6 bands; the slew pins were not read one by one. The top T23 stopped at global route with one wire of
+  overflow, after a tree whose hold repair reached its buffer limit. The
+  top's final stage, sign-off, hand-off views (`make views-top`) and the IR
+  maps of both levels (`make ir-maps`) have not run on the new RTL.
+- Partition sign-off V11 on E15, on the RTL before d8d038f, the previous
+  layout: one open net (`net10553`), made by the
   final stage's ECO before 1b2e273 (lvs, parasitics, routing); setup at SS
   -78.1 ps at 5 endpoints, `rst_n` to `bist_fail_mask[2]_reg/D`; 20 slew
   pins at SS and 4 at TT; 3 M3 spacing markers to VSS, two of them beside
