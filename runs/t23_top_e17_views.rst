@@ -43,8 +43,12 @@ On the database's 0.57 um gcell grid that bottleneck lies at x 1035 um,
 y 205 um, on M4: in the north strip just above the east edge of u_codec3,
 at the mouth of the channel between u_codec3 and u_codec4, where the two
 mirrored partitions' pins face each other. T22's global route at the same
-floorplan had none. Not read yet: the congestion map around that point and
-where T23's hold buffers stand there.
+floorplan had none. The strip there is packed: the 40 x 14 um of the north
+strip from x 1020 to 1060 um above the partitions (y 200.9 to 215 um) hold
+about 1,850 standard cells, among them some 80 of T23's hold buffers and 25
+clock buffers. Not read yet: the congestion map around that point, and
+whether placement density or padding in the strips above the channel mouths
+would leave the router its tracks.
 
 Not run: detailed routing, the final stage, the own checks, the top's views
 (``make views-top``), the IR maps and the top's sign-off on the new RTL.
