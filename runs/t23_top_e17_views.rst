@@ -26,7 +26,11 @@ the tree found 6,351 failing endpoints and stopped at its buffer limit
 endpoints, the worst on scan paths between the error log's registers and
 the partition controls' registers (-48.2 ps,
 ``u_error_log.report_position[35]_reg`` to
-``g_control[4].u_control.err_valid_q_reg/SI``). The worst setup path is
+``g_control[4].u_control.err_valid_q_reg/SI``). Before the hold repair
+the stage's setup repair had left -71.2 ps (77 endpoints, from -110.1 ps at
+491), on the partitions' ``idle`` outputs into their controls' ``idle_q``
+registers, and hold read -89.1 ps with -65.8 ns in total, the worst at
+``u_sequencer.park_request_reg/D``. The worst setup path after the tree is
 ``u_codec7/idle`` into its control's ``idle_q`` register (-63.4 ps). Why
 the tree now needs more hold buffers than T22's has not been read: the
 top's own RTL changed only in the ring node, so the partition views' clock
