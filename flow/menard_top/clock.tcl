@@ -53,7 +53,14 @@ set setup_margin_ps 10
 set setup_passes 2
 set design_margin_pct 20
 set hold_margin_ps 10
-set hold_buffer_percent 20
+# Most of the tree stage's hold buffers go on the ports into the partitions:
+# the top's ports allow a hold of 0 ps after its registers' mean clock, the
+# partition asks for 20 ps after its own, and at FF the partitions lead the
+# top registers by only about 7 ps. At a limit of 20% of the instances, T23's
+# repair stopped (RSZ-0060) after 8,826 buffers, 8,200 of them on dfi_rddata
+# and line_wr_data paths, with 820 endpoints failing; at 30% T24 ends at
+# 12,943 buffers and one endpoint at -2.4 ps.
+set hold_buffer_percent 30
 
 # ECO round on the routed database: setup repair in a bounded number of
 # passes, and hold wherever it fails at FF

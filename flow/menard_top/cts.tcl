@@ -624,6 +624,15 @@ puts $report [format "hold violating endpoints  %d" [sta::endpoint_violation_cou
 puts $report [format "slew and capacitance violations  %d %d" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count]]
 puts $report "hold buffers  $hold_buffers"
+set hold_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_masters [[$inst getMaster] getName]
+  }
+}
+dict for {master count} $hold_masters {
+  puts $report "  $master  $count"
+}
 if {$hold_stop ne ""} {
   puts $report "hold repair stopped  $hold_stop"
   puts $report [format "hold endpoints still failing after the stop  %d" [sta::endpoint_violation_count min]]

@@ -30,8 +30,14 @@ remove_buffers
 buffer_ports
 puts "place: [expr {[llength [$block getInsts]] - $before}] instances added by port buffering"
 
-# Global placement, pins and partitions fixed
-global_placement -density $place_density
+# Global placement, pins and partitions fixed. Routability-driven, because
+# placement for wire length alone packed the error log's 2,700 or so cells
+# into the north strip at the mouth of the channel between u_codec3 and
+# u_codec4, where that channel's nets leave too: global routing overflowed on
+# M4 there in U8 (x 1035 um) and in the tree-stage trial T24 (x 1009 um),
+# both at y 205 um, with about 900 cells in each 10 um of the strip against
+# 60 to 100 elsewhere.
+global_placement -routability_driven -density $place_density
 
 # The sequencer's registers of a partition's controls go between the sequencer
 # and that partition. Global placement pulled partition 7's to its partition,
