@@ -160,6 +160,11 @@ V13    menard_codec  b470ad9    sign-off           -90.6     -2,515.2     met   
 T23    menard_top    208a6ba    placement          -9.2      -14.6        not run   not routed  not run   3,146        `t23_top_e17_views.rst`
 T23    menard_top    208a6ba    clock tree         -63.4     -1,278.0     -48.2     -           not run   -            `t23_top_e17_views.rst`
 U8     menard_top    208a6ba    global route       -         -            -         1           not run   -            `t23_top_e17_views.rst`
+T24    menard_top    (tree)     clock tree         -63.4     -1,278.3     -2.4      -           not run   -            `t25_top_routability.rst`
+T24    menard_top    (tree)     global route       -         -            -         2           not run   -            `t25_top_routability.rst`
+T25    menard_top    2df0f2c    placement          -35.3     -718.8       not run   not routed  not run   3,146        `t25_top_routability.rst`
+T25    menard_top    2df0f2c    clock tree         -33.4     -1,149.1     +2.9      -           not run   -            `t25_top_routability.rst`
+U9     menard_top    2df0f2c    detailed route     -2.9      -6.4         -18.2     0           0         4,265        `t25_top_routability.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -1,0 +1,126 @@
+T24, T25 and U9: the top's hold limit and routability-driven placement
+=====================================================================
+
+T23 (``runs/t23_top_e17_views.rst``) stopped twice on the top: its hold
+repair after the tree reached its buffer limit, and the global route U8
+ended with one wire of overflow. This record reads both causes and the runs
+that followed, all on E17's views at the Makefile's thread counts.
+
+Where the tree stage's hold buffers go
+--------------------------------------
+
+A script on T23's ``4_cts.odb`` walked each chain of hold buffers to the
+pins that it drives. Of its 8,826 buffers:
+
+==========================================  =========  ==========
+sink of the chain                           sinks      buffers
+==========================================  =========  ==========
+port buffers (BUFx2 inputs)                 4,666      4,675
+``u_codecN/line_wr_data``                   1,825      1,825
+``u_codecN/dfi_rddata``                     1,751      1,751
+top flops, scan input (SI)                  278        292
+top flops, data input (D)                   100        102
+other partition inputs and logic gates      173        181
+==========================================  =========  ==========
+
+So about 8,200 sit on the ports into the partitions. The top's SDC allows
+those ports a hold of 0 ps after its registers' mean clock; the partition's
+own SDC asks for 20 ps after its registers' mean clock; and at FF the
+partitions lead the top registers by only about 7 ps (the tree keeps a 20 ps
+lead on the mean of SS and FF, which reads larger at SS and smaller at FF).
+Each such path therefore needs some 13 ps of delay plus the repair's 10 ps
+margin, about two BUFx2 cells at FF. Repair stopped at
+``-max_buffer_percent 20`` (RSZ-0060), 20% of the 44,125 instances then in
+the database, with 820 endpoints failing. T22 had needed 12,568.
+
+T24: the tree stage at a 30% limit
+----------------------------------
+
+T24 is the tree stage on T23's placement with ``hold_buffer_percent`` 30 (a
+working tree whose script also offered the kit's HB delay cells to hold
+repair; the repair chose none of them, every buffer was BUFx2_ASAP7_75t_R,
+and a run without them at six threads gave the same counts). Hold repair
+found the same 6,351 endpoints, inserted 12,943 buffers and left one
+endpoint at -2.4 ps; setup stayed at -63.4 ps. Its global route then ended
+with two wires of overflow on M4::
+
+  Total wire overflow:   2
+  Bottleneck:            (3, 1770, 361)
+
+that is x 1009 um, y 205.8 um, again in the north strip just above u_codec3's
+east end, 36 um west of U8's bottleneck.
+
+The strip there
+---------------
+
+Counting the standard cells of T24's database in 10 um bins of the strip
+above the partition row (y 195 to 225 um) shows about 60 to 100 cells a bin
+along most of the die, and 831 to 956 in each bin from x 1020 to 1060 um,
+right above the mouth of the channel between u_codec3 (east edge at
+1044.98 um) and u_codec4 (west edge at 1054.94 um). Of the cells in the 50 um
+from x 1015 to 1065 um, between y 195 um and the core's top edge, about
+2,800 are flattened logic, 1,140 carry ``u_error_log``'s name (its
+registers and clock gates) and 730 are hold buffers. The error log takes
+the error reports of all eight partitions and spans partitions 3 and 4, so
+placement for wire length packs it at the die's middle, which is also where
+the channel's nets leave the row. The cell area there stays near 45%, so it
+is the wires of a dense cluster, not the area, that fill M4. The top's
+placement ran ``global_placement`` without ``-routability_driven``, which
+the partition's placement has always used.
+
+T25: routability-driven placement
+---------------------------------
+
+T25 is ``make route-top`` at commit 2df0f2c: ``global_placement
+-routability_driven`` at the same density of 0.55, then the tree at a 30%
+hold limit.
+
+=================  =====================  =====================  ==========================================
+stage              setup at SS (ps)       hold at FF (ps)        notes
+=================  =====================  =====================  ==========================================
+placement T25      -35.3 (39 endpoints)   not run                29,367 cells, 62.0% of the core, 3 slew
+                                                                 pins, two routability iterations, 18 minutes
+clock tree T25     -33.4 (59)             +2.9 (0)               8,989 hold buffers (all BUFx2_ASAP7_75t_R),
+                                                                 310 clock delay cells, 12 minutes
+=================  =====================  =====================  ==========================================
+
+The placer inflated the cells in its congested bins by 1.1% in all. The
+error log now spreads from x 990 to 1070 um, at most 544 cells in a 10 um
+bin before the tree (T24 had 800 to 850 a bin there without its hold
+buffers). Before hold repair, hold read -107.1 ps with -35.2 ns in total
+at 5,254 endpoints, against -89.1 ps and -65.8 ns at 6,351 in T23. The
+worst setup paths after placement are partition 5's north gate register to
+its ``line5_rd_data`` output ports (-35.3 ps, ten levels); after the tree,
+``u_codec7/idle`` into its control's ``idle_q`` register (-33.4 ps), as in
+T23.
+
+U9: routing on T25
+------------------
+
+The routing stage's first session (global route, then slew and hold repair
+on the global route's parasitics) ended with no overflow on CUGR (33 s; the
+busiest gcell is now on M5 at x 696 um). On those parasitics setup read
+-67.6 ps and hold -22.5 ps at 2,907 endpoints (-4.33 ns in total), the
+worst on scan inputs of the partition controls. Hold repair inserted 3,733
+more BUFx2 cells and left -5.2 ps at ``u_codec0/line_wr_issue_valid``;
+with each buffer the resizer routes the changed nets again, and that took
+50 minutes of the session's 52. The second session's global route, on the
+repaired database, also ended with no overflow.
+
+Detailed routing then took 17 iterations to no marker; the stage took 113
+minutes in all (52 in its first session). Its report, on the stage's own
+extraction::
+
+  global route: overflow 0, worst setup -47.3 ps, total -13056.5 ps, worst hold -18.0 ps
+  worst setup slack (ps)  -2.9
+  setup violating endpoints  4
+  worst hold slack (ps)  -18.2
+  hold violating endpoints  1403
+  router violations  0
+
+The setup misses are u_codec0's ``line_wr_data`` ports and ``ctl_park_req``
+into the sequencer (-2.9 to -0.4 ps); the hold misses are again ports
+straight into the partitions (``line7_wr_issue_valid`` -18.2 ps, then
+u_codec4's ``line_wr_data`` and ``dfi_rddata``), where the extracted wires
+are shorter than the global route's estimate. The final stage's ECO repairs
+both on the extracted values.
