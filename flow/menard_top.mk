@@ -126,9 +126,18 @@ route-top: cts-top
 	  $(TOP_ENV) ROUTE_PHASE=detail $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
 	  -log $(TOP_DIR)/logs/5_route.log flow/common/route.tcl > /dev/null)
 
+# The final stage runs twice, as the partition's does. Its first pass repairs
+# with the level's margins and judges the nets that it changes on placement
+# estimates: in E18 it took the top from -2.9 ps setup and -18.2 ps hold to
+# -18.8 and -23.2 ps once those nets were routed and extracted. The second
+# pass repairs what still fails on the extracted result, with no margin, and
+# routes only the nets that it touched.
 final-top: route-top
 	$(call top_stage,$(TOP_DIR),6_final,$(TOP_DIR)/6_final.odb,$(TOP_FINAL_INPUTS), \
-	  $(TOP_ENV) OPENROAD=$(OPENROAD) scripts/run_final.sh $(TOP_DIR)/logs/6_final.log $(TOP_LAYOUT_THREADS) && \
+	  $(TOP_ENV) FINAL_INPUT=5_route FINAL_OUTPUT=6_first OPENROAD=$(OPENROAD) \
+	  scripts/run_final.sh $(TOP_DIR)/logs/6_first.log $(TOP_LAYOUT_THREADS) && \
+	  $(TOP_ENV) FINAL_INPUT=6_first FINAL_OUTPUT=6_final FINAL_ECO_ROUTE=touched OPENROAD=$(OPENROAD) \
+	  scripts/run_final.sh $(TOP_DIR)/logs/6_final.log $(TOP_LAYOUT_THREADS) && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png 2100 \
 	  > $(TOP_DIR)/logs/6_final_picture.log 2>&1)
 

@@ -165,6 +165,8 @@ T24    menard_top    (tree)     global route       -         -            -     
 T25    menard_top    2df0f2c    placement          -35.3     -718.8       not run   not routed  not run   3,146        `t25_top_routability.rst`
 T25    menard_top    2df0f2c    clock tree         -33.4     -1,149.1     +2.9      -           not run   -            `t25_top_routability.rst`
 U9     menard_top    2df0f2c    detailed route     -2.9      -6.4         -18.2     0           0         4,265        `t25_top_routability.rst`
+E18a   menard_top    2df0f2c    final, ECO route   -18.8     -364.5       -23.2     0           0         -            `t25_top_routability.rst`
+E18    menard_top    (tree)     final, second ECO  -18.7     -352.7       -11.3     0           0         -            `t25_top_routability.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

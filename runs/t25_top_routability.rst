@@ -124,3 +124,52 @@ straight into the partitions (``line7_wr_issue_valid`` -18.2 ps, then
 u_codec4's ``line_wr_data`` and ``dfi_rddata``), where the extracted wires
 are shorter than the global route's estimate. The final stage's ECO repairs
 both on the extracted values.
+
+E18: the final stage on U9
+--------------------------
+
+The first pass (E18a, ``make final-top`` at 2df0f2c, then one pass) put 18
+clock delay cells in its balance (setup -22.5 ps after it), repaired setup
+without gain (-26.4 ps, partition 5's ``open_north_q[0]`` register through
+its clamps to ``line5_rd_data``) and inserted 4,835 hold buffers with its
+10 ps margin on the extracted values (3,846 endpoints from -18.2 ps). It
+routed the 9,721 nets that it touched to no marker in 62 minutes, and its
+own extraction then read::
+
+  final: setup -18.8 ps (total -364.5, 32 endpoints), hold -23.2 ps (total -1753.6, 522 endpoints)
+
+The hold misses are ports into u_codec7 (``line7_wr_issue_valid`` -23.2 ps,
+then ``line_wr_data`` and ``dfi_rddata`` from -8.8 ps), whose new buffers
+the ECO had judged on placement estimates. The setup misses are the
+``line5_rd_data`` outputs. As on the partition (E17), the stage now runs a
+second pass on the extracted result, with no margin and only the nets that
+it touches routed again (this commit's ``flow/menard_top.mk``). E18's second
+pass ran by hand on the first pass's database, renamed ``6_first``, with
+the recipe's settings.
+
+The second pass (E18) found setup unchanged by its repair (-18.8 ps before,
+-24.8 ps on its estimates after four resizes and one buffer) and 1,010 hold
+endpoints, for which it inserted 1,002 hold buffers. It routed the 2,036
+nets that it touched to no marker in 43 minutes (the router's first
+iteration left 567 markers), and its extraction read::
+
+  final: setup -18.7 ps (total -352.7, 34 endpoints), hold -11.3 ps (total -22.1, 28 endpoints)
+  slew and capacitance violations  1 0
+  router violations  0
+
+The worst hold path is ``line7_wr_issue_valid`` into u_codec7 (-11.3 ps),
+which both passes buffered and which came back short each time; the others
+are -2.9 ps and less, on u_codec7's ``line_wr_data`` and u_codec2's
+``dfi_rddata``. Setup misses only on partition 5's read data outputs
+(``g_control[5].u_control.open_north_q[0]_reg`` through the clamps to
+``line5_rd_data``, -18.7 ps at 34 outputs), which neither pass improved.
+
+The top's hold buffers now number about 18,500: 8,989 after the tree, 3,733
+at global route, 4,835 and 1,002 in the two final passes. Nearly all sit on
+ports straight into the partitions, whose hold budgets (0 ps at the top's
+ports, 20 ps at the partition's) leave the top to find the difference
+against a partition lead of about 7 ps at FF, and each stage's new wires
+move the answer again. Moving that delay into the partition, by a
+partition input budget that matches the top's, would let the partition
+repair it once on its own extracted wires; it needs the partition laid out
+again and has not been tried.
