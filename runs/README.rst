@@ -166,7 +166,7 @@ T25    menard_top    2df0f2c    placement          -35.3     -718.8       not ru
 T25    menard_top    2df0f2c    clock tree         -33.4     -1,149.1     +2.9      -           not run   -            `t25_top_routability.rst`
 U9     menard_top    2df0f2c    detailed route     -2.9      -6.4         -18.2     0           0         4,265        `t25_top_routability.rst`
 E18a   menard_top    2df0f2c    final, ECO route   -18.8     -364.5       -23.2     0           0         -            `t25_top_routability.rst`
-E18    menard_top    (tree)     final, second ECO  -18.7     -352.7       -11.3     0           0         -            `t25_top_routability.rst`
+E18    menard_top    7f94b1e    final, second ECO  -18.7     -352.7       -11.3     0           0         -            `t25_top_routability.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
@@ -178,6 +178,6 @@ the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
 README's table. ``menard_codec_final.png`` is drawn from E17's database (second pass),
-``menard_top_final.png`` from E16's,
+``menard_top_final.png`` from E18's (second pass),
 ``menard_codec_place.png`` from P7's and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

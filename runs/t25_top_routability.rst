@@ -173,3 +173,20 @@ move the answer again. Moving that delay into the partition, by a
 partition input budget that matches the top's, would let the partition
 repair it once on its own extracted wires; it needs the partition laid out
 again and has not been tried.
+
+Own checks on E18
+-----------------
+
+Each run by its make target on E18's databases (commit 7f94b1e):
+
+- ``make check-final-top``: pass.
+- ``make check-clamps``: pass, 7,008 of 7,008 partition outputs through one
+  clamp, no cell between an output and its clamp.
+- ``make check-slvt``: pass, 1.93% SLVT at the top (944 of 48,818 cells,
+  fill and taps left out) and 0.71% in E17.
+- ``make check-insertion``: pass at SS and FF. At FF on ``clk`` the
+  partitions' registers arrive from 35.3 ps before to 30.9 ps after the top
+  registers' mean (608.1 ps): u_codec7 +30.9 ps and u_codec4 +10.8 ps. A
+  port into u_codec7 thus needs some 51 ps of delay at FF to meet the
+  partition's 20 ps input hold budget, which is where E18's worst hold
+  misses are.

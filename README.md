@@ -83,23 +83,27 @@ M3 spacing markers to VSS beside the read SRAMs, on setup at SS (-78.1 ps at
 5 endpoints) and on 20 slew pins. V10 on E13 (0.216 um straps) had passed
 timing and lvs and failed IR and 2 router markers.
 
-**Top.** The top's last layout, E16 on E15's views (T22, U7, E16,
-`runs/t22_top_e15_views.rst`), ended at +7.0 ps setup and +6.4 ps hold in
-the flow with 3 router markers, and its floorplan, clamp, SLVT and clock
-insertion checks passed. Its sign-off V12 passed setup, hold, slew, LVS,
-equivalence, gate-level simulation and the grid. IR, DRC, clocks and routing
-of V12 were never read: the build folder that held them was lost between
-sessions. The top's last complete sign-off is V7 on E6
-(`runs/u4_top_full_pass.rst`), whose open items are in `signoff/pending`.
-The top is being laid out again on E17's views (T23,
-`runs/t23_top_e17_views.rst`): placement -9.2 ps; after the tree, hold
-repair stops at its buffer limit with 820 endpoints at up to -48.2 ps, and
-the global route U8 ends with one wire of overflow on M4 at the mouth of the
-channel between u_codec3 and u_codec4, so routing stopped there. Its RTL at d5d8e68
-synthesizes, and sign-off's early checks on that netlist (sdc, constrained,
-exceptions) pass. The hand-off now includes the top's LEF abstract and its
-Liberty models at SS and FF (`make views-top`, d768865) and the IR maps of
-both levels (`make ir-maps`), tested only on a stand-in top database.
+**Top.** The top is laid out on d5d8e68's RTL with E17's views (T25, U9,
+E18, `runs/t25_top_routability.rst`, commits 2df0f2c and 7f94b1e). T23's
+two stops are mended: hold repair after the tree may now insert buffers up
+to 30% of the instances, since 8,200 of the 8,826 that stopped T23 sat on
+ports straight into the partitions, and placement is routability-driven,
+which spreads the error log that had been packed at the mouth of the
+u_codec3/u_codec4 channel, where global routing overflowed. The tree ends
+at -33.4 ps setup and +2.9 ps hold, routing U9 at no overflow and no router
+marker, and the final stage, now in two passes as on the partition, at
+-18.7 ps setup (34 endpoints, partition 5's clamp control register to its
+`line5_rd_data` outputs) and -11.3 ps hold (28 endpoints, the worst
+`line7_wr_issue_valid` into u_codec7), with no router marker. About 18,500
+hold buffers sit on the top, nearly all on ports into the partitions. The
+top's sign-off V14 on E18 and its own checks run from commit 7f94b1e.
+The top's last complete sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`);
+V12 on E16, on the RTL before d8d038f, passed setup, hold, slew, LVS,
+equivalence, gate-level simulation and the grid, and its IR, DRC, clocks
+and routing were lost with the build folder before they were read. The
+hand-off includes the top's LEF abstract and its Liberty models at SS and
+FF (`make views-top`, d768865) and the IR maps of both levels (`make
+ir-maps`).
 
 **RTL.** RTL freeze is declared at commit b54a06e. Seven changes have been made
 since, each with a report as its reason: the partition's assertions wait for
@@ -170,10 +174,17 @@ Open:
 - Both levels on d5d8e68's RTL: the partition E17 misses setup by 90.6 ps
   (39 endpoints) and has 25 slew pins in V13. The setup misses run through
   nets that its ECO rerouted in the congested band between the second and
-  third reserved M6 bands; the slew pins were not read one by one. The top T23 stopped at global route with one wire of
-  overflow, after a tree whose hold repair reached its buffer limit. The
-  top's final stage, sign-off, hand-off views (`make views-top`) and the IR
-  maps of both levels (`make ir-maps`) have not run on the new RTL.
+  third reserved M6 bands; the slew pins were not read one by one. The top
+  E18 misses setup by 18.7 ps (34 endpoints) and hold by 11.3 ps (28
+  endpoints) in its own extraction.
+- Hold at the ports into the partitions: the top's ports allow 0 ps of hold
+  after its registers' mean clock and the partition asks for 20 ps after
+  its own, against a partition lead of about 7 ps at FF, so the top buffers
+  every such port, and each stage's wires move the answer again (8,989
+  buffers after the tree, 3,733 at global route, 4,835 and 1,002 in the
+  final stage's passes). A partition input budget that matches the top's
+  would put that delay inside the partition once; it needs the partition
+  laid out again and has not been tried.
 - Partition sign-off V11 on E15, on the RTL before d8d038f, the previous
   layout: one open net (`net10553`), made by the
   final stage's ECO before 1b2e273 (lvs, parasitics, routing); setup at SS
