@@ -190,3 +190,19 @@ Each run by its make target on E18's databases (commit 7f94b1e):
   port into u_codec7 thus needs some 51 ps of delay at FF to meet the
   partition's 20 ps input hold budget, which is where E18's worst hold
   misses are.
+
+Not run on E18: the top's scan shift simulation (``make sim-scan-top``,
+stopped while Verilator compiled the flat netlist, to give the machine to
+sign-off), the four-state power-cycle simulation (``make sim-power``), flat
+timing, the top's views (``make views-top``) and ``make ir-maps``.
+
+V14: the top's sign-off on E18
+------------------------------
+
+The whole run (``make signoff-top``, ``--record``) was stopped by the
+machine's memory limit 25 minutes in, while it solved the VSS grid and
+Verilator built a flat netlist for the scan simulation beside it. Before
+that it had passed lock, rebuilt, size, equiv, structure, design, rtl, bench
+(16 of 16), gatesim (24 of 24) and coverage; antenna is N/A (the kit has no
+antenna rules). The layout and timing checks then ran alone as
+``signoff run signoff/menard_top.toml --only placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,levels,equiv,structure,crossings --out build/signoff_v14``.

@@ -51,7 +51,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit 10c57be and
+The design is not signed off. The figures here come from commit 3d66cb2 and
 earlier, each with its run and commit, unless a paragraph names another.
 
 **Partition.** The partition is being laid out again on d5d8e68's RTL (P22,
@@ -96,7 +96,12 @@ marker, and the final stage, now in two passes as on the partition, at
 `line5_rd_data` outputs) and -11.3 ps hold (28 endpoints, the worst
 `line7_wr_issue_valid` into u_codec7), with no router marker. About 18,500
 hold buffers sit on the top, nearly all on ports into the partitions. The
-top's sign-off V14 on E18 and its own checks run from commit 7f94b1e.
+floorplan, clamp, SLVT and clock insertion checks pass on E18. Its
+sign-off V14 on E18 passed lock, rebuilt, size, equiv, structure, design,
+rtl, bench, gatesim and coverage before the machine's memory stopped it;
+the layout and timing checks run again on their own. The top's scan shift
+and power-cycle simulations, flat timing, `make views-top` and `make
+ir-maps` have not run on E18.
 The top's last complete sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`);
 V12 on E16, on the RTL before d8d038f, passed setup, hold, slew, LVS,
 equivalence, gate-level simulation and the grid, and its IR, DRC, clocks
