@@ -167,6 +167,7 @@ T25    menard_top    2df0f2c    clock tree         -33.4     -1,149.1     +2.9  
 U9     menard_top    2df0f2c    detailed route     -2.9      -6.4         -18.2     0           0         4,265        `t25_top_routability.rst`
 E18a   menard_top    2df0f2c    final, ECO route   -18.8     -364.5       -23.2     0           0         -            `t25_top_routability.rst`
 E18    menard_top    7f94b1e    final, second ECO  -18.7     -352.7       -11.3     0           0         -            `t25_top_routability.rst`
+V14    menard_top    7f94b1e    sign-off, partial  -18.1     -            -11.4     -           not read  -            `t25_top_routability.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -206,3 +206,26 @@ that it had passed lock, rebuilt, size, equiv, structure, design, rtl, bench
 (16 of 16), gatesim (24 of 24) and coverage; antenna is N/A (the kit has no
 antenna rules). The layout and timing checks then ran alone as
 ``signoff run signoff/menard_top.toml --only placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,levels,equiv,structure,crossings --out build/signoff_v14``.
+
+That run passed equiv, structure, grid (9 of 9), crossings (9 of 9) and
+macros. Its timing reports, read from the tool's folder as each corner
+finished (the check's own verdict had not been printed when the session
+ended):
+
+=================  ==============================  ==================================================
+mode and corner    setup                           hold
+=================  ==============================  ==================================================
+func SS            -18.1 ps, ``open_north_q[0]``   -2.1 ps, ``dfi2_rddata[17]`` into u_codec2
+                   of g_control[5] to
+                   ``line5_rd_data[2]``
+func TT            +361.6 ps                       +0.1 ps
+func FF            +431.6 ps                       -11.4 ps, ``line7_wr_issue_valid`` into u_codec7
+scan_shift SS      not read                        -2.1 ps
+scan_shift FF      +431.6 ps                       -11.4 ps
+=================  ==============================  ==================================================
+
+These agree with the final stage's own extraction within 1 ps. One pin is
+over the slew limit at SS (``_05521_/Y``, 320.9 ps against 320 ps). IR,
+DRC, LVS, routing, clocks, placement, power, parasitics and corners had
+not reported when the session ended; their pending rows still describe V7
+on E6.

@@ -40,7 +40,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
 | partition setup at SS, 0.938 ns | 0 ps | -90.6 ps (39 endpoints, the syndrome queue's `read_pointer[2]` to engine 0) in sign-off V13 on E17; -78.1 ps in V11 on E15; +1.4 ps in V10 on E13 (both modes) | V13 (b470ad9), V11 (21b18bb), V10 (de56a43) |
 | partition hold at FF | 0 ps | met in V13 on E17 (+1.5 ps in the flow), +3.8 ps in V11 on E15, +5.6 ps in V10 on E13 | V13, V11, V10 |
-| top setup at SS, hold at FF | 0 ps | met in sign-off V12 on E16, both modes at every corner, with the partitions timed by their Liberty views; +7.0 ps setup and +6.4 ps hold in E16's own extraction; -295.3 ps and -19.1 ps in V7 on E6 | V12, E16 (bff8518), V7 (26c74f1) |
+| top setup at SS, hold at FF | 0 ps | -18.1 ps setup (partition 5's clamp control to `line5_rd_data`) and -11.4 ps hold (`line7_wr_issue_valid` into u_codec7) in sign-off V14 on E18; met in V12 on E16, on the RTL before d8d038f | V14 (7f94b1e), V12 (bff8518) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow and no router marker, routing check passes in V13 on E17; V11 on E15 had 3 M3 spacing markers to VSS and one open net | V13 (b470ad9), V11 |
 | partition utilization | 46% | 49.2% after the final stage E17 (48.0% placed in P22), 49.4% on E15 and E13, where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E17, P22, E15 |
@@ -51,7 +51,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. The figures here come from commit 3d66cb2 and
+The design is not signed off. The figures here come from commit 7f94b1e and
 earlier, each with its run and commit, unless a paragraph names another.
 
 **Partition.** The partition is being laid out again on d5d8e68's RTL (P22,
@@ -99,7 +99,10 @@ hold buffers sit on the top, nearly all on ports into the partitions. The
 floorplan, clamp, SLVT and clock insertion checks pass on E18. Its
 sign-off V14 on E18 passed lock, rebuilt, size, equiv, structure, design,
 rtl, bench, gatesim and coverage before the machine's memory stopped it;
-the layout and timing checks run again on their own. The top's scan shift
+run again on their own, grid, crossings and macros pass, and its timing
+reads -18.1 ps setup at SS and -11.4 ps hold at FF (both pending), with
+one slew pin 0.9 ps over the limit. Its IR, DRC, LVS, routing and clocks
+had not reported when the session ended. The top's scan shift
 and power-cycle simulations, flat timing, `make views-top` and `make
 ir-maps` have not run on E18.
 The top's last complete sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`);
