@@ -220,7 +220,7 @@ func SS            -18.1 ps, ``open_north_q[0]``   -2.1 ps, ``dfi2_rddata[17]`` 
                    ``line5_rd_data[2]``
 func TT            +361.6 ps                       +0.1 ps
 func FF            +431.6 ps                       -11.4 ps, ``line7_wr_issue_valid`` into u_codec7
-scan_shift SS      not read                        -2.1 ps
+scan_shift SS      +126.5 ps                       -2.1 ps
 scan_shift FF      +431.6 ps                       -11.4 ps
 =================  ==============================  ==================================================
 
