@@ -224,8 +224,10 @@ scan_shift SS      +126.5 ps                       -2.1 ps
 scan_shift FF      +431.6 ps                       -11.4 ps
 =================  ==============================  ==================================================
 
-These agree with the final stage's own extraction within 1 ps. One pin is
-over the slew limit at SS (``_05521_/Y``, 320.9 ps against 320 ps). IR,
-DRC, LVS, routing, clocks, placement, power, parasitics and corners had
-not reported when the session ended; their pending rows still describe V7
-on E6.
+These agree with the final stage's own extraction within 1 ps. The slack
+check then failed on 30 of 6,780 output endpoints for setup at SS and on 22
+of 11,069 endpoints for hold at FF (5 at SS), and the electrical check on
+one pin over the slew limit at SS (``_05521_/Y``, 320.9 ps against 320 ps).
+Power, parasitics, corners and placement pass. IR, DRC, LVS, routing and
+clocks had not reported when the session ended; their pending rows still
+describe V7 on E6.

@@ -99,7 +99,8 @@ hold buffers sit on the top, nearly all on ports into the partitions. The
 floorplan, clamp, SLVT and clock insertion checks pass on E18. Its
 sign-off V14 on E18 passed lock, rebuilt, size, equiv, structure, design,
 rtl, bench, gatesim and coverage before the machine's memory stopped it;
-run again on their own, grid, crossings and macros pass, and its timing
+run again on their own, grid, crossings, macros, power, parasitics,
+corners and placement pass, and its timing
 reads -18.1 ps setup at SS and -11.4 ps hold at FF (both pending), with
 one slew pin 0.9 ps over the limit. Its IR, DRC, LVS, routing and clocks
 had not reported when the session ended. The top's scan shift
