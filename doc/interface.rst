@@ -264,7 +264,9 @@ engines, and every later line waits behind it. At a ``SEARCH_WIDTH`` of 5 its
 `line_rd_valid` rises 17 to 22 cycles after *n* + 8, and 23 cycles after for a
 fault of device 7 (positions 36 to 39) with later lines arriving back to back
 behind it. A line whose multiple-error codewords all have a Berlekamp-Massey
-register length L over four is poisoned after 9 cycles, without the search.
+register length L over four is poisoned without the search: its `line_rd_valid`
+rises 9 cycles after *n* + 8, or 10 when a later line's first DFI cycle is
+*n* + 9.
 
 Request ready
 ~~~~~~~~~~~~~
