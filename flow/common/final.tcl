@@ -40,6 +40,16 @@ if {[info exists ::env(FINAL_ECO_ROUTE)] && $::env(FINAL_ECO_ROUTE) eq "touched"
   set eco_design_margin 0
   set eco_hold_margin_ps 0
 }
+# A pass of a level's own ECO script (FINAL_ECO_SCRIPT), with the touched nets
+# alone routed again. The script takes the place of the clock balance, which
+# would undo its clock edits, and runs ahead of the stage's repair.
+set eco_script [expr {[info exists ::env(FINAL_ECO_SCRIPT)] ? $::env(FINAL_ECO_SCRIPT) : ""}]
+if {$eco_script ne ""} {
+  if {!([info exists ::env(FINAL_ECO_ROUTE)] && $::env(FINAL_ECO_ROUTE) eq "touched")} {
+    error "final: an ECO script runs only with FINAL_ECO_ROUTE=touched"
+  }
+  unset -nocomplain clock_eco_script
+}
 set route_drc [expr {$output eq "6_final" ? "6_route_drc.rpt" : "${output}_drc.rpt"}]
 set input_drc [expr {$input eq "5_route" ? "5_route_drc.rpt" : "${input}_drc.rpt"}]
 
@@ -244,7 +254,8 @@ puts [format "final: routed setup %.1f ps (%.1f, %d endpoints), hold %.1f ps (%.
 # pins changed or moved
 lassign $routed setup_slack - - hold_slack
 set clock_eco [info exists clock_eco_script]
-if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps || $clock_eco)} {
+if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps || $clock_eco
+    || $eco_script ne "")} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -285,6 +296,12 @@ if {$phase ne "retry" && ($setup_slack < 0 || $hold_slack < $eco_hold_floor_ps |
     source $clock_eco_script
     set setup_slack [sta::worst_slack -max]
     puts [format "final: after the clock balance, setup %.1f ps, hold %.1f ps" $setup_slack \
+      [sta::worst_slack -min]]
+  }
+  if {$eco_script ne ""} {
+    source $eco_script
+    set setup_slack [sta::worst_slack -max]
+    puts [format "final: after %s, setup %.1f ps, hold %.1f ps" $eco_script $setup_slack \
       [sta::worst_slack -min]]
   }
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
