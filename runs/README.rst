@@ -168,6 +168,9 @@ U9     menard_top    2df0f2c    detailed route     -2.9      -6.4         -18.2 
 E18a   menard_top    2df0f2c    final, ECO route   -18.8     -364.5       -23.2     0           0         -            `t25_top_routability.rst`
 E18    menard_top    7f94b1e    final, second ECO  -18.7     -352.7       -11.3     0           0         -            `t25_top_routability.rst`
 V14    menard_top    7f94b1e    sign-off, partial  -18.1     -            -11.4     -           not read  -            `t25_top_routability.rst`
+V15    menard_top    af8c77a    sign-off, drc      -         -            -         -           -         -            `e19_top_eco.rst`
+E19a   menard_top    (tree)     final, third ECO   -28.8     -3,836.0     -1.7      0           0         -            `e19_top_eco.rst`
+E19    menard_top    0c18595    final, fourth ECO  -0.2      -0.2         -6.4      0           0         -            `e19_top_eco.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
@@ -179,6 +182,6 @@ the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
 README's table. ``menard_codec_final.png`` is drawn from E17's database (second pass),
-``menard_top_final.png`` from E18's (second pass),
+``menard_top_final.png`` from E19's (fourth pass),
 ``menard_codec_place.png`` from P7's and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

@@ -40,18 +40,18 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 29,282 placed, 41,329 after the final stage (8,714 of them hold buffers) | P16 (f92e2b3), E6 (26c74f1) |
 | partition setup at SS, 0.938 ns | 0 ps | -90.6 ps (39 endpoints, the syndrome queue's `read_pointer[2]` to engine 0) in sign-off V13 on E17; -78.1 ps in V11 on E15; +1.4 ps in V10 on E13 (both modes) | V13 (b470ad9), V11 (21b18bb), V10 (de56a43) |
 | partition hold at FF | 0 ps | met in V13 on E17 (+1.5 ps in the flow), +3.8 ps in V11 on E15, +5.6 ps in V10 on E13 | V13, V11, V10 |
-| top setup at SS, hold at FF | 0 ps | -18.1 ps setup (partition 5's clamp control to `line5_rd_data`) and -11.4 ps hold (`line7_wr_issue_valid` into u_codec7) in sign-off V14 on E18; met in V12 on E16, on the RTL before d8d038f | V14 (7f94b1e), V12 (bff8518) |
+| top setup at SS, hold at FF | 0 ps | -0.2 ps setup (`line7_wr_data[130]` into u_codec7) and -6.4 ps hold (`line0_wr_issue_valid` into u_codec0), one endpoint each, in the final stage's extraction of E19; -18.1 ps setup and -11.4 ps hold in sign-off V14 on E18; met in V12 on E16, on the RTL before d8d038f | E19 (0c18595), V14 (7f94b1e), V12 (bff8518) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
 | partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow and no router marker, routing check passes in V13 on E17; V11 on E15 had 3 M3 spacing markers to VSS and one open net | V13 (b470ad9), V11 |
 | partition utilization | 46% | 49.2% after the final stage E17 (48.0% placed in P22), 49.4% on E15 and E13, where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E17, P22, E15 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 0.50% partition final, 1.39% top final (`scripts/check_slvt.py`) | E15, E16 |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E16 (bff8518) |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.328% on VSS and 0.278% on VDD against 0.4%, DRC, equivalence, the rtl check, gate-level simulation and the connectivity trace for LVS pass (V13 on E17, b470ad9); V11 on E15 had one open net; V10 on E13 read 0.455% and 0.407%. Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 6,165 M4.W.3 and 4 M5.S.2 DRC markers (V7 on E6). The kit has no antenna rules | V13, V11, V10, V7 (26c74f1) |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.328% on VSS and 0.278% on VDD against 0.4%, DRC, equivalence, the rtl check, gate-level simulation and the connectivity trace for LVS pass (V13 on E17, b470ad9); V11 on E15 had one open net; V10 on E13 read 0.455% and 0.407%. Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 5,392 M4.W.3 DRC markers in V15 on E18 (V7 on E6 had 6,165 and 4 M5.S.2). The kit has no antenna rules | V13, V11, V10, V7 (26c74f1), V15 (af8c77a) |
 
 ## Status
 
-The design is not signed off. The figures here come from commit 7f94b1e and
+The design is not signed off. The figures here come from commit 0c18595 and
 earlier, each with its run and commit, unless a paragraph names another.
 
 **Partition.** The partition is being laid out again on d5d8e68's RTL (P22,
@@ -84,28 +84,35 @@ M3 spacing markers to VSS beside the read SRAMs, on setup at SS (-78.1 ps at
 timing and lvs and failed IR and 2 router markers.
 
 **Top.** The top is laid out on d5d8e68's RTL with E17's views (T25, U9,
-E18, `runs/t25_top_routability.rst`, commits 2df0f2c and 7f94b1e). T23's
-two stops are mended: hold repair after the tree may now insert buffers up
-to 30% of the instances, since 8,200 of the 8,826 that stopped T23 sat on
-ports straight into the partitions, and placement is routability-driven,
-which spreads the error log that had been packed at the mouth of the
-u_codec3/u_codec4 channel, where global routing overflowed. The tree ends
-at -33.4 ps setup and +2.9 ps hold, routing U9 at no overflow and no router
-marker, and the final stage, now in two passes as on the partition, at
--18.7 ps setup (34 endpoints, partition 5's clamp control register to its
-`line5_rd_data` outputs) and -11.3 ps hold (28 endpoints, the worst
-`line7_wr_issue_valid` into u_codec7), with no router marker. About 18,500
-hold buffers sit on the top, nearly all on ports into the partitions. The
-floorplan, clamp, SLVT and clock insertion checks pass on E18. Its
-sign-off V14 on E18 passed lock, rebuilt, size, equiv, structure, design,
-rtl, bench, gatesim and coverage before the machine's memory stopped it;
-run again on their own, grid, crossings, macros, power, parasitics,
-corners and placement pass, and its timing
-reads -18.1 ps setup at SS and -11.4 ps hold at FF (both pending), with
-one slew pin 0.9 ps over the limit. Its IR, DRC, LVS, routing and clocks
-had not reported when the session ended. The top's scan shift
-and power-cycle simulations, flat timing, `make views-top` and `make
-ir-maps` have not run on E18.
+E18, `runs/t25_top_routability.rst`; E19a, E19, `runs/e19_top_eco.rst`).
+Placement is routability-driven and hold repair after the tree may insert
+buffers up to 30% of the instances. The tree ends at -33.4 ps setup and
++2.9 ps hold, routing U9 at no overflow and no router marker. The final
+stage runs four passes (0c18595): two of repair on the extracted result
+(E18: -18.7 ps setup at partition 5's clamp control to its `line5_rd_data`
+outputs, -11.3 ps hold at `line7_wr_issue_valid` into u_codec7), then two
+of the top's own ECO scripts. The third (E19a) removes the two delay cells
+that the clock balance had put ahead of partition 5's north tap, buffers
+the middle of partition 7's two wire-dominated feed spans, buffers the one
+slew net and puts delay cells ahead of partition pins with little hold; the
+feed split overshot, to -28.8 ps setup at ports into u_codec7 at SS. The
+fourth (E19) puts one delay cell ahead of partition 7's clock gate and ends,
+extracted, at -0.2 ps setup (one endpoint, `line7_wr_data[130]` into
+u_codec7 at SS) and -6.4 ps hold (one endpoint, `line0_wr_issue_valid` into
+u_codec0 at FF), with no slew pin and no router marker. 18,353 hold
+buffers from repair and 503 delay cells from the ECO scripts sit on the
+top, nearly all on ports into the partitions. The
+floorplan, clamp, SLVT and clock insertion checks passed on E18 and have
+not run on E19. Sign-off V14 on E18 passed lock, rebuilt, size, equiv,
+structure, design, rtl, bench, gatesim and coverage, and, run again on their
+own, grid, crossings, macros, power, parasitics, corners and placement; its
+timing read -18.1 ps setup and -11.4 ps hold, with one slew pin. DRC alone
+on E18 (V15) fails on 5,392 M4.W.3 markers, 4,913 of them over the
+partitions' SRAMs, 181 in their halos and 298 in the channels just east of
+five partitions. Sign-off V16 on E19 (the layout, timing and logic checks
+other than drc, bench, coverage, mutants and gatesim) has not reported. The
+top's scan shift and power-cycle simulations, flat timing, `make views-top`
+and `make ir-maps` have not run on E18 or E19.
 The top's last complete sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`);
 V12 on E16, on the RTL before d8d038f, passed setup, hold, slew, LVS,
 equivalence, gate-level simulation and the grid, and its IR, DRC, clocks
@@ -184,16 +191,19 @@ Open:
   (39 endpoints) and has 25 slew pins in V13. The setup misses run through
   nets that its ECO rerouted in the congested band between the second and
   third reserved M6 bands; the slew pins were not read one by one. The top
-  E18 misses setup by 18.7 ps (34 endpoints) and hold by 11.3 ps (28
-  endpoints) in its own extraction.
+  E19 misses setup by 0.2 ps and hold by 6.4 ps, one endpoint each, in its
+  own extraction. Its final stage's setup repair after each ECO script
+  removes buffers (93 and 113), some of them hold buffers on the same ports,
+  which is where the hold miss into u_codec0 comes from.
 - Hold at the ports into the partitions: the top's ports allow 0 ps of hold
   after its registers' mean clock and the partition asks for 20 ps after
   its own, against a partition lead of about 7 ps at FF, so the top buffers
   every such port, and each stage's wires move the answer again (8,989
   buffers after the tree, 3,733 at global route, 4,835 and 1,002 in the
-  final stage's passes). A partition input budget that matches the top's
-  would put that delay inside the partition once; it needs the partition
-  laid out again and has not been tried.
+  final stage's passes). Partition 7's ports keep a window of only a few
+  ps between setup at SS and hold at FF (E19). A partition input budget
+  that matches the top's would put that delay inside the partition once; it
+  needs the partition laid out again and has not been tried.
 - Partition sign-off V11 on E15, on the RTL before d8d038f, the previous
   layout: one open net (`net10553`), made by the
   final stage's ECO before 1b2e273 (lvs, parasitics, routing); setup at SS
@@ -219,17 +229,17 @@ Open:
   I1 reads 1.77% on VDD_MC on the floorplan with sign-off's solver, VSS was
   not solved there, and the partition's own drop comes on top.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
-  pitch, and V7 finds none of V3's 136,607 V6 spacing markers. It finds
-  6,165 M4.W.3 width markers, the first inside the south-west corner of
-  u_codec6, and 4 M5.S.2 spacing markers on partition edges. The partition's
-  own DRC has no M4.W.3 marker. A probe of E9's GDS (D1,
+  pitch, and V7 finds none of V3's 136,607 V6 spacing markers. V15 (drc
+  alone on E18) finds 5,392 M4.W.3 width markers on the 1,050 windows that
+  the deck ran on, and no M5.S.2 marker (V7 on E6 had 6,165 and 4). 4,913
+  lie over the partitions' SRAMs and 181 in the SRAMs' halos; the
+  partition's own DRC has no M4.W.3 marker. A probe of E9's GDS (D1,
   `runs/d1_m4_width_probe.rst`) finds 3,172 M4 pads that the rule's
   selection flags, all of them over the SRAMs: the macro grid's M4-M5 via
   pads on the SRAMs' M4 supply pins, whose M4 lies in an SRAM layout that
-  the kit does not ship. V7's first marker is one of them. The partition's
-  sign-off reads the SRAMs as their LEF pins; whether the top's sign-off
-  does not, for SRAMs inside a partition, waits for the next top DRC's
-  marker list.
+  the kit does not ship. The other 298 lie in the channels, within 2.3 um
+  east of the east edges of u_codec2 to u_codec6, and have not been read
+  one by one.
 - Top clocks: V7's port skew (155 ps at SS) and clock slew at TT (106.5 ps)
   are what the clock balance after routing and the 25 um leaves are for; the
   balance has run only in E12, on E11's views, and the top's clocks have not
