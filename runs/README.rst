@@ -171,6 +171,7 @@ V14    menard_top    7f94b1e    sign-off, partial  -18.1     -            -11.4 
 V15    menard_top    af8c77a    sign-off, drc      -         -            -         -           -         -            `e19_top_eco.rst`
 E19a   menard_top    (tree)     final, third ECO   -28.8     -3,836.0     -1.7      0           0         -            `e19_top_eco.rst`
 E19    menard_top    0c18595    final, fourth ECO  -0.2      -0.2         -6.4      0           0         -            `e19_top_eco.rst`
+V16    menard_top    0c18595    sign-off, partial  -0.3      -0.3         -7.0      -           not read  -            `e19_top_eco.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

@@ -126,8 +126,10 @@ What these passes leave
 - The stage's setup repair after each script removes buffers (93 in E19a,
   113 in E19) to mend setup that the script's estimates show; some of them
   were hold buffers on the same ports, which is where E19's hold miss at
-  ``u_codec0/line_wr_issue_valid`` comes from: the script had put a delay
-  cell ahead of it at -1.7 ps, which it kept.
+  ``u_codec0/line_wr_issue_valid`` comes from: the script put a delay cell
+  ahead of that pin at -1.7 ps, and the repair took out ``hold19282``, one
+  of the two BUFx2 (RVT) hold buffers behind the port (traced in
+  ``6_third.v`` and ``6_final.v``).
 - Each pass's detailed route takes 45 to 55 minutes at eight threads,
   whatever the number of touched nets, because the router prepares the
   whole die; the script's edits should therefore be complete before a
@@ -151,3 +153,35 @@ halos, and 298 in the channels, within 2.3 um east of the east edges of
 u_codec2 to u_codec6 at y 70 to 150 um; those 298 have not been read one by
 one. V7 on E6 found 6,165 M4.W.3 and 4 M5.S.2 markers; V15 finds no M5.S.2.
 E19's own DRC has not run.
+
+V16: layout, timing and logic checks on E19
+-------------------------------------------
+
+``signoff run signoff/menard_top.toml -j 8 --only lock,size,equiv,rtl,
+structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,
+lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+rebuilt,levels --out build/signoff_v16`` on E19's database and GDS (the
+configuration of 0c18595), alone on the machine apart from the floorplan,
+clamp and SLVT checks in its first 20 minutes. Left out: drc (V15 on E18),
+bench, coverage and mutants (the RTL is V14's), gatesim (V14 on E18's
+netlist) and design.
+
+Passed: lock, rebuilt, size, equiv, structure, rtl, crossings, placement,
+power, parasitics and corners. The timing, from ``timing/func/*/sta.tsv``
+and the reports:
+
+- setup at SS in func: -0.3 ps at 1 of 11,038 endpoints,
+  ``line7_wr_data[130]`` into ``u_codec7``;
+- hold at FF in func and in scan_shift: -7.0 ps at 1 of 11,069 endpoints,
+  ``line0_wr_issue_valid`` into ``u_codec0``;
+- every other corner and mode meets setup and hold;
+- electrical: no pin over a limit, so the pending row for it goes.
+
+Grid passes (9 of 9). The ir check solved VDD_MC first: 1.73% against
+2%, worst at u_codec0 (0.687910 V), near I1's 1.77% on the floorplan. It
+gives one voltage a partition, since the partitions are the rail's only
+loads at the top. From 10:12 UTC the only process of the run was the
+constraint audit at SS (``timing/func/SS/audit.tcl``, one thread), and
+ir's VDD and VSS solves, lvs, routing, clocks and macros had not reported
+when the session ended; their pending rows keep V7's figures from E6 (the
+ir row adds V16's VDD_MC solve).

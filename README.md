@@ -110,7 +110,15 @@ timing read -18.1 ps setup and -11.4 ps hold, with one slew pin. DRC alone
 on E18 (V15) fails on 5,392 M4.W.3 markers, 4,913 of them over the
 partitions' SRAMs, 181 in their halos and 298 in the channels just east of
 five partitions. Sign-off V16 on E19 (the layout, timing and logic checks
-other than drc, bench, coverage, mutants and gatesim) has not reported. The
+other than drc, bench, coverage, mutants, gatesim and design) passes lock,
+rebuilt, size, equiv, structure, rtl, crossings, placement, power,
+parasitics, corners and grid. Electrical finds no pin over a limit and
+fails only because its pending row had nothing left under it; the row is
+removed. Its slack misses setup at SS by 0.3 ps
+(`line7_wr_data[130]`) and hold at FF by 7.0 ps (`line0_wr_issue_valid`),
+one endpoint each, both pending. Its VDD_MC solve reads 1.73% against 2%;
+its ir (VDD and VSS), lvs, routing, clocks and macros had not reported when
+the session ended. The
 top's scan shift and power-cycle simulations, flat timing, `make views-top`
 and `make ir-maps` have not run on E18 or E19.
 The top's last complete sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`);
@@ -224,10 +232,12 @@ Open:
   (-295.3 ps). The final stage now reroutes only the nets that its ECO
   touched, with the SDC read again once the SPEF is in; on the top it first
   ran as E12, on E11's views (`runs/t20_top_e11_views.rst`).
-- Top IR drop: VDD passes in V7, and VDD_MC reads 4.96% and VSS 4.53%
-  against 2%, worst inside u_codec0 and u_codec1 at mid height. The grid of
-  I1 reads 1.77% on VDD_MC on the floorplan with sign-off's solver, VSS was
-  not solved there, and the partition's own drop comes on top.
+- Top IR drop: V16 on E19 solves VDD_MC at 1.73% against 2% (worst at
+  u_codec0), near I1's 1.77% on the floorplan; its VDD and VSS solves had
+  not run when the session ended. The last complete solve, V7 on E6, read
+  4.96% on VDD_MC and 4.53% on VSS. The partition's own drop comes on top.
+  V16's VDD_MC solve gives one voltage a partition, too few points for a
+  map, and `make ir-maps` has not run on E19.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
   pitch, and V7 finds none of V3's 136,607 V6 spacing markers. V15 (drc
   alone on E18) finds 5,392 M4.W.3 width markers on the 1,050 windows that
