@@ -154,6 +154,18 @@ u_codec2 to u_codec6 at y 70 to 150 um; those 298 have not been read one by
 one. V7 on E6 found 6,165 M4.W.3 and 4 M5.S.2 markers; V15 finds no M5.S.2.
 E19's own DRC has not run.
 
+Own checks on E19
+-----------------
+
+``make check-final-top`` (27 items), ``make check-clamps`` (876 of 876
+outputs of each partition through one clamp), ``make check-slvt`` (top
+1,466 of 49,119 cells, 2.98%; partition 0.71%) and ``make check-insertion``
+pass on E19. Partition 7's registers now arrive 33.5 ps before the top
+registers' mean at SS and 11.4 ps before it at FF, against +30.9 ps at FF
+on E18; the widest is u_codec0 at -35.8 ps at SS, against the 46.9 ps that
+the check allows. The top's scan shift and power-cycle simulations, flat
+timing, ``make views-top`` and ``make ir-maps`` have not run on E19.
+
 V16: layout, timing and logic checks on E19
 -------------------------------------------
 
