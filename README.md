@@ -46,7 +46,7 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition utilization | 46% | 49.2% after the final stage E17 (48.0% placed in P22), 49.4% on E15 and E13, where the floorplan check allows 3 points; core fixed at 245.808 x 153.360 um | E17, P22, E15 |
 | channels between partitions | at most 10 um | 9.96 um | T5 (4914873) |
 | SLVT share | at most 25% of cells per level | 0.71% partition final (E17), 2.98% top final (E19) (`scripts/check_slvt.py`) | E17, E19 (0c18595) |
-| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E16 (bff8518) |
+| one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E19 (0c18595), E16 (bff8518) |
 | static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.328% on VSS and 0.278% on VDD against 0.4%, DRC, equivalence, the rtl check, gate-level simulation and the connectivity trace for LVS pass (V13 on E17, b470ad9); V11 on E15 had one open net; V10 on E13 read 0.455% and 0.407%. Top: LVS, equivalence and gate-level simulation pass, IR 4.96% VDD_MC and 4.53% VSS against 2% (VDD passes), 5,392 M4.W.3 DRC markers in V15 on E18 (V7 on E6 had 6,165 and 4 M5.S.2). The kit has no antenna rules | V13, V11, V10, V7 (26c74f1), V15 (af8c77a) |
 
 ## Status
