@@ -318,7 +318,7 @@ a rerun gives the same database):
     make final-codec     ECO round of timing repair on the routed partition, routing only the nets that it touched
     make gds-codec       partition GDS
     make check-top       top: partition views, synthesis, floorplan, power grid, placement, check
-    make gds-top         top clock tree, routing, ECO round and GDS
+    make gds-top         top clock tree, routing, the final stage's four passes (two of repair, then the top's own ECO scripts) and GDS
     make signoff         both levels to GDS, the whole sign-off run on each, and the own checks
     make                 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, UPF, IR maps) in build/handoff
 
