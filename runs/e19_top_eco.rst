@@ -163,8 +163,11 @@ outputs of each partition through one clamp), ``make check-slvt`` (top
 pass on E19. Partition 7's registers now arrive 33.5 ps before the top
 registers' mean at SS and 11.4 ps before it at FF, against +30.9 ps at FF
 on E18; the widest is u_codec0 at -35.8 ps at SS, against the 46.9 ps that
-the check allows. The top's scan shift and power-cycle simulations, flat
-timing, ``make views-top`` and ``make ir-maps`` have not run on E19.
+the check allows. ``make sim-scan-top`` was started beside V16 and stopped
+by hand after 12 minutes, when the machine's memory ran out (V16's own
+process held 26 GB and its VDD solve 16 GB); it has not run on E19, nor
+have the power-cycle simulation, flat timing, ``make views-top`` and
+``make ir-maps``.
 
 V16: layout, timing and logic checks on E19
 -------------------------------------------

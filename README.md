@@ -120,7 +120,8 @@ removed. Its slack misses setup at SS by 0.3 ps
 one endpoint each, both pending. Its VDD_MC solve reads 1.73% against 2%;
 its ir (VDD and VSS), lvs, routing, clocks and macros had not reported when
 the session ended. The
-top's scan shift and power-cycle simulations, flat timing, `make views-top`
+top's scan shift simulation was stopped on E19 when V16 took the machine's
+memory; it and the power-cycle simulation, flat timing, `make views-top`
 and `make ir-maps` have not run on E18 or E19.
 The top's last complete sign-off is V7 on E6 (`runs/u4_top_full_pass.rst`);
 V12 on E16, on the RTL before d8d038f, passed setup, hold, slew, LVS,
