@@ -195,8 +195,9 @@ and the reports:
 Grid passes (9 of 9). The ir check solved VDD_MC first: 1.73% against
 2%, worst at u_codec0 (0.687910 V), near I1's 1.77% on the floorplan. It
 gives one voltage a partition, since the partitions are the rail's only
-loads at the top. From 10:12 UTC the only process of the run was the
-constraint audit at SS (``timing/func/SS/audit.tcl``, one thread), and
-ir's VDD and VSS solves, lvs, routing, clocks and macros had not reported
-when the session ended; their pending rows keep V7's figures from E6 (the
-ir row adds V16's VDD_MC solve).
+loads at the top. From 10:12 UTC the run's only process was the
+constraint audit at SS (``timing/func/SS/audit.tcl``, one thread); VDD
+then solved at 0.38% (10:57 to about 11:15), macros passed (7 of 7), and
+the scan_shift audit began. The VSS solve, lvs, routing and clocks had not
+reported when the session ended; their pending rows keep V7's figures from
+E6 (the ir row adds V16's VDD_MC and VDD solves).

@@ -113,13 +113,13 @@ partitions' SRAMs, 181 in their halos and 298 in the channels just east of
 five partitions. Sign-off V16 on E19 (the layout, timing and logic checks
 other than drc, bench, coverage, mutants, gatesim and design) passes lock,
 rebuilt, size, equiv, structure, rtl, crossings, placement, power,
-parasitics, corners and grid. Electrical finds no pin over a limit and
+parasitics, corners, grid and macros. Electrical finds no pin over a limit and
 fails only because its pending row had nothing left under it; the row is
 removed. Its slack misses setup at SS by 0.3 ps
 (`line7_wr_data[130]`) and hold at FF by 7.0 ps (`line0_wr_issue_valid`),
-one endpoint each, both pending. Its VDD_MC solve reads 1.73% against 2%;
-its ir (VDD and VSS), lvs, routing, clocks and macros had not reported when
-the session ended. The
+one endpoint each, both pending. Its IR solves read 1.73% on VDD_MC and
+0.38% on VDD against 2%; its ir (VSS not yet solved), lvs, routing and
+clocks had not reported when the session ended. The
 top's scan shift simulation was stopped on E19 when V16 took the machine's
 memory; it and the power-cycle simulation, flat timing, `make views-top`
 and `make ir-maps` have not run on E18 or E19.
@@ -235,8 +235,8 @@ Open:
   touched, with the SDC read again once the SPEF is in; on the top it first
   ran as E12, on E11's views (`runs/t20_top_e11_views.rst`).
 - Top IR drop: V16 on E19 solves VDD_MC at 1.73% against 2% (worst at
-  u_codec0), near I1's 1.77% on the floorplan; its VDD and VSS solves had
-  not run when the session ended. The last complete solve, V7 on E6, read
+  u_codec0), near I1's 1.77% on the floorplan, and VDD at 0.38%; its VSS
+  solve had not run when the session ended. The last complete solve, V7 on E6, read
   4.96% on VDD_MC and 4.53% on VSS. The partition's own drop comes on top.
   V16's VDD_MC solve gives one voltage a partition, too few points for a
   map, and `make ir-maps` has not run on E19.
