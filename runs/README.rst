@@ -184,5 +184,6 @@ the four-state power-cycle simulation on T8's and P6's placed netlists.
 The bench runs under ``signoff run --only lock,design,bench`` are in the
 README's table. ``menard_codec_final.png`` is drawn from E17's database (second pass),
 ``menard_top_final.png`` from E19's (fourth pass),
+``menard_top_ir_vdd.png`` from V16's VDD solve by ``scripts/ir_map.py``,
 ``menard_codec_place.png`` from P7's and
 ``menard_top_place.png`` from T5's by ``flow/common/picture.py``.

@@ -197,7 +197,14 @@ Grid passes (9 of 9). The ir check solved VDD_MC first: 1.73% against
 gives one voltage a partition, since the partitions are the rail's only
 loads at the top. From 10:12 UTC the run's only process was the
 constraint audit at SS (``timing/func/SS/audit.tcl``, one thread); VDD
-then solved at 0.38% (10:57 to about 11:15), macros passed (7 of 7), and
+then solved at 0.38% (10:57 to 11:18), macros passed (7 of 7), and
 the scan_shift audit began. The VSS solve, lvs, routing and clocks had not
 reported when the session ended; their pending rows keep V7's figures from
 E6 (the ir row adds V16's VDD_MC and VDD solves).
+
+``runs/menard_top_ir_vdd.png`` is V16's VDD solve on E19, drawn by
+``scripts/ir_map.py build/signoff_v16/ir OUT --scale-mv 14 VDD=0.7`` (full
+scale at the 2% limit): the north and south strips, where the top's VDD
+cells sit, all under 2.7 mV; the worst pin is a clock buffer of the error
+log at x 962.2, y 208.2 um. VDD_MC's solve has one point a partition and
+gives no map; VSS was not solved.

@@ -239,7 +239,9 @@ Open:
   solve had not run when the session ended. The last complete solve, V7 on E6, read
   4.96% on VDD_MC and 4.53% on VSS. The partition's own drop comes on top.
   V16's VDD_MC solve gives one voltage a partition, too few points for a
-  map, and `make ir-maps` has not run on E19.
+  map; its VDD map is `runs/menard_top_ir_vdd.png` (drawn by
+  `scripts/ir_map.py` from V16's ir folder), and `make ir-maps` has not run
+  on E19.
 - Top DRC: since 2d636dd the grid's M2 to M7 stacks have a 0.078 um cut
   pitch, and V7 finds none of V3's 136,607 V6 spacing markers. V15 (drc
   alone on E18) finds 5,392 M4.W.3 width markers on the 1,050 windows that
