@@ -93,8 +93,9 @@ both           200 MHz     from the tester in scan shift, with `test_mode` and `
 =============  ==========  ===================================================================
 
 The clock insertion delay to the block's registers is in its Liberty view, and
-the chip's tree should be balanced to it. The two resets are independent. A
-core reset alone keeps the ring running and its staged registers, and a ring
+the chip's tree should be balanced to it. At power-up both resets are held
+low together for at least 64 ns (interface, "Resets"); after that they are
+independent. A core reset alone keeps the ring running and its staged registers, and a ring
 reset alone keeps data traffic running. After a core reset every partition is
 unconfigured, so the host must configure it over the ring before traffic
 starts. A core reset also makes undefined any write whose second DFI codeword

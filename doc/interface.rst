@@ -473,7 +473,7 @@ Top node registers
 address             access  reset     content
 ==================  ======  ========  ===================================================================
 ``0x00`` ID         R       ``0x7A``  top identifier
-``0x01`` POWER      R       -         bit 0 PARKED, bit 1 VREG_MC_EN, bit 2 VREG_MC_GOOD, bits 7 to 4
+``0x01`` POWER      R       ``0x00``  bit 0 PARKED, bit 1 VREG_MC_EN, bit 2 VREG_MC_GOOD, bits 7 to 4
                                       sequencer state (table below)
 ``0x02`` SEGMENTS   R       ``0x00``  bit k set: partition k's segment is switched in
 ``0x03`` LOG_CTRL   R/W     ``0x00``  write bit 0 FREEZE; read bit 0 READY, bit 1 IRQ
@@ -549,11 +549,11 @@ is undefined until the host resets the top. The host must then:
 1. stop presenting requests and treat every line in flight as lost: reads
    not returned are not returned, and writes are undefined in DRAM as for a
    core reset (see "Resets");
-2. assert `rst_n` and `ring_rst_n` together, for at least as long as the
-   simulation below holds them (64 ns, eight cycles of its 8 ns `ring_clk`),
-   either while the rail is still down or once it has returned. The sequencer then enters POWER_ON and waits for `vreg_mc_good`
-   to be seen low and then high before it wakes the partitions, and the ring
-   bypasses every segment and switches it in again;
+2. assert `rst_n` and `ring_rst_n` together, as at power-up (see "Resets"),
+   either while the rail is still down or once it has returned. The
+   sequencer then enters POWER_ON and waits for `vreg_mc_good` to be seen low
+   and then high before it wakes the partitions, and the ring bypasses every
+   segment and switches it in again;
 3. configure every partition again over the ring once `vreg_mc_good` is high
    and the segments are switched in, as after power-up.
 
@@ -589,7 +589,9 @@ partition reset   The sequencer holds a partition's core reset during park and w
                   wake) returns its staged registers to their reset values.
 ================  ==================================================================================
 
-`rst_n` must stay low for at least four `clk` cycles. Every ready is low while
+`rst_n` must stay low for at least four `clk` cycles. At power-up, `rst_n` and
+`ring_rst_n` must be held low together, with both clocks running, for at least
+64 ns (eight `ring_clk` cycles). Every ready is low while
 the logic behind it is in reset, and rises no earlier than the first cycle after
 reset in which the conditions above allow it. A ready can still be high at the
 first three rising edges of `clk` after `rst_n` falls (four when the synchronizer

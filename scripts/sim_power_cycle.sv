@@ -761,8 +761,9 @@ module sim_power_cycle;
       $display("  %0d. %s", check + 1, check_name[check]);
     end
 
-    // Both resets together; the synchronizers need two edges of their clocks
-    repeat (4) @(posedge ring_clk);
+    // Both resets together for the interface's power-up minimum of eight
+    // ring_clk cycles (doc/interface.rst, "Resets")
+    repeat (8) @(posedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;

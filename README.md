@@ -90,9 +90,8 @@ pass for the floorplan and clamps (`make check-final-top`, `make
 check-clamps`), the SLVT share (1.83%), clock insertion against the
 partition's views and scan shift through all nine chains of the top (`make
 sim-scan-top`). The four-state power-cycle simulation (`make sim-power`)
-fails: after power-up with the interface's shortest resets, three sequencer
-registers, `segments_in_req` first, stay unknown for 342 cycles, and the
-run stops before its traffic and park checks. Sign-off V19 of E21 passed
+failed with four-cycle power-up resets, shorter than the interface now
+allows, and passed with eight. Sign-off V19 of E21 passed
 fourteen groups and was then stopped by the out-of-memory killer at 45.8 GB
 in its routing check. V19b, the other groups without routing and drc, passes
 lock, lvs, parasitics, electrical and corners, and every timing item (slack
@@ -149,16 +148,11 @@ Open:
   hierarchy and `make ir-maps` on E21. The last figures of each are from E19
   or earlier on the previous partition, in `runs/`. The top's pending rows
   in `signoff/pending` hold them.
-- The four-state power-cycle simulation fails on E21 (listed miss, O4): three
-  sequencer registers, `segments_in_req` first, leave the power-up reset
-  unknown for 342 cycles when both resets are held for four `ring_clk`
-  cycles, the interface's least. E21 is the first layout with the ring reset
-  change of d5d8e68, which starts the ring node's own reset up to three
-  `ring_clk` cycles after the synchronized request; our reading is that the
-  ring side's acknowledge then becomes known only after the core reset has
-  ended. A probe with eight-cycle power-up resets on the same netlists passes
-  all nine checks. The mend is an RTL change and a new layout round of the
-  top.
+- The four-state power-cycle simulation (`make sim-power`) with the
+  power-up resets that the interface now asks for (both low together for
+  eight `ring_clk` cycles, "Resets") has not run on final netlists. On E21
+  with four-cycle resets it failed (O4, `runs/u14_top_e20_route.rst`); with
+  eight it passed all nine checks.
 - One router marker on E21 (M3 spacing between VSS and a signal net at
   1128.3, 228.9 um), left after the final stage's marker round.
 - Top DRC: V15's 5,392 M4.W.3 markers on E18. 4,913 lie over the partitions'
