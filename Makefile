@@ -11,8 +11,9 @@ THREADS ?= 4
 # Placement runs at a fixed thread count too, since global placement at
 # another count gives a different database
 PLACE_THREADS := 6
-# Clock tree, routing and ECO stages run at a fixed thread count, so that a
-# rerun gives the same database. The partition's detailed route peaked at
+# Clock tree, routing and ECO stages run at a fixed thread count. A rebuild
+# from an empty build folder gave the same placement and clock tree, but not
+# the same routed database (R15 against R14). The partition's detailed route peaked at
 # 35.2 GB at eight threads (R13), which leaves room for twelve on this
 # machine's 47 GB
 LAYOUT_THREADS := 12

@@ -197,6 +197,11 @@ E21a   menard_top    0672fb3    final, first pass  -59.2     -2,090.1     +4.5  
 E21    menard_top    0a8caf0    final, ECO route   +9.3      0            +4.5      0           1         -            `u14_top_e20_route.rst`
 V19    menard_top    f3348af    sign-off, stopped  -         -            -         -           not run   -            `u14_top_e20_route.rst`
 V19b   menard_top    07247fc    sign-off, partial  +61.4     0            +4.5      -           not run   -            `u14_top_e20_route.rst`
+P24    menard_codec  86194ea    placement          -1.7      -2.8         not run   not routed  not run   11,799       `r15_codec_rebuild.rst`
+K16    menard_codec  86194ea    clock tree         +21.5     0            +8.9      -           not run   -            `r15_codec_rebuild.rst`
+R15    menard_codec  86194ea    detailed route     -26.3     -96.1        -1.2      0           46        -            `r15_codec_rebuild.rst`
+E22a   menard_codec  86194ea    final, first pass  -46.8     -358.2       +1.4      0           0         -            `r15_codec_rebuild.rst`
+E22    menard_codec  86194ea    final, ECO route   +11.9     0            +1.5      0           0         -            `r15_codec_rebuild.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
