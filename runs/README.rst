@@ -202,6 +202,7 @@ K16    menard_codec  86194ea    clock tree         +21.5     0            +8.9  
 R15    menard_codec  86194ea    detailed route     -26.3     -96.1        -1.2      0           46        -            `r15_codec_rebuild.rst`
 E22a   menard_codec  86194ea    final, first pass  -46.8     -358.2       +1.4      0           0         -            `r15_codec_rebuild.rst`
 E22    menard_codec  86194ea    final, ECO route   +11.9     0            +1.5      0           0         -            `r15_codec_rebuild.rst`
+V20    menard_codec  dafd90b    sign-off, PASS     +11.9     0            +1.5      -           pass      12,200       `r15_codec_rebuild.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of
@@ -212,7 +213,7 @@ eight partitions, so its TNS counts each partition's failing paths eight times. 
 the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_final.png`` is drawn from E20's database (second pass),
+README's table. ``menard_codec_final.png`` is drawn from E22's database (second pass),
 ``menard_top_final.png`` from E21's (second pass),
 ``menard_top_ir_vdd.png`` from V16's VDD solve by ``scripts/ir_map.py``,
 ``menard_codec_place.png`` from P7's and

@@ -85,3 +85,23 @@ SRAM pin, and none is left once the pins are drawn, as D1 found on E9. The
 partition's own drc takes the SRAM as its LEF pins and passes; the top's drc
 reads the partition's GDS, where the SRAM cell is empty. The probe is to be
 run on the top's GDS once the top is laid out on E22.
+
+V20: sign-off of E22
+--------------------
+
+``signoff run signoff/menard_codec.toml -j 3 --record`` at commit dafd90b,
+beside the top's placement, clock tree and global route (the Makefile's
+``make signoff-codec`` runs the same at twelve jobs)::
+
+  PASS  lock, size, structure, design, equiv, crossings, placement, lvs (7 of 7), coverage, power,
+        bench (14 of 14), grid, electrical (13 of 13), parasitics, slack (36 of 36), corners (11 of 11),
+        macros, rtl, ir, routing (6 of 6, 2,043 s), gatesim (20 of 20), exceptions, clocks (16 of 16),
+        constrained, sdc, drc (3 of 3, 3,153 s), mutants, goals
+  SIGNOFF PASS menard_codec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +11.9 ps at SS and hold +1.5 ps at FF. Static IR 0.289% on VDD (2.02
+mV at ``clkbuf_leaf_496_clk``, 107.9, 19.7 um) and 0.291% on VSS (2.03 mV,
+106.2, 137.7 um) against 0.4%. The IR maps in ``runs/`` are drawn from V20's
+voltage files by ``scripts/ir_map.py`` (``--scale-mv 2.8 VDD=0.7 VSS=0``),
+and ``menard_codec_final.png`` from E22's database by
+``flow/common/picture.py``. The run took 54 minutes.

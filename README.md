@@ -12,7 +12,7 @@ register ring.
 
 ![menard_codec routed, coloured by unit](runs/menard_codec_final.png)
 
-The routed partition (run E20, second pass of the final stage, commit c759af0):
+The routed partition (run E22, second pass of the final stage, commit 86194ea):
 read front in orange near the DFI read pins, read back end in blue under the
 line-side read pins, engines in red and pink, write path in green, ring node
 in yellow, SRAMs in dark grey with their 8.64 um halo, and the reserved M6
@@ -37,38 +37,38 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
 | partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 70,918 synthesized, 83,229 after the final stage E22 (E20: 83,395) | E22 (86194ea), V18 (c759af0) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 52,483 after the final stage E21 (22,031 of them hold buffers) | P16 (f92e2b3), E21 (0a8caf0) |
-| partition setup at SS, 0.938 ns | 0 ps | +11.9 ps in E22's final stage, sign-off of E22 not ended; +7.6 ps in sign-off V18 on E20 | E22 (86194ea), V18 (c759af0) |
-| partition hold at FF | 0 ps | +1.5 ps in E22's final stage, sign-off of E22 not ended; +4.5 ps in sign-off V18 on E20 | E22, V18 |
+| partition setup at SS, 0.938 ns | 0 ps | +11.9 ps in sign-off V20 on E22 | V20 (dafd90b) |
+| partition hold at FF | 0 ps | +1.5 ps in sign-off V20 on E22 | V20 |
 | top setup at SS, hold at FF | 0 ps | +61.4 ps setup at SS and +4.5 ps hold at FF in sign-off V19b on E21 (every slack item passes); +9.3 ps and +4.5 ps in the final stage's own extraction | V19b, E21 (0a8caf0) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow and no router marker after E22's final stage; routing check passes in V18 on E20 | E22, V18 |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow and no router marker, routing check passes in V20 on E22 | V20 |
 | partition utilization | 46% | 45.5% after the final stage E22 (44.5% placed in P24), core 258.336 x 157.680 um | E22, P24 (86194ea) |
 | channels between partitions | at most 10 um | 9.96 um (floorplan of T27, the partition row of T30 and E21) | T27 (c759af0) |
 | SLVT share | at most 25% of cells per level | 0.46% partition final (E22), 1.83% top final (E21) (`scripts/check_slvt.py`) | E22 (86194ea), E21 (0a8caf0) |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E21 (0a8caf0) |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.293% on VDD and 0.291% on VSS against 0.4%, DRC, LVS, equivalence, the rtl check and gate-level simulation pass (V18 on E20). Top, on the previous partition: LVS, equivalence and gate-level simulation pass in V7; VDD_MC 1.73% and VDD 0.38% against 2% in V16 on E19, VSS last solved in V7 at 4.53%; 5,392 M4.W.3 DRC markers in V15 on E18. The kit has no antenna rules | V18 (c759af0), V16 (0c18595), V15 (af8c77a), V7 (26c74f1) |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.289% on VDD and 0.291% on VSS against 0.4%, DRC, LVS, equivalence, the rtl check and gate-level simulation pass (V20 on E22). Top, on the previous partition: LVS, equivalence and gate-level simulation pass in V7; VDD_MC 1.73% and VDD 0.38% against 2% in V16 on E19, VSS last solved in V7 at 4.53%; 5,392 M4.W.3 DRC markers in V15 on E18. The kit has no antenna rules | V20 (dafd90b), V16 (0c18595), V15 (af8c77a), V7 (26c74f1) |
 
 ## Status
 
-The design is not signed off. The partition as `make` builds it now (E22)
-is not yet signed off, and the top is laid out on the partition's earlier
-layout E20 and not signed off. The figures come from commit 86194ea
-(partition E22), c759af0 (E20 and its sign-off V18) and 0a8caf0 (top E21)
-unless a line names another run and commit.
+The design is not signed off: the partition passes sign-off (V20 on E22),
+and the top is laid out on the partition's earlier layout E20 and not signed
+off. The figures come from commit 86194ea (partition E22), dafd90b (its
+sign-off V20) and 0a8caf0 (top E21) unless a line names another run and
+commit.
 
-**Partition: rebuilt as E22, sign-off running.** Built again from an empty
+**Partition: signed off (V20 on E22).** Built again from an empty
 build folder at 86194ea (P24, K16, R15, E22, `runs/r15_codec_rebuild.rst`),
 the partition's placement and clock tree gave the figures of E20's, but
 routing did not give E20's database, so the Makefile's repeatable stages
 repeat only up to the clock tree. E22 ends at +11.9 ps setup and +1.5 ps
 hold at 45.5% utilization, with no slew pin and no router marker, and
-passes the floorplan and scan check and the SLVT share (0.46%). Its
-sign-off run had passed lock, design, lvs, coverage and rtl, among others,
-and had not ended when this was written. E20, from the same inputs, passed
-the whole sign-off (V18, `runs/p23_codec_larger_core.rst`): IR 0.293% on
-VDD and 0.291% on VSS against 0.4% (maps in `runs/menard_codec_ir_vdd.png`
-and `runs/menard_codec_ir_vss.png`). The core is 258.336 x 157.680 um for
-the 46% utilization target.
+passes the floorplan and scan check and the SLVT share (0.46%). Sign-off
+V20, the whole `signoff run` at dafd90b, gives SIGNOFF PASS: +11.9 ps setup,
++1.5 ps hold, static IR 0.289% on VDD and 0.291% on VSS against 0.4% (maps
+in `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`, drawn
+from V20's voltage files by `scripts/ir_map.py`). Scan shift through the
+nine chains (`make sim-scan`) has not run on E22. The core is 258.336 x
+157.680 um for the 46% utilization target.
 
 **Top: laid out on E20, not signed off.** The partition's abstract is
 larger, so the top's floorplan gives a die of 2,200 x 250 um with 44 x 5
@@ -126,8 +126,8 @@ Closed:
 - Constraints for `func` and `scan_shift` at both levels. In func mode the
   core scan chains are cut for setup at the partition boundary and keep
   their hold checks (A1, `runs/a1_scan_func.rst`).
-- The partition, from RTL to GDS by `make gds-codec` (E22), with its
-  floorplan, scan and SLVT checks on E22.
+- The partition, from RTL to GDS by `make gds-codec` (E22), signed off
+  (V20), with its floorplan, scan and SLVT checks on E22.
 - The project's own checks, each seen to fail on its bad inputs in `make
   check-selftest` (O1, `runs/o1_own_checks.rst`): the partition and top
   floorplan checks (utilization, channels, the reserved M6 share, scan enable
@@ -139,9 +139,9 @@ Closed:
 
 Open:
 
-- The partition's sign-off on E22, and the top laid out again on E22 (its
-  views changed with the partition's routing): E21 stands on E20, which the
-  flow no longer rebuilds.
+- The top laid out again on E22's views (they changed with the
+  partition's routing): E21 stands on E20, which the flow no longer
+  rebuilds. Scan shift of E22 (`make sim-scan`).
 - The top's sign-off on E21: the routing check (stopped by the out-of-memory
   killer at 45.8 GB in V19), drc, and V19b's groups that had not ended (grid,
   ir, clocks, sdc, constrained, exceptions, macros, levels, goals, faults);
