@@ -67,6 +67,7 @@ Own checks on E22
 
   check_floorplan.py --routed   PASS  utilization 45.5% against 46 +-3, keep-outs, nine scan chains
   check_slvt.py                 PASS  386 SLVT of 83,229 cells, 0.46% against 25%
+  sim_scan_shift.sh             PASS  all nine chains shifted through (scripts/sim_scan_shift.sh on 6_final.odb)
 
 SRAM pins and M4.W.3
 --------------------

@@ -66,8 +66,8 @@ passes the floorplan and scan check and the SLVT share (0.46%). Sign-off
 V20, the whole `signoff run` at dafd90b, gives SIGNOFF PASS: +11.9 ps setup,
 +1.5 ps hold, static IR 0.289% on VDD and 0.291% on VSS against 0.4% (maps
 in `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`, drawn
-from V20's voltage files by `scripts/ir_map.py`). Scan shift through the
-nine chains (`make sim-scan`) has not run on E22. The core is 258.336 x
+from V20's voltage files by `scripts/ir_map.py`). Scan shift passes
+through all nine chains (`make sim-scan`). The core is 258.336 x
 157.680 um for the 46% utilization target.
 
 **Top: laid out on E20, not signed off.** The partition's abstract is
@@ -141,7 +141,7 @@ Open:
 
 - The top laid out again on E22's views (they changed with the
   partition's routing): E21 stands on E20, which the flow no longer
-  rebuilds. Scan shift of E22 (`make sim-scan`).
+  rebuilds.
 - The top's sign-off on E21: the routing check (stopped by the out-of-memory
   killer at 45.8 GB in V19), drc, and V19b's groups that had not ended (grid,
   ir, clocks, sdc, constrained, exceptions, macros, levels, goals, faults);
