@@ -203,6 +203,9 @@ R15    menard_codec  86194ea    detailed route     -26.3     -96.1        -1.2  
 E22a   menard_codec  86194ea    final, first pass  -46.8     -358.2       +1.4      0           0         -            `r15_codec_rebuild.rst`
 E22    menard_codec  86194ea    final, ECO route   +11.9     0            +1.5      0           0         -            `r15_codec_rebuild.rst`
 V20    menard_codec  dafd90b    sign-off, PASS     +11.9     0            +1.5      -           pass      12,200       `r15_codec_rebuild.rst`
+T31    menard_top    86194ea    placement          -35.9     -726.1       not run   not routed  not run   -            `u15_top_e22_route.rst`
+T31    menard_top    86194ea    clock tree         -66.7     -            -38.0     -           not run   -            `u15_top_e22_route.rst`
+U15    menard_top    86194ea    detailed route     -37.7     -1,268.5     -11.9     0           4         -            `u15_top_e22_route.rst`
 =====  ============  =========  =================  ========  ===========  ========  ==========  ========  ===========  ===============================
 
 Area is the standard-cell area without taps; each partition adds 6,224 µm² of

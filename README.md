@@ -141,7 +141,10 @@ Open:
 
 - The top laid out again on E22's views (they changed with the
   partition's routing): E21 stands on E20, which the flow no longer
-  rebuilds.
+  rebuilds. On E22's views the top is routed (U15, 86194ea,
+  `runs/u15_top_e22_route.rst`: no overflow, 4 router markers, -37.7 ps
+  setup and -11.9 ps hold before the final stage), and its final stage has
+  not ended.
 - The top's sign-off on E21: the routing check (stopped by the out-of-memory
   killer at 45.8 GB in V19), drc, and V19b's groups that had not ended (grid,
   ir, clocks, sdc, constrained, exceptions, macros, levels, goals, faults);
