@@ -13,10 +13,11 @@ THREADS ?= 4
 PLACE_THREADS := 6
 # Clock tree, routing and ECO stages run at a fixed thread count. A rebuild
 # from an empty build folder gave the same placement and clock tree, but not
-# the same routed database (R15 against R14). The partition's detailed route peaked at
-# 35.2 GB at eight threads (R13), which leaves room for twelve on this
-# machine's 47 GB
-LAYOUT_THREADS := 12
+# the same routed database (R15 against R14). The partition's detailed route
+# peaked at 35 GB at twelve threads (R14). It runs at ten, beside the top's
+# placement, clock tree and routing at five (flow/menard_top.mk), so that
+# the two fill this machine's 15 cores
+LAYOUT_THREADS := 10
 FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad

@@ -6,11 +6,12 @@
 # make check-top       hold the placed top to its floorplan targets
 
 TOP := menard_top
-# The top's clock tree, routing and ECO stages are pinned at twelve threads,
-# so that a rerun gives the same database. The top starts from the final
-# partition's views, so it never routes beside the partition. The top's
-# sign-off runs at eight jobs: its own processes reached 26 GB and its IR
-# solve 16 GB.
+# The top's stages run at fixed thread counts, so that a rerun gives the
+# same database: placement, clock tree and routing at five, beside the
+# partition's routing at ten, and the final stage at twelve, once the
+# partition is final. The top's sign-off runs at eight jobs: its own
+# processes reached 26 GB and its IR solve 16 GB.
+TOP_EARLY_THREADS := 5
 TOP_LAYOUT_THREADS := 12
 TOP_SIGNOFF_THREADS := 8
 TOP_DIR := $(BUILD)/$(TOP)
@@ -23,12 +24,18 @@ ifeq ($(strip $(TOP_RTL)),)
 $(error no RTL files from $(TOP_JSON))
 endif
 
-# Partition views, from the final partition. CODEC_VIEW_DB=build/menard_codec/4_cts.odb
-# lets the top start early, on views whose clock insertion is not yet the routed one.
+# Partition views. The top's floorplan, placement, clock tree and routing
+# run on views written from the partition's clock tree (4_cts.odb, into
+# handoff_cts/), so that they run beside the partition's routing. Its final
+# stage, GDS, views and sign-off read the views of the final partition
+# (handoff/): the final stage balances the top's clock to their insertion and
+# repairs on their timing. Both abstracts block every occupied layer whole,
+# and M1 to M6 are occupied from the floorplan on, so the two abstracts must
+# be the same file; final-top stops if they are not.
 HANDOFF_DIR := $(CODEC_DIR)/handoff
-CODEC_VIEW_DB ?= $(CODEC_DIR)/6_final.odb
-CODEC_VIEW_STAGE := $(if $(findstring 6_final,$(CODEC_VIEW_DB)),final-codec,$(if $(findstring 4_cts,$(CODEC_VIEW_DB)),cts-codec,place-codec))
+CTS_HANDOFF_DIR := $(CODEC_DIR)/handoff_cts
 CODEC_VIEWS := $(HANDOFF_DIR)/$(CODEC).lef $(foreach corner,SS TT FF,$(HANDOFF_DIR)/$(CODEC)_$(corner).lib)
+CODEC_CTS_VIEWS := $(CTS_HANDOFF_DIR)/$(CODEC).lef $(foreach corner,SS TT FF,$(CTS_HANDOFF_DIR)/$(CODEC)_$(corner).lib)
 KIT_TT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120 OA_$(vt)_TT_nldm_211120 \
   SIMPLE_$(vt)_TT_nldm_211120 INVBUF_$(vt)_TT_nldm_220122,$(KIT_LIB_DIR)/asap7sc7p5t_$(group).lib))
 
@@ -50,14 +57,22 @@ define top_stage
 	fi
 endef
 
-VIEWS_INPUTS := flow/$(TOP)/partition_views.tcl flow/common/kit.tcl constraints/$(CODEC).func.sdc $(CODEC_VIEW_DB)
 VIEWS_DIR := $(TOP_DIR)/views
-VIEWS_ENV := SOURCE_DB=$(CODEC_VIEW_DB) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_INPUTS := flow/$(TOP)/partition_views.tcl flow/common/kit.tcl constraints/$(CODEC).func.sdc
+VIEWS_ENV := SOURCE_DB=$(CODEC_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR)
+CTS_VIEWS_DIR := $(TOP_DIR)/views_cts
+CTS_VIEWS_ENV := SOURCE_DB=$(CODEC_DIR)/4_cts.odb HANDOFF_DIR=$(CTS_HANDOFF_DIR) VIEWS_DIR=$(CTS_VIEWS_DIR)
 
 views-codec: $(foreach corner,SS TT FF,views-codec-$(corner))
+views-codec-cts: $(foreach corner,SS TT FF,views-codec-cts-$(corner))
 
-views-codec-%: $(CODEC_VIEW_STAGE) kit $(KIT_TT_LIBS)
-	$(call top_stage,$(VIEWS_DIR),views_$*,$(HANDOFF_DIR)/$(CODEC)_$*.lib,$(VIEWS_INPUTS), \
+views-codec-cts-%: cts-codec kit $(KIT_TT_LIBS)
+	$(call top_stage,$(CTS_VIEWS_DIR),views_$*,$(CTS_HANDOFF_DIR)/$(CODEC)_$*.lib,$(VIEWS_INPUTS) $(CODEC_DIR)/4_cts.odb, \
+	  $(CTS_VIEWS_ENV) CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(CTS_VIEWS_DIR)/logs/views_$*.log flow/$(TOP)/partition_views.tcl > /dev/null)
+
+views-codec-%: final-codec kit $(KIT_TT_LIBS)
+	$(call top_stage,$(VIEWS_DIR),views_$*,$(HANDOFF_DIR)/$(CODEC)_$*.lib,$(VIEWS_INPUTS) $(CODEC_DIR)/6_final.odb, \
 	  $(VIEWS_ENV) CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(VIEWS_DIR)/logs/views_$*.log flow/$(TOP)/partition_views.tcl > /dev/null)
 
@@ -81,16 +96,17 @@ views-top-%: final-top kit
 
 # menard_top
 TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) HANDOFF_DIR=$(HANDOFF_DIR)
+TOP_CTS_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) HANDOFF_DIR=$(CTS_HANDOFF_DIR)
 TOP_SYNTH_INPUTS := flow/synth.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl $(TOP_RTL)
 TOP_FLOORPLAN_INPUTS := flow/$(TOP)/floorplan_stage.tcl flow/common/kit.tcl scripts/insert_scan.tcl \
-  flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(CODEC_VIEWS) $(TOP_DIR)/1_synth.v
+  flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(CODEC_CTS_VIEWS) $(TOP_DIR)/1_synth.v
 TOP_PLACE_INPUTS := flow/$(TOP)/place.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl \
-  scripts/insert_scan.tcl scripts/insert_scan_top.tcl $(TOP_SDC) $(CODEC_VIEWS) $(TOP_DIR)/2_floorplan.odb
+  scripts/insert_scan.tcl scripts/insert_scan_top.tcl $(TOP_SDC) $(CODEC_CTS_VIEWS) $(TOP_DIR)/2_floorplan.odb
 TOP_CTS_INPUTS := flow/$(TOP)/cts.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl \
-  $(TOP_SDC) $(CODEC_VIEWS) $(HANDOFF_DIR)/$(CODEC)_clock_SS.tcl $(HANDOFF_DIR)/$(CODEC)_clock_FF.tcl \
+  $(TOP_SDC) $(CODEC_CTS_VIEWS) $(CTS_HANDOFF_DIR)/$(CODEC)_clock_SS.tcl $(CTS_HANDOFF_DIR)/$(CODEC)_clock_FF.tcl \
   $(TOP_DIR)/3_place.odb
 TOP_ROUTE_INPUTS := flow/common/route.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl \
-  $(TOP_SDC) $(CODEC_VIEWS) $(TOP_DIR)/4_cts.odb
+  $(TOP_SDC) $(CODEC_CTS_VIEWS) $(TOP_DIR)/4_cts.odb
 TOP_FINAL_INPUTS := flow/common/final.tcl scripts/run_final.sh flow/common/kit.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl \
   flow/$(TOP)/clock_eco.tcl flow/$(TOP)/eco_relocate.tcl $(TOP_SDC) $(CODEC_VIEWS) $(HANDOFF_DIR)/$(CODEC)_clock_SS.tcl \
   $(HANDOFF_DIR)/$(CODEC)_clock_FF.tcl $(TOP_DIR)/5_route.odb
@@ -103,30 +119,30 @@ synth-top: kit
 	  $(TOP_ENV) RTL_FILES="--blackboxed-module $(CODEC) $(TOP_RTL)" $(YOSYS) -q \
 	  -l $(TOP_DIR)/logs/1_synth.log -c flow/synth.tcl > /dev/null)
 
-floorplan-top: synth-top views-codec
+floorplan-top: synth-top views-codec-cts
 	$(call top_stage,$(TOP_DIR),2_floorplan,$(TOP_DIR)/2_floorplan.odb,$(TOP_FLOORPLAN_INPUTS), \
-	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  $(TOP_CTS_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(TOP_DIR)/logs/2_floorplan.log flow/$(TOP)/floorplan_stage.tcl > /dev/null)
 
 place-top: floorplan-top
 	$(call top_stage,$(TOP_DIR),3_place,$(TOP_DIR)/3_place.odb,$(TOP_PLACE_INPUTS), \
-	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(PLACE_THREADS) \
+	  $(TOP_CTS_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_EARLY_THREADS) \
 	  -log $(TOP_DIR)/logs/3_place.log flow/$(TOP)/place.tcl > /dev/null && \
 	  $(OPENROAD) -python -exit -no_init -no_splash flow/common/picture.py $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png 2100 \
 	  > $(TOP_DIR)/logs/3_place_picture.log 2>&1)
 
 cts-top: place-top
 	$(call top_stage,$(TOP_DIR),4_cts,$(TOP_DIR)/4_cts.odb,$(TOP_CTS_INPUTS), \
-	  $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
+	  $(TOP_CTS_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_EARLY_THREADS) \
 	  -log $(TOP_DIR)/logs/4_cts.log flow/$(TOP)/cts.tcl > /dev/null)
 
 # The top's global router runs once a session, so routing takes two sessions
 # (flow/menard_top/setup.tcl)
 route-top: cts-top
 	$(call top_stage,$(TOP_DIR),5_route,$(TOP_DIR)/5_route.odb,$(TOP_ROUTE_INPUTS), \
-	  $(TOP_ENV) ROUTE_PHASE=global $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
+	  $(TOP_CTS_ENV) ROUTE_PHASE=global $(OPENROAD) -exit -no_init -threads $(TOP_EARLY_THREADS) \
 	  -log $(TOP_DIR)/logs/5_route_global.log flow/common/route.tcl > /dev/null && \
-	  $(TOP_ENV) ROUTE_PHASE=detail $(OPENROAD) -exit -no_init -threads $(TOP_LAYOUT_THREADS) \
+	  $(TOP_CTS_ENV) ROUTE_PHASE=detail $(OPENROAD) -exit -no_init -threads $(TOP_EARLY_THREADS) \
 	  -log $(TOP_DIR)/logs/5_route.log flow/common/route.tcl > /dev/null)
 
 # The final stage runs two passes. The first repairs with the level's
@@ -137,7 +153,9 @@ route-top: cts-top
 # it touched. Ahead of its repair, the second pass moves logic cells that lie
 # far from both their driver and their loads on failing setup paths
 # (flow/menard_top/eco_relocate.tcl) in place of a second clock balance.
-final-top: route-top
+final-top: route-top views-codec views-codec-cts
+	@cmp $(CTS_HANDOFF_DIR)/$(CODEC).lef $(HANDOFF_DIR)/$(CODEC).lef || \
+	  { echo "final-top: the partition's abstract from its clock tree is not its final one"; exit 1; }
 	$(call top_stage,$(TOP_DIR),6_final,$(TOP_DIR)/6_final.odb,$(TOP_FINAL_INPUTS), \
 	  $(TOP_ENV) FINAL_INPUT=5_route FINAL_OUTPUT=6_first OPENROAD=$(OPENROAD) \
 	  scripts/run_final.sh $(TOP_DIR)/logs/6_first.log $(TOP_LAYOUT_THREADS) && \
@@ -160,4 +178,4 @@ check-final-top: final-top
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_top_floorplan.py --routed \
 	  --odb $(TOP_DIR)/6_final.odb --setup flow/$(TOP)/setup.tcl
 
-.PHONY: views-codec views-top synth-top floorplan-top place-top cts-top route-top final-top gds-top check-top check-final-top
+.PHONY: views-codec views-codec-cts views-top synth-top floorplan-top place-top cts-top route-top final-top gds-top check-top check-final-top

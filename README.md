@@ -225,9 +225,13 @@ through placement with its constraint, macro and supply checks and the
 floorplan and scan check, and `signoff run --early` on both levels.
 
 Flow targets (each stage runs again only when the content of its inputs
-changes; placement runs at six threads and both levels' later stages at
-twelve; a rebuild gave the same placement and clock tree, but not the same
-routing, R15 in `runs/r15_codec_rebuild.rst`):
+changes, at a fixed thread count: the partition's placement at six threads
+and its later stages at ten; the top's placement, clock tree and routing at
+five, beside the partition's routing, on the partition's views written from
+its clock tree; the top's final stage at twelve, on the final partition's
+views, whose abstract must equal the earlier one. A rebuild gave the same
+placement and clock tree, but not the same routing, R15 in
+`runs/r15_codec_rebuild.rst`):
 
     make place-codec     partition: synthesis, floorplan, scan, placement
     make check-codec     partition floorplan, scan, constraint, macro and supply check
@@ -235,7 +239,7 @@ routing, R15 in `runs/r15_codec_rebuild.rst`):
     make route-codec     partition global and detailed routing, fill, extraction
     make final-codec     ECO round of timing repair on the routed partition, routing only the nets that it touched
     make gds-codec       partition GDS
-    make check-top       top: partition views, synthesis, floorplan, power grid, placement, check
+    make check-top       top: partition views from its clock tree, synthesis, floorplan, power grid, placement, check
     make gds-top         top clock tree, routing, the final stage's two passes of repair, and GDS
     make signoff         both levels to GDS, the whole sign-off run on each, and the own checks
     make                 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, UPF, IR maps) in build/handoff
