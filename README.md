@@ -50,11 +50,14 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 
 ## Status
 
-The design is not signed off: the partition passes sign-off (V20 on E22),
+The design is not signed off: the partition passed sign-off as E22 (V20),
 and the top is laid out on the partition's earlier layout E20 and not signed
 off. The figures come from commit 86194ea (partition E22), dafd90b (its
 sign-off V20) and 0a8caf0 (top E21) unless a line names another run and
-commit.
+commit. The build of both levels from an empty folder at 07472be (R16,
+`runs/r16_rebuild_early_views.rst`) had routed the partition again (R16)
+and the top on the partition's clock-tree views (U16) when this was written;
+the partition's final stage (E23) and everything after it had not ended.
 
 **Partition: signed off (V20 on E22).** Built again from an empty
 build folder at 86194ea (P24, K16, R15, E22, `runs/r15_codec_rebuild.rst`),
@@ -68,7 +71,11 @@ V20, the whole `signoff run` at dafd90b, gives SIGNOFF PASS: +11.9 ps setup,
 in `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`, drawn
 from V20's voltage files by `scripts/ir_map.py`). Scan shift passes
 through all nine chains (`make sim-scan`). The core is 258.336 x
-157.680 um for the 46% utilization target.
+157.680 um for the 46% utilization target. E22's databases are not kept,
+and the rebuild at 07472be gave P24's and K16's figures again (P25, K17) and
+a different routing (R16: -9.2 ps setup, 37 router markers; R15: -26.3 ps,
+46), so the partition that the flow now builds, E23, needs its own
+sign-off.
 
 **Top: laid out on E20, not signed off.** The partition's abstract is
 larger, so the top's floorplan gives a die of 2,200 x 250 um with 44 x 5
@@ -139,12 +146,21 @@ Closed:
 
 Open:
 
-- The top laid out again on E22's views (they changed with the
-  partition's routing): E21 stands on E20, which the flow no longer
-  rebuilds. On E22's views the top is routed (U15, 86194ea,
-  `runs/u15_top_e22_route.rst`: no overflow, 4 router markers, -37.7 ps
-  setup and -11.9 ps hold before the final stage), and its final stage has
-  not ended.
+- The top laid out on the current partition: E21 stands on E20, which the
+  flow no longer rebuilds. At 07472be the top is routed on the partition's
+  views from its clock tree (U16, `runs/r16_rebuild_early_views.rst`: no
+  overflow, 4 router markers, -18.7 ps setup and -29.2 ps hold before the
+  final stage); its final stage, which reads the final partition's views,
+  has not run, so the hand-off holds no LEF abstract, Liberty model or IR
+  map of a top on the current partition. The top's views were last written
+  from E21 (0a8caf0, record O4 in `runs/u14_top_e20_route.rst`); its IR maps
+  in `runs/` are VDD from V16 on E19 only.
+- The final stage's timing repair judges placement estimates, not
+  extraction: `repair_design`, which runs first, replaces every net's
+  extracted parasitics, so the second pass of E22 and of E23 reported no
+  setup violation where extraction read -46.8 and -23.2 ps (R16). Reading
+  the SPEF again after `repair_design` lets `repair_timing` repair on
+  extraction; the stage has not been changed yet.
 - The top's sign-off on E21: the routing check (stopped by the out-of-memory
   killer at 45.8 GB in V19), drc, and V19b's groups that had not ended (grid,
   ir, clocks, sdc, constrained, exceptions, macros, levels, goals, faults);
