@@ -208,7 +208,7 @@ T31    menard_top    86194ea    clock tree         -66.7     -            -38.0 
 U15    menard_top    86194ea    detailed route     -37.7     -1,268.5     -11.9     0           4         -            `u15_top_e22_route.rst`
 P25    menard_codec  07472be    placement          -1.7      -2.8         not run   not routed  not run   -            `r16_rebuild_early_views.rst`
 K17    menard_codec  07472be    clock tree         +21.5     0.0          +8.9      -           not run   -            `r16_rebuild_early_views.rst`
-R16    menard_codec  07472be    detailed route     -9.2      -14.3        +5.5      0           37        12,195        `r16_rebuild_early_views.rst`
+R16    menard_codec  07472be    detailed route     -9.2      -14.3        +5.5      0           37        12,195       `r16_rebuild_early_views.rst`
 E23a   menard_codec  07472be    final, 1st pass    -23.2     -103.9       +5.6      0           2         -            `r16_rebuild_early_views.rst`
 T32    menard_top    07472be    placement          -35.9     -726.0       not run   not routed  not run   -            `r16_rebuild_early_views.rst`
 T32    menard_top    07472be    clock tree         -57.2     -2,516.6     -48.6     -           not run   -            `r16_rebuild_early_views.rst`
