@@ -212,7 +212,13 @@ Hand-off views
 
 ``make`` builds the hand-off views of both levels from their final databases
 and gathers them in ``build/handoff/menard_codec/`` and
-``build/handoff/menard_top/``.
+``build/handoff/menard_top/``. No final layout of the top on the current
+partition exists yet (README, Status), so the top's GDS, netlist, SPEF, LEF
+abstract, Liberty models and IR maps of the current design are missing. The
+top's abstract and models were last written from its layout E21 on the
+earlier partition E20 (commit 0a8caf0). Its IR was last solved for all
+three rails on E6 (V7), for VDD on E19 (V16) and for VDD_MC on E21 (V19);
+the only IR map of the top is of VDD, from V16.
 
 ===========  =================================================================
 view         content

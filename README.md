@@ -258,7 +258,9 @@ placement and clock tree, but not the same routing, R15 in
     make check-top       top: partition views from its clock tree, synthesis, floorplan, power grid, placement, check
     make gds-top         top clock tree, routing, the final stage's two passes of repair, and GDS
     make signoff         both levels to GDS, the whole sign-off run on each, and the own checks
-    make                 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, UPF, IR maps) in build/handoff
+    make                 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, UPF, IR maps) in build/handoff;
+                         the top's have not yet been built from a final top on the current partition
+                         (last LEF and Liberty from E21 at 0a8caf0, on E20; no IR map of its VDD_MC or VSS)
 
 `build/` holds every result; it may be a link to a cache folder.
 
