@@ -210,6 +210,7 @@ P25    menard_codec  07472be    placement          -1.7      -2.8         not ru
 K17    menard_codec  07472be    clock tree         +21.5     0.0          +8.9      -           not run   -            `r16_rebuild_early_views.rst`
 R16    menard_codec  07472be    detailed route     -9.2      -14.3        +5.5      0           37        12,195       `r16_rebuild_early_views.rst`
 E23a   menard_codec  07472be    final, 1st pass    -23.2     -103.9       +5.6      0           2         -            `r16_rebuild_early_views.rst`
+E23    menard_codec  07472be    final              +15.0     0.0          +5.6      0           0         -            `r16_rebuild_early_views.rst`
 T32    menard_top    07472be    placement          -35.9     -726.0       not run   not routed  not run   -            `r16_rebuild_early_views.rst`
 T32    menard_top    07472be    clock tree         -57.2     -2,516.6     -48.6     -           not run   -            `r16_rebuild_early_views.rst`
 U16    menard_top    07472be    detailed route     -18.7     -398.1       -29.2     0           4         4,731        `r16_rebuild_early_views.rst`
@@ -223,7 +224,7 @@ eight partitions, so its TNS counts each partition's failing paths eight times. 
 the four-state power-cycle simulation on T8's and P6's placed netlists.
 
 The bench runs under ``signoff run --only lock,design,bench`` are in the
-README's table. ``menard_codec_final.png`` is drawn from E22's database (second pass),
+README's table. ``menard_codec_final.png`` is drawn from E23's database (second pass),
 ``menard_top_final.png`` from E21's (second pass),
 ``menard_top_ir_vdd.png`` from V16's VDD solve by ``scripts/ir_map.py``,
 ``menard_codec_place.png`` from P7's and

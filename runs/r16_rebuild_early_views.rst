@@ -38,6 +38,24 @@ and the database from before it stands: E23a ends at -23.2 ps setup and
 extraction, inserted one slew buffer, and reported no setup violation
 (RSZ-0098), as E22's second pass did.
 
+Its route of those two nets left one marker; the marker round took 51
+nets and kept the timing. E23 ends at +15.0 ps setup
+(``u_read_back.u_engine0.forney_phase`` into ``locator[3]``) and +5.6 ps
+hold, with no router marker and no slew or capacitance pin, 83,224 cells,
+45.5% utilization; both passes took 14,785 s at ten threads, most of it in
+the fresh routes and the marker rounds. The slack came from the slew
+buffer on the ``read_pointer[2]`` fan-out and its routing, not from a setup
+repair. The final partition's abstract equals the one from its clock tree
+(``cmp`` in ``final-top``).
+
+Own checks on E23::
+
+  check_floorplan.py --routed   PASS  utilization 45.5% against 46 +-3, keep-outs, nine scan chains
+  check_slvt.py                 PASS  384 SLVT of 83,224 cells, 0.46% against 25%
+  sim_scan_shift.sh             PASS  all nine chains shifted through (make sim-scan's script)
+
+``runs/menard_codec_final.png`` is drawn from E23's database.
+
 Why the second pass sees no setup miss
 --------------------------------------
 

@@ -12,7 +12,7 @@ register ring.
 
 ![menard_codec routed, coloured by unit](runs/menard_codec_final.png)
 
-The routed partition (run E22, second pass of the final stage, commit 86194ea):
+The routed partition (run E23, second pass of the final stage, commit 07472be):
 read front in orange near the DFI read pins, read back end in blue under the
 line-side read pins, engines in red and pink, write path in green, ring node
 in yellow, SRAMs in dark grey with their 8.64 um halo, and the reserved M6
@@ -57,7 +57,10 @@ sign-off V20) and 0a8caf0 (top E21) unless a line names another run and
 commit. The build of both levels from an empty folder at 07472be (R16,
 `runs/r16_rebuild_early_views.rst`) had routed the partition again (R16)
 and the top on the partition's clock-tree views (U16) when this was written;
-the partition's final stage (E23) and everything after it had not ended.
+the partition's final stage ends E23 at +15.0 ps setup and +5.6 ps hold
+with no router marker, and passes the floorplan and scan check, the SLVT
+share (0.46%) and scan shift through all nine chains; its sign-off and the
+top's final stage had not ended.
 
 **Partition: signed off (V20 on E22).** Built again from an empty
 build folder at 86194ea (P24, K16, R15, E22, `runs/r15_codec_rebuild.rst`),
