@@ -211,6 +211,7 @@ K17    menard_codec  07472be    clock tree         +21.5     0.0          +8.9  
 R16    menard_codec  07472be    detailed route     -9.2      -14.3        +5.5      0           37        12,195       `r16_rebuild_early_views.rst`
 E23a   menard_codec  07472be    final, 1st pass    -23.2     -103.9       +5.6      0           2         -            `r16_rebuild_early_views.rst`
 E23    menard_codec  07472be    final              +15.0     0.0          +5.6      0           0         -            `r16_rebuild_early_views.rst`
+V21    menard_codec  774b708    sign-off, PASS     +15.0     0            +5.6      -           pass      12,197       `r16_rebuild_early_views.rst`
 T32    menard_top    07472be    placement          -35.9     -726.0       not run   not routed  not run   -            `r16_rebuild_early_views.rst`
 T32    menard_top    07472be    clock tree         -57.2     -2,516.6     -48.6     -           not run   -            `r16_rebuild_early_views.rst`
 U16    menard_top    07472be    detailed route     -18.7     -398.1       -29.2     0           4         4,731        `r16_rebuild_early_views.rst`

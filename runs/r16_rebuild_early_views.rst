@@ -56,6 +56,21 @@ Own checks on E23::
 
 ``runs/menard_codec_final.png`` is drawn from E23's database.
 
+Sign-off V21
+------------
+
+``make signoff-codec`` at 774b708 (``signoff run signoff/menard_codec.toml
+-j 10 --record``) on E23, with nothing else running::
+
+  SIGNOFF PASS menard_codec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  slack: setup_slack_ns=0.014994 hold_slack_ns=0.005568
+  ir: drop/VDD 0.28971 % (at most 0.4); drop/VSS 0.28943 % (at most 0.4)
+  drc (3 of 3, 782 s), routing (6 of 6, 1,688 s)
+
+The run took 28 minutes. ``runs/menard_codec_ir_vdd.png`` and
+``runs/menard_codec_ir_vss.png`` are drawn from V21's voltage files by
+``scripts/ir_map.py --scale-mv 2.8``.
+
 Why the second pass sees no setup miss
 --------------------------------------
 

@@ -3,19 +3,19 @@ menard_codec,bench_read_cycles_per_line,2
 menard_codec,bench_read_latency_cycles,8
 menard_codec,bench_write_cycles_per_line,2
 menard_codec,bench_write_latency_cycles,6
-menard_codec,cell_area_um2,12199.7
+menard_codec,cell_area_um2,12197
 menard_codec,core_area_um2,40734.4
 menard_codec,die_area_um2,42550.3
 menard_codec,excepted_endpoints,1500
 menard_codec,exceptions,14
-menard_codec,hold_slack_ns,0.001488
+menard_codec,hold_slack_ns,0.005568
 menard_codec,max_delays_ns,0.938
 menard_codec,period_ns,0.938
-menard_codec,power_mw,57.5703
-menard_codec,setup_slack_ns,0.01194
+menard_codec,power_mw,57.5326
+menard_codec,setup_slack_ns,0.014994
 menard_codec,synth_cells,70918
 menard_codec,timed_endpoints,48464
-menard_codec,wire_length_um,1.19282e+06
+menard_codec,wire_length_um,1.1902e+06
 menard_top,bench_device_hold_cycles,23
 menard_top,bench_read_cycles_per_line,2
 menard_top,bench_read_latency_cycles,8

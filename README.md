@@ -35,50 +35,44 @@ an SRAM rests on the macro's typical-only view, so those figures are estimates.
 | partition mutants | at least 85% caught | 28 of 30 (93%), control 20 of 20 | M5 (4270fb5), M8 (d5d8e68) |
 | top mutants | at least 85% caught | 29 of 30 (97%), control 17 of 20 | M8 (d5d8e68) |
 | coverage, partition and top | every line and branch, or an excluded one with its reason | 100% and 100%; 99.8% and 99.8% (the sequencer's default state unreached), no exclusions | M3, M4 |
-| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 70,918 synthesized, 83,229 after the final stage E22 (E20: 83,395) | E22 (86194ea), V18 (c759af0) |
+| partition size | 27,000 cells planned; sign-off allows 81,000 synthesized | 70,918 synthesized, 83,224 after the final stage E23 (E22: 83,229) | E23 (07472be), V18 (c759af0) |
 | top's own size | 14,000 cells planned; sign-off allows 42,000 synthesized | 19,696 synthesized, 52,483 after the final stage E21 (22,031 of them hold buffers) | P16 (f92e2b3), E21 (0a8caf0) |
-| partition setup at SS, 0.938 ns | 0 ps | +11.9 ps in sign-off V20 on E22 | V20 (dafd90b) |
-| partition hold at FF | 0 ps | +1.5 ps in sign-off V20 on E22 | V20 |
+| partition setup at SS, 0.938 ns | 0 ps | +15.0 ps in sign-off V21 on E23 (V20 on E22: +11.9 ps) | V21 (774b708) |
+| partition hold at FF | 0 ps | +5.6 ps in sign-off V21 on E23 | V21 |
 | top setup at SS, hold at FF | 0 ps | +61.4 ps setup at SS and +4.5 ps hold at FF in sign-off V19b on E21 (every slack item passes); +9.3 ps and +4.5 ps in the final stage's own extraction | V19b, E21 (0a8caf0) |
 | flat setup and hold, top with partitions | 0 ps | on sign-off's netlists and parasitics, both modes at SS and FF: -300.8 ps setup (3,344 endpoints), -47.2 ps hold (1,682 endpoints, input ports straight into the partitions) | F2 (ed56d7b) |
-| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow and no router marker, routing check passes in V20 on E22 | V20 |
-| partition utilization | 46% | 45.5% after the final stage E22 (44.5% placed in P24), core 258.336 x 157.680 um | E22, P24 (86194ea) |
+| partition routing | M1 to M6 less the reserved tracks, no overflow | no global-route overflow and no router marker, routing check passes in V21 on E23 | V21 |
+| partition utilization | 46% | 45.5% after the final stage E23 (44.5% placed in P25), core 258.336 x 157.680 um | E23, P25 (07472be) |
 | channels between partitions | at most 10 um | 9.96 um (floorplan of T27, the partition row of T30 and E21) | T27 (c759af0) |
-| SLVT share | at most 25% of cells per level | 0.46% partition final (E22), 1.83% top final (E21) (`scripts/check_slvt.py`) | E22 (86194ea), E21 (0a8caf0) |
+| SLVT share | at most 25% of cells per level | 0.46% partition final (E23), 1.83% top final (E21) (`scripts/check_slvt.py`) | E23 (07472be), E21 (0a8caf0) |
 | one clamp on every VDD_MC net entering VDD logic or a top port | 876 per partition | 7,008 of 7,008 clamped, no cell between a partition output and its clamp (`make check-clamps` script) | E21 (0a8caf0) |
-| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.289% on VDD and 0.291% on VSS against 0.4%, DRC, LVS, equivalence, the rtl check and gate-level simulation pass (V20 on E22). Top, on the previous partition: LVS, equivalence and gate-level simulation pass in V7; VDD_MC 1.73% and VDD 0.38% against 2% in V16 on E19, VSS last solved in V7 at 4.53%; 5,392 M4.W.3 DRC markers in V15 on E18. The kit has no antenna rules | V20 (dafd90b), V16 (0c18595), V15 (af8c77a), V7 (26c74f1) |
+| static IR, DRC, LVS, antennas, equivalence, gate-level simulation | sign-off | partition: IR 0.290% on VDD and 0.289% on VSS against 0.4%, DRC, LVS, equivalence, the rtl check and gate-level simulation pass (V21 on E23). Top, on the previous partition: LVS, equivalence and gate-level simulation pass in V7; VDD_MC 1.73% and VDD 0.38% against 2% in V16 on E19, VSS last solved in V7 at 4.53%; 5,392 M4.W.3 DRC markers in V15 on E18. The kit has no antenna rules | V21 (774b708), V16 (0c18595), V15 (af8c77a), V7 (26c74f1) |
 
 ## Status
 
-The design is not signed off: the partition passed sign-off as E22 (V20),
+The design is not signed off: the partition passes sign-off (V21 on E23),
 and the top is laid out on the partition's earlier layout E20 and not signed
-off. The figures come from commit 86194ea (partition E22), dafd90b (its
-sign-off V20) and 0a8caf0 (top E21) unless a line names another run and
-commit. The build of both levels from an empty folder at 07472be (R16,
-`runs/r16_rebuild_early_views.rst`) had routed the partition again (R16)
-and the top on the partition's clock-tree views (U16) when this was written;
-the partition's final stage ends E23 at +15.0 ps setup and +5.6 ps hold
-with no router marker, and passes the floorplan and scan check, the SLVT
-share (0.46%) and scan shift through all nine chains; its sign-off and the
-top's final stage had not ended.
+off. The partition's figures come from commit 07472be (E23, built from an
+empty folder, `runs/r16_rebuild_early_views.rst`) and 774b708 (its sign-off
+V21), the top's from 0a8caf0 (E21), unless a line names another run and
+commit. In the same build the top is routed on the partition's clock-tree
+views (U16); its final stage, which reads E23's views, has not run.
 
-**Partition: signed off (V20 on E22).** Built again from an empty
-build folder at 86194ea (P24, K16, R15, E22, `runs/r15_codec_rebuild.rst`),
-the partition's placement and clock tree gave the figures of E20's, but
-routing did not give E20's database, so the Makefile's repeatable stages
-repeat only up to the clock tree. E22 ends at +11.9 ps setup and +1.5 ps
-hold at 45.5% utilization, with no slew pin and no router marker, and
-passes the floorplan and scan check and the SLVT share (0.46%). Sign-off
-V20, the whole `signoff run` at dafd90b, gives SIGNOFF PASS: +11.9 ps setup,
-+1.5 ps hold, static IR 0.289% on VDD and 0.291% on VSS against 0.4% (maps
+**Partition: signed off (V21 on E23).** Built from an empty build folder
+at 07472be (P25, K17, R16, E23), the partition's placement and clock tree
+gave the figures of the two builds before it (P24 and K16), but routing
+gave another database again (R16: -9.2 ps setup, 37 router markers; R15:
+-26.3 ps, 46), so the Makefile's repeatable stages repeat only up to the
+clock tree. E23 ends at +15.0 ps setup and +5.6 ps hold at 45.5%
+utilization, with no slew pin and no router marker, and passes the
+floorplan and scan check and the SLVT share (0.46%). Sign-off V21, the
+whole `make signoff-codec` at 774b708, gives SIGNOFF PASS: +15.0 ps setup,
++5.6 ps hold, static IR 0.290% on VDD and 0.289% on VSS against 0.4% (maps
 in `runs/menard_codec_ir_vdd.png` and `runs/menard_codec_ir_vss.png`, drawn
-from V20's voltage files by `scripts/ir_map.py`). Scan shift passes
+from V21's voltage files by `scripts/ir_map.py`). Scan shift passes
 through all nine chains (`make sim-scan`). The core is 258.336 x
-157.680 um for the 46% utilization target. E22's databases are not kept,
-and the rebuild at 07472be gave P24's and K16's figures again (P25, K17) and
-a different routing (R16: -9.2 ps setup, 37 router markers; R15: -26.3 ps,
-46), so the partition that the flow now builds, E23, needs its own
-sign-off.
+157.680 um for the 46% utilization target. E22, signed off in V20 at
+dafd90b, is not kept.
 
 **Top: laid out on E20, not signed off.** The partition's abstract is
 larger, so the top's floorplan gives a die of 2,200 x 250 um with 44 x 5
@@ -136,8 +130,8 @@ Closed:
 - Constraints for `func` and `scan_shift` at both levels. In func mode the
   core scan chains are cut for setup at the partition boundary and keep
   their hold checks (A1, `runs/a1_scan_func.rst`).
-- The partition, from RTL to GDS by `make gds-codec` (E22), signed off
-  (V20), with its floorplan, scan and SLVT checks on E22.
+- The partition, from RTL to GDS by `make gds-codec` (E23), signed off
+  (V21), with its floorplan, scan and SLVT checks on E23.
 - The project's own checks, each seen to fail on its bad inputs in `make
   check-selftest` (O1, `runs/o1_own_checks.rst`): the partition and top
   floorplan checks (utilization, channels, the reserved M6 share, scan enable
