@@ -132,8 +132,10 @@ views. On U16's extraction with those views the top reads -54.4 ps setup
 (683 endpoints, -13,777.6 ps) and -29.2 ps hold (48 endpoints); the first
 pass's clock balance to E23's insertion takes setup to -17.7 ps, and its
 ECO changed 217 cells and routed 675 nets again (the first pass on U15,
-which did not end, changed 3,802). That route had not ended when this was
-written, so the final stage has no result here.
+which did not end, changed 3,802). Routed and extracted, the first pass
+read -19.9 ps setup (27 endpoints, -240.3 ps) and +6.9 ps hold before its
+marker round; the marker round and the second pass had not ended when this
+was written, so the final stage has no result here.
 
 Side by side, the partition's detailed route peaked at 36 GB and the top's
 at 10 GB, and the machine's 47 GB then needed up to 19 GB of a swap file.
